@@ -1,0 +1,313 @@
+Powellite-GEMV interface
+========================
+
+This note gives everything that can be seen at the ports and registers of
+``gemv_top`` and of the bank partition ``gemv_bank``. A testbench that drives
+only these ports must be able to predict every output from it, with the
+arithmetic of the plan (section "Arithmetic").
+
+Projection
+----------
+
+A projection computes ``y = s_tok * W a`` for one or two tokens. The host
+programs K, N and the token count over APB and writes ``CTRL.START``. From
+then on the engine takes the activations of every token on ``act_`` and the
+weights on ``fill_``, computes, and streams the results on ``res_``. When the
+last result beat has left, ``STATUS.DONE`` is set and ``irq`` rises if
+enabled.
+
+Sizes follow from the configuration:
+
+* K = 256 x (KBLK + 1), from 256 to 4096.
+* N = 8 x (NTILE + 1). A tile is 8 rows of W over all of K.
+* TOKENS = 1 + TWO.
+* Each bank owns a quarter of K (K/4 codes, K/32 words of a tile).
+* T = floor(8192 / K) tiles make a half-load. A projection has
+  H = ceil((N/8) / T) half-loads, the last of which holds
+  N/8 - (H-1) x T tiles.
+* A half-load of ``tiles`` tiles has ``tiles x K/64`` weight beats and
+  ``ceil(tiles x K/512)`` scale beats per bank.
+
+Top ports
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+=========  ===  ===================================================
+port       dir  meaning
+=========  ===  ===================================================
+clk        in   core clock, 888.8 ps
+rst_n      in   core reset, active low, asserted asynchronously
+pclk       in   APB clock, 5 ns, asynchronous to clk
+presetn    in   APB reset, active low, asserted asynchronously
+=========  ===  ===================================================
+
+Weight fill (north edge, clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ===  ===============================================
+port             dir  meaning
+===============  ===  ===============================================
+fill_valid       in   a beat is offered
+fill_ready       out  the beat is taken at a rising edge of clk when
+                      both are high
+fill_bank[1:0]   in   target bank
+fill_scale       in   1 for a scale beat, 0 for a weight beat
+fill_addr[6:0]   in   beat index of its kind within the half-load
+fill_data[511:0] in   beat data
+===============  ===  ===============================================
+
+Activation stream (west edge, clk, AXI4-Stream)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ===  ===============================================
+port             dir  meaning
+===============  ===  ===============================================
+act_tvalid       in   AXI4-Stream valid
+act_tready       out  AXI4-Stream ready
+act_tdata[63:0]  in   eight INT8 activations, element 8w+c in bits
+                      8c+7:8c of beat w
+act_tlast        in   last beat of a token
+act_tuser[31:0]  in   FP32 token scale s_tok, taken on a beat with
+                      act_tlast set
+===============  ===  ===============================================
+
+Result stream (west edge, clk, AXI4-Stream)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ===  ===============================================
+port             dir  meaning
+===============  ===  ===============================================
+res_tvalid       out  AXI4-Stream valid
+res_tready       in   AXI4-Stream ready
+res_tdata[31:0]  out  two BF16 results, the even row in bits 15:0 and
+                      the odd row in bits 31:16
+res_tlast        out  last beat of the projection
+===============  ===  ===============================================
+
+APB and interrupt (south edge, pclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  ==============================================
+port               dir  meaning
+=================  ===  ==============================================
+apb_psel           in   APB select
+apb_penable        in   APB enable
+apb_pwrite         in   APB write
+apb_paddr[7:0]     in   byte address, bits 1:0 ignored
+apb_pwdata[31:0]   in   write data
+apb_prdata[31:0]   out  read data
+apb_pready         out  low while presetn is in effect, else high
+apb_pslverr        out  always low
+irq                out  STATUS.DONE and CTRL.IRQ_EN, from a pclk register
+=================  ===  ==============================================
+
+Scan
+~~~~
+
+=============  ===  ==================================================
+port           dir  meaning
+=============  ===  ==================================================
+scan_en        in   shift enable, 0 in functional mode
+scan_in[8:0]   in   chain inputs: 0 to 7 clk chains, 8 the pclk chain
+scan_out[8:0]  out  chain outputs
+=============  ===  ==================================================
+
+The clk chain i passes through the top and through chain i mod 2 of bank
+i/2. Chains are stitched after placement, so that in the RTL ``scan_out``
+is driven low.
+
+APB registers
+-------------
+
+Every register is 32 bits. Reads of undefined addresses and undefined bits
+return 0, and writes to them are ignored.
+
+======  ======  =====  ======  ==============================================
+offset  name    bits   access  meaning
+======  ======  =====  ======  ==============================================
+0x00    CTRL    0      W       START: write 1 to start a projection
+                1      RW      IRQ_EN: irq follows STATUS.DONE
+0x04    STATUS  0      R       BUSY: a projection was started and has not
+                               ended
+                1      R/W1C   DONE: a projection ended; write 1 to clear
+0x08    KBLK    3:0    RW      K / 256 - 1
+0x0C    NTILE   15:0   RW      N / 8 - 1
+0x10    TOKENS  0      RW      TWO: 1 for two tokens, 0 for one
+0x14    ID      31:0   R       0x47454D56
+======  ======  =====  ======  ==============================================
+
+All fields reset to 0 with presetn (so K = 256, N = 8, one token).
+
+* START while BUSY is 1 is ignored. Writing 1 to START and to IRQ_EN in one
+  write both take effect. START reads as 0.
+* Writes to KBLK, NTILE and TOKENS while BUSY is 1 are ignored. The core
+  copies them when it takes the start, so the running projection never sees
+  a change.
+* DONE is set when the core reports the end of the projection that this
+  APB side started. A write of 1 to DONE in the same cycle as the setting
+  leaves DONE set.
+* BUSY is 1 from the START write until DONE is set, and also while the core
+  still reports a projection in progress (after a presetn alone, see
+  Resets).
+
+Fill port rules
+---------------
+
+A weight beat carries two 256-bit words of the half-load: word 2b in bits
+255:0 and word 2b+1 in bits 511:256, where b is ``fill_addr``. Word
+``w = t x K/32 + j`` holds word j of tile t of the half-load, and its bits
+``32r+4c+3 : 32r+4c`` hold the unsigned 4-bit code of row r (0 to 7) of that
+tile at position ``k = bank x K/4 + 8j + c`` of K.
+
+A scale beat carries 16 scale words, word ``16b + i`` in bits
+``32i+31 : 32i``. Scale word ``s = (t x G + g) x 8 + r``, with G = K/256
+groups per tile per bank, belongs to row r of tile t and to group g of the
+bank's quarter (codes ``bank x K/4 + 64g`` to ``+63``). In the base revision
+bits 15:0 hold the BF16 scale, bits 19:16 the zero point, and the other bits
+are ignored. Words of a half-used last scale beat beyond the half-load are
+ignored.
+
+* ``fill_ready`` is low before START and after the last beat of the last
+  half-load, so beats are accepted only while a projection takes them.
+* Every beat of half-load h, for all four banks, must come before any beat
+  of half-load h+1. Within a half-load the order of banks, kinds and
+  addresses is free. A beat of h+1 sent early can block the port for good,
+  because it waits for a half that only the computation of h frees, and
+  that computation needs the beats behind it.
+* Each beat is sent exactly once. A repeated beat is written again and
+  counted again, so the bank declares the half-load complete one beat early.
+  The results of that projection are then undefined and it may not end;
+  rst_n recovers.
+* A beat for a bank whose holding register of that kind is busy, or whose
+  next half is still in use, waits at the port with ``fill_ready`` low. The
+  port takes one beat per cycle when the DMA interleaves banks and sends
+  one scale beat per eight weight beats to each bank.
+
+A half-load is complete in a bank when all its beats have been counted and
+both holding registers have drained into the SRAMs. The engine starts a
+half-load's first read only when it is complete in all four banks.
+
+Activation rules
+----------------
+
+``act_tready`` is high only from START until TOKENS x K/8 beats have been
+taken. Beat w of token t goes to slot t of the activation buffer. The token
+scale of slot t is the ``act_tuser`` of the last beat of that token's beats
+that had ``act_tlast`` set. Beats offered at any other time wait.
+
+Result rules
+------------
+
+Results leave in the order in which the engine computes them: for each
+half-load, for each token, for each tile of the half-load, four beats for
+rows 8u to 8u+7 of W, where u is the tile's index in the projection.
+``res_tlast`` marks the last beat of the projection. ``res_tready`` may be
+low for any time; the engine then stops issuing tiles whose results it
+cannot hold, and no result is lost or reordered.
+
+Timing that the testbench measures
+----------------------------------
+
+* The latency of a tile is counted from the clock edge of its last weight
+  read to the edge at which its first result beat is first valid on
+  ``res_``, with ``res_tready`` high. It is at most 23 cycles (21 in the
+  design).
+* When the engine waits for a half-load, its first weight read comes
+  exactly FILL_TO_READ_W cycles after the edge that took the half-load's
+  last beat if that beat was a weight beat, and FILL_TO_READ_S cycles after
+  it if it was a scale beat. The last read of the first tile of that
+  half-load follows K/32 - 1 cycles later. Both offsets are given in the
+  table below and checked by an assertion in the RTL.
+
+==============  =====
+offset          value
+==============  =====
+FILL_TO_READ_W  10
+FILL_TO_READ_S  24
+==============  =====
+
+Resets
+------
+
+=======  ==================  =================================================
+reset    minimum length      what it clears
+=======  ==================  =================================================
+rst_n    40 clk cycles and   the whole core (banks, buffers, sequencer,
+         5 pclk cycles       result FIFO), and through a synchronizer the
+                             pclk side of the start handshake: BUSY falls,
+                             DONE is not set, configuration registers keep
+                             their values
+presetn  5 pclk cycles and   every APB register and the pclk side of the
+         8 clk cycles        handshakes, and through a synchronizer the core
+                             side of the handshakes
+=======  ==================  =================================================
+
+* rst_n alone during a projection ends it. No result beat is valid after
+  the reset takes effect, and no projection starts until the next START.
+* presetn alone during a projection lets the core finish it and stream all
+  its results, but its end is not reported: DONE stays 0 and irq low. BUSY
+  reads 1 until the core has finished, and START is ignored until then.
+* While a reset is asserted, and until its release has passed the
+  synchronizer, no port behind it takes a transfer: ``fill_ready`` and
+  ``act_tready`` are low from the asserting edge of rst_n on,
+  ``res_tvalid`` is low, and ``apb_pready`` is low from the asserting edge
+  of presetn on. An access in the first cycle after a reset ends is taken
+  normally or waits for ready.
+
+Bank ports
+----------
+
+The bank is driven only by the top. Its reset ``rst_n`` is synchronous to
+``clk`` (the top's registered reset tree). Every input is registered at the
+bank's north edge before use, and ``part_``, ``status_`` and the fill readies
+come from registers.
+
+==================  ===  ======================================================
+port                dir  meaning
+==================  ===  ======================================================
+clk                 in   core clock
+rst_n               in   synchronous reset, active low
+scan_en             in   shift enable
+scan_in[1:0]        in   chain inputs
+scan_out[1:0]       out  chain outputs
+fill_valid          in   a beat for this bank is offered
+fill_scale          in   kind of the beat
+fill_addr[6:0]      in   beat index of its kind in the half-load
+fill_data[511:0]    in   beat data
+fill_wbeats[7:0]    in   weight beats of the half-load being filled
+fill_sbeats[4:0]    in   scale beats of the half-load being filled
+fill_wready         out  a weight beat can be taken
+fill_sready         out  a scale beat can be taken
+step_valid          in   read one weight word
+step_half           in   half to read
+step_addr[7:0]      in   weight word address in the half
+step_saddr[7:0]     in   first scale address of the group, with
+                         step_group_last
+step_group_last     in   the word ends a group
+step_tile_last      in   the word ends a tile (with step_group_last)
+step_release        in   the word is the half's last use; the half is freed
+                         after the group's last scale read
+step_begin          in   a projection starts: fill state cleared, both
+                         halves free, filling starts with H0
+act_data[63:0]      in   activation word of the step one cycle earlier
+part_valid          out  one FP32 row partial
+part_data[31:0]     out  the partial, row 0 of the tile first
+status_full[1:0]    out  half h is complete and not yet freed
+==================  ===  ======================================================
+
+* A beat is taken when ``fill_valid`` is high and the ready of its kind is
+  high. The bank fills H0 first, then alternates. Once it has counted
+  ``fill_wbeats`` weight and ``fill_sbeats`` scale beats it switches to the
+  other half, whose beats it takes only once that half is free.
+  ``status_full[h]`` rises when the half-load is complete (both holding
+  registers drained).
+* A step is at the pins in cycle c. Its SRAM read is at edge c+1 (edge 0 of
+  the plan's pipeline table), and ``act_data`` for it is at the pins in
+  cycle c+1. Row 0's partial of a tile is valid at the pins after edge 10
+  counted from the read of the tile's last word, and rows 1 to 7 follow on
+  consecutive cycles.
+* ``status_full[h]`` falls at most 16 cycles after the step with
+  ``step_release`` was at the pins. The top looks at a half's flag only
+  after it has used the other half, so it never sees a stale 1.
