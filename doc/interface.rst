@@ -86,6 +86,8 @@ res_tdata[31:0]  out  two BF16 results, the even row in bits 15:0 and
 res_tlast        out  last beat of the projection
 ===============  ===  ===============================================
 
+``res_tdata`` and ``res_tlast`` are 0 while ``res_tvalid`` is low.
+
 APB and interrupt (south edge, pclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -102,6 +104,9 @@ apb_pready         out  low while presetn is in effect, else high
 apb_pslverr        out  always low
 irq                out  STATUS.DONE and CTRL.IRQ_EN, from a pclk register
 =================  ===  ==============================================
+
+``apb_prdata`` is 0 outside the access phase of a read. Every transfer has
+no wait state once presetn has been released.
 
 Scan
 ~~~~
@@ -249,6 +254,13 @@ presetn  5 pclk cycles and   every APB register and the pclk side of the
 * presetn alone during a projection lets the core finish it and stream all
   its results, but its end is not reported: DONE stays 0 and irq low. BUSY
   reads 1 until the core has finished, and START is ignored until then.
+* A reset of one domain that comes while a START is still crossing to the
+  core either cancels that start, so that no result beat comes, or lets it
+  through, so that the projection runs as above. It never starts a second
+  projection, and no projection starts without a START.
+* A reset of one domain that comes while the end of a projection is
+  crossing back may leave DONE at 0. The projection's result beats have all
+  left by then.
 * While a reset is asserted, and until its release has passed the
   synchronizer, no port behind it takes a transfer: ``fill_ready`` and
   ``act_tready`` are low from the asserting edge of rst_n on,
