@@ -174,6 +174,12 @@ bits 15:0 hold the BF16 scale, bits 19:16 the zero point, and the other bits
 are ignored. Words of a half-used last scale beat beyond the half-load are
 ignored.
 
+In the final revision the four scale words of row r and super-block sb (256
+codes of the bank's quarter) are the words with g = 4 x sb to 4 x sb + 3.
+The first holds d in bits 15:0 and dmin in bits 31:16. The other three, read
+as one 96-bit value {third, second, first}, hold the pair (sc, m) of 32-code
+group j in bits 12j+11:12j, sc in the low six bits and m in the high six.
+
 * ``fill_ready`` is low before START and after the last beat of the last
   half-load, so beats are accepted only while a projection takes them.
 * Every beat of half-load h, for all four banks, must come before any beat
@@ -218,7 +224,7 @@ Timing that the testbench measures
 * The latency of a tile is counted from the clock edge of its last weight
   read to the edge at which its first result beat is first valid on
   ``res_``, with ``res_tready`` high. It is at most 23 cycles (21 in the
-  design).
+  base revision, 22 in the final revision).
 * When the engine waits for a half-load, its first weight read comes
   exactly FILL_TO_READ_W cycles after the edge that took the half-load's
   last beat if that beat was a weight beat, and FILL_TO_READ_S cycles after
@@ -295,8 +301,8 @@ fill_sready         out  a scale beat can be taken
 step_valid          in   read one weight word
 step_half           in   half to read
 step_addr[7:0]      in   weight word address in the half
-step_saddr[7:0]     in   first scale address of the group, with
-                         step_group_last
+step_saddr[7:0]     in   first scale address of the current 64-code
+                         group, on every step
 step_group_last     in   the word ends a group
 step_tile_last      in   the word ends a tile (with step_group_last)
 step_release        in   the word is the half's last use; the half is freed
@@ -318,8 +324,11 @@ status_full[1:0]    out  half h is complete and not yet freed
 * A step is at the pins in cycle c. Its SRAM read is at edge c+1 (edge 0 of
   the plan's pipeline table), and ``act_data`` for it is at the pins in
   cycle c+1. Row 0's partial of a tile is valid at the pins after edge 10
-  counted from the read of the tile's last word, and rows 1 to 7 follow on
-  consecutive cycles.
+  (edge 11 in the final revision) counted from the read of the tile's last
+  word, and rows 1 to 7 follow on consecutive cycles.
+* ``step_saddr`` is driven on every step, although the base revision uses it
+  only with ``step_group_last``. The final revision reads a super-block's
+  scale words from its first step on, before its first 32-code group closes.
 * ``status_full[h]`` falls at most 16 cycles after the step with
   ``step_release`` was at the pins. The top looks at a half's flag only
   after it has used the other half, so it never sees a stale 1.

@@ -1,6 +1,78 @@
 Powellite-GEMV plan
 ===================
 
+Powellite-GEMV is the group-wise INT4 weight decompressor and GEMV engine of
+the NPU. It computes ``y = s_tok * W a`` for one or two decode tokens at a
+time, in ASAP7 at 1.125 GHz (888.8 ps). Weights arrive compressed over a
+512-bit fill port and are expanded only inside the datapath.
+
+The design has two levels. Four instances ``u_bank0`` to ``u_bank3`` of the
+hardened partition ``gemv_bank`` each own a quarter of K. A bank keeps its
+weights in two ping-pong SRAM halves and forms one FP32 partial per row. The
+top ``gemv_top`` buffers the activations, routes the fills, runs the
+sequencer, adds the four partials, applies the token scale and streams BF16
+results. Figures in this plan are at SS, 0.63 V, 100 C unless stated.
+
+===================  ========================================================
+item                 names
+===================  ========================================================
+levels               ``gemv_bank`` (four instances), ``gemv_top``
+clocks               ``clk`` (core, 888.8 ps) and ``pclk`` (APB, 5 ns,
+                     asynchronous to clk)
+resets               ``rst_n`` and ``presetn``, both active low and asserted
+                     asynchronously
+modes                func, and shift (``scan_en`` high, both clocks at 10 ns)
+top port prefixes    ``fill_``, ``act_``, ``res_``, ``apb_``, ``irq``,
+                     ``scan_``
+bank port prefixes   ``fill_``, ``step_``, ``act_``, ``part_``, ``status_``,
+                     ``scan_``
+revisions            base (64-code groups) and final (32-code groups in
+                     256-code super-blocks)
+===================  ========================================================
+
+Function
+--------
+
+The host programs K, N and the token count over APB and starts a
+projection. For each token the engine takes K INT8 activations and the FP32
+token scale ``s_tok`` on ``act_``. W is N x K and arrives on ``fill_`` as
+unsigned 4-bit codes with scale data for each group of codes along K. The
+engine returns N BF16 results per token on ``res_``, two rows per 32-bit
+beat. Ports, registers and the order of results are specified in
+Powellite-GEMV interface.
+
+Weight formats
+~~~~~~~~~~~~~~
+
+===============  ==============================  ==============================
+item             base                            final
+===============  ==============================  ==============================
+group            64 codes                        32 codes, eight to a 256-code
+                                                 super-block
+per group        BF16 scale, 4-bit zero point    6-bit scale sc, 6-bit min m
+per super-block  none                            BF16 scale d, BF16 min dmin
+weight           scale x (q - zp)                d x sc x q - dmin x m
+scale words      one per row and group, scale    four per row and super-block,
+                 in bits 15:0 and zp in bits     {dmin, d} and then the eight
+                 19:16, other bits zero          (sc, m) pairs in three words
+K                multiple of 256, up to 4096     multiple of 1024, up to 4096
+===============  ==============================  ==============================
+
+Both formats use one 32-bit scale word per row and 64 codes. The scale
+SRAMs, the fill beats and the bank ports are therefore the same in both
+revisions, and only the bank's correction path differs.
+
+N is a multiple of 8, the rows of one tile.
+
+In the final revision each bank's quarter of K must hold whole
+super-blocks, so K is a multiple of 1024. A host pads any other K with zero
+codes and zero activations up to the next multiple of 1024. The padding
+adds nothing to the result, because a zero activation cancels both terms of
+the weight. It does cost fill beats, activation beats and compute cycles,
+in the ratio of the padded K to the true K. K = 1536 runs as 2048, with 4
+tiles per half-load instead of 5, and takes 4/3 of the fill traffic and
+time.
+
 Arithmetic
 ----------
 
@@ -59,3 +131,545 @@ of a windowed sum:
 
 Then ``y = R32(S x s_tok)`` with s_tok decoded as above, and the result is
 ``R16(y)``.
+
+Fill
+----
+
+Bank storage
+~~~~~~~~~~~~
+
+Each bank has two halves, H0 and H1. A half is four ``fakeram_256x64`` for
+the weights and one ``fakeram7_256x32`` for the scale words. SRAM s of a
+half holds rows 2s and 2s+1, eight codes each, so one address across the
+four SRAMs is a 256-bit word of 8 rows by 8 codes. A half holds 256 words
+(16,384 codes) and 256 scale words. While the engine reads one half, the
+fill port writes the other.
+
+A tile is 8 rows of W over all of K. In each bank a tile takes K/4 codes per
+row, which is K/32 words and K/32 scale words.
+
+Half-loads
+~~~~~~~~~~
+
+A half-load is what one half of each bank holds at a time.
+
+=======================  ====================================================
+quantity                 value
+=======================  ====================================================
+tiles T                  floor(8192 / K), fewer in the last half-load of a
+                         projection
+weight beats per bank    T x K/64
+scale beats per bank     ceil(T x K/512), the last one possibly half used
+=======================  ====================================================
+
+=====  ==  =====================  ====================
+K      T   weight beats per bank  scale beats per bank
+=====  ==  =====================  ====================
+256    32  128                    16
+768    10  120                    15
+1024   8   128                    16
+2048   4   128                    16
+2304   3   108                    14 (13.5 used)
+3072   2   96                     12
+4096   2   128                    16
+=====  ==  =====================  ====================
+
+Most legal K do not divide 8192, so the floor and the ceiling matter. At
+K = 768 a half holds 10 tiles and leaves 16 words unused. At K = 2304 the
+last scale beat carries 8 words of data and the rest of it is ignored.
+
+Beats
+~~~~~
+
+A weight beat carries two words and is written into the filling half over
+two cycles. A scale beat carries 16 scale words and is written over 16
+cycles. Each bank has one holding register of each kind, so a single bank
+takes at most one weight beat per two cycles. The port reaches one beat
+per cycle when the DMA interleaves the four banks and sends each bank one
+scale beat per eight weight beats, the ratio of a full half-load (128 to
+16). ``fill_addr`` is the beat index of its kind within the half-load. The
+engine, not the DMA, chooses the half.
+
+Completion and release
+~~~~~~~~~~~~~~~~~~~~~~
+
+A half-load is complete in a bank when all its beats have been counted and
+both holding registers have drained. The count alone is not enough, because
+the SRAMs are single-port. The last scale beat is still being written for 16
+cycles after it is taken, and a read of the newly completed half may not
+meet a pending write. The engine starts the first read of a half-load only
+when it is complete in all four banks.
+
+A half is freed only after the last scale read of its last token pass. The
+step that releases a half is its last weight read, but the correction lane
+reads that group's scale words several cycles later. A scale beat written
+into the half at release would overwrite words that are still needed.
+
+Order of half-loads
+~~~~~~~~~~~~~~~~~~~
+
+Every beat of half-load h, for all four banks, must come before any beat of
+half-load h+1. Within a half-load the order of banks, kinds and addresses is
+free.
+
+The rule is needed because the fill port is one in-order channel. Take a
+DMA that sends all of bank 0's weights and then all of bank 1's. Bank 0
+fills H0 with half-load 0 and H1 with half-load 1, and its first beat of
+half-load 2 then waits at the port for H0. H0 is freed only after the engine
+has computed half-load 0, which needs the half-load 0 beats of banks 1 to 3.
+Those are queued behind the waiting beat, so the port stays blocked,
+although each bank received its beats in a legal order.
+
+Pipeline and latency
+--------------------
+
+The NPU scheduler assumes at most 23 cycles from a tile's last weight read
+to its first result beat, with ``res_tready`` high. We plan 21 cycles in the
+base revision and 22 in the final one. The tables below are the budget that
+the RTL follows, counted in clock edges from the edge of the tile's last
+weight read (edge 0). A stage that needs more time must take its cycle from
+another stage.
+
+Bank stages
+~~~~~~~~~~~
+
+====  ======================================  ================================
+edge  base                                    final
+====  ======================================  ================================
+0     SRAM read of the active half            same
+1     weight register beside the macro pins,  same
+      half select
+2     64 lookups (8 rows x 4 bit-planes x 2   same
+      tables of 16 subset sums, 10 bits
+      each), first adder level
+3     row adder tree and per-row group        same, for 32-code groups
+      accumulator (one-cycle loop, 19 bits),
+      group activation sum from entry 15 of
+      both tables
+4     correction lane at the north end,       two lanes, ``sc x dot`` and
+      ``acc - zp x asum``                     ``m x asum`` into the
+                                              super-block sums S1 and S2
+5     integer to FP32                         S1 and S2 to FP32
+6, 7  times the BF16 scale                    ``d x S1`` and ``dmin x S2`` in
+                                              parallel
+8, 9  FP32 accumulate per row                 three-operand accumulate
+                                              ``acc + d x S1 - dmin x S2``
+                                              over edges 8 to 10
+10    row 0 partial in the ``part_data``      edge 11
+      register
+====  ======================================  ================================
+
+The tables are built a cycle ahead from the 64-bit activation word. The SRAM
+read takes 218 ps typical, which we derate by 10% to 240 ps because the
+macro has only a typical view. Rows 1 to 7 of a tile leave on the cycles
+after row 0.
+
+The base correction lane serves the eight rows in turn, one per cycle,
+which matches one 64-code group per row in eight cycles. The final
+revision closes a 32-code group for all eight rows every four cycles, so its
+integer step has two lanes, each with both products, and serves two rows
+per cycle. Its FP step runs once per row and super-block.
+
+Top stages
+~~~~~~~~~~
+
+The top's budget is 11 edges from row 0's partial at the bank pins.
+
+=================  =============================================================
+edge (base)        stage
+=================  =============================================================
+11                 input register for the four partials
+12, 13, 14         four-operand FP32 add with a single rounding
+15, 16             times ``s_tok``
+17                 row 0 rounded to BF16
+18                 row 1 rounded and paired with row 0 into one beat
+19                 result FIFO
+20                 transport register toward the west column
+21                 output register, first ``res_`` beat valid
+=================  =============================================================
+
+In the final revision each top edge is one later and the first beat is
+valid after edge 22. The pairing costs an edge because row 1 leaves the bank
+one cycle after row 0.
+
+Throughput
+----------
+
+On resident weights the four banks apply 256 codes per cycle (4 banks x 8
+rows x 8 codes), with no bubble between passes, tokens, tiles or halves.
+
+Streamed weights cost 4.5 bits per code, 4 for the code and 0.5 for the
+32-bit scale word of each 64 codes. A half-load is 4 x (128 + 16) = 576
+beats and computes two tokens in 2 x 256 = 512 cycles. With the port at one
+beat per cycle a streamed projection is limited by the fill, at
+2 x 65,536 / 576 = 227.6 codes per cycle.
+
+==============================  ==================  ============
+figure                          plan                goal
+==============================  ==================  ============
+bench_codes_per_cycle           256                 at least 256
+bench_stream_codes_per_cycle    227.6               at least 227.0
+bench_max_latency_cycles        21 (final 22)       at most 23
+==============================  ==================  ============
+
+A half-load holds 65,536 codes, 16 rows at K = 4096, so a 4096 x 4096
+projection never fits and always streams. It takes 256 half-loads of 576
+beats for two tokens, 73,728 cycles per token, and the activation load adds
+512 cycles per token. The compute rate alone would give 65,536. We keep this
+as a listed miss of 12.5% (13.3% with the activation load). Its cause is the
+port width. At 512 bits per cycle and 4.5 bits per code the port carries
+113.8 codes per cycle, and two tokens per resident tile make 227.6. A
+576-bit port or a third token per tile would close it, and neither is in the
+block's interface.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank outline follows from 44% starting utilization.
+
+===============================================  ==========
+item                                             area (um2)
+===============================================  ==========
+8 x ``fakeram_256x64`` (16.72 x 42.0 um)         5,618
+2 x ``fakeram7_256x32`` (8.36 x 42.0 um)         702
+cells, 25,000 at about 0.15 um2 (estimate)       3,800
+total                                            10,120
+outline at 44%                                   23,000
+===============================================  ==========
+
+The height is set by the macro columns. A column stacks one half's scale
+SRAM and its four weight SRAMs without gaps, 5 x 42.0 = 210 um, from the
+north edge of a core that sits 1.08 um (four rows) inside the outline. The
+bank is therefore about 215 um high and 23,000 / 215 = 107 um wide. The cell area is an estimate until the first
+synthesis, which fixes the outline. The outline and all pins are frozen at
+RTL freeze.
+
+=============  ===========  ===================================================
+region         orientation  contents
+=============  ===========  ===================================================
+west column    MY           H0, scale SRAM at the north end and weight SRAMs 0
+                            to 3 below it, pins facing east
+east column    R0           H1 in the same order, pins facing west
+centre         none         about 67 um wide (107 - 2 x 1.08 - 2 x 16.72,
+                            less 2 um of keep-out on each pin side)
+=============  ===========  ===================================================
+
+The north end of the centre holds the input registers, the fill holding
+registers, the tables, the correction lane and the ``part_data`` register,
+beside the scale SRAMs that the lane reads. Below it are four row-pair
+slices. Slice s sits between weight SRAM s of H0 and of H1, at their height,
+and holds the weight registers, lookups, row trees and group accumulators of
+rows 2s and 2s+1. The weight bits thus only travel sideways from the macro
+pins. The table bits run south through the centre to all four slices, and
+the group sums run north to the correction lane.
+
+All signal pins are on the north edge, on M3 and M5, within the span of the
+centre, and ``clk`` is at the middle of the edge. The supply pins are the M6
+straps. The bank routes on M1 to M6.
+
+Top
+~~~
+
+The top is about 500 x 260 um (1.9:1).
+
+* West column, 23 um wide: the four activation SRAMs (``fakeram_256x64``,
+  MY, pins facing east) stacked in the middle, the stream registers at the
+  north end beside the ``act_`` and ``res_`` pins, APB and CDC at the south
+  end beside the ``apb_`` and ``irq`` pins. SRAM j holds bank j's quarter of
+  both token slots.
+* A 12 um channel, then the four banks at R0 in a row with 12 um channels
+  between them. The width is 23 + 12 + 4 x 107 + 3 x 12 = 499 um.
+* North strip, about 40 um high, above the banks: the fill pins and skid
+  register, the 512-bit fill bus to the four banks' north edges, the
+  sequencer, the reduction near the middle and the result path to the west.
+* The height is 215 um of bank, 40 um of strip and about 5 um of edge
+  margin.
+
+Over the banks the top routes only on M7, which is vertical, so the strip's
+height is set by horizontal tracks rather than by cell area. The busiest cut
+is between banks 0 and 1.
+
+=============================================  ==========
+wires between banks 0 and 1                    count
+=============================================  ==========
+fill bus to bank 0                             522
+activations to banks 1 to 3                    192
+partials, results, control and scan            about 116
+total                                          about 830
+=============================================  ==========
+
+=====  ==========  =========  =============================================
+layer  pitch (um)  tracks/um  counted
+=====  ==========  =========  =============================================
+M2     0.036       27.8       half, the rest is taken by cell pins and rails
+M4     0.048       20.8       all
+M6     0.064       15.6       all, the strip has no M6 supply straps
+=====  ==========  =========  =============================================
+
+This gives 50.3 tracks per um, or 37.8 after the global router's 25%
+capacity adjustment. We keep the through wires to at most 60% of the
+adjusted tracks so that the strip's logic can route beside them, which
+needs 830 / 0.6 / 37.8 = 36.6 um. At 40 um the through wires take 55% of
+1,510 tracks. A 25 um strip would need 88%. The top's first global route
+confirms the height with its overflow and congestion map. It has not been
+run yet.
+
+Pins
+~~~~
+
+====================================  =====  ======  ===========================
+pins                                  edge   layers  position
+====================================  =====  ======  ===========================
+``fill_``                             north  M3, M5  middle, above the skid
+                                                     register
+``clk``, ``rst_n``                    north  M5      above the channel between
+                                                     banks 1 and 2 (x about
+                                                     267 um)
+``scan_in[7:0]``, ``scan_out[7:0]``   north  M5      above the bank that the
+                                                     chain crosses
+``act_``, ``res_``                    west   M4, M6  north end, beside the
+                                                     stream registers
+``apb_``, ``irq``, ``pclk``,          south  M3, M5  west end, below APB and
+``presetn``                                          CDC
+``scan_en``, ``scan_in[8]``,          south  M5      beside the APB pins
+``scan_out[8]``
+====================================  =====  ======  ===========================
+
+The clock pin sits 17 um east of the middle of the north edge so that the
+H-tree to the four bank clock pins is symmetric. The supply pins are the M7
+straps.
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+The SRAMs have their signal pins on one vertical edge, on M4, and horizontal
+M4 supply stripes across the macro. Only R0, MY, MX and R180 keep them
+horizontal. Rotated by 90 degrees, pins and stripes would run across M4's
+preferred direction and the pins would face north or south. The floorplan
+uses MY where pins face east and R0 where they face west. MX and R180 are
+legal but unused in the first cut.
+
+Clocking
+--------
+
+Each level has one clock tree. The top's tree starts at the ``clk`` pin and
+runs as an H-tree through the strip to the four bank clock pins. It also
+feeds the top's registers and SRAMs, which are balanced to the banks'
+internal latency. SRAM clock pins are sinks of the register tree, not of a
+separate macro tree, so the 44 SRAM clock pins (10 per bank and 4 in the
+top) add no tree level.
+
+The insertion delay is at most 595 ps to the latest register or SRAM clock
+pin, at SS with the 5% late derate. That leaves 595 / 1.05 = 567 ps
+underated, which we share out as follows.
+
+=======================================  ===========
+segment (SS, underated)                  budget (ps)
+=======================================  ===========
+top, ``clk`` pin to each bank clock pin  280
+bank, clock pin to its latest sink       285
+margin                                   2
+=======================================  ===========
+
+Skew is at most 100 ps over both levels, and we aim for 30 ps within a bank.
+Our flat insertion and skew script measures both on the routed levels at SS
+with derates. It has not been run yet.
+
+``pclk`` reaches only the APB registers, the pclk ends of the handshake
+synchronizers and the ``irq`` register, all at the south end of the west
+column. Its small tree starts at the ``pclk`` pin on the south edge and is
+not balanced to clk, because the two clocks are asynchronous.
+
+In shift mode both clocks run at 10 ns (100 MHz) through the same trees.
+
+Bank port budgets
+-----------------
+
+The bank's signal ports connect only to the top's north strip. Every input is
+registered at the bank's north edge and driven from a register in the strip,
+and every output leaves a register at the bank's pins and is captured in the
+strip. Each port is therefore one register-to-register path that crosses the
+level boundary, and we split the 863.8 ps left of the 888.8 ps period after
+the 25 ps setup uncertainty between the two levels.
+
+The pieces below are estimates from OpenSTA on a small path of DFFHQNx2 and
+BUFx4 cells at SS LVT with the 5% late derate, with the wire as lumped load
+and Elmore delay of M5 at 19.3 ohm/um and 0.17 fF/um. The longest wire in the strip
+runs from its middle to the far end of bank 0 or bank 3, about 260 um, which
+the top repeats in three segments of BUFx4. The top's share includes 100 ps
+for its clock arrival against the bank's mean, the whole skew allowed over both
+levels, and the bank's share 30 ps for its own spread.
+
+=====================================  ============  ============
+piece (ps)                             bank input    bank output
+=====================================  ============  ============
+launch register, clock to output       74 (top)      98 (bank)
+three repeated segments, 260 um        280 (top)     280 (top)
+last repeater, the SDC driving cell    51 (bank)
+setup of the capturing register        18 (bank)     18 (top)
+clock arrival, top + bank              100 + 30      100 + 30
+top's share                            454           398
+bank's share                           99            128
+=====================================  ============  ============
+
+That leaves 311 ps of the 863.8 ps unused on an input and 338 ps on an
+output. We give each level about half of it, and round to one budget for
+every bank port:
+
+=====  =================  ================  =================
+mode   port delay (max)   port delay (min)  bank keeps
+=====  =================  ================  =================
+func   600 ps             0                 263.8 ps
+shift  4000 ps            0                 5975 ps
+=====  =================  ================  =================
+
+The top then has 146 ps of margin on a bank input and 202 ps on a bank
+output, and the bank 165 ps and 136 ps. Note that the bank's outputs are timed
+with 8 fF of load, which is a BUFx4 input and about 40 um of M5, so the top
+must place its first repeater within 40 um of every bank pin. The minimum
+delays of 0 make the bank hold-safe on its own, and the top's real minimum of
+a clock-to-output and a repeater is left as margin. In shift mode the bank's
+chains are segments of the top's, so its ports get the top's 4000 ps of the
+10 ns period.
+
+Resets
+------
+
+Each domain has a reset synchronizer (``gemv_reset_sync``), which asserts
+asynchronously and releases on the second clock edge. The logic behind it
+resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
+The core reset reaches the four banks through a registered tree in the
+strip, and each bank registers its ``rst_n`` at its north edge like its
+other inputs.
+
+Each domain's reset also reaches the other domain through a plain two-flop
+synchronizer (``gemv_level_sync``) and clears that domain's end of each
+handshake. Neither reset alone can then leave a request standing on one side
+that the other side later takes as a START. The start handshake is
+four-phase, with request and acknowledge both returning to zero, and has no
+edge detector that an asynchronous reset could trip.
+
+The core copies K, N and the token count into clk registers when the
+synchronized start arrives, so an APB write or a ``presetn`` during a
+projection changes nothing that runs. What each reset clears, what a reset
+of one domain alone does and the minimum length of each reset are given in
+Powellite-GEMV interface, section Resets.
+
+Power and IR drop
+-----------------
+
+===================  ==========  =========================
+macro                power (mW)  count
+===================  ==========  =========================
+``fakeram_256x64``   3.0         8 per bank, 4 in the top
+``fakeram7_256x32``  1.6         2 per bank
+===================  ==========  =========================
+
+The macros take 27.2 mW per bank and 12 mW in the top, 120.8 mW in all. To
+size the grid we assume about 10 mW of logic per bank, which makes about
+59 mA per bank at 0.63 V. This stays an estimate until the workload run
+gives the activity for a power run.
+
+The bank's grid hangs from the top's M7 straps, so the two drops add. We
+share the 2% limit as 0.6% in the bank (3.8 mV at 0.63 V) and 1.4% in the
+top (8.8 mV).
+
+=====  ======  ===  ===============================  ==========================
+level  layer   dir  width and pitch                  role
+=====  ======  ===  ===============================  ==========================
+bank   M1, M2  H    0.018 um rails on the cell rows  cell supply
+bank   M5      V    0.12 um, a VDD and VSS pair      over the cells and over
+                    at 4.32 um pitch                 every macro, tied to the
+                                                     macros' M4 stripes
+bank   M6      H    0.288 um, a pair at 8.64 um      straps, the bank's supply
+                                                     pins
+top    M1, M2  H    0.018 um rails on the cell rows  cell supply in the strip
+                                                     and west column
+top    M5      V    0.12 um, a pair at 4.32 um       strip and west column,
+                                                     over the activation SRAMs
+top    M7      V    0.576 um, a pair at 10.8 um      cross the banks' M6 pins,
+                                                     the top's supply pins
+=====  ======  ===  ===============================  ==========================
+
+The NPU feeds the top where its M8 straps cross the M7 straps. The top leaves
+out M6 straps to keep M6 free for the strip's through wires, and its M5
+straps reach M7 through stacked vias.
+
+A hand estimate, with straps fed at both ends and the current density of
+the macros (6.8 uA/um2) in the bank, gives about 1.1 mV on M5 and 1.1 mV on
+M6 against 3.8 mV. With the bank's average density (2.6 uA/um2) and M8
+straps at a 40 um pitch, the M7 straps drop about 3.9 mV against 8.8 mV. The
+layer resistances are the kit's. The sign-off IR check replaces these
+figures and has not been run yet.
+
+Scan
+----
+
+Our odb script replaces the flops with SDFH scan flops after placement
+and stitches the chains by location.
+
+=======  =====  ============================================================
+chain    clock  path
+=======  =====  ============================================================
+0 to 7   clk    ``scan_in[i]``, part of the top's clk flops, chain i mod 2
+                of bank i/2, ``scan_out[i]``
+8        pclk   the top's pclk flops
+=======  =====  ============================================================
+
+Each bank has two chains of about half its flops each, and the top's clk
+flops are split evenly over the eight clk chains. The clock gates (ICGx1
+behind ``gemv_clock_gate``) take ``scan_en`` on SE, so that gated flops
+shift. The reset synchronizer flops have an asynchronous reset and stay out
+of the chains. Shift runs at 100 MHz, and each scan port has 4.0 ns of the
+10 ns period in each direction.
+
+Threshold voltage
+-----------------
+
+At most 32% of the cells may be SLVT. Synthesis maps to RVT cells, and
+timing repair may swap to LVT and SLVT. A script of ours counts the SLVT
+cells of each level on its routed netlist.
+
+Final revision
+--------------
+
+The final revision changes only the bank's correction path. It is checked
+here against the frozen bank interface and outline.
+
+* Pins: the same ``fill_``, ``step_``, ``act_``, ``part_`` and ``status_``
+  ports. With one scale word per row per 64 codes, the fill beats and the
+  scale addressing stay as in the base revision. Word i of a row's
+  super-block sb takes the address of the base revision's 64-code group
+  4 x sb + i.
+* Scale reads: the active half's scale SRAM is read once per cycle in both
+  revisions, eight words per 64-code group in the base and 32 words per
+  super-block in the final. The final bank reads a super-block's (sc, m)
+  words first and its {dmin, d} words last, so that each pair arrives
+  before its 32-code group closes.
+* Lane rate: a 32-code group closes for all eight rows every four cycles, so
+  the integer step has two lanes for two rows per cycle, each with both
+  products. The FP step runs once per row and super-block.
+* Latency: 11 cycles in the bank, one more than the base, so 22 in all
+  against 23.
+* Area: about 8% more logic (27,000 cells), which is 45% utilization in the
+  base outline.
+
+Rows per bank
+-------------
+
+We plan ROWS = 8, and the requirements accept 6 to 10 with the SRAMs and the
+throughput following. Another value changes more than the SRAM count
+(ROWS/2 per half), and reopens these parts of the plan:
+
+* Beat packing: a word is 32 x ROWS bits, so a 512-bit beat holds 1.6 words
+  at ROWS = 10 and 2.67 at ROWS = 6.
+* Scale store: a half needs 32 x ROWS scale words, 320 at ROWS = 10, which
+  takes two ``fakeram7_256x32`` per half.
+* Lane rate: the correction lane must serve ROWS/8 rows per cycle (1.25 at
+  ROWS = 10), twice that in the final revision.
+
+The first synthesis cell count is recorded with the ROWS decision. It has
+not been run yet.
