@@ -1,0 +1,86 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+# One tool at a time keeps the flow within its thread count.
+.NOTPARALLEL:
+
+THREADS ?= 6
+BUILD := build
+export TMPDIR := /tmp
+export THREADS
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys -c
+STAMP := python3 scripts/stage_hash.py
+RUN := scripts/run_stage.sh
+
+# INPUTS
+rtl_gemv_bank := $(sort $(wildcard rtl/common/*.sv rtl/bank/*.sv))
+rtl_gemv_top := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/bank/*.sv))
+
+# The committed constraints win, a private copy under build/flow stands in until they exist.
+sdc = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/flow/$(1).func.sdc)
+
+common_inputs = flow/kit.tcl flow/$(1)/settings.tcl
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+
+bank_views := $(BUILD)/gemv_bank/gemv_bank.lef $(BUILD)/gemv_bank/gemv_bank.lib
+block_inputs_gemv_bank :=
+block_inputs_gemv_top := $(bank_views)
+
+# STAGES
+# Each stage reads the checkpoint of the one before. Scan chains will be
+# stitched in the stitch stage, once global placement has fixed the order.
+stages := floorplan pdn tapcell scan gplace stitch place
+previous_floorplan := synth.v
+previous_pdn := floorplan.odb
+previous_tapcell := pdn.odb
+previous_scan := tapcell.odb
+previous_gplace := scan.odb
+previous_stitch := gplace.odb
+previous_place := stitch.odb
+previous_groute := place.odb
+previous_abstract := place.odb
+
+define synth_rules
+$(BUILD)/$(1)/synth.sha: FORCE
+	@mkdir -p $(BUILD)/$(1)
+	@$(STAMP) $$@ flow/synth.tcl flow/abc.script $(call common_inputs,$(1)) $(rtl_$(1))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	@RTL_FILES="$(rtl_$(1))" $(RUN) $(1) synth $(YOSYS) flow/synth.tcl
+endef
+
+# $(1) level, $(2) stage, $(3) output
+define openroad_rules
+$(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(previous_$(2)) $(block_inputs_$(1))
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(previous_$(2)) $(call stage_script,$(1),$(2)) flow/open.tcl \
+	  $(call common_inputs,$(1)) $(call sdc,$(1)) $(block_inputs_$(1))
+
+$(3): $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(previous_$(2)) $(block_inputs_$(1))
+	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) $(call stage_script,$(1),$(2))
+endef
+
+$(foreach level,gemv_bank gemv_top,$(eval $(call synth_rules,$(level))))
+$(foreach level,gemv_bank gemv_top,$(foreach stage,$(stages),\
+  $(eval $(call openroad_rules,$(level),$(stage),$(BUILD)/$(level)/$(stage).odb))))
+$(eval $(call openroad_rules,gemv_top,groute,$(BUILD)/gemv_top/groute.odb))
+$(eval $(call openroad_rules,gemv_bank,abstract,$(bank_views)))
+
+# TARGETS
+bank-synth: $(BUILD)/gemv_bank/synth.v
+top-synth: $(BUILD)/gemv_top/synth.v
+$(foreach stage,$(stages),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
+$(foreach stage,$(stages),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
+bank-abstract: $(bank_views)
+top-groute: $(BUILD)/gemv_top/groute.odb
+
+synth: bank-synth top-synth
+place: bank-place top-place
+ci-flow: bank-gplace
+
+clean-flow:
+	rm -rf $(BUILD)/gemv_bank $(BUILD)/gemv_top
+
+FORCE:
+.PHONY: FORCE synth place ci-flow clean-flow bank-synth top-synth bank-abstract top-groute \
+  $(addprefix bank-,$(stages)) $(addprefix top-,$(stages))

@@ -1,0 +1,60 @@
+CI_THREADS ?= 2
+CI_PYTHON ?= python3
+CI_CHECKS ?= lock,design,bench,mutants
+CI_LOGS := $(BUILD)/ci
+CI_OPENROAD := openroad -no_init -no_splash -exit -threads $(CI_THREADS)
+ci_steps := top-bench bank-bench bank-flow bank-early top-early model floorplan floorplan-fault
+
+# Every step runs, even after a failure, and its log stays under build/ci.
+ci:
+	@mkdir -p $(CI_LOGS)
+	@passed=0; failed=0; \
+	for step in $(ci_steps); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); tail -n 25 $(CI_LOGS)/$$step.log; \
+	  fi; \
+	  echo "$$result $$step $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF ON THE SOURCES
+ci-top-bench:
+	signoff run signoff/gemv_top.toml --only $(CI_CHECKS)
+
+ci-bank-bench:
+	signoff run signoff/gemv_bank.toml --only $(CI_CHECKS)
+
+# FLOW AND EARLY SIGN-OFF
+ci-bank-flow:
+	$(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS)
+
+ci-bank-early:
+	signoff run signoff/gemv_bank.toml --early $(BUILD)/gemv_bank/gplace.odb
+
+ci-top-early:
+	$(MAKE) --no-print-directory top-synth THREADS=$(CI_THREADS)
+	signoff run signoff/gemv_top.toml --early $(BUILD)/gemv_top/synth.v
+
+# MODEL
+ci-model:
+	$(CI_PYTHON) -m pytest -q model
+
+# FLOORPLAN AND SCAN
+ci-floorplan:
+	LEVEL=gemv_bank ODB=$(BUILD)/gemv_bank/gplace.odb $(CI_OPENROAD) scripts/check_floorplan.tcl
+
+# The planted faults in tests/cases/floorplan_bad must fail their own items.
+ci-floorplan-fault:
+	mkdir -p $(CI_LOGS)
+	! LEVEL=gemv_bank ODB=$(BUILD)/gemv_bank/gplace.odb \
+	  SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	  SDC_FILES=tests/cases/floorplan_bad/gemv_bank.func.sdc \
+	  $(CI_OPENROAD) scripts/check_floorplan.tcl > $(CI_LOGS)/floorplan_bad.txt 2>&1
+	grep "^FAIL  layers" $(CI_LOGS)/floorplan_bad.txt
+	grep "^FAIL  sdc_func" $(CI_LOGS)/floorplan_bad.txt
+
+.PHONY: ci $(addprefix ci-,$(ci_steps))
