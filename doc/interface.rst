@@ -227,8 +227,9 @@ Timing that the testbench measures
   base revision, 22 in the final revision).
 * When the engine waits for a half-load, its first weight read comes
   exactly FILL_TO_READ_W cycles after the edge that took the half-load's
-  last beat if that beat was a weight beat, and FILL_TO_READ_S cycles after
-  it if it was a scale beat. The last read of the first tile of that
+  last beat if that beat was a weight beat and the half-load's last scale
+  beat came at least 14 cycles before it, and FILL_TO_READ_S cycles after
+  the last scale beat otherwise. The last read of the first tile of that
   half-load follows K/32 - 1 cycles later. Both offsets are given in the
   table below and checked by an assertion in the RTL.
 
@@ -329,6 +330,20 @@ status_full[1:0]    out  half h is complete and not yet freed
 * ``step_saddr`` is driven on every step, although the base revision uses it
   only with ``step_group_last``. The final revision reads a super-block's
   scale words from its first step on, before its first 32-code group closes.
-* ``status_full[h]`` falls at most 16 cycles after the step with
-  ``step_release`` was at the pins. The top looks at a half's flag only
-  after it has used the other half, so it never sees a stale 1.
+* ``status_full[h]`` falls 10 cycles after the step with ``step_release``
+  was at the pins. The top looks at a half's flag only after it has used
+  the other half, so it never sees a stale 1. ``step_release`` comes only
+  with ``step_group_last``, and group ends are at least 8 steps apart.
+* ``fill_wbeats`` and ``fill_sbeats`` are sampled with every beat and hold
+  the counts of the half-load that the beat at the pins belongs to.
+* The bank takes a weight beat at most every second cycle and a scale beat
+  at most every 18th cycle. After the beat that completes a half-load's
+  counts, the first beat of the next half-load can be taken three edges
+  later at the earliest, and the first beat of a projection in the cycle
+  after ``step_begin``.
+* ``status_full[h]`` rises at the edge of the half-load's last SRAM write:
+  2 edges after the edge that took a last weight beat, 16 after a last
+  scale beat, and not before the other holding register has drained.
+* The bank registers ``rst_n`` at its pin like every other input, so its
+  logic enters and leaves reset one edge after the pin.
+* ``part_data`` is 0 while ``part_valid`` is low.
