@@ -67,6 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=fillrate",
       "+test=shapes",
       "+test=halfload",
       "+test=backpressure",

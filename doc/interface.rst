@@ -106,7 +106,9 @@ irq                out  STATUS.DONE and CTRL.IRQ_EN, from a pclk register
 =================  ===  ==============================================
 
 ``apb_prdata`` is 0 outside the access phase of a read. Every transfer has
-no wait state once presetn has been released.
+no wait state once presetn has been released. ``apb_pready`` rises with the
+third pclk edge after presetn is released, and ``irq`` is low from the first
+pclk edge after presetn is asserted.
 
 Scan
 ~~~~
@@ -151,8 +153,12 @@ All fields reset to 0 with presetn (so K = 256, N = 8, one token).
   copies them when it takes the start, so the running projection never sees
   a change.
 * DONE is set when the core reports the end of the projection that this
-  APB side started. A write of 1 to DONE in the same cycle as the setting
-  leaves DONE set.
+  APB side started, within 8 pclk cycles of the clk edge that took the last
+  result beat. A write of 1 to DONE in the same cycle as the setting leaves
+  DONE set. START does not change DONE, so software clears DONE before
+  START.
+* A start that arrives after a presetn copies the registers at their reset
+  values.
 * BUSY is 1 from the START write until DONE is set, and also while the core
   still reports a projection in progress (after a presetn alone, see
   Resets).
@@ -223,13 +229,17 @@ Timing that the testbench measures
 
 * The latency of a tile is counted from the clock edge of its last weight
   read to the edge at which its first result beat is first valid on
-  ``res_``, with ``res_tready`` high. It is at most 23 cycles (21 in the
+  ``res_`` (the edge after which ``res_tvalid`` is high), with
+  ``res_tready`` high. It is at most 23 cycles (21 in the
   base revision, 22 in the final revision).
 * When the engine waits for a half-load, its first weight read comes
   exactly FILL_TO_READ_W cycles after the edge that took the half-load's
   last beat if that beat was a weight beat and the half-load's last scale
   beat came at least 14 cycles before it, and FILL_TO_READ_S cycles after
-  the last scale beat otherwise. The last read of the first tile of that
+  the last scale beat otherwise. In general the first read comes at the
+  later of E_W + FILL_TO_READ_W and E_S + FILL_TO_READ_S, where E_W and E_S
+  are the edges that took the half-load's last weight beat and last scale
+  beat over all four banks. The last read of the first tile of that
   half-load follows K/32 - 1 cycles later. Both offsets are given in the
   table below and checked by an assertion in the RTL.
 

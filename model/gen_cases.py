@@ -70,6 +70,38 @@ def cancel_row(rng, k, groups_left=0):
     return codes, scales, zero_points
 
 
+def depth_row(rng, k, window):
+    # Cancellation of graded depth, so that the normalizing shift after an
+    # addition takes many values. With window set, banks 0 and 1 cancel
+    # exactly and banks 2 and 3 enter the four-operand sum far below them.
+    # Otherwise group 1 of each bank nearly cancels group 0, by one code or
+    # by one scale bit, and the later groups are small.
+    quarter = k // 4
+    per_bank = quarter // 64
+    codes, scales, zero_points = realistic_row(rng, k)
+    if window:
+        codes, scales, zero_points = cancel_row(rng, k)
+        for bank in (2, 3):
+            shift = rng.randint(0, 50)
+            for g in range(bank * per_bank, (bank + 1) * per_bank):
+                scales[g] = (scales[g] & 0x807F) | (((scales[g] >> 7 & 0xFF) - shift) << 7)
+        return codes, scales, zero_points
+    for bank in range(4):
+        first = bank * per_bank
+        codes[bank * quarter + 64:bank * quarter + 128] = codes[bank * quarter:bank * quarter + 64]
+        zero_points[first + 1] = zero_points[first]
+        scales[first + 1] = scales[first] ^ 0x8000
+        if rng.randint(0, 1):
+            position = bank * quarter + 64 + rng.randint(0, 63)
+            codes[position] = codes[position] + 1 if codes[position] < 15 else 14
+        elif rng.randint(0, 3):
+            scales[first + 1] ^= 1 << rng.randint(0, 6)
+        shift = rng.randint(0, 40)
+        for g in range(first + 2, first + per_bank):
+            scales[g] = (scales[g] & 0x807F) | (((scales[g] >> 7 & 0xFF) - shift) << 7)
+    return codes, scales, zero_points
+
+
 def corner_row(rng, k, style):
     if style == "realistic":
         return realistic_row(rng, k)
@@ -86,13 +118,18 @@ def corner_row(rng, k, style):
     if style == "flushed":
         codes, scales, zero_points = realistic_row(rng, k)
         return codes, [s & 0x807F for s in scales], zero_points
+    if style == "window_depth":
+        return depth_row(rng, k, True)
+    if style == "bank_depth":
+        return depth_row(rng, k, k < 512)
     if style == "zero_codes":
         codes, scales, zero_points = realistic_row(rng, k)
         return [0] * k, scales, [0] * len(zero_points)
     raise ValueError(style)
 
 
-CORNER_STYLES = ["realistic", "bits", "large", "small", "cancel", "near_cancel", "flushed", "zero_codes"]
+CORNER_STYLES = ["realistic", "bits", "large", "small", "cancel", "near_cancel", "flushed", "zero_codes",
+                 "window_depth", "bank_depth"]
 
 
 # CASE BUILDING
@@ -109,12 +146,17 @@ def build(seed, k, n, tokens, corner=False, token_scales=None):
         junk.append([rng.getrandbits(12) if corner else 0 for _ in range(k // 64)])
 
     activations = []
-    for _ in range(tokens):
+    for index in range(tokens):
         token = [realistic_activation(rng) for _ in range(k)]
         if corner:
             # repeat quarters 0 and 2 in 1 and 3 for the cancelling rows
             quarter = k // 4
-            token[:64] = [-128] * 64
+            if index == 0:
+                token[:64] = [-128] * 64
+            if quarter >= 128:
+                for bank in (0, 2):
+                    start = bank * quarter
+                    token[start + 64:start + 128] = token[start:start + 64]
             token[quarter:2 * quarter] = token[:quarter]
             token[3 * quarter:] = token[2 * quarter:3 * quarter]
         activations.append(token)
@@ -167,7 +209,7 @@ def case_list():
         ("k4096_n8_t2", dict(seed=6, k=4096, n=8, tokens=2)),
         ("k1024_n160_t2", dict(seed=7, k=1024, n=160, tokens=2)),
         ("k2048_n48_t2", dict(seed=8, k=2048, n=48, tokens=2)),
-        ("corner_k512_n32_t2", dict(seed=9, k=512, n=32, tokens=2, corner=True,
+        ("corner_k512_n80_t2", dict(seed=9, k=512, n=80, tokens=2, corner=True,
                                     token_scales=[0x3C812345, 0x5E9A0001])),
         ("corner_k256_n16_t2", dict(seed=10, k=256, n=16, tokens=2, corner=True,
                                     token_scales=[0x00400000, 0x7FC00000])),

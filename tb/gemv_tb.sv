@@ -284,6 +284,7 @@ module gemv_tb;
 
   fill_beat_t fill_plan [$];
   int half_order [MAX_HALVES] = '{default: 0};
+  int half_first_bank [MAX_HALVES] = '{default: 0};   // bank-by-bank orders start here
   int fill_gap_percent = 0;
   int fill_gap_max = 0;
 
@@ -327,7 +328,8 @@ module gemv_tb;
 
       flat.delete();
       if (order == ORDER_BANK_WEIGHT_FIRST || order == ORDER_BANK_SCALE_FIRST) begin
-        for (int b = 0; b < 4; b++) foreach (lane[b][i]) flat.push_back(lane[b][i]);
+        for (int b = 0; b < 4; b++) foreach (lane[(b + half_first_bank[h]) % 4][i])
+          flat.push_back(lane[(b + half_first_bank[h]) % 4][i]);
       end else begin
         for (int i = 0; i < lane[0].size(); i++)
           for (int b = 0; b < 4; b++) flat.push_back(lane[b][i]);
@@ -349,7 +351,7 @@ module gemv_tb;
   endtask
 
   // BENCH STATE SHARED BY BOTH DOMAINS
-  longint cycle = 0;                 // clk edges
+  longint cycle = 0;             // clk edges
   longint pclk_cycle = 0;
   longint progress_cycle = 0;
   logic [32:0] expected [$];     // {last, data}
@@ -359,19 +361,18 @@ module gemv_tb;
   logic [15:0] ntile_model = '0;
   logic        two_model = '0;
   logic        irq_en_model = '0;
-  int starts_taken = 0;              // START writes that the APB side accepted
-  longint start_cycle = 0;           // clk edge count at the last accepted START
-  int last_beats = 0;                // res_tlast beats taken
+  int starts_taken = 0;          // START writes that the APB side accepted
+  longint start_cycle = 0;       // clk edge of the last accepted START
 
   bit act_allowed = 0;
   bit fill_allowed = 0;
   bit act_run = 0;
   bit fill_run = 0;
-  bit act_overrun = 0;               // keep offering a beat after the last one
+  bit act_overrun = 0;           // keep offering a beat after the last one
   bit fill_overrun = 0;
-  bit noisy_idle = 0;                // junk on data buses while valid is low
+  bit noisy_idle = 0;            // junk on data buses while valid is low
   int act_gap_percent = 0;
-  bit act_extra_tlast = 0;           // act_tlast with a junk scale on early beats
+  bit act_extra_tlast = 0;       // act_tlast with a junk scale on early beats
   int sink_mode = 0;
 
   int act_pos = 0;
@@ -408,6 +409,7 @@ module gemv_tb;
   int apb_reset_clk_edges = 0;
   bit core_reset_seen = 0;
   int apb_since_release = 0;
+  int apb_ready_edges = 0;
 
   // CORE SIDE: SOURCES, SINK AND CHECKS
   always @(posedge clk) begin : core_side
@@ -415,7 +417,6 @@ module gemv_tb;
     bit in_reset;
     bit fill_took;
     bit act_took;
-    bit res_took;
     fill_beat_t beat;
     int h;
     int token;
@@ -462,7 +463,6 @@ module gemv_tb;
     if (act_tready && !act_allowed && rst_n) fail(G_ACT, "act_tready outside a projection's activation load");
 
     // RESULT SINK
-    res_took = 1'b0;
     if (res_tvalid && rst_n) begin
       checks[G_RESULT]++;
       if (res_prev_valid && !res_prev_ready && res_tdata != res_prev_data)
@@ -479,10 +479,8 @@ module gemv_tb;
           if (result_index == 0) first_result_cycle = cycle;
         end
         if (res_tready) begin
-          res_took = 1'b1;
           progress_cycle = cycle;
           if (expected[0][32]) begin
-            last_beats++;
             last_result_cycle = cycle;
             if (ap_state == AP_RUN) begin
               ap_state = AP_ENDING;
@@ -577,8 +575,8 @@ module gemv_tb;
       if (fill_pos < fill_plan.size()) begin
         beat = fill_plan[fill_pos];
         h = int'(beat.half);
-        if (h > 0 && half_taken[h - 1] != 4 * (half_wbeats[h - 1] + half_sbeats[h - 1]))
-          fail(G_BENCH, $sformatf("fill beat of half-load %0d before half-load %0d was complete", h, h - 1));
+        assert (h == 0 || half_taken[h - 1] == 4 * (half_wbeats[h - 1] + half_sbeats[h - 1]))
+          else fail(G_BENCH, $sformatf("fill beat of half-load %0d before half-load %0d was complete", h, h - 1));
         half_taken[h]++;
         if (beat.scale) half_last_scale[h] = cycle;
         else half_last_weight[h] = cycle;
@@ -745,12 +743,14 @@ module gemv_tb;
       apb_since_release = 0;
     end else if (!presetn) begin
       apb_since_release = 0;
+      apb_ready_edges = 0;
       checks[G_RESET]++;
       if (apb_pready) fail(G_RESET, "apb_pready during presetn");
       if (irq && apb_reset_pclk_edges > 1) fail(G_RESET, "irq during presetn");
     end else begin
       apb_since_release++;
       if (apb_since_release > APB_READY_GRACE && !apb_pready) fail(G_APB, "apb_pready low");
+      if (apb_pready && apb_ready_edges == 0) apb_ready_edges = apb_since_release;
     end
 
     // IRQ, ALLOWING ONE CYCLE FOR ITS REGISTER
@@ -831,8 +831,11 @@ module gemv_tb;
   endtask
 
   // PROJECTION STEPS
-  task automatic set_orders(int order);
-    for (int h = 0; h < MAX_HALVES; h++) half_order[h] = order;
+  task automatic set_orders(int order, int first_bank = 0);
+    for (int h = 0; h < MAX_HALVES; h++) begin
+      half_order[h] = order;
+      half_first_bank[h] = first_bank;
+    end
   endtask
 
   task automatic configure();
@@ -932,12 +935,15 @@ module gemv_tb;
       longint last_read;
       longint waited_since;
       int latency;
+      string kind;
       first_read = half_last_weight[h] + FILL_TO_READ_W;
       if (half_last_scale[h] + FILL_TO_READ_S > first_read) first_read = half_last_scale[h] + FILL_TO_READ_S;
       waited_since = h == 0 ? act_last_cycle + 64 : pass_first[p0 - 1];
       if (first_read < waited_since) continue;
       last_read = first_read + k_size / 32 - 1;
       latency = int'(pass_first[p0] - 1 - last_read);
+      kind = half_last_scale[h] > half_last_weight[h] ? "scale" : "weight";
+      $display("%s half-load %0d: engine waited for a last %s beat, latency %0d", case_name, h, kind, latency);
       latency_count++;
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
@@ -1080,7 +1086,7 @@ module gemv_tb;
 
   task automatic test_shapes();
     string names [6] = '{"k256_n8_t1", "k768_n96_t2", "k2304_n32_t2", "k4096_n8_t1", "k4096_n8_t2",
-                         "corner_k512_n32_t2"};
+                         "corner_k512_n80_t2"};
     sink_mode = SINK_READY;
     foreach (names[i]) begin
       set_orders(i % 2 == 0 ? ORDER_SCALE_LAST : ORDER_SCALE_FIRST);
@@ -1117,6 +1123,13 @@ module gemv_tb;
 
     set_orders(ORDER_BANK_WEIGHT_FIRST);
     run_projection("k2304_n32_t2", 1'b0, 1'b1);
+
+    // The bank that ends one half-load with its scale beats starts the next with weight beats.
+    for (int last_bank = 0; last_bank < 4; last_bank++) begin
+      set_orders(ORDER_BANK_WEIGHT_FIRST);
+      for (int h = 0; h < MAX_HALVES; h++) half_first_bank[h] = (last_bank + 1 + 3 * h) % 4;
+      run_projection("k768_n96_t2", 1'b0, 1'b1);
+    end
     report_latency();
   endtask
 
@@ -1124,6 +1137,10 @@ module gemv_tb;
     sink_mode = SINK_LONG_STALLS;
     set_orders(ORDER_SCALE_FIRST);
     run_projection("k1024_n160_t2", 1'b1, 1'b0);
+    for (int first_bank = 3; first_bank >= 0; first_bank -= 3) begin
+      set_orders(ORDER_BANK_WEIGHT_FIRST, first_bank);
+      run_projection("k1024_n160_t2", 1'b0, 1'b0);
+    end
     sink_mode = SINK_SPARSE;
     set_orders(ORDER_BANK_SCALE_FIRST);
     run_projection("k2304_n32_t2", 1'b0, 1'b0);
@@ -1228,10 +1245,11 @@ module gemv_tb;
     if (data != 32'h2) fail(G_APB, "IRQ_EN lost after START and IRQ_EN in one write");
   endtask
 
-  // A projection cut by rst_n at a random point, then a clean one.
+  // A projection cut by rst_n at a random point, then a clean one. The cuts fall in the
+  // activation load, in the fill before any result, and among the results.
   task automatic test_reset_core();
     string names [3] = '{"k1024_n160_t2", "k768_n96_t2", "k2304_n32_t2"};
-    int cut [3] = '{60, 900, 1500};
+    int mark;
     foreach (names[i]) begin
       sink_mode = i == 2 ? SINK_LONG_STALLS : SINK_RANDOM;
       set_orders(ORDER_RANDOM);
@@ -1243,7 +1261,21 @@ module gemv_tb;
       act_run = 1'b1;
       fill_run = 1'b1;
       start(1'b1);
-      wait_clk(cut[i] + int'(pick(200)));
+      case (i)
+        0: begin
+          mark = 8 + int'(pick(act_total - 16));
+          while (act_taken < mark) @(posedge clk);
+        end
+        1: begin
+          mark = 100 + int'(pick(300));
+          while (fill_taken < mark) @(posedge clk);
+        end
+        default: begin
+          mark = 4 + int'(pick(result_total - 8));
+          while (result_index < mark) @(posedge clk);
+        end
+      endcase
+      wait_clk(int'(pick(8)));
       random_phase();
       ap_state = AP_LOOSE;
       assert_resets(1'b1, 1'b0);
@@ -1271,6 +1303,7 @@ module gemv_tb;
   // presetn alone while the core runs: the core finishes, the APB side reports nothing.
   task automatic test_reset_apb();
     logic [31:0] status;
+    int mark;
     sink_mode = SINK_RANDOM;
     set_orders(ORDER_SCALE_LAST);
     load_case("k1024_n160_t2");
@@ -1279,7 +1312,8 @@ module gemv_tb;
     act_run = 1'b1;
     fill_run = 1'b1;
     start(1'b1);
-    wait_clk(700 + int'(pick(300)));
+    mark = 4 + int'(pick(result_total / 2));
+    while (result_index < mark) @(posedge clk);
     while (apb_phase != 0 || apb_queue.size() != 0) @(posedge pclk);
     random_phase();
     assert_resets(1'b0, 1'b1);
@@ -1287,7 +1321,8 @@ module gemv_tb;
     apb_queue.push_back({1'b0, A_STATUS, 32'h0});
     apb_issued++;
     while (apb_done != apb_issued) @(posedge pclk);
-    $display("presetn at %0d results; STATUS %h after release", result_index, apb_read_data);
+    $display("presetn at %0d results; STATUS %h after release, apb_pready at edge %0d", result_index,
+             apb_read_data, apb_ready_edges);
     apb_check(A_KBLK);
     apb_check(A_NTILE);
     apb_check(A_TOKENS);
@@ -1403,13 +1438,16 @@ module gemv_tb;
 
   task automatic test_seeds();
     string names [8] = '{"seed0", "seed1", "seed2", "seed3", "seed4", "seed5", "corner_k256_n16_t2",
-                         "corner_k512_n32_t2"};
+                         "corner_k512_n80_t2"};
     noisy_idle = 1'b1;
     act_extra_tlast = 1'b1;
     foreach (names[i]) begin
       sink_mode = int'(pick(4));
       set_orders(int'(pick(5)));
-      for (int h = 0; h < MAX_HALVES; h++) if (pick(3) == 0) half_order[h] = int'(pick(5));
+      for (int h = 0; h < MAX_HALVES; h++) begin
+        if (pick(3) == 0) half_order[h] = int'(pick(5));
+        half_first_bank[h] = int'(pick(4));
+      end
       fill_gap_percent = int'(pick(3)) * 10;
       fill_gap_max = 1 + int'(pick(8));
       act_gap_percent = int'(pick(3)) * 10;
@@ -1420,6 +1458,7 @@ module gemv_tb;
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
     script_random = script_random ^ {32'(seed), 32'(seed * 7919)};
     port_random = port_random ^ {32'(seed * 104729), 32'(seed)};
     assert_resets(1'b1, 1'b1);
