@@ -146,9 +146,11 @@ module gemv_bank (
     assign scale_data[half] = scale_out[half][19:0];
   end
 
-  // The macros are single-port and the fill only writes a half that is not full.
+  // PORT CONFLICT CHECK
+  // The macros are single-port. The fill only writes a half that is not full,
+  // and steps only read full halves. The check waits for both reset stages.
   always_ff @(posedge clk) begin
-    if (local_rst_n) begin
+    if (rst_n && local_rst_n) begin
       assert (!(weight_read[0] && weight_write[0]));
       assert (!(weight_read[1] && weight_write[1]));
       assert (!(scale_read[0] && scale_write[0]));
@@ -195,6 +197,7 @@ module gemv_bank (
   gemv_bank_lane u_lane (
     .clk             (clk),
     .rst_n           (local_rst_n),
+    .port_rst_n      (rst_n),
     .group_end       (group_end),
     .group_half      (read_half),
     .group_saddr     (group_saddr),

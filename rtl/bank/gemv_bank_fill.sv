@@ -86,8 +86,8 @@ module gemv_bank_fill (
   end
 
   // HOLDING REGISTERS
-  // The beat opens the clock gate of its holding register, so the fill bus
-  // traffic of the other banks never toggles these 850 flops.
+  // A beat opens the clock gate of its own holding register, so the fill bus
+  // traffic of the other banks never toggles the holding flops.
   gemv_clock_gate u_weight_gate (
     .clk       (clk),
     .enable    (take_weight),

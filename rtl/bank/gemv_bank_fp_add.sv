@@ -8,10 +8,10 @@ module gemv_bank_fp_add (
 
   logic        swap;
   logic [31:0] larger;
-  logic [30:0] smaller;
-  logic [7:0]  difference;
-  logic [4:0]  shift;
-  logic [54:0] shifted;
+  logic [7:0]  augend_lead;      // exponent of augend minus exponent of addend
+  logic [7:0]  addend_lead;
+  logic [26:0] augend_aligned;   // augend shifted for a larger addend
+  logic [26:0] addend_aligned;
 
   logic        align_sign;
   logic [7:0]  align_exponent;
@@ -37,19 +37,29 @@ module gemv_bank_fp_add (
 
   // ALIGN
   // Operands are ordered by magnitude, so a subtraction never goes negative.
-  // Zero has exponent field 0 and no hidden bit.
+  // Both operands are aligned while the comparison settles, and the result of
+  // the comparison only selects. Zero has exponent field 0 and no hidden bit.
+  // The last bit of an aligned significand is sticky.
+  function automatic logic [26:0] align(input logic [30:0] operand, input logic [7:0] lead);
+    logic [4:0]  shift;
+    logic [54:0] shifted;
+    shift = (lead > 8'd28) ? 5'd28 : lead[4:0];
+    shifted = {(operand[30:23] != 8'd0), operand[22:0], 31'd0} >> shift;
+    return {shifted[54:29], shifted[28] | (shifted[27:0] != 28'd0)};
+  endfunction
+
   assign swap = addend[30:0] > augend[30:0];
   assign larger = swap ? addend : augend;
-  assign smaller = swap ? augend[30:0] : addend[30:0];
-  assign difference = swap ? addend[30:23] - augend[30:23] : augend[30:23] - addend[30:23];
-  assign shift = (difference > 8'd28) ? 5'd28 : difference[4:0];
-  assign shifted = {(smaller[30:23] != 8'd0), smaller[22:0], 31'd0} >> shift;
+  assign augend_lead = augend[30:23] - addend[30:23];
+  assign addend_lead = addend[30:23] - augend[30:23];
+  assign augend_aligned = align(augend[30:0], addend_lead);
+  assign addend_aligned = align(addend[30:0], augend_lead);
 
   always_ff @(posedge clk) begin
     align_sign <= larger[31];
     align_exponent <= larger[30:23];
     align_larger <= {(larger[30:23] != 8'd0), larger[22:0]};
-    align_smaller <= {shifted[54:29], shifted[28] | (shifted[27:0] != 28'd0)};
+    align_smaller <= swap ? augend_aligned : addend_aligned;
     align_subtract <= augend[31] ^ addend[31];
   end
 

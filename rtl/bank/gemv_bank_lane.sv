@@ -2,6 +2,7 @@
 module gemv_bank_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,       // rst_n at the bank pins, for the check
   input  logic               group_end,
   input  logic               group_half,
   input  logic [7:0]         group_saddr,
@@ -94,7 +95,7 @@ module gemv_bank_lane (
     end
   end
 
-  // Row 0 is decoded a cycle early because it selects 170 bits.
+  // Row 0 is decoded a cycle early because its select drives some 170 bits.
   always_ff @(posedge clk) begin
     row_first <= (lane_row[2] == 3'd0);
   end
@@ -178,8 +179,10 @@ module gemv_bank_lane (
   end
 
   // GROUP SPACING
+  // Groups end at least eight words apart, so a new group never cuts the
+  // scale reads of the last one short.
   always_ff @(posedge clk) begin
-    if (rst_n && group_end) begin
+    if (rst_n && port_rst_n && group_end) begin
       assert (!reader_active || reader_row == 3'd7);
     end
   end

@@ -16,6 +16,14 @@ module gemv_bank_row (
   logic               accumulate;
   logic               group_last;
   logic               first;            // next word starts a group
+  logic [17:0]        term [4];
+  logic [17:0]        loop_sum;
+  logic [17:0]        loop_carry;
+  logic [17:0]        base_sum;
+  logic [17:0]        base_carry;
+  logic [35:0]        level1 [2];
+  logic [35:0]        level2;
+  logic [35:0]        level3;
 
   // LOOKUPS
   // Bit c of a plane select is bit b of code c, codes 0 to 3 for table A
@@ -52,16 +60,33 @@ module gemv_bank_row (
   end
 
   // ROW TREE AND ACCUMULATOR
-  // One sum of five terms, so that synthesis builds a single carry-save tree
-  // with one carry-propagate adder in the accumulator loop.
-  always_ff @(posedge clk) begin
-    if (accumulate) begin
-      group_sum <= (first ? 18'sd0 : group_sum)
-                 + {{7{plane_sum[0][10]}}, plane_sum[0]}
-                 + {{6{plane_sum[1][10]}}, plane_sum[1], 1'b0}
-                 + {{5{plane_sum[2][10]}}, plane_sum[2], 2'b0}
-                 + {{4{plane_sum[3][10]}}, plane_sum[3], 3'b0};
+  // The running sum is kept as a carry-save pair, so the one-cycle loop holds
+  // only three levels of full adders. The carry-propagate adder sits outside
+  // the loop and gives the group sum at the same edge. An idle cycle adds
+  // zero, or clears a finished group that the lane has already taken.
+  function automatic logic [35:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    logic [16:0] carry;
+    carry = (a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]);
+    return {a ^ b ^ c, carry, 1'b0};
+  endfunction
+
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      term[plane] = {18{accumulate}} & (18'({{7{plane_sum[plane][10]}}, plane_sum[plane]}) << plane);
     end
+  end
+
+  assign base_sum = first ? 18'd0 : loop_sum;
+  assign base_carry = first ? 18'd0 : loop_carry;
+  assign level1[0] = compress(base_sum, base_carry, term[0]);
+  assign level1[1] = compress(term[1], term[2], term[3]);
+  assign level2 = compress(level1[0][35:18], level1[0][17:0], level1[1][35:18]);
+  assign level3 = compress(level2[35:18], level2[17:0], level1[1][17:0]);
+
+  always_ff @(posedge clk) begin
+    loop_sum <= level3[35:18];
+    loop_carry <= level3[17:0];
+    group_sum <= level3[35:18] + level3[17:0];
   end
 
 endmodule

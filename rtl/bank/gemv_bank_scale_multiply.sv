@@ -17,8 +17,12 @@ module gemv_bank_scale_multiply (
   logic [16:0]        convert_fraction;
   logic [15:0]        convert_scale;
 
-  logic [7:0]         scale_significand;
   logic [17:0]        value_significand;
+  logic [25:0]        partial [8];
+  logic [51:0]        level1 [2];
+  logic [51:0]        level2 [2];
+  logic [51:0]        level3;
+  logic [51:0]        level4;
   logic [25:0]        multiply_significand;
   logic [8:0]         multiply_exponent;
   logic               multiply_sign;
@@ -57,11 +61,32 @@ module gemv_bank_scale_multiply (
   end
 
   // MULTIPLY
-  assign scale_significand = {1'b1, convert_scale[6:0]};
+  // Eight partial products in a carry-save tree of four levels, then one
+  // carry-propagate adder. The top partial product is the hidden bit.
+  function automatic logic [51:0] compress(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    logic [24:0] carry;
+    carry = (a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]);
+    return {a ^ b ^ c, carry, 1'b0};
+  endfunction
+
   assign value_significand = {1'b1, convert_fraction};
 
+  always_comb begin
+    for (int index = 0; index < 7; index++) begin
+      partial[index] = convert_scale[index] ? 26'(value_significand) << index : 26'd0;
+    end
+    partial[7] = 26'(value_significand) << 7;
+  end
+
+  assign level1[0] = compress(partial[0], partial[1], partial[2]);
+  assign level1[1] = compress(partial[3], partial[4], partial[5]);
+  assign level2[0] = compress(level1[0][51:26], level1[0][25:0], level1[1][51:26]);
+  assign level2[1] = compress(level1[1][25:0], partial[6], partial[7]);
+  assign level3 = compress(level2[0][51:26], level2[0][25:0], level2[1][51:26]);
+  assign level4 = compress(level3[51:26], level3[25:0], level2[1][25:0]);
+
   always_ff @(posedge clk) begin
-    multiply_significand <= scale_significand * value_significand;
+    multiply_significand <= level4[51:26] + level4[25:0];
     multiply_exponent <= {1'b0, convert_scale[14:7]} + {4'd0, convert_exponent};
     multiply_sign <= convert_sign ^ convert_scale[15];
     multiply_zero <= convert_zero | (convert_scale[14:7] == 8'd0);
