@@ -7,6 +7,8 @@ THREADS ?= 6
 BUILD := build
 export TMPDIR := /tmp
 export THREADS
+# Pictures are drawn without a display.
+export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -c
@@ -48,6 +50,7 @@ $(BUILD)/$(1)/synth.sha: FORCE
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	@RTL_FILES="$(rtl_$(1))" $(RUN) $(1) synth $(YOSYS) flow/synth.tcl
+	@grep -A3 "Number of cells\|cells$$$$" $(BUILD)/$(1)/reports/synth_stat.txt | head -n 1
 endef
 
 # $(1) level, $(2) stage, $(3) output
@@ -84,3 +87,6 @@ clean-flow:
 FORCE:
 .PHONY: FORCE synth place ci-flow clean-flow bank-synth top-synth bank-abstract top-groute \
   $(addprefix bank-,$(stages)) $(addprefix top-,$(stages))
+
+# CI
+include ci.mk

@@ -91,11 +91,11 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
 # rst_n and presetn are asserted asynchronously and reach only the reset
-# synchronizers of both domains, which release on their own clock. The bound of
+# synchronizer of their own domain, which releases on its clock. The bound of
 # one core period keeps those nets buffered across the die. The input delays only
 # name a launching clock, so that no input is left without one.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $core_period
-# The synchronizers release on their own clock, so a hold check on the raw reset has no meaning.
+# The synchronizer releases on its own clock, so a hold check on the raw reset has no meaning.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -64,12 +64,12 @@ set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # RESETS
 # rst_n and presetn are asserted asynchronously and reach only the reset
-# synchronizers of both domains, which release on their own clock. The tester
+# synchronizer of their own domain, which releases on its clock. The tester
 # holds them still while it shifts, so one period is a loose bound.
 set_input_delay {*}$core_edge -max $tester_budget [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_edge -max $tester_budget [get_ports presetn]
 set_input_delay {*}$apb_edge -min 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $shift_period
-# The synchronizers release on their own clock, so a hold check on the raw reset has no meaning.
+# The synchronizer releases on its own clock, so a hold check on the raw reset has no meaning.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,3 +1,4 @@
+# INPUTS
 set level $::env(LEVEL)
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/gplace.odb"}]
 set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level/settings.tcl"}]
@@ -27,23 +28,16 @@ set plan_pin_sides {
 set failures 0
 set results {}
 
-proc pending_rows {} {
-  global pending_file
-  set rows {}
-  if {![file exists $pending_file]} {
-    return $rows
-  }
+set pending {}
+if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
-    set key [lindex [regexp -inline {^\S+} $line] 0]
-    if {$key ne "" && ![string match "#*" $key]} {
-      lappend rows $key
+    if {[regexp {^(\S+)} $line -> key] && ![string match "#*" $key]} {
+      lappend pending $key
     }
   }
   close $handle
-  return $rows
 }
-set pending [pending_rows]
 
 # A failing item listed in signoff/pending as check_floorplan.LEVEL.ITEM is
 # reported open. A listed item that passes fails, so that the row is removed.

@@ -20,7 +20,10 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
-# Port budgets against the top's north strip, derived in the plan (Bank port budgets)
+# No power.sources: the bank is fed over its M6 strap pins, which the top's M7
+# straps cross every 10.8 um, and that is the default for a block.
+
+# Port budgets against the top's north strip, derived in Powellite-GEMV plan, section Bank port budgets
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

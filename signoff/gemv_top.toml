@@ -26,6 +26,13 @@ lef = "build/gemv_bank/gemv_bank.lef"
 gds = "build/gemv_bank/final.gds"
 lib = { slow = "build/gemv_bank/gemv_bank_slow.lib", typical = "build/gemv_bank/gemv_bank_typical.lib", fast = "build/gemv_bank/gemv_bank_fast.lib" }
 
+# Scan ports in functional mode, where scan_en holds them idle, take the fill port's budget.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.49]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
