@@ -90,3 +90,4 @@ FORCE:
 
 # CI
 include ci.mk
+include checks.mk
