@@ -161,12 +161,12 @@ reported with the block's netlist.
 Limitations
 -----------
 
-* A 4096 x 4096 projection streams its weights and takes 73,728 cycles per
+* A 4096 x 4096 projection streams its weights and takes 73,856 cycles per
   token, plus 512 cycles per token for the activation load, against the
   65,536 that the compute rate of 256 codes per cycle would give. The cause
   is the port width. Weights and scales take 4.5 bits per code, the 512-bit
   port supplies 113.8 codes per cycle, and each resident tile serves two
-  tokens, so streaming runs at 227.6 codes per cycle. The full rate of 256
+  tokens, so streaming runs at 227.2 codes per cycle. The full rate of 256
   holds only for passes whose weights are already resident.
 * K is a multiple of 256 up to 4096 in the base revision and a multiple of
   1024 in the final revision. Other K must be padded with zero codes and

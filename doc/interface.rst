@@ -198,9 +198,13 @@ group j in bits 12j+11:12j, sc in the low six bits and m in the high six.
   The results of that projection are then undefined and it may not end;
   rst_n recovers.
 * A beat for a bank whose holding register of that kind is busy, or whose
-  next half is still in use, waits at the port with ``fill_ready`` low. The
-  port takes one beat per cycle when the DMA interleaves banks and sends
-  one scale beat per eight weight beats to each bank.
+  next half is still in use, waits in the fill router's bus register, and
+  the beats behind it wait at the port with ``fill_ready`` low. The port
+  takes one beat per cycle when the DMA interleaves banks and sends one
+  scale beat per eight weight beats to each bank, except that the last beat
+  of each half-load waits one cycle at the port, until its bank can take it
+  straight from the bus register. This keeps the fill-to-read offsets below
+  exact, and a streamed half-load takes 577 port cycles.
 
 A half-load is complete in a bank when all its beats have been counted and
 both holding registers have drained into the SRAMs. The engine starts a
@@ -239,7 +243,9 @@ Timing that the testbench measures
   the last scale beat otherwise. In general the first read comes at the
   later of E_W + FILL_TO_READ_W and E_S + FILL_TO_READ_S, where E_W and E_S
   are the edges that took the half-load's last weight beat and last scale
-  beat over all four banks. The last read of the first tile of that
+  beat over all four banks. E_S is exact when the half-load's last scale
+  beat comes at least 18 cycles after the previous scale beat to the same
+  bank; otherwise that beat first waits in the fill router. The last read of the first tile of that
   half-load follows K/32 - 1 cycles later. Both offsets are given in the
   table below and checked by an assertion in the RTL.
 
@@ -327,14 +333,15 @@ status_full[1:0]    out  half h is complete and not yet freed
 ==================  ===  ======================================================
 
 * A beat is taken when ``fill_valid`` is high and the ready of its kind is
-  high. The bank fills H0 first, then alternates. Once it has counted
+  high. ``fill_wready`` and ``fill_sready`` fall only after an edge that took
+  a beat of their kind, or in reset. The bank fills H0 first, then alternates. Once it has counted
   ``fill_wbeats`` weight and ``fill_sbeats`` scale beats it switches to the
   other half, whose beats it takes only once that half is free.
   ``status_full[h]`` rises when the half-load is complete (both holding
   registers drained).
-* A step is at the pins in cycle c. Its SRAM read is at edge c+1 (edge 0 of
-  the plan's pipeline table), and ``act_data`` for it is at the pins in
-  cycle c+1. Row 0's partial of a tile is valid at the pins after edge 10
+* A step is at the pins in cycle c (launched at edge c). The bank registers
+  it at edge c+1, its SRAM read is at edge c+2 (edge 0 of the plan's
+  pipeline table), and ``act_data`` for it is at the pins in cycle c+1. Row 0's partial of a tile is valid at the pins after edge 10
   (edge 11 in the final revision) counted from the read of the tile's last
   word, and rows 1 to 7 follow on consecutive cycles.
 * ``step_saddr`` is driven on every step, although the base revision uses it

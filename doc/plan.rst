@@ -302,21 +302,23 @@ Streamed weights cost 4.5 bits per code, 4 for the code and 0.5 for the
 32-bit scale word of each 64 codes. A half-load is 4 x (128 + 16) = 576
 beats and computes two tokens in 2 x 256 = 512 cycles. With the port at one
 beat per cycle a streamed projection is limited by the fill, at
-2 x 65,536 / 576 = 227.6 codes per cycle.
+2 x 65,536 / 576 = 227.6 codes per cycle. The last beat of each half-load
+waits one cycle for its bank, so that the offset from the last fill beat to
+the first read is exact, and the design gives 2 x 65,536 / 577 = 227.2.
 
 ==============================  ==================  ============
 figure                          plan                goal
 ==============================  ==================  ============
 bench_codes_per_cycle           256                 at least 256
-bench_stream_codes_per_cycle    227.6               at least 227.0
+bench_stream_codes_per_cycle    227.2               at least 227.0
 bench_max_latency_cycles        21 (final 22)       at most 23
 ==============================  ==================  ============
 
 A half-load holds 65,536 codes, 16 rows at K = 4096, so a 4096 x 4096
-projection never fits and always streams. It takes 256 half-loads of 576
-beats for two tokens, 73,728 cycles per token, and the activation load adds
+projection never fits and always streams. It takes 256 half-loads of 577
+port cycles for two tokens, 73,856 cycles per token, and the activation load adds
 512 cycles per token. The compute rate alone would give 65,536. We keep this
-as a listed miss of 12.5% (13.3% with the activation load). Its cause is the
+as a listed miss of 12.7% (13.5% with the activation load). Its cause is the
 port width. At 512 bits per cycle and 4.5 bits per code the port carries
 113.8 codes per cycle, and two tokens per resident tile make 227.6. A
 576-bit port or a third token per tile would close it, and neither is in the

@@ -386,6 +386,7 @@ module gemv_tb;
   longint act_last_cycle = 0;
   int half_taken [MAX_HALVES] = '{default: 0};
   int half_stalls [MAX_HALVES] = '{default: 0};
+  int inner_stalls [MAX_HALVES] = '{default: 0};   // stalls before a half-load's last beat
   longint half_last_weight [MAX_HALVES] = '{default: 0};
   longint half_last_scale [MAX_HALVES] = '{default: 0};
 
@@ -566,7 +567,11 @@ module gemv_tb;
     fill_took = fill_valid && fill_ready && rst_n;
     if (fill_valid && !fill_ready && rst_n) begin
       fill_stalls++;
-      if (fill_pos < fill_plan.size()) half_stalls[fill_plan[fill_pos].half]++;
+      if (fill_pos < fill_plan.size()) begin
+        half_stalls[fill_plan[fill_pos].half]++;
+        if (fill_pos + 1 < fill_plan.size() && fill_plan[fill_pos + 1].half == fill_plan[fill_pos].half)
+          inner_stalls[fill_plan[fill_pos].half]++;
+      end
     end
     if (fill_took) begin
       checks[G_FILL]++;
@@ -866,6 +871,7 @@ module gemv_tb;
     for (int h = 0; h < MAX_HALVES; h++) begin
       half_taken[h] = 0;
       half_stalls[h] = 0;
+      inner_stalls[h] = 0;
       half_last_weight[h] = 0;
       half_last_scale[h] = 0;
     end
@@ -1069,7 +1075,8 @@ module gemv_tb;
     report_latency();
   endtask
 
-  // Past the first half-loads the next half is always free, so the port takes a beat every cycle.
+  // Past the first half-loads the next half is always free, so the port takes a beat every cycle
+  // except for the one cycle that the last beat of each half-load waits for its bank.
   task automatic test_fillrate();
     sink_mode = SINK_READY;
     for (int order = ORDER_SCALE_LAST; order <= ORDER_SCALE_FIRST; order++) begin
@@ -1077,9 +1084,9 @@ module gemv_tb;
       run_projection("workload", 1'b0, 1'b1);
       for (int h = 3; h < halves; h++) begin
         checks[G_FILL]++;
-        if (half_stalls[h] != 0)
-          fail(G_FILL, $sformatf("port stalled %0d cycles in half-load %0d with the interleaved order",
-                                 half_stalls[h], h));
+        if (inner_stalls[h] != 0 || half_stalls[h] > 1)
+          fail(G_FILL, $sformatf("port stalled %0d cycles in half-load %0d with the interleaved order, %0d before its last beat",
+                                 half_stalls[h], h, inner_stalls[h]));
       end
     end
   endtask

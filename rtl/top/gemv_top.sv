@@ -229,6 +229,7 @@ module gemv_top (
   gemv_top_fill u_fill (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .scan_en           (scan_en),
     .port_enable       (core_reset_sync_n),
     .fill_open         (fill_open),
     .groups            (groups),
@@ -372,6 +373,7 @@ module gemv_top (
   gemv_top_reduce u_reduce (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
     .tag_push    (tag_push),
     .tag_token   (tag_token),
     .tag_last    (tag_last),
@@ -386,6 +388,7 @@ module gemv_top (
   gemv_top_result u_result (
     .clk            (clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .port_enable    (core_reset_sync_n),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),

@@ -76,7 +76,7 @@ module gemv_top_act (
             end
           end
         end
-        if (write_valid && write_last) begin
+        if (write_last) begin
           loaded <= 1'b1;
         end
       end
@@ -101,8 +101,13 @@ module gemv_top_act (
     if (!reset_n) begin
       read_valid_q <= 1'b0;
     end else begin
-      assert (!(read_valid_q && write_valid));
       read_valid_q <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(read_valid_q && write_valid));
     end
   end
 

@@ -85,9 +85,10 @@ module gemv_top_control (
     end
   end
 
-  // The sizes below follow the copy a cycle later. Fill beats reach the
-  // banks six cycles after step_begin.
-  assign projection_begin = start_age == 4'd2;
+  // The sizes below follow the copy a cycle later, and the units register
+  // what they derive from them. Fill beats reach the banks five cycles after
+  // step_begin.
+  assign projection_begin = start_age == 4'd3;
   assign fill_open = start_age == 4'd10;
 
   // SIZES

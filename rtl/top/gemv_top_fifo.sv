@@ -1,10 +1,12 @@
 // Flip-flop FIFO whose head is read without a register.
 module gemv_top_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  parameter bit GATED = 1'b0          // one clock gate per entry instead of load enables
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -20,9 +22,35 @@ module gemv_top_fifo #(
   logic [DEPTH_LOG2:0] read_pointer;
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
+  if (GATED) begin : g_gated
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] stored;
+
+      gemv_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && write_pointer[DEPTH_LOG2-1:0] == DEPTH_LOG2'(index)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= push_data;
+      end
+
+      assign entry[index] = stored;
+    end
+  end else begin : g_enabled
+    logic [WIDTH-1:0] stored [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        stored[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
+      end
+    end
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+      assign entry[index] = stored[index];
     end
   end
 
@@ -32,14 +60,20 @@ module gemv_top_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      assert (!(push && full));
-      assert (!(pop && empty));
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(push && full));
+      assert (!(pop && empty));
     end
   end
 

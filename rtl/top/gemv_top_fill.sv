@@ -1,7 +1,8 @@
-// Weight fill router: port skid register, north bus and per-bank valid.
+// Weight fill router: bus register at the north pins, fill bus and per-bank valid.
 module gemv_top_fill (
   input  logic           clk,
   input  logic           reset_n,
+  input  logic           scan_en,
   input  logic           port_enable,        // core reset synchronizer output
   input  logic           fill_open,
   input  logic [4:0]     groups,
@@ -26,18 +27,14 @@ module gemv_top_fill (
   output logic [5:0]     scale_distance
 );
 
-  logic         ready_q;
+  logic         last_ready_q;
+  logic         last_beat;
   logic         take;
   logic         bus_valid;
   logic [1:0]   bus_bank;
-  logic         skid_valid;
-  logic [1:0]   skid_bank;
-  logic         skid_scale;
-  logic [6:0]   skid_addr;
-  logic [511:0] skid_data;
   logic         offer;
+  logic         bus_clk;
   logic         bus_free;
-  logic         skid_valid_next;
   logic         port_open;
   logic         port_open_next;
   logic [9:0]   port_beats_left;
@@ -45,6 +42,9 @@ module gemv_top_fill (
   logic [16:0]  port_size_left;
   logic [16:0]  port_next_left;
   logic [9:0]   port_next_beats;
+  logic         offer_open;
+  logic         bus_ready;
+  logic         bus_blocked;
   logic [9:0]   offer_beats_left;
   logic [16:0]  offer_tiles_left;
   logic [16:0]  offer_size_left;
@@ -65,12 +65,18 @@ module gemv_top_fill (
   logic         last_taken;
 
   // PORT
-  assign fill_ready = ready_q && port_enable;
+  // fill_ready follows from registers only. It is high while the bus
+  // register is empty or hands its beat to a bank in this cycle, except for
+  // the last beat of a half-load (below).
+  assign fill_ready = port_enable && port_open && (last_beat ? last_ready_q : bus_free);
   assign take = fill_valid && fill_ready;
 
-  assign port_size_left = fill_open ? tile_count : port_tiles_left;
+  // Sizes of the next half-load follow two cycles after the tiles left. They
+  // are needed at the end of a half-load, at least 20 beats after that.
+  assign port_size_left = port_open ? port_tiles_left : tile_count;
 
   gemv_top_half_size u_port_size (
+    .clk            (clk),
     .tiles_per_half (tiles_per_half),
     .groups         (groups),
     .tiles_left     (port_size_left),
@@ -104,45 +110,45 @@ module gemv_top_fill (
     end
   end
 
-  // SKID AND BUS REGISTERS
+  // BUS REGISTER
   // The bus register drives all four banks. A beat waits in it until its
-  // bank can take it, and the skid register keeps fill_ready registered.
+  // bank can take it, and the next beat waits at the port.
   assign bus_free = !bus_valid || offer;
-  assign skid_valid_next = bus_free ? (skid_valid && take) : (skid_valid || take);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_q <= 1'b0;
       bus_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      last_beat <= 1'b0;
+      last_ready_q <= 1'b0;
     end else begin
-      ready_q <= port_open_next && (last_next ? (!take && straight) : !skid_valid_next);
+      last_beat <= last_next;
       if (bus_free) begin
-        bus_valid <= skid_valid || take;
+        bus_valid <= take;
       end
-      skid_valid <= skid_valid_next;
+      last_ready_q <= last_next && !take && straight;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_free) begin
-      bus_bank <= skid_valid ? skid_bank : fill_bank;
-      bus_scale <= skid_valid ? skid_scale : fill_scale;
-      bus_addr <= skid_valid ? skid_addr : fill_addr;
-      bus_data <= skid_valid ? skid_data : fill_data;
-    end
-    if (!skid_valid || bus_free) begin
-      skid_bank <= fill_bank;
-      skid_scale <= fill_scale;
-      skid_addr <= fill_addr;
-      skid_data <= fill_data;
-    end
+  // One clock gate loads the 522 bits of the bus register.
+  gemv_clock_gate u_bus_gate (
+    .clk       (clk),
+    .enable    (bus_free),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_bank <= fill_bank;
+    bus_scale <= fill_scale;
+    bus_addr <= fill_addr;
+    bus_data <= fill_data;
   end
 
   // BANK HANDSHAKE
-  // The banks' readies come back through a register, so a beat is offered
-  // only when the ready of the cycle before was high and no beat of that kind
-  // went to that bank in it. The bank then takes it in this cycle for sure.
+  // The banks' readies come back through a register. A beat is offered only
+  // when the ready of the cycle before was high and no beat of that kind went
+  // to that bank in it, so the bank takes it in this cycle. This relies on a
+  // bank ready falling only after a beat of its kind was taken.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       weight_ready_q <= '0;
@@ -154,16 +160,26 @@ module gemv_top_fill (
       scale_ready_q <= bank_scale_ready;
       weight_offered <= bank_valid & {4{!bus_scale}};
       scale_offered <= bank_valid & {4{bus_scale}};
-      for (int bank = 0; bank < 4; bank++) begin
-        if (bank_valid[bank]) begin
-          assert (bus_scale ? bank_scale_ready[bank] : bank_weight_ready[bank]);
-        end
-      end
     end
   end
 
-  assign bank_ready = bus_scale ? (scale_ready_q[bus_bank] && !scale_offered[bus_bank])
-                                : (weight_ready_q[bus_bank] && !weight_offered[bus_bank]);
+  // bus_ready is the registered ready of the bus beat's bank and kind, and
+  // bus_blocked marks a beat of that bank and kind offered in the cycle before.
+  // Both are prepared as the beat loads, to keep fill_ready short.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bus_ready <= 1'b0;
+      bus_blocked <= 1'b0;
+    end else if (bus_free) begin
+      bus_ready <= fill_scale ? bank_scale_ready[fill_bank] : bank_weight_ready[fill_bank];
+      bus_blocked <= offer && fill_bank == bus_bank && fill_scale == bus_scale;
+    end else begin
+      bus_ready <= bus_scale ? bank_scale_ready[bus_bank] : bank_weight_ready[bus_bank];
+      bus_blocked <= 1'b0;
+    end
+  end
+
+  assign bank_ready = bus_ready && !bus_blocked;
   assign offer = bus_valid && bank_ready;
 
   always_comb begin
@@ -174,21 +190,23 @@ module gemv_top_fill (
   // LAST BEAT OF A HALF-LOAD
   // The last beat of a half-load is taken only when it can go straight to its
   // bank, so that the half-load completes at a fixed time after its take.
-  // fill_ready drops for it and rises once the beat on the pins, the router
-  // and its bank are all clear. This costs one cycle per half-load.
+  // fill_ready drops for it and rises, from a register, once the beat on the
+  // pins, the bus register and its bank are all clear. This costs one cycle
+  // per half-load.
   assign last_next = !fill_open && port_open_next && (take ? port_beats_left == 10'd2 : port_beats_left == 10'd1);
 
   assign pin_ready = fill_scale ? (scale_ready_q[fill_bank] && !scale_offered[fill_bank])
                                 : (weight_ready_q[fill_bank] && !weight_offered[fill_bank]);
-  assign straight = fill_valid && !skid_valid && (!bus_valid || offer) && pin_ready
+  assign straight = fill_valid && bus_free && pin_ready
                  && !(offer && bus_bank == fill_bank && bus_scale == fill_scale);
 
   // HALF-LOAD SIZE AT THE BANKS
   // weight_beats and scale_beats move to the next half-load at the edge that
   // takes the last beat of the current one into its bank.
-  assign offer_size_left = fill_open ? tile_count : offer_tiles_left;
+  assign offer_size_left = offer_open ? offer_tiles_left : tile_count;
 
   gemv_top_half_size u_offer_size (
+    .clk            (clk),
     .tiles_per_half (tiles_per_half),
     .groups         (groups),
     .tiles_left     (offer_size_left),
@@ -201,11 +219,13 @@ module gemv_top_fill (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      offer_open <= 1'b0;
       offer_beats_left <= '0;
       offer_tiles_left <= '0;
       weight_beats <= '0;
       scale_beats <= '0;
     end else if (fill_open) begin
+      offer_open <= 1'b1;
       offer_beats_left <= offer_next_beats;
       offer_tiles_left <= offer_next_left;
       weight_beats <= offer_next_weight;
@@ -213,7 +233,9 @@ module gemv_top_fill (
     end else if (offer) begin
       if (offer_beats_left != 10'd1) begin
         offer_beats_left <= offer_beats_left - 10'd1;
-      end else if (offer_tiles_left != 17'd0) begin
+      end else if (offer_tiles_left == 17'd0) begin
+        offer_open <= 1'b0;
+      end else begin
         offer_beats_left <= offer_next_beats;
         offer_tiles_left <= offer_next_left;
         weight_beats <= offer_next_weight;
@@ -235,9 +257,6 @@ module gemv_top_fill (
       scale_age <= '1;
       last_taken <= 1'b0;
     end else begin
-      if (last_offer) begin
-        assert (last_taken);
-      end
       last_taken <= take && port_beats_left == 10'd1;
       if (offer && !bus_scale) begin
         weight_age <= 6'd1;
@@ -248,6 +267,22 @@ module gemv_top_fill (
         scale_age <= 6'd1;
       end else if (scale_age != 6'h3F) begin
         scale_age <= scale_age + 6'd1;
+      end
+    end
+  end
+
+  // CHECKS
+  // An offered beat is always taken, and the last beat of a half-load reaches
+  // its bank in the cycle after its take.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_valid[bank]) begin
+          assert (bus_scale ? bank_scale_ready[bank] : bank_weight_ready[bank]);
+        end
+      end
+      if (last_offer) begin
+        assert (last_taken);
       end
     end
   end

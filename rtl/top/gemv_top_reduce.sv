@@ -2,6 +2,7 @@
 module gemv_top_reduce (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             tag_push,
   input  logic             tag_token,
   input  logic             tag_last,
@@ -23,17 +24,34 @@ module gemv_top_reduce (
   logic             tile_token;
   logic             tile_last;
   logic [1:0][31:0] scale_copy;
-  logic [31:0]      sum;
+  logic             sum_zero;
+  logic             sum_negative;
+  logic [9:0]       sum_exponent;
+  logic [23:0]      sum_kept;
+  logic             sum_round_up;
   logic [31:0]      row_scale;
-  logic [31:0]      product;
+  logic             product_zero;
+  logic             product_negative;
+  logic [9:0]       scaled_exponent;
+  logic [47:0]      scaled_product;
+  logic             product_top;
+  logic             product_sticky;
+  logic [9:0]       product_exponent;
+  logic [23:0]      product_kept;
+  logic             product_round_up;
   logic [7:2]       valid_pipe;
   logic [7:2]       odd_pipe;
   logic [7:2]       last_pipe;
-  logic [3:2]       token_pipe;
-  logic [15:0]      upper;
-  logic [15:0]      bumped;
+  logic [4:2]       token_pipe;
+  logic             low_ones;
+  logic             fp32_carry_low;
+  logic             fp32_carry;
+  logic             round_bit;
+  logic             sticky;
+  logic             bf16_up;
+  logic [14:0]      upper;
+  logic [14:0]      upper_next;
   logic [15:0]      result;
-  logic [15:0]      result_q;
   logic [15:0]      even_result;
 
   // TILE TAGS
@@ -45,6 +63,7 @@ module gemv_top_reduce (
   ) u_tags (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (tag_push),
     .push_data ({tag_token, tag_last}),
     .pop       (tag_pop),
@@ -61,12 +80,17 @@ module gemv_top_reduce (
       row <= '0;
       operand_valid <= 1'b0;
     end else begin
-      assert (part_valid == 4'b0000 || part_valid == 4'b1111);
-      assert (!(tag_pop && tag_empty));
       operand_valid <= part_valid[0];
       if (part_valid[0]) begin
         row <= row + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (part_valid == 4'b0000 || part_valid == 4'b1111);
+      assert (!(tag_pop && tag_empty));
     end
   end
 
@@ -91,45 +115,82 @@ module gemv_top_reduce (
   always_ff @(posedge clk) begin
     odd_pipe <= {odd_pipe[6:2], operand_row[0]};
     last_pipe <= {last_pipe[6:2], tile_last && operand_row == 3'd7};
-    token_pipe <= {token_pipe[2], tile_token};
+    token_pipe <= {token_pipe[3:2], tile_token};
   end
 
   // SUM AND SCALE
   gemv_top_add4 u_add (
-    .clk     (clk),
-    .operand (operand),
-    .sum     (sum)
+    .clk      (clk),
+    .operand  (operand),
+    .zero     (sum_zero),
+    .negative (sum_negative),
+    .exponent (sum_exponent),
+    .kept     (sum_kept),
+    .round_up (sum_round_up)
   );
 
   // The token scales are written before any pass starts, so this copy beside
   // the reduction is settled long before it is used.
   always_ff @(posedge clk) begin
     scale_copy <= token_scale;
-    row_scale <= scale_copy[token_pipe[3]];
+    row_scale <= scale_copy[token_pipe[4]];
   end
 
   gemv_top_scale u_scale (
-    .clk         (clk),
-    .value       (sum),
-    .token_scale (row_scale),
-    .product     (product)
+    .clk          (clk),
+    .sum_zero     (sum_zero),
+    .sum_negative (sum_negative),
+    .sum_exponent (sum_exponent),
+    .sum_kept     (sum_kept),
+    .sum_round_up (sum_round_up),
+    .token_scale  (row_scale),
+    .zero         (product_zero),
+    .negative     (product_negative),
+    .exponent     (scaled_exponent),
+    .product      (scaled_product)
   );
 
-  // BF16
-  assign upper = product[31:16];
-  assign bumped = upper + 16'(product[15] && ((|product[14:0]) || upper[0]));
-  assign result = (bumped[14:7] == 8'hFF) ? {product[31], 15'h7F7F} : bumped;
+  // ROUNDING TO FP32 AND BF16
+  assign product_top = scaled_product[47];
+  assign product_sticky = product_top ? (|scaled_product[22:0]) : (|scaled_product[21:0]);
+  assign product_exponent = scaled_exponent + 10'(product_top);
+  assign product_kept = product_top ? scaled_product[47:24] : scaled_product[46:23];
+  assign product_round_up = product_top ? (scaled_product[23] && (product_sticky || scaled_product[24]))
+                                        : (scaled_product[22] && (product_sticky || scaled_product[23]));
+
+  // The FP32 increment and the BF16 rounding are resolved together from the
+  // unrounded product, which is exactly R16(R32(y)). This logic feeds the
+  // result FIFO directly for odd rows, so that the pairing costs no cycle.
+  assign low_ones = &product_kept[14:0];
+  assign fp32_carry_low = product_round_up && low_ones && product_kept[15];
+  assign fp32_carry = fp32_carry_low && (&product_kept[23:16]);
+  assign round_bit = product_round_up ? (product_kept[15] ^ low_ones) : product_kept[15];
+  assign sticky = product_round_up ? !low_ones : (|product_kept[14:0]);
+  assign bf16_up = fp32_carry_low || (round_bit && (sticky || product_kept[16]));
+  assign upper = {product_exponent[7:0], product_kept[22:16]};
+  assign upper_next = upper + 15'd1;
+
+  always_comb begin
+    if (product_zero || product_exponent[9] || (product_exponent == 10'd0 && !fp32_carry)) begin
+      result = 16'd0;
+    end else if (product_exponent > 10'd254 || (product_exponent == 10'd254 && fp32_carry)) begin
+      result = {product_negative, 15'h7F7F};
+    end else if (bf16_up && upper_next[14:7] == 8'hFF) begin
+      result = {product_negative, 15'h7F7F};
+    end else begin
+      result = {product_negative, bf16_up ? upper_next : upper};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    result_q <= result;
     if (valid_pipe[7] && !odd_pipe[7]) begin
-      even_result <= result_q;
+      even_result <= result;
     end
   end
 
   // PAIRS
   assign beat_valid = valid_pipe[7] && odd_pipe[7];
-  assign beat_data = {result_q, even_result};
+  assign beat_data = {result, even_result};
   assign beat_last = last_pipe[7];
 
 endmodule

@@ -2,6 +2,7 @@
 module gemv_top_result (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        port_enable,        // core reset synchronizer output
   input  logic        beat_valid,
   input  logic [31:0] beat_data,
@@ -39,10 +40,12 @@ module gemv_top_result (
   // RESULT FIFO
   gemv_top_fifo #(
     .WIDTH      (33),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (5),
+    .GATED      (1'b1)
   ) u_fifo (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (beat_valid),
     .push_data ({beat_last, beat_data}),
     .pop       (pop),
@@ -60,11 +63,16 @@ module gemv_top_result (
       credit_return <= 1'b0;
       credit_home <= 1'b0;
     end else begin
-      assert (west_credits <= WEST_CREDITS);
       west_credits <= west_credits - 3'(pop) + 3'(credit_home);
       transport_valid <= pop;
       credit_return <= pop;
       credit_home <= credit_west;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (west_credits <= WEST_CREDITS);
     end
   end
 
@@ -88,6 +96,7 @@ module gemv_top_result (
   ) u_west (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (west_push),
     .push_data (transport),
     .pop       (west_pop),

@@ -72,9 +72,12 @@ module gemv_top_sequencer (
   logic            status_wait;
 
   // HALF-LOAD SIZE
-  assign size_tiles_left = projection_begin ? tile_count : tiles_left;
+  // The tiles of the next half-load follow a cycle after the tiles left, and
+  // the sequencer needs them only at the end of a half-load or at the start.
+  assign size_tiles_left = (state == IDLE) ? tile_count : tiles_left;
 
   gemv_top_half_size u_size (
+    .clk            (clk),
     .tiles_per_half (tiles_per_half),
     .groups         (groups),
     .tiles_left     (size_tiles_left),
@@ -166,7 +169,6 @@ module gemv_top_sequencer (
     if (!reset_n) begin
       credits <= RESULT_CREDITS;
     end else begin
-      assert (credits <= RESULT_CREDITS);
       credits <= credits - ((issue && tile_start) ? 6'd4 : 6'd0) + (credit_return ? 6'd1 : 6'd0);
     end
   end
@@ -221,6 +223,13 @@ module gemv_top_sequencer (
           check_armed <= 1'b0;
         end
       end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (credits <= RESULT_CREDITS);
       if (check_armed && status_wait && issue && half_start) begin
         assert (read_due == 8'sd6);
       end

@@ -18,8 +18,9 @@ module gemv_top_steps (
   output logic [3:0]      step_begin
 );
 
-  // Three stages match the activation path: address register, SRAM read,
-  // register beside the SRAMs, register at the bank.
+  // Three stages put a step at the bank one cycle ahead of its activation
+  // word, which passes the address register, the SRAM, the register beside
+  // the SRAMs and the register at the bank.
   logic       middle_valid;
   logic       middle_half;
   logic [7:0] middle_addr;
