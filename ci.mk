@@ -3,7 +3,7 @@ CI_PYTHON ?= python3
 CI_CHECKS ?= lock,design,bench,mutants
 CI_LOGS := $(BUILD)/ci
 CI_OPENROAD := openroad -no_init -no_splash -exit -threads $(CI_THREADS)
-ci_steps := top-bench bank-bench bank-flow bank-early top-early model floorplan floorplan-fault
+ci_steps := top-bench bank-bench bank-flow bank-early top-early model floorplan floorplan-fault four-state slvt
 
 # Every step runs, even after a failure, and its log stays under build/ci.
 ci:
@@ -56,5 +56,15 @@ ci-floorplan-fault:
 	  $(CI_OPENROAD) scripts/check_floorplan.tcl > $(CI_LOGS)/floorplan_bad.txt 2>&1
 	grep "^FAIL  layers" $(CI_LOGS)/floorplan_bad.txt
 	grep "^FAIL  sdc_func" $(CI_LOGS)/floorplan_bad.txt
+
+# OWN CHECKS
+# Each must also fail on its committed bad input.
+ci-four-state:
+	scripts/four_state.sh
+	! scripts/four_state.sh tests/cases/four_state_bad
+
+ci-slvt:
+	python3 scripts/slvt_share.py gemv_bank=$(BUILD)/gemv_bank/gplace.odb
+	! python3 scripts/slvt_share.py tests/cases/slvt_bad/slvt_bad.v
 
 .PHONY: ci $(addprefix ci-,$(ci_steps))
