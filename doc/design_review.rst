@@ -9,10 +9,15 @@ further cases through the corrected plan. Each row gives the failing case,
 its severity, the fix now in the plan or the reason there is none, and the
 test or run that covers it.
 
-The bench runs named below are workload, shapes, halfload, backpressure,
-reconfig, reset_core, reset_apb, reset_cross and seeds. None of the covering
-runs, in the bench or in the flow, has been made yet, so every row is still
-open. A row is closed when its run is recorded in the runs table.
+The bench runs named below are workload, fillrate, shapes, halfload,
+backpressure, reconfig, reset_core, reset_apb, reset_cross and seeds. All of
+them pass on the base RTL (run top-function-1 in the runs table). The rows
+whose cover is a final-revision run (R3, R9, and the final parts of R2 and
+R6) stay open until that revision exists. R7 is covered by the top's first
+global route (top-groute-1, no overflow). R8 needs the clock trees and the
+flat insertion and skew script, and neither has been run, so it is open.
+R10 is covered by the first synthesis (bank-synth-1). R15 was found by the
+fillrate run.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +155,13 @@ open. A row is closed when its run is recorded in the runs table.
      - Fixed in the specification: every beat of half-load h comes before
        any beat of h+1. The integration notes state the rule.
      - an assertion in the bench's DMA, active in every run
+   * - R15
+     - With the interleaved order the fill port stalls one cycle at the last
+       beat of every half-load, so a streamed half-load takes 577 port
+       cycles and the rate is 227.2 codes per cycle, not 227.6.
+     - low
+     - None in the RTL: the router holds a half-load's last beat until it
+       can go straight to its bank, which keeps the fill-to-read offsets
+       exact. The interface note states the cost, and 227.2 meets the goal
+       of 227.0.
+     - fillrate, which fails on any other stall

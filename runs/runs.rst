@@ -1,0 +1,39 @@
+Runs
+====
+
+Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
+typical-only views and 25 ps setup uncertainty, from the flow's own timing
+reports. Placement-stage timing uses ideal clocks and estimated wires, and
+every figure that rests on the fakeram views is an estimate.
+
+=================  =========  ==========  ========  ============  ======  ========  ====  ==============
+run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC   area (um2)
+=================  =========  ==========  ========  ============  ======  ========  ====  ==============
+bank-synth-1       gemv_bank  synthesis   n/a       n/a           n/a     n/a       n/a   9,880 (31,216
+                                                                                          cells)
+bank-place-1       gemv_bank  gplace      -96.7     -28,072       n/a     n/a       n/a   10,008
+bank-place-2       gemv_bank  place       -1.1      -1.5          n/a     n/a       n/a   10,604
+bank-place-3       gemv_bank  place       0.0       0.0           n/a     n/a       n/a   10,604
+top-synth-1        gemv_top   synthesis   n/a       n/a           n/a     n/a       n/a   6,191 (28,340
+                                                                                          cells)
+top-place-1        gemv_top   place       -614.5    -4,666        n/a     n/a       n/a   100,545
+top-place-2        gemv_top   place       -263.9    -1,992        n/a     n/a       n/a   100,545
+top-groute-1       gemv_top   groute      -189.0    -16,345       n/a     0         n/a   100,545
+=================  =========  ==========  ========  ============  ======  ========  ====  ==============
+
+The function runs of `signoff` are recorded in the same way:
+
+=================  ===============================================  ==========================================
+run                checks                                           result
+=================  ===============================================  ==========================================
+top-function-1     lock, design, bench, coverage, mutants (top)     all pass; codes_per_cycle 256,
+                                                                    stream_codes_per_cycle 227.2, latency 21,
+                                                                    lines 99.5%, branches 98.9%, mutants
+                                                                    28/30 and 17/20
+=================  ===============================================  ==========================================
+
+Records of the runs that decided something:
+
+* bank-placement.rst (bank-synth-1 to bank-place-3, and the ROWS decision)
+* top-placement.rst (top-synth-1 to top-groute-1, and the north strip)
+* function.rst (top-function-1)
