@@ -46,17 +46,17 @@ presetn    in   APB reset, active low, asserted asynchronously
 Weight fill (north edge, clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===============  ===  ===============================================
-port             dir  meaning
-===============  ===  ===============================================
-fill_valid       in   a beat is offered
-fill_ready       out  the beat is taken at a rising edge of clk when
-                      both are high
-fill_bank[1:0]   in   target bank
-fill_scale       in   1 for a scale beat, 0 for a weight beat
-fill_addr[6:0]   in   beat index of its kind within the half-load
-fill_data[511:0] in   beat data
-===============  ===  ===============================================
+================  ===  ===============================================
+port              dir  meaning
+================  ===  ===============================================
+fill_valid        in   a beat is offered
+fill_ready        out  the beat is taken at a rising edge of clk when
+                       both are high
+fill_bank[1:0]    in   target bank
+fill_scale        in   1 for a scale beat, 0 for a weight beat
+fill_addr[6:0]    in   beat index of its kind within the half-load
+fill_data[511:0]  in   beat data
+================  ===  ===============================================
 
 Activation stream (west edge, clk, AXI4-Stream)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
