@@ -91,3 +91,4 @@ FORCE:
 # CI
 include ci.mk
 include checks.mk
+include flow/backend.mk

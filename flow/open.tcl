@@ -32,6 +32,10 @@ proc read_timing_setup {} {
   if {[regexp {WARNING STA-[0-9]+\][^\n]*not found} $messages line]} {
     error "the SDC names an object that does not exist: $line"
   }
+  # scan_en is held at 0 in functional mode and moves only in shift mode at
+  # 10 ns, so its paths keep their hold checks here but lose the setup check
+  # against the 888.8 ps clock.
+  set_false_path -setup -from [get_ports scan_en]
   source $kit_dir/setRC.tcl
 }
 
@@ -60,7 +64,7 @@ proc report_timing_summary {name} {
   report_tns > $report
   report_wns >> $report
   report_worst_slack -max >> $report
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $report
   puts "[format %-12s $name] WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 }

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach term {D CLK QN} {
     dict set connections $term [[$inst findITerm $term] getNet]
@@ -33,6 +34,9 @@ foreach inst [$block getInsts] {
   }
   [$scan_inst findITerm SE] connect $scan_enable
   [$scan_inst findITerm SI] connect [dict get $connections QN]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   incr swapped
 }
 global_connect

@@ -18,6 +18,15 @@ foreach module $black_boxes {
 }
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
+
+# The slang black box leaves the bank's generate variables on its instances as
+# parameters, which the netlist readers refuse, so they are taken off.
+foreach module $black_boxes {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
 hierarchy -check -top $top_module
 
 # GENERIC SYNTHESIS

@@ -1,0 +1,74 @@
+# BACK END
+# Clock tree, global and detailed route and the final database of both levels.
+# The stages read the slow and fast corners, each from the checkpoint of the
+# one before, and the top reads the routed bank's views.
+backend_stages := cts route_global droute final
+previous_cts := place.odb
+previous_route_global := cts.odb
+previous_droute := route_global.odb
+previous_final := droute.odb
+
+backend_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/corners.tcl \
+  scripts/clock_report.tcl scripts/layout_picture.tcl
+routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \
+  $(BUILD)/gemv_bank/gemv_bank_fast.lib
+routed_bank_views := $(BUILD)/gemv_bank/gemv_bank.lef $(routed_bank_libs)
+backend_blocks_gemv_bank :=
+backend_blocks_gemv_top := $(routed_bank_views)
+
+# $(1) level, $(2) stage
+define backend_rules
+$(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(previous_$(2)) flow/$(2).tcl $(call backend_inputs,$(1)) \
+	  $(call sdc,$(1)) $(backend_blocks_$(1))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
+	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) flow/$(2).tcl
+endef
+
+$(foreach level,gemv_bank gemv_top,$(foreach stage,$(backend_stages),\
+  $(eval $(call backend_rules,$(level),$(stage)))))
+
+# The congestion map of the global route is drawn in a session of its own.
+congestion_picture = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) STAGE=$(2) SDC_FILE=$(call sdc,$(1)) \
+  openroad -gui -no_init -no_splash -threads $(THREADS) scripts/congestion_picture.tcl \
+  > $(BUILD)/$(1)/logs/$(2)_congestion.log 2>&1 || { tail -n 5 $(BUILD)/$(1)/logs/$(2)_congestion.log; exit 1; }
+$(foreach level,gemv_bank gemv_top,$(eval \
+  $(BUILD)/$(level)/route_global.odb: ; @$(call congestion_picture,$(level),route_global)))
+
+# GDS
+# KLayout streams the final DEF with the cells' layouts, and the top with the
+# bank's own GDS.
+$(BUILD)/gemv_bank/final.gds: $(BUILD)/gemv_bank/final.odb scripts/stream_gds.sh
+	@$(RUN) gemv_bank gds scripts/stream_gds.sh gemv_bank gemv_bank
+
+$(BUILD)/gemv_top/final.gds: $(BUILD)/gemv_top/final.odb $(BUILD)/gemv_bank/final.gds scripts/stream_gds.sh
+	@$(RUN) gemv_top gds scripts/stream_gds.sh gemv_top gemv_top gemv_bank
+
+# BANK VIEWS
+# A session for each corner. The slow one also writes the abstract LEF, and
+# its Liberty stands in as the single view that the top's placement stages
+# read. Both replace the early abstract from the bank's placement.
+view_corners := slow typical fast
+
+$(BUILD)/gemv_bank/views.sha: FORCE | $(BUILD)/gemv_bank/final.odb
+	@$(STAMP) $@ $(BUILD)/gemv_bank/final.odb flow/views.tcl $(call backend_inputs,gemv_bank) \
+	  $(call sdc,gemv_bank)
+
+$(routed_bank_libs) &: $(BUILD)/gemv_bank/views.sha | $(BUILD)/gemv_bank/final.odb
+	@for corner in $(view_corners); do \
+	  CORNERS=$$corner SDC_FILE=$(call sdc,gemv_bank) $(RUN) gemv_bank views_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	@cp $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank.lib
+
+# TARGETS
+$(foreach stage,$(backend_stages),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
+$(foreach stage,$(backend_stages),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
+bank-gds: $(BUILD)/gemv_bank/final.gds
+top-gds: $(BUILD)/gemv_top/final.gds
+bank-views: $(routed_bank_libs)
+bank: bank-gds bank-views
+top: top-gds
+
+.PHONY: bank top bank-gds top-gds bank-views $(addprefix bank-,$(backend_stages)) \
+  $(addprefix top-,$(backend_stages))

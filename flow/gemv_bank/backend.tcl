@@ -1,0 +1,31 @@
+# VIEWS OF OTHER LEVELS
+set block_corner_liberty {}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_min_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set insertion_budget 285.0
+# Slowest first, the clock gates take the first that fits below the tree's latest flop
+set gate_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# TIMING REPAIR
+# Sign-off extracts its own parasitics and reads the block in a flat top, where
+# hold came out a few ps worse, so both checks keep a margin.
+set setup_margin 10.0
+set hold_margin 12.0
+
+# GLOBAL ROUTE
+# Fraction of each layer's tracks held back from the global router. M1 is left
+# to the cell pins, and M2 gives up half its tracks to the rails and pin access.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+
+# DETAILED ROUTE
+set droute_end_iteration 40
+
+# FINAL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

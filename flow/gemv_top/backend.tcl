@@ -1,0 +1,28 @@
+# VIEWS OF OTHER LEVELS
+# The routed bank's timing view of each corner
+set block_corner_liberty {build/gemv_bank/gemv_bank_%s.lib}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_min_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set insertion_budget 280.0
+# Slowest first, the clock gates take the first that fits below the tree's latest flop
+set gate_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# TIMING REPAIR
+set setup_margin 10.0
+set hold_margin 12.0
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# DETAILED ROUTE
+set droute_end_iteration 40
+
+# FINAL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

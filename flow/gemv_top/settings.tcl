@@ -1,0 +1,38 @@
+# SYNTHESIS
+set top_module gemv_top
+set black_boxes {gemv_bank}
+set clock_period_ps 888.8
+set block_masters {gemv_bank}
+set block_lefs {build/gemv_bank/gemv_bank.lef}
+set block_liberty_files {build/gemv_bank/gemv_bank.lib}
+
+# FLOORPLAN
+set die_width 510.0
+set die_height 258.0
+set core_margin 1.08
+set macro_halo 2.0
+set min_layer M2
+set max_layer M7
+set north_pin_layers {M5 M7}
+set south_pin_layers {M5 M7}
+set west_pin_layers {M4 M6}
+
+# West column of activation SRAMs and stream logic, then a channel to bank 0
+set west_column_width 23.0
+set bank_channel 12.0
+set strip_height 40.0
+set bank_pattern {u_bank(\d+)}
+set activation_pattern {g_sram\D*(\d+)}
+
+# SCAN
+set sync_first_stage_pattern {\.stage1\$}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# PLACEMENT
+set place_density 0.60
+# The strip has tracks to spare, and the placer's congestion estimate diverges
+# around the small transport regions, so placement is driven by timing alone.
+set place_routability 0
+# Longest unbuffered wire, so that a weak macro output never drives a wire across the die
+set max_wire_length 150
