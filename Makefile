@@ -28,6 +28,8 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 bank_views := $(BUILD)/gemv_bank/gemv_bank.lef $(BUILD)/gemv_bank/gemv_bank.lib
 block_inputs_gemv_bank :=
 block_inputs_gemv_top := $(bank_views)
+stage_inputs_place := scripts/layout_picture.tcl
+stage_inputs_groute := scripts/layout_picture.tcl
 
 # STAGES
 # Each stage reads the checkpoint of the one before. Scan chains will be
@@ -57,7 +59,7 @@ endef
 define openroad_rules
 $(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(previous_$(2)) $(block_inputs_$(1))
 	@$(STAMP) $$@ $(BUILD)/$(1)/$(previous_$(2)) $(call stage_script,$(1),$(2)) flow/open.tcl \
-	  $(call common_inputs,$(1)) $(call sdc,$(1)) $(block_inputs_$(1))
+	  $(call common_inputs,$(1)) $(call sdc,$(1)) $(block_inputs_$(1)) $(stage_inputs_$(2))
 
 $(3): $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(previous_$(2)) $(block_inputs_$(1))
 	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) $(call stage_script,$(1),$(2))

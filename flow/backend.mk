@@ -30,11 +30,12 @@ $(foreach level,gemv_bank gemv_top,$(foreach stage,$(backend_stages),\
   $(eval $(call backend_rules,$(level),$(stage)))))
 
 # The congestion map of the global route is drawn in a session of its own.
-congestion_picture = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) STAGE=$(2) SDC_FILE=$(call sdc,$(1)) \
-  openroad -gui -no_init -no_splash -threads $(THREADS) scripts/congestion_picture.tcl \
-  > $(BUILD)/$(1)/logs/$(2)_congestion.log 2>&1 || { tail -n 5 $(BUILD)/$(1)/logs/$(2)_congestion.log; exit 1; }
-$(foreach level,gemv_bank gemv_top,$(eval \
-  $(BUILD)/$(level)/route_global.odb: ; @$(call congestion_picture,$(level),route_global)))
+$(BUILD)/%/route_global_congestion.png: $(BUILD)/%/route_global.odb scripts/congestion_picture.tcl scripts/heatmap_png.py
+	@LEVEL=$* OUT_DIR=$(BUILD)/$* STAGE=route_global SDC_FILE=$(call sdc,$*) \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) scripts/congestion_picture.tcl \
+	  > $(BUILD)/$*/logs/route_global_congestion.log 2>&1 || \
+	  { tail -n 5 $(BUILD)/$*/logs/route_global_congestion.log; exit 1; }
+	@tail -n 1 $(BUILD)/$*/logs/route_global_congestion.log
 
 # GDS
 # KLayout streams the final DEF with the cells' layouts, and the top with the
@@ -64,6 +65,8 @@ $(routed_bank_libs) &: $(BUILD)/gemv_bank/views.sha | $(BUILD)/gemv_bank/final.o
 # TARGETS
 $(foreach stage,$(backend_stages),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
 $(foreach stage,$(backend_stages),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
+bank-route_global: $(BUILD)/gemv_bank/route_global_congestion.png
+top-route_global: $(BUILD)/gemv_top/route_global_congestion.png
 bank-gds: $(BUILD)/gemv_bank/final.gds
 top-gds: $(BUILD)/gemv_top/final.gds
 bank-views: $(routed_bank_libs)

@@ -28,5 +28,5 @@ check_constraints place
 report_design_area
 check_power_grid -net VDD
 check_power_grid -net VSS
-save_layout_picture $out_dir/place.png
+save_layout_picture $out_dir/place.png "Placement Density"
 write_checkpoint place

@@ -19,6 +19,10 @@ top-synth-1        gemv_top   synthesis   n/a       n/a           n/a     n/a   
 top-place-1        gemv_top   place       -614.5    -4,666        n/a     n/a       n/a   100,545
 top-place-2        gemv_top   place       -263.9    -1,992        n/a     n/a       n/a   100,545
 top-groute-1       gemv_top   groute      -189.0    -16,345       n/a     0         n/a   100,545
+top-synth-2        gemv_top   synthesis   n/a       n/a           n/a     n/a       n/a   5,599 (22,182
+                                                                                          cells)
+top-place-3        gemv_top   place       -99.3     -2,325        n/a     n/a       n/a   100,805
+top-groute-2       gemv_top   groute      -190.2    -15,449       n/a     0         n/a   100,805
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:

@@ -1,13 +1,13 @@
 Top through placement and its first global route
 =================================================
 
-The top was synthesized with ``gemv_bank`` as a black box (top-synth-1:
-28,340 cells, 6,191 um2 with its four activation SRAMs, 3,821 flops) and
-placed on its 510 x 258 um floorplan with the four banks as hard macros,
-using the bank's abstract and Liberty view written from the placed bank.
-The count is twice the specification's estimate of 14,000; about 2,100 of
-the cells are buffers and inverters, and 32 clock gates on the result FIFO
-keep its entries from being muxed flops.
+The top was synthesized with ``gemv_bank`` as a black box and placed on its
+510 x 258 um floorplan with the four banks as hard macros, using the bank's
+abstract and Liberty view written from the placed bank. The first synthesis
+of the finished top RTL (top-synth-1) gave 28,340 cells; after the result
+FIFO moved to 32 clock gates and the reduction was reworked, top-synth-2
+gave 22,182 cells and 5,599 um2 with its four activation SRAMs, against the
+specification's estimate of 14,000.
 
 .. image:: gemv_top_place.png
    :width: 600
@@ -33,16 +33,34 @@ top-place-2    -263.9    -1,992
 top-groute-1   -189.0    -16,345
 =============  ========  ========
 
-The fix is to keep each activation SRAM's capture register beside the SRAM
-and to carry the word to its bank in a transport register along the north
-strip, with the SRAM that feeds bank 3 at the north end of the column. That
-fix has not been run. The top therefore misses the placed-timing aim of
-44 ps, on this one path group.
+The flow then held the ``act_read`` capture registers and the ``bank_act``
+transport registers in placement regions beside the SRAMs and along the
+strip, and the path closed. With it, top-place-3 reached -99.3 ps. Its 20
+worst paths are all in the first stage of the token-scale multiply, from
+``u_reduce.u_add.kept`` and ``u_reduce.row_scale`` to
+``u_reduce.u_scale.sum_q`` and ``carry_q`` (25 to 28 cells with buffers).
+Next come ``fill_valid`` to ``u_fill.port_tiles_left`` and ``last_ready_q``
+(-56 ps, 8 to 11 cells behind the 490 ps port budget). After global route
+(top-groute-2) the four-operand add's alignment (-134 ps) and the
+sequencer's half loop (-128 ps) join them.
+
+=============  ========  ========
+run            WNS (ps)  TNS (ps)
+=============  ========  ========
+top-place-3    -99.3     -2,325
+top-groute-2   -190.2    -15,449
+=============  ========  ========
+
+The top therefore misses the placed-timing aim of 44 ps. The cause is logic
+depth in the reduction and the fill port's counters, so the fix belongs in
+the RTL (a carry-save product tree split across the two multiply stages, and
+the fill counters registered after the port), and it has not been made.
 
 North strip
 -----------
 
-The first global route (top-groute-1) has no overflow on any layer. The
+The first global routes (top-groute-1 and top-groute-2) have no overflow on
+any layer. The
 congestion map shows the strip over banks 0 to 2 as the busiest region, as
 the plan's track count predicts, with M4 at 28.5% and M2 at 25.8% over the
 whole die::

@@ -12,8 +12,8 @@ if {[catch {
   global_route -allow_congestion
   gui::set_heatmap Routing rebuild
   gui::dump_heatmap Routing $out_dir/reports/$::env(STAGE).congestion.csv
-  exec python3 scripts/heatmap_png.py $out_dir/reports/$::env(STAGE).congestion.csv \
-    $out_dir/$::env(STAGE)_congestion.png
+  puts [exec python3 scripts/heatmap_png.py $out_dir/reports/$::env(STAGE).congestion.csv \
+    $out_dir/$::env(STAGE)_congestion.png]
 } message]} {
   puts "Error: $message"
   exit 1

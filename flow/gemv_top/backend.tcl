@@ -11,8 +11,6 @@ set clock_cluster_size 30
 set clock_cluster_diameter 50
 set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set insertion_budget 280.0
-# Slowest first, the clock gates take the first that fits below the tree's latest flop
-set gate_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # TIMING REPAIR
 set setup_margin 10.0

@@ -13,7 +13,7 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 The design is **not signed off**. Both levels are synthesized and placed on
 their designed floorplans and the RTL passes its testbench, coverage and
-mutants. The top still misses placed timing on one path group, and clock
+mutants. The top still misses placed timing by 99 ps, and clock
 trees, routing and the full `signoff` run are not done yet (see Open items).
 
 ## Targets and results
@@ -27,7 +27,7 @@ timing uses ideal clocks.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS | WNS 0.0 ps placed | bank-place-3 | met at placement |
-| core clock, top | 888.8 ps at SS | WNS -263.9 ps placed | top-place-2 | open |
+| core clock, top | 888.8 ps at SS | WNS -99.3 ps placed | top-place-3 | open |
 | port budgets, uncertainty, derates | 490 / 355 / 2500 ps, 25 / 8 ps | in the SDC of each mode; `signoff --early` passes at both levels | CI | met in the constraints |
 | clock insertion | at most 595 ps | not measured | none | open |
 | clock skew | at most 100 ps | not measured | none | open |
@@ -38,10 +38,10 @@ timing uses ideal clocks.
 | streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-1 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | bank outline | 44% starting utilization | 44.0%, 109 x 215 um | bank-place-3 | met |
-| top outline | about 2:1, channels at most 12 um | 510 x 258 um, 12 um channels | top-place-2 | met |
+| top outline | about 2:1, channels at most 12 um | 510 x 258 um, 12 um channels | top-place-3 | met |
 | cells, bank | about 25,000 | 31,216 (25,934 without ABC's buffers) | bank-synth-1 | recorded |
-| cells, top | about 14,000 | 28,340 | top-synth-1 | recorded |
-| north strip routing | no overflow | 0 overflow at the first global route | top-groute-1 | met |
+| cells, top | about 14,000 | 22,182 | top-synth-2 | recorded |
+| north strip routing | no overflow | 0 overflow at global route | top-groute-2 | met |
 
 ## Layout of the repository
 
@@ -77,8 +77,9 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python
 
 ## Open items
 
-- The top misses placed timing on the activation buffer's read path (runs
-  top-placement record); the fix is planned, not run.
+- The top misses placed timing by 99 ps, in the first stage of the token
+  scale multiply and in the fill port's counters (runs top-placement
+  record); the RTL fix is planned, not made.
 - Clock trees, routing, GDS, the bank's routed views and a full `signoff`
   run at each level have not been made, so insertion, skew, IR drop, DRC and
   LVS are not measured. `make signoff` does not exist yet.
