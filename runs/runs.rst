@@ -1,6 +1,11 @@
 Runs
 ====
 
+The latest runs of each level (bank-synth-1, bank-place-3, top-synth-2,
+top-place-3, top-groute-2) used the RTL of commit e630194 and the flow of
+commit e5cb487, and top-function-1 ran on commit e630194. The earlier runs
+were made on working copies between the first RTL and those commits.
+
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
 reports. Placement-stage timing uses ideal clocks and estimated wires, and
@@ -38,6 +43,8 @@ top-function-1     lock, design, bench, coverage, mutants (top)     all pass; co
 
 Records of the runs that decided something:
 
-* bank-placement.rst (bank-synth-1 to bank-place-3, and the ROWS decision)
-* top-placement.rst (top-synth-1 to top-groute-1, and the north strip)
-* function.rst (top-function-1)
+* Bank through placement (bank-synth-1 to bank-place-3, and the ROWS
+  decision)
+* Top through placement and its first global route (top-synth-1 to
+  top-groute-2, and the north strip)
+* Function sign-off on the RTL (top-function-1)

@@ -18,9 +18,11 @@ trees, routing and the full `signoff` run are not done yet (see Open items).
 
 ## Targets and results
 
-Figures name the run that made them (records under `runs/`, table in
-`runs/runs.rst`), all from commit `HEAD` of this branch unless a commit is
-given. Timing figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the
+Figures name the run that made them (the runs table and the run records are
+under `runs/`). The synthesis, placement and global-route runs (bank-synth-1,
+bank-place-3, top-synth-2, top-place-3, top-groute-2) were made with the RTL
+of commit `e630194` and the flow of commit `e5cb487`, and the function run
+top-function-1 on commit `e630194`. Timing figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the
 SRAMs' typical-only views, so they are estimates, and placement-stage
 timing uses ideal clocks.
 
@@ -85,7 +87,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python
   LVS are not measured. `make signoff` does not exist yet.
 - Scan chains are not stitched, so the scan shift check fails on the placed
   databases; it passes only on a stitch made outside the flow.
-- Five mutants survive and need better tests (runs function record).
+- Five mutants survive and need better tests (run record "Function sign-off on the RTL").
 - The 4096 x 4096 streamed projection takes 73,856 cycles per token plus
   512 for the activations, against 65,536, because the 512-bit fill port
   carries 4.5 bits per code; it is in `signoff/pending`.
