@@ -36,3 +36,17 @@ set place_density 0.60
 set place_routability 0
 # Longest unbuffered wire, so that a weak macro output never drives a wire across the die
 set max_wire_length 150
+set max_wire_length 150
+
+# REPAIR FLAVOURS
+# Placement repair may use SLVT on the reduction's worst paths, which LVT
+# alone misses by about 100 ps. Synthesis keeps to LVT and RVT, so the SLVT
+# share stays far under the specification's 32%.
+if {[info commands read_db] ne ""} {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+  lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
