@@ -1,9 +1,10 @@
 Runs
 ====
 
-The latest runs of each level (bank-synth-1, bank-place-3, top-synth-2,
-top-place-3, top-groute-2) used the RTL of commit e630194 and the flow of
-commit e5cb487, and top-function-1 ran on commit e630194. The earlier runs
+bank-synth-1 and bank-place-3 used the RTL of commit e630194 and the flow of
+commit e5cb487, top-synth-2, top-place-3 and top-groute-2 the same, and
+top-place-4 and top-groute-3 the flow of commit adea21d. top-function-1 ran
+on commit e630194. The earlier runs
 were made on working copies between the first RTL and those commits.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -28,6 +29,8 @@ top-synth-2        gemv_top   synthesis   n/a       n/a           n/a     n/a   
                                                                                           cells)
 top-place-3        gemv_top   place       -99.3     -2,325        n/a     n/a       n/a   100,805
 top-groute-2       gemv_top   groute      -190.2    -15,449       n/a     0         n/a   100,805
+top-place-4        gemv_top   place       0.0       0.0           n/a     n/a       n/a   100,846
+top-groute-3       gemv_top   groute      -154.9    -17,306       n/a     0         n/a   100,846
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -46,5 +49,5 @@ Records of the runs that decided something:
 * Bank through placement (bank-synth-1 to bank-place-3, and the ROWS
   decision)
 * Top through placement and its first global route (top-synth-1 to
-  top-groute-2, and the north strip)
+  top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1)

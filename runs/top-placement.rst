@@ -51,16 +51,34 @@ top-place-3    -99.3     -2,325
 top-groute-2   -190.2    -15,449
 =============  ========  ========
 
-The top therefore misses the placed-timing aim of 44 ps. The cause is logic
-depth in the reduction and the fill port's counters, so the fix belongs in
-the RTL (a carry-save product tree split across the two multiply stages, and
-the fill counters registered after the port), and it has not been made.
+Both path groups are logic depth at LVT and RVT: the cells on them are
+already the fastest of those flavours after repair. We let placement repair
+swap cells to SLVT, which synthesis still does not use, and top-place-4 met
+888.8 ps at SS with 6.1% SLVT cells in the top (1,917 of 31,681), far under
+the specification's 32%::
+
+    tns max 0.00
+    wns max 0.00
+    worst slack max 3.86
+
+=============  ========  ========  =========
+run            WNS (ps)  TNS (ps)  SLVT
+=============  ========  ========  =========
+top-place-3    -99.3     -2,325    0.0%
+top-place-4    0.0       0.0       6.1%
+top-groute-3   -154.9    -17,306   6.1%
+=============  ========  ========  =========
+
+At global route (top-groute-3) the four-operand add's alignment and
+accumulation paths read up to 155 ps short with the router's parasitics,
+because the groute stage does no repair yet. The clock-tree and
+global-route stages of the back end repair timing and must close that.
 
 North strip
 -----------
 
-The first global routes (top-groute-1 and top-groute-2) have no overflow on
-any layer. The
+The global routes (top-groute-1 to top-groute-3) have no overflow on any
+layer. The
 congestion map shows the strip over banks 0 to 2 as the busiest region, as
 the plan's track count predicts, with M4 at 28.5% and M2 at 25.8% over the
 whole die::

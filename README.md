@@ -12,38 +12,38 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 ![gemv_top after placement](runs/gemv_top_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans and the RTL passes its testbench, coverage and
-mutants. The top still misses placed timing by 99 ps, and clock
-trees, routing and the full `signoff` run are not done yet (see Open items).
+their designed floorplans and meet 888.8 ps at SS after placement, and the
+RTL passes its testbench, coverage and mutants. Clock trees, routing and
+the full `signoff` run are not done yet (see Open items).
 
 ## Targets and results
 
 Figures name the run that made them (the runs table and the run records are
-under `runs/`). The synthesis, placement and global-route runs (bank-synth-1,
-bank-place-3, top-synth-2, top-place-3, top-groute-2) were made with the RTL
-of commit `e630194` and the flow of commit `e5cb487`, and the function run
-top-function-1 on commit `e630194`. Timing figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the
+under `runs/`). All runs used the RTL of commit `e630194`. bank-synth-1,
+bank-place-3 and top-synth-2 used the flow of commit `e5cb487`, top-place-4
+and top-groute-3 the flow of commit `adea21d`, and the function run
+top-function-1 ran on commit `e630194`. Timing figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the
 SRAMs' typical-only views, so they are estimates, and placement-stage
 timing uses ideal clocks.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS | WNS 0.0 ps placed | bank-place-3 | met at placement |
-| core clock, top | 888.8 ps at SS | WNS -99.3 ps placed | top-place-3 | open |
+| core clock, top | 888.8 ps at SS | WNS 0.0 ps placed (-154.9 ps at global route, before repair) | top-place-4, top-groute-3 | met at placement |
 | port budgets, uncertainty, derates | 490 / 355 / 2500 ps, 25 / 8 ps | in the SDC of each mode; `signoff --early` passes at both levels | CI | met in the constraints |
 | clock insertion | at most 595 ps | not measured | none | open |
 | clock skew | at most 100 ps | not measured | none | open |
-| SLVT share | at most 32% of cells | 0.0% at both levels | bank-place-3, top-place-2 | met at placement |
+| SLVT share | at most 32% of cells | bank 0.0%, top 6.1% | bank-place-3, top-place-4 | met at placement |
 | static IR drop | 2% (bank 0.6%, top 1.4%) | not measured | none | open |
 | latency | at most 23 cycles | 21 | top-function-1 | met in RTL |
 | resident throughput | 256 codes per cycle | 256 | top-function-1 | met in RTL |
 | streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-1 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | bank outline | 44% starting utilization | 44.0%, 109 x 215 um | bank-place-3 | met |
-| top outline | about 2:1, channels at most 12 um | 510 x 258 um, 12 um channels | top-place-3 | met |
+| top outline | about 2:1, channels at most 12 um | 510 x 258 um, 12 um channels | top-place-4 | met |
 | cells, bank | about 25,000 | 31,216 (25,934 without ABC's buffers) | bank-synth-1 | recorded |
 | cells, top | about 14,000 | 22,182 | top-synth-2 | recorded |
-| north strip routing | no overflow | 0 overflow at global route | top-groute-2 | met |
+| north strip routing | no overflow | 0 overflow at global route | top-groute-3 | met |
 
 ## Layout of the repository
 
@@ -79,9 +79,9 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python
 
 ## Open items
 
-- The top misses placed timing by 99 ps, in the first stage of the token
-  scale multiply and in the fill port's counters (runs top-placement
-  record); the RTL fix is planned, not made.
+- At global route the top reads 155 ps short on the four-operand add,
+  because the global-route stage does no repair yet (run record "Top
+  through placement and its first global route").
 - Clock trees, routing, GDS, the bank's routed views and a full `signoff`
   run at each level have not been made, so insertion, skew, IR drop, DRC and
   LVS are not measured. `make signoff` does not exist yet.
