@@ -42,6 +42,12 @@ top-function-1     lock, design, bench, coverage, mutants (top)     all pass; co
                                                                     stream_codes_per_cycle 227.2, latency 21,
                                                                     lines 99.5%, branches 98.9%, mutants
                                                                     28/30 and 17/20
+bank-early-1       --early on bank-place-3's database (bank)        lock, placement (taps), exceptions,
+                                                                    constrained and sdc pass in both modes
+                                                                    at SS, TT and FF
+top-early-1        --early on top-place-4's database (top)          the same checks pass; the bank's paths
+                                                                    are not judged, having no per-corner
+                                                                    Liberty view yet
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:

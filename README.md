@@ -30,7 +30,7 @@ timing uses ideal clocks.
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS | WNS 0.0 ps placed | bank-place-3 | met at placement |
 | core clock, top | 888.8 ps at SS | WNS 0.0 ps placed (-154.9 ps at global route, before repair) | top-place-4, top-groute-3 | met at placement |
-| port budgets, uncertainty, derates | 490 / 355 / 2500 ps, 25 / 8 ps | in the SDC of each mode; `signoff --early` passes at both levels | CI | met in the constraints |
+| port budgets, uncertainty, derates | 490 / 355 / 2500 ps, 25 / 8 ps | in the SDC of each mode; `signoff --early` passes on both placed databases | bank-early-1, top-early-1 | met in the constraints |
 | clock insertion | at most 595 ps | not measured | none | open |
 | clock skew | at most 100 ps | not measured | none | open |
 | SLVT share | at most 32% of cells | bank 0.0%, top 6.1% | bank-place-3, top-place-4 | met at placement |
