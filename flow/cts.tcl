@@ -27,69 +27,16 @@ foreach inst [$block getInsts] {
 }
 puts "took [llength $sram_clock_pins] SRAM clock pins off the tree"
 
-# CLOCK GATES SPLIT BY PLACE
-# The fill enables come straight from the ports. A gate that drives a whole
-# gated tree is clocked the depth of that tree ahead of the flops, which leaves
-# its enable short of the 600 ps port budget. Each gate is therefore copied for
-# every group of about a leaf's worth of its flops, split by place, so that
-# the copies sit at the leaves. They take the tree's threshold flavour, as the
-# flops do, for the shorter setup, and the dont_use list keeps the repair off
-# them.
-proc split_by_place {loads limit {axis 1}} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set sorted [lsort -real -index $axis $loads]
-  set middle [expr {[llength $sorted] / 2}]
-  set next_axis [expr {3 - $axis}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$middle - 1}]] $limit $next_axis] \
-    [split_by_place [lrange $sorted $middle end] $limit $next_axis]]
-}
-
+# CLOCK GATES ON THE TREE'S FLAVOUR
+# The gates are part of the tree, so they take its threshold flavour, as the
+# flops do, for the shorter setup. The dont_use list keeps the repair off them.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$primary_vt]
     lappend gates $inst
   }
 }
-foreach gate $gates {
-  regexp {^(ICGx\d+)_ASAP7_75t_} [[$gate getMaster] getName] -> size
-  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$primary_vt]
-  $gate swapMaster $master
-  set loads {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  set index 0
-  foreach group [split_by_place $loads $clock_cluster_size] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    if {$index == 0} {
-      set copy $gate
-    } else {
-      set copy [odb::dbInst_create $block $master [$gate getName]_$index]
-      set net [odb::dbNet_create $block [$gate getName]_$index]
-      $net setSigType CLOCK
-      foreach term {CLK ENA SE} {
-        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
-      }
-      [$copy findITerm GCLK] connect $net
-      foreach load $group {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $net
-      }
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    incr index
-  }
-  puts "[$gate getName]: $index copies for [llength $loads] flops"
-}
-global_connect
-detailed_placement
 
 # REGISTER TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -221,6 +168,124 @@ foreach entry $sram_copies {
   lassign [dict get $best [$copy getName]] master_name error
   $copy swapMaster [[ord::get_db] findMaster $master_name]
   puts "[$copy getName] $master_name, [format %.1f $error] ps from its leaf"
+}
+detailed_placement
+
+# CLOCK GATES
+# The fill enables come straight from the ports. A gate at the root of its
+# subtree is clocked the depth of that subtree ahead of its flops, which leaves
+# the enable short of the 600 ps port budget. The branch level below the
+# gate's root buffer is therefore taken out, with a stronger root driving the
+# leaves, and a delay cell on the gate's clock pin then moves its flops a
+# little past the mean arrival of the free flops, because routing adds more
+# to the long free tree than to the gate's short one. The latest free flop
+# bounds the move.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc tree_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [input_loads $net] {
+    if {[is_buffer [$iterm getInst]]} {
+      set sinks [concat $sinks [tree_sinks [[[$iterm getInst] findITerm Y] getNet]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc arrivals {iterms} {
+  return [lmap iterm $iterms {get_property [get_pins [$iterm getName /]] arrival_max_rise}]
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+foreach gate $gates {
+  set root_loads [input_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $root_loads] != 1 || ![is_buffer [[lindex $root_loads 0] getInst]]} {
+    continue
+  }
+  set root [[lindex $root_loads 0] getInst]
+  set root_net [[$root findITerm Y] getNet]
+  set moved 0
+  foreach iterm [input_loads $root_net] {
+    set branch [$iterm getInst]
+    if {![is_buffer $branch]} {
+      continue
+    }
+    set branch_net [[$branch findITerm Y] getNet]
+    if {$branch_net ne "NULL"} {
+      foreach leaf [input_loads $branch_net] {
+        $leaf disconnect
+        $leaf connect $root_net
+        incr moved
+      }
+    }
+    odb::dbInst_destroy $branch
+    if {$branch_net ne "NULL"} {
+      odb::dbNet_destroy $branch_net
+    }
+  }
+  $root swapMaster [[ord::get_db] findMaster $gate_root_buffer]
+  puts "[$gate getName]: $moved leaves on [$root getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+set free_arrivals {}
+foreach leaf $leaf_buffers {
+  set free_arrivals [concat $free_arrivals [arrivals [input_loads [[$leaf findITerm Y] getNet]]]]
+}
+set free_mean [mean $free_arrivals]
+set free_latest [tcl::mathfunc::max {*}$free_arrivals]
+# Every delay buffer is inserted before the trials, because insert_buffer
+# refuses to run on estimated parasitics.
+set gate_delays {}
+set index 0
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell [lindex $gate_delay_buffers 0] -load_pins [get_pins [[$gate findITerm CLK] getName /]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name gate_delay_$index -net_name gate_delay_$index
+  set delay_net [[$gate findITerm CLK] getNet]
+  $delay_net setSigType CLOCK
+  lappend gate_delays [list $gate [[$delay_net getFirstOutput] getInst] [tree_sinks [[$gate findITerm GCLK] getNet]]]
+  incr index
+}
+set best [dict create]
+foreach master_name $gate_delay_buffers {
+  foreach entry $gate_delays {
+    [lindex $entry 1] swapMaster [[ord::get_db] findMaster $master_name]
+  }
+  estimate_parasitics -placement
+  foreach entry $gate_delays {
+    lassign $entry gate delay_buffer gated_sinks
+    set gated [arrivals $gated_sinks]
+    set error [expr {abs([mean $gated] - $free_mean - $gate_offset)}]
+    set name [$gate getName]
+    if {[tcl::mathfunc::max {*}$gated] <= $free_latest && (![dict exists $best $name] || $error < [lindex [dict get $best $name] 1])} {
+      dict set best $name [list $master_name $error [mean $gated]]
+    }
+  }
+}
+foreach entry $gate_delays {
+  lassign $entry gate delay_buffer
+  if {![dict exists $best [$gate getName]]} {
+    error "no delay buffer keeps the flops of [$gate getName] within the tree"
+  }
+  lassign [dict get $best [$gate getName]] master_name error arrival
+  $delay_buffer swapMaster [[ord::get_db] findMaster $master_name]
+  puts "[$gate getName]: flops at [format %.1f $arrival] ps with $master_name, free flops at [format %.1f $free_mean] ps"
 }
 detailed_placement
 

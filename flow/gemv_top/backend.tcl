@@ -9,6 +9,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 30
 set clock_cluster_diameter 50
+# Clock gates get a stronger root in place of the branch level, and a delay
+# cell on the clock pin that sets their flops this far after the free ones
+set gate_root_buffer BUFx16f_ASAP7_75t_L
+set gate_delay_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set gate_offset 20.0
 set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set insertion_budget 280.0
 
