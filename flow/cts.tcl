@@ -175,8 +175,8 @@ detailed_placement
 # The fill enables come straight from the ports. A gate at the root of its
 # subtree is clocked the depth of that subtree ahead of its flops, which leaves
 # the enable short of the 600 ps port budget. The branch level below the
-# gate's root buffer is therefore taken out, with a stronger root driving the
-# leaves, and a delay cell on the gate's clock pin then moves its flops a
+# gate's root buffer is therefore taken out where the subtree is compact,
+# with a stronger root driving the leaves, and a delay cell on the gate's clock pin then moves its flops a
 # little past the mean arrival of the free flops, because routing adds more
 # to the long free tree than to the gate's short one. The latest free flop
 # bounds the move.
@@ -217,6 +217,20 @@ foreach gate $gates {
   }
   set root [[lindex $root_loads 0] getInst]
   set root_net [[$root findITerm Y] getNet]
+
+  # Only a compact subtree is flattened. One spread over a wide region, such
+  # as a bus along the top's strip, keeps its branches.
+  set xs {}
+  set ys {}
+  foreach iterm [input_loads $root_net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span > [ord::microns_to_dbu [expr {2 * $clock_cluster_diameter}]]} {
+    continue
+  }
   set moved 0
   foreach iterm [input_loads $root_net] {
     set branch [$iterm getInst]
@@ -253,16 +267,23 @@ set free_latest [tcl::mathfunc::max {*}$free_arrivals]
 set gate_delays {}
 set index 0
 foreach gate $gates {
+  if {![reaches_clock_pin [[$gate findITerm CLK] getNet]]} {
+    continue
+  }
   lassign [$gate getLocation] x y
   insert_buffer -buffer_cell [lindex $gate_delay_buffers 0] -load_pins [get_pins [[$gate findITerm CLK] getName /]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name gate_delay_$index -net_name gate_delay_$index
+    -buffer_name gate_delay_$index -net_name gate_delay_clock_$index
   set delay_net [[$gate findITerm CLK] getNet]
   $delay_net setSigType CLOCK
-  lappend gate_delays [list $gate [[$delay_net getFirstOutput] getInst] [tree_sinks [[$gate findITerm GCLK] getNet]]]
+  set gated_sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $gated_sinks] > 0} {
+    lappend gate_delays [list $gate [[$delay_net getFirstOutput] getInst] $gated_sinks]
+  }
   incr index
 }
 set best [dict create]
+set fastest [dict create]
 foreach master_name $gate_delay_buffers {
   foreach entry $gate_delays {
     [lindex $entry 1] swapMaster [[ord::get_db] findMaster $master_name]
@@ -272,18 +293,24 @@ foreach master_name $gate_delay_buffers {
     lassign $entry gate delay_buffer gated_sinks
     set gated [arrivals $gated_sinks]
     set error [expr {abs([mean $gated] - $free_mean - $gate_offset)}]
+    set latest [tcl::mathfunc::max {*}$gated]
     set name [$gate getName]
-    if {[tcl::mathfunc::max {*}$gated] <= $free_latest && (![dict exists $best $name] || $error < [lindex [dict get $best $name] 1])} {
+    if {$latest <= $free_latest && (![dict exists $best $name] || $error < [lindex [dict get $best $name] 1])} {
       dict set best $name [list $master_name $error [mean $gated]]
+    }
+    if {![dict exists $fastest $name] || $latest < [lindex [dict get $fastest $name] 1]} {
+      dict set fastest $name [list $master_name $latest [mean $gated]]
     }
   }
 }
 foreach entry $gate_delays {
   lassign $entry gate delay_buffer
-  if {![dict exists $best [$gate getName]]} {
-    error "no delay buffer keeps the flops of [$gate getName] within the tree"
+  # A gate whose flops end past the free tree even so keeps the fastest cell.
+  if {[dict exists $best [$gate getName]]} {
+    lassign [dict get $best [$gate getName]] master_name error arrival
+  } else {
+    lassign [dict get $fastest [$gate getName]] master_name latest arrival
   }
-  lassign [dict get $best [$gate getName]] master_name error arrival
   $delay_buffer swapMaster [[ord::get_db] findMaster $master_name]
   puts "[$gate getName]: flops at [format %.1f $arrival] ps with $master_name, free flops at [format %.1f $free_mean] ps"
 }

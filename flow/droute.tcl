@@ -9,7 +9,6 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # ends with violations keeps its database for inspection and fails.
 utl::teeStringBegin
 detailed_route -output_drc $out_dir/reports/droute.drc.rpt -output_maze $out_dir/logs/droute.maze.log \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 10 -verbose 1
 set messages [utl::teeStringEnd]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
@@ -30,6 +29,10 @@ if {![regexp {Found 0 pin violations} $messages]} {
 
 # REPORTS
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/droute.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/droute.spef
+}
 report_corner_timing droute
 report_clock_tree droute
 report_design_area

@@ -5,11 +5,24 @@ set ::clock_tree_built 1
 read_checkpoint droute
 
 # FILL
-# Every row is filled, which the kit's deck wants, with plain fillers only,
-# because decaps added after routing can meet wires on M1.
+# Every row is filled, which the kit's deck wants.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# NAMES
+# insert_buffer appends the same number to a buffer's name and to its net's,
+# so a buffer and its net can share a name, which Verilog does not allow.
+# Such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that shared a name with an instance"
 
 # HAND-OFF FILES
 # The database and DEF are written before extraction, which drops the
@@ -23,6 +36,9 @@ write_verilog -include_pwr_gnd $out_dir/final_power.v
 # ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/final.spef
+}
 report_corner_timing final
 report_clock_tree final
 check_constraints final

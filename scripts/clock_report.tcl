@@ -34,5 +34,16 @@ proc report_clock_tree {name} {
   set line "[format %-12s $name] late arrival at the clk pin [format %.1f $pin_arrival] ps, at the sinks [format %.1f $earliest] to [format %.1f $latest] ps, insertion from the pin [format %.1f [expr {$latest - $pin_arrival}]] ps (budget $insertion_budget), skew [format %.1f [expr {$latest - $earliest}]] ps"
   puts $line
   puts $handle $line
+
+  # Clock pins of hardened blocks, whose own tree follows
+  global block_masters
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $block_masters [[$inst getMaster] getName]] >= 0} {
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      set line "[format %-12s $name] [$inst getName]/clk late arrival [format %.1f $arrival] ps, [format %.1f [expr {$arrival - $pin_arrival}]] ps from the clk pin"
+      puts $line
+      puts $handle $line
+    }
+  }
   close $handle
 }

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws a heat map dumped by OpenROAD's gui::dump_heatmap as a PNG."""
 import argparse
 import csv
 import struct

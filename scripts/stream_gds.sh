@@ -1,5 +1,4 @@
 #!/bin/bash
-# Streams build/LEVEL/final.def to final.gds with the cells' and blocks' GDS.
 set -euo pipefail
 level=$1
 top=$2

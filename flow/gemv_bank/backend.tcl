@@ -31,4 +31,11 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
 set droute_end_iteration 40
 
 # FINAL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant, so each gets its own fill, and
+# decaps take the wide gaps to keep the instance count down.
+set fill_cells {}
+foreach vt $vt_list {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$vt
+  }
+}
