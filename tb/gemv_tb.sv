@@ -44,6 +44,7 @@ module gemv_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_LONG_STALLS = 2;
   localparam int SINK_SPARSE = 3;
+  localparam int SINK_HELD = 4;
 
   // what the APB side must show
   typedef enum int {
@@ -507,6 +508,7 @@ module gemv_tb;
       SINK_READY: res_tready <= 1'b1;
       SINK_RANDOM: res_tready <= port_pick(100) < 70;
       SINK_SPARSE: res_tready <= port_pick(100) < 25;
+      SINK_HELD: res_tready <= 1'b0;
       default: begin
         if (sink_left == 0) begin
           sink_level = !sink_level;
@@ -1155,6 +1157,38 @@ module gemv_tb;
     set_orders(ORDER_SCALE_FIRST);
     fill_gap_percent = 0;
     run_projection("k768_n96_t2", 1'b1, 1'b0);
+    for (int first_bank = 0; first_bank < 4; first_bank++) held_projection(first_bank);
+  endtask
+
+  // The sink holds every result until the port has stopped in half-load 2, so
+  // half 0 is still in use when the first bank of half-load 2 is offered its
+  // weights. A bank that took them would overwrite words that the second token
+  // of half-load 0 has yet to read.
+  task automatic held_projection(int first_bank);
+    int taken_before;
+    int filled_before;
+    sink_mode = SINK_HELD;
+    set_orders(ORDER_BANK_WEIGHT_FIRST, first_bank);
+    load_case("k1024_n160_t2");
+    configure();
+    arm_sources();
+    act_run = 1'b1;
+    fill_run = 1'b1;
+    start(1'b0);
+    do begin
+      taken_before = fill_taken;
+      wait_clk(200);
+    end while (fill_taken != taken_before);
+    filled_before = 4 * (half_wbeats[0] + half_sbeats[0] + half_wbeats[1] + half_sbeats[1]);
+    checks[G_BENCH]++;
+    if (fill_taken <= filled_before || fill_taken >= fill_plan.size())
+      fail(G_BENCH, $sformatf("held results: port stopped after %0d beats, not inside half-load 2", fill_taken));
+    $display("held results: port stopped after %0d beats, %0d of them in half-load 2", fill_taken,
+             fill_taken - filled_before);
+    sink_mode = SINK_READY;
+    wait_results();
+    collect_done();
+    $display("projection %s: exact after held results, half-load 2 from bank %0d", case_name, first_bank);
   endtask
 
   task automatic test_reconfig();

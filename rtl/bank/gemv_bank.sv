@@ -149,8 +149,11 @@ module gemv_bank (
   // PORT CONFLICT CHECK
   // The macros are single-port. The fill only writes a half that is not full,
   // and steps only read full halves. The check waits for both reset stages.
+  bit checks_armed = 1'b0;                 // set by the first reset
+  always_ff @(posedge clk) checks_armed <= checks_armed || !rst_n;
+
   always_ff @(posedge clk) begin
-    if (rst_n && local_rst_n) begin
+    if (checks_armed && rst_n && local_rst_n) begin
       assert (!(weight_read[0] && weight_write[0]));
       assert (!(weight_read[1] && weight_write[1]));
       assert (!(scale_read[0] && scale_write[0]));

@@ -181,8 +181,11 @@ module gemv_bank_lane (
   // GROUP SPACING
   // Groups end at least eight words apart, so a new group never cuts the
   // scale reads of the last one short.
+  bit checks_armed = 1'b0;                 // set by the first reset
+  always_ff @(posedge clk) checks_armed <= checks_armed || !port_rst_n;
+
   always_ff @(posedge clk) begin
-    if (rst_n && port_rst_n && group_end) begin
+    if (checks_armed && rst_n && port_rst_n && group_end) begin
       assert (!reader_active || reader_row == 3'd7);
     end
   end

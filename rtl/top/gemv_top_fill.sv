@@ -274,8 +274,11 @@ module gemv_top_fill (
   // CHECKS
   // An offered beat is always taken, and the last beat of a half-load reaches
   // its bank in the cycle after its take.
+  bit checks_armed = 1'b0;                 // set by the first reset
+  always_ff @(posedge clk) checks_armed <= checks_armed || !reset_n;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       for (int bank = 0; bank < 4; bank++) begin
         if (bank_valid[bank]) begin
           assert (bus_scale ? bank_scale_ready[bank] : bank_weight_ready[bank]);

@@ -87,8 +87,11 @@ module gemv_top_reduce (
     end
   end
 
+  bit checks_armed = 1'b0;                 // set by the first reset
+  always_ff @(posedge clk) checks_armed <= checks_armed || !reset_n;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (part_valid == 4'b0000 || part_valid == 4'b1111);
       assert (!(tag_pop && tag_empty));
     end

@@ -70,8 +70,11 @@ module gemv_top_result (
     end
   end
 
+  bit checks_armed = 1'b0;                 // set by the first reset
+  always_ff @(posedge clk) checks_armed <= checks_armed || !reset_n;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (west_credits <= WEST_CREDITS);
     end
   end

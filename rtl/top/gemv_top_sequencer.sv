@@ -227,8 +227,11 @@ module gemv_top_sequencer (
   end
 
   // CHECKS
+  bit checks_armed = 1'b0;                 // set by the first reset
+  always_ff @(posedge clk) checks_armed <= checks_armed || !reset_n;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (credits <= RESULT_CREDITS);
       if (check_armed && status_wait && issue && half_start) begin
         assert (read_due == 8'sd6);
