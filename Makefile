@@ -6,7 +6,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 BUILD := build
 export TMPDIR := /tmp
-export THREADS
+export THREADS BUILD
 # Pictures are drawn without a display.
 export QT_QPA_PLATFORM := offscreen
 
@@ -25,6 +25,7 @@ sdc = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/flow/$(1).func.
 common_inputs = flow/kit.tcl flow/$(1)/settings.tcl
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 
+# The top is placed on the routed bank's abstract and slow timing view.
 bank_views := $(BUILD)/gemv_bank/gemv_bank.lef $(BUILD)/gemv_bank/gemv_bank.lib
 block_inputs_gemv_bank :=
 block_inputs_gemv_top := $(bank_views)
@@ -43,7 +44,6 @@ previous_gplace := scan.odb
 previous_stitch := gplace.odb
 previous_place := stitch.odb
 previous_groute := place.odb
-previous_abstract := place.odb
 
 define synth_rules
 $(BUILD)/$(1)/synth.sha: FORCE
@@ -69,14 +69,12 @@ $(foreach level,gemv_bank gemv_top,$(eval $(call synth_rules,$(level))))
 $(foreach level,gemv_bank gemv_top,$(foreach stage,$(stages),\
   $(eval $(call openroad_rules,$(level),$(stage),$(BUILD)/$(level)/$(stage).odb))))
 $(eval $(call openroad_rules,gemv_top,groute,$(BUILD)/gemv_top/groute.odb))
-$(eval $(call openroad_rules,gemv_bank,abstract,$(bank_views)))
 
 # TARGETS
 bank-synth: $(BUILD)/gemv_bank/synth.v
 top-synth: $(BUILD)/gemv_top/synth.v
 $(foreach stage,$(stages),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
 $(foreach stage,$(stages),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
-bank-abstract: $(bank_views)
 top-groute: $(BUILD)/gemv_top/groute.odb
 
 synth: bank-synth top-synth
@@ -87,10 +85,11 @@ clean-flow:
 	rm -rf $(BUILD)/gemv_bank $(BUILD)/gemv_top
 
 FORCE:
-.PHONY: FORCE synth place ci-flow clean-flow bank-synth top-synth bank-abstract top-groute \
+.PHONY: FORCE synth place ci-flow clean-flow bank-synth top-synth top-groute \
   $(addprefix bank-,$(stages)) $(addprefix top-,$(stages))
 
 # CI
 include ci.mk
 include checks.mk
 include flow/backend.mk
+include signoff.mk

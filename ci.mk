@@ -1,6 +1,6 @@
 CI_THREADS ?= 2
 CI_PYTHON ?= python3
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_LOGS := $(BUILD)/ci
 CI_OPENROAD := openroad -no_init -no_splash -exit -threads $(CI_THREADS)
 ci_steps := top-bench bank-bench bank-flow bank-early top-early model floorplan floorplan-fault four-state slvt

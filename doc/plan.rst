@@ -330,24 +330,31 @@ Floorplan
 Bank
 ~~~~
 
-The bank outline follows from 44% starting utilization.
+The bank outline follows from 44% starting utilization, counted as the
+cells and macros of the synthesized netlist over the core area at the
+floorplan, before scan cells, taps and buffers are added.
 
 ===============================================  ==========
 item                                             area (um2)
 ===============================================  ==========
 8 x ``fakeram_256x64`` (16.72 x 42.0 um)         5,618
 2 x ``fakeram7_256x32`` (8.36 x 42.0 um)         702
-cells, 25,000 at about 0.15 um2 (estimate)       3,800
-total                                            10,120
-outline at 44%                                   23,000
+cells of the first synthesis (31,216 cells)      3,692
+total                                            10,012
+core at 44%                                      22,755
 ===============================================  ==========
 
 The height is set by the macro columns. A column stacks one half's scale
-SRAM and its four weight SRAMs without gaps, 5 x 42.0 = 210 um, from the
-north edge of a core that sits 1.08 um (four rows) inside the outline. The
-bank is therefore about 215 um high and 23,000 / 215 = 107 um wide. The cell area is an estimate until the first
-synthesis, which fixes the outline. The outline and all pins are frozen at
-RTL freeze.
+SRAM and its four weight SRAMs with two rows (0.54 um) between neighbours,
+so that the router reaches the lowest output pin of each macro, which is
+5 x 42.0 + 4 x 0.54 = 212.2 um. The core is 212.76 um high, on whole rows,
+and 22,755 / 212.76 = 107.0 um wide, which we round to 106.81 um on the
+site grid. The core sits 1.08 um (four rows) inside the outline on every
+side. The bank outline is therefore 109.0 x 215.0 um, a die area of
+23,435 um2, at 44.0% starting utilization (22,725 um2 of core).
+
+The outline and every bank pin are frozen from RTL freeze on, and the final
+revision must close in them.
 
 =============  ===========  ===================================================
 region         orientation  contents
@@ -610,19 +617,23 @@ figures and has not been run yet.
 Scan
 ----
 
-Our odb script replaces the flops with SDFH scan flops after placement
-and stitches the chains by location.
+Our odb scripts replace the flops with SDFH scan flops before global
+placement and stitch the chains by location after it.
 
 =======  =====  ============================================================
 chain    clock  path
 =======  =====  ============================================================
-0 to 7   clk    ``scan_in[i]``, part of the top's clk flops, chain i mod 2
-                of bank i/2, ``scan_out[i]``
+0 to 7   clk    ``scan_in[i]``, chain i mod 2 of bank i/2, a segment of the
+                top's clk flops, ``scan_out[i]``
 8        pclk   the top's pclk flops
 =======  =====  ============================================================
 
-Each bank has two chains of about half its flops each, and the top's clk
-flops are split evenly over the eight clk chains. The clock gates (ICGx1
+Each bank has two chains, over the west and the east half of its flops.
+The top's clk flops are cut along x into eight segments of equal length,
+and the segments are taken by the chains in the x order of their banks, so
+that each lies as near its bank as an even split allows. Each chain is
+ordered by cheapest insertion between its entry and its ``scan_out`` pin.
+No chain ends on a synchronizer's first stage. The clock gates (ICGx1
 behind ``gemv_clock_gate``) take ``scan_en`` on SE, so that gated flops
 shift. The reset synchronizer flops have an asynchronous reset and stay out
 of the chains. Shift runs at 100 MHz, and each scan port has 4.0 ns of the

@@ -1,12 +1,15 @@
 # BACK END
-# Clock tree, global and detailed route and the final database of both levels.
+# Clock tree, timing repair, global and detailed route, the repair on the
+# routed database and the final database of both levels.
 # The stages read the slow and fast corners, each from the checkpoint of the
 # one before, and the top reads the routed bank's views.
-backend_stages := cts route_global droute final
+backend_stages := cts repair route_global droute eco final
 previous_cts := place.odb
-previous_route_global := cts.odb
+previous_repair := cts.odb
+previous_route_global := repair.odb
 previous_droute := route_global.odb
-previous_final := droute.odb
+previous_eco := droute.odb
+previous_final := eco.odb
 
 backend_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/corners.tcl \
   scripts/clock_report.tcl scripts/layout_picture.tcl
@@ -19,11 +22,11 @@ backend_blocks_gemv_top := $(routed_bank_views)
 # $(1) level, $(2) stage
 define backend_rules
 $(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
-	@$(STAMP) $$@ $(BUILD)/$(1)/$(previous_$(2)) flow/$(2).tcl $(call backend_inputs,$(1)) \
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(previous_$(2)) $(call stage_script,$(1),$(2)) $(call backend_inputs,$(1)) \
 	  $(call sdc,$(1)) $(backend_blocks_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
-	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) flow/$(2).tcl
+	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) $(call stage_script,$(1),$(2))
 endef
 
 $(foreach level,gemv_bank gemv_top,$(foreach stage,$(backend_stages),\
@@ -48,15 +51,14 @@ $(BUILD)/gemv_top/final.gds: $(BUILD)/gemv_top/final.odb $(BUILD)/gemv_bank/fina
 
 # BANK VIEWS
 # A session for each corner. The slow one also writes the abstract LEF, and
-# its Liberty stands in as the single view that the top's placement stages
-# read. Both replace the early abstract from the bank's placement.
+# its Liberty is the single view that the top's placement stages read.
 view_corners := slow typical fast
 
 $(BUILD)/gemv_bank/views.sha: FORCE | $(BUILD)/gemv_bank/final.odb
 	@$(STAMP) $@ $(BUILD)/gemv_bank/final.odb flow/views.tcl $(call backend_inputs,gemv_bank) \
 	  $(call sdc,gemv_bank)
 
-$(routed_bank_libs) &: $(BUILD)/gemv_bank/views.sha | $(BUILD)/gemv_bank/final.odb
+$(routed_bank_libs) $(bank_views) &: $(BUILD)/gemv_bank/views.sha | $(BUILD)/gemv_bank/final.odb
 	@for corner in $(view_corners); do \
 	  CORNERS=$$corner SDC_FILE=$(call sdc,gemv_bank) $(RUN) gemv_bank views_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done

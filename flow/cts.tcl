@@ -135,6 +135,34 @@ detailed_placement
 set ::clock_tree_built 1
 read_timing_setup
 
+# LEAF DRIVE
+# A leaf whose sinks see more than the set slew at SS on estimated wires gets
+# a stronger buffer. Extraction adds about 10 ps to these wires, and sign-off
+# limits clock slew to 60 ps at TT.
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+    }
+  }
+  if {$worst > $leaf_slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster $leaf_strong_buffer]
+    incr upsized
+  }
+}
+detailed_placement
+puts "upsized $upsized leaf buffers over [format %.0f $leaf_slew_limit] ps"
+
 # Each copy takes the size that brings its SRAM closest to the mean arrival at
 # the flops of the leaf that it copies, at the slow corner.
 proc mean_arrival {net} {
@@ -316,22 +344,11 @@ foreach entry $gate_delays {
 }
 detailed_placement
 
-estimate_parasitics -placement
-report_corner_timing cts_tree
-report_clock_tree cts_tree
-
-# TIMING REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-global_connect
-detailed_placement
-check_placement -verbose
-
 # REPORTS
+# Timing repair follows in a session of its own, because repair_design in this
+# session met a pin of a destroyed branch buffer and crashed.
 estimate_parasitics -placement
 report_corner_timing cts
 report_clock_tree cts
-check_constraints cts
 report_design_area
 write_checkpoint cts

@@ -27,6 +27,9 @@ if {![regexp {Found 0 pin violations} $messages]} {
   error "check_antennas is not clean after detailed route, see reports/droute.antenna.txt"
 }
 
+# The database is written before extraction, which drops the router's patches.
+write_checkpoint droute
+
 # REPORTS
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out_dir/droute.spef
@@ -36,4 +39,3 @@ foreach corner $corners {
 report_corner_timing droute
 report_clock_tree droute
 report_design_area
-write_checkpoint droute

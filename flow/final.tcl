@@ -2,7 +2,7 @@ source flow/corners.tcl
 source scripts/clock_report.tcl
 source scripts/layout_picture.tcl
 set ::clock_tree_built 1
-read_checkpoint droute
+read_checkpoint eco
 
 # FILL
 # Every row is filled, which the kit's deck wants.

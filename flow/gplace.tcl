@@ -67,7 +67,7 @@ while {[llength [$scan_enable_net getITerms]] > $scan_enable_fanout + 1} {
     set count [llength $group]
     set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
     insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins -location $location \
-      -buffer_name scan_enable_${tree_level}_$index -net_name scan_enable_${tree_level}_$index
+      -buffer_name scan_enable_${tree_level}_$index -net_name scan_enable_net_${tree_level}_$index
     incr index
   }
   incr tree_level

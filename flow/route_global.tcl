@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source scripts/clock_report.tcl
 set ::clock_tree_built 1
-read_checkpoint cts
+read_checkpoint repair
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # GLOBAL ROUTE
@@ -29,7 +29,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_corner_timing route_global_routed
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 global_connect

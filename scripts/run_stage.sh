@@ -3,7 +3,7 @@ set -o pipefail
 level=$1
 stage=$2
 shift 2
-out=build/$level
+out=${BUILD:-build}/$level
 mkdir -p "$out/logs" "$out/reports"
 log=$out/logs/$stage.log
 echo "[$level] $stage"

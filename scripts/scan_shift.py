@@ -8,9 +8,10 @@ import shutil
 import subprocess
 import sys
 
-OUT_DIR = pathlib.Path("build/checks/scan")
+OUT_DIR = pathlib.Path(os.environ.get("BUILD", "build")) / "checks" / "scan"
 EXTRA_BITS = 96                                # pattern bits judged beyond the longest chain
 SHIFT_PERIOD_NS = 10.0
+TIMEOUT_S = 3600                               # for each tool run
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
@@ -21,8 +22,16 @@ LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 
+# Before the final stage renames them, a buffer from insert_buffer and its net
+# can share a name, which Icarus rejects. The net is renamed here as there.
 WRITE_NETLIST = """
 read_db $::env(SCAN_DB)
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 write_verilog $::env(SCAN_NETLIST)
 """
 
@@ -45,7 +54,12 @@ def fail(messages):
 
 
 def run(command, log, environment=None):
-    result = subprocess.run(command, capture_output=True, text=True, env=environment)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, env=environment,
+                                timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        log.write_text(f"{command[0]} timed out after {TIMEOUT_S} s\n")
+        return False
     log.write_text(result.stdout + result.stderr)
     return result.returncode == 0
 

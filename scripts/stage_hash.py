@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -21,12 +22,16 @@ def main():
                         help="NAME=VALUE that the stage depends on")
     args = parser.parse_args()
 
+    # Paths under the build folder are recorded from its name, so that the
+    # stamps stay valid when the folder is moved or linked elsewhere.
+    build = os.environ.get("BUILD", "build").rstrip("/") + "/"
     lines = [f"setting {setting}" for setting in sorted(args.setting)]
     for name in sorted(set(args.inputs)):
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stage_hash: input {name} of {args.stamp} is missing")
-        lines.append(f"{file_digest(path)}  {name}")
+        shown = "build/" + name[len(build):] if name.startswith(build) else name
+        lines.append(f"{file_digest(path)}  {shown}")
     text = "\n".join(lines) + "\n"
 
     stamp = pathlib.Path(args.stamp)

@@ -6,11 +6,11 @@ shift 2
 block_lefs=()
 block_gds=()
 for block in "$@"; do
-  block_lefs+=("build/$block/$block.lef")
-  block_gds+=("build/$block/final.gds")
+  block_lefs+=("${BUILD:-build}/$block/$block.lef")
+  block_gds+=("${BUILD:-build}/$block/final.gds")
 done
 kit=$FLOW_HOME/platforms/asap7
-out=build/$level
+out=${BUILD:-build}/$level
 
 # The technology file names its LEFs relative to the DEF's folder, or the
 # stream loses its vias with only a warning.

@@ -20,7 +20,11 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 # H0 forms the west column, mirrored so that its pins face east, and H1 the
 # east column. Slice s lies at the same height in both columns, slice 0 at the
 # north under the scale store, so that row pair s has its own band of the centre.
+# Stacked macros stand two rows apart, because the lowest output pin of each
+# sits 0.048 um above its bottom edge and the router cannot reach it on M4
+# clear of the blockage of the macro below.
 set weight_height 42.0
+set macro_gap 0.54
 set weight_width 16.72
 set scale_width 8.36
 set scale_bottom [expr {$core_top - $weight_height}]
@@ -32,7 +36,7 @@ foreach inst [$block getInsts] {
     if {![regexp $weight_pattern $name -> half slice]} {
       error "weight macro $name does not name its half and slice"
     }
-    set y [expr {$scale_bottom - ($slice + 1) * $weight_height}]
+    set y [expr {$scale_bottom - ($slice + 1) * ($weight_height + $macro_gap)}]
     set width $weight_width
   } elseif {$master eq "fakeram7_256x32"} {
     if {![regexp $scale_pattern $name -> half]} {

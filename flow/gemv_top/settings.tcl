@@ -3,8 +3,10 @@ set top_module gemv_top
 set black_boxes {gemv_bank}
 set clock_period_ps 888.8
 set block_masters {gemv_bank}
-set block_lefs {build/gemv_bank/gemv_bank.lef}
-set block_liberty_files {build/gemv_bank/gemv_bank.lib}
+# The routed bank's views, from the build folder that make uses
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set block_lefs [list $build_dir/gemv_bank/gemv_bank.lef]
+set block_liberty_files [list $build_dir/gemv_bank/gemv_bank.lib]
 
 # FLOORPLAN
 set die_width 510.0
@@ -28,6 +30,8 @@ set activation_pattern {g_sram\D*(\d+)}
 set sync_first_stage_pattern {\.stage1\$}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+# Chains of each clock, by scan_in bit
+set scan_chains {clk {0 1 2 3 4 5 6 7} pclk 8}
 
 # PLACEMENT
 set place_density 0.60
