@@ -51,3 +51,57 @@ The top's first clock tree clocked the bank pins at 331 to 347 ps (budget
 280) and its own registers up to 672 ps, because the tree builder put the
 banks and 33 clock gates on one macro tree; it needs a built H-tree. It was
 stopped after global route.
+
+Bank back end, second and third passes
+======================================
+
+bank-backend-2 took the first pass's fixes through detailed routing on an
+unstitched bank, and bank-backend-3 is the stitched bank built by make from
+commit bb62334, from synthesis to GDS and the per-corner views.
+
+Fixes after the first pass:
+
+* The stacked weight SRAMs now stand two rows (0.54 um) apart. Detailed
+  route ended at 0 violations in both passes, against 8 M4 spacing markers.
+* The first clock-tree trial of bank-backend-2 stopped with ``Signal 11`` in
+  ``odb::dbITerm::getInst`` under ``repair_design``, in the session that had
+  destroyed the gates' branch buffers. Timing repair now runs in a session of
+  its own (the repair stage), and has not crashed since.
+* Smaller leaf clusters (20 sinks, 35 um) raised the skew from 50 to 69 ps
+  and were dropped. Leaves whose sinks see more than 50 ps of estimated slew
+  at SS get a BUFx12f instead (7 of 112).
+* A trial that cloned the fill clock gates at every leaf raised the latest
+  sink to 356 ps (budget 285) and was dropped. The gates keep the first
+  pass's flattened subtree and delay cell.
+* The flow wrote the routed databases after extraction, which drops the
+  router's patches, so the first ECO route on bank-backend-2 stopped with
+  ``checkConnectivity break`` on 2,192 nets. The databases are now written
+  before extraction, and the ECO route of bank-backend-3 ended at 0.
+
+bank-backend-3, at SS and FF with the flow's own extraction:
+
+==================  =========  =========  ========  ========  ==========
+stage               SS WNS     SS TNS     SS hold   FF hold   insertion,
+                    (ps)       (ps)       (ps)      (ps)      skew (ps)
+==================  =========  =========  ========  ========  ==========
+place (ideal)       -0.2       -0.4       n/a       n/a       n/a
+cts                 -45.9      -1,798     -68.4     -53.1     262, 70
+repair              -30.9      -118       9.8       -17.0     262, 70
+route_global        -9.9       -26        38.4      10.4      278, 71
+droute              -44.2      -162       22.4      11.8      241, 53
+eco                 +2.4       0          22.4      11.7      242, 53
+==================  =========  =========  ========  ========  ==========
+
+* The stitch gives two chains of 1,537 flops (2,599 and 2,360 um of chain
+  wire). Hold repair on the chains and the SRAM inputs took 183 buffers at
+  the repair stage.
+* Detailed route took 21 minutes on 8 threads (8,599, 1,425, 1,107 and
+  down to 0 violations). Setup fell from -9.9 to -44.2 ps on the path from
+  ``u_fill.weight_second``, which selects the half of the 512-bit holding
+  register for every bit of the weight SRAMs' write data, through its
+  buffer tree and an AOI21x1 with 205 ps of slew to ``wd_in``. The eco stage
+  resized 12 cells and routed 61 nets again (265 violations down to 0 in
+  four passes) and closed at +2.4 ps.
+* Insertion from the clk pin 241.7 ps (budget 285), skew 52.7 ps over flops
+  and SRAM clock pins (aim 30). 40,386 cells without fill and taps,
+  4,679 um2 of cells.

@@ -38,14 +38,51 @@ checks that no beat other than a half-load's last one ever waits.
 Surviving mutants
 -----------------
 
-Five mutants survived in this draw. Each still needs a better test:
+Five mutants survived in top-function-1. top-function-2 (commit 7468619,
+``--only lock,design,bench,coverage,mutants`` at both levels) added a stage
+to the backpressure run that holds the result sink while the first beat of
+a half-load waits for its half. A bank whose ``fill_wready`` is stuck at 1
+then takes that half-load into a half that the second token has not read
+yet, and the results come out wrong, so that mutant is now caught.
 
-* ``fill_wready`` of bank 3 stuck at 1 (twice, in different draws of the
-  same register). It changes only when a weight beat can be taken, and no
-  run sends back-to-back weight beats to bank 3 while its holding register
-  is busy.
-* ``offer_beats_left != 1`` inverted in the top's fill router.
-* ``running`` stuck at 1 in the core's end-of-projection acknowledge.
-* ``!rst_n`` stuck at 0 in the bank's closing logic of bank 2.
+=========================  ===================  ===================
+figure                     top-function-2 top   top-function-2 bank
+=========================  ===================  ===================
+mutants                    29 of 30             30 of 30
+control mutants            17 of 20             19 of 20
+lines                      99.47% (938 of 943)  100% (322)
+branches                   98.86% (346 of 350)  100% (99)
+=========================  ===================  ===================
+
+The four that survive change nothing that a port can see, by the reasoning
+below, so they stay listed misses and no test was weakened or dropped for
+them.
+
+* ``offer_beats_left != 1`` inverted in the top's fill router (survivor 17)
+  closes ``offer_open`` at the first beat of the last half-load instead of
+  its last. ``offer_open`` only selects what feeds the offer size, which is
+  read when a projection opens its fill or loads the next half-load's
+  sizes. The last half-load loads no sizes, and ``offer_open`` is 0 in both
+  versions before the next fill opens.
+* ``running`` stuck at 1 in ``projection_end && running`` (survivor 95)
+  differs only while ``projection_end`` is high with ``running`` low. No
+  reachable state has that, because ``projection_end`` follows the
+  projection's last result beat by one cycle and ``running`` falls one edge
+  after it.
+* ``fill_wready`` stuck at 1 in ``take_weight`` (survivor 108). The router
+  offers a bank a weight beat only when that bank's ready was high in the
+  cycle before and no beat went to it then, and a ready falls only after a
+  take, so ready is always 1 when a beat is offered.
+* ``!rst_n`` stuck at 0 in the bank's ``closing`` register (survivor 110).
+  ``closing`` clears itself by the second edge of any reset, while the
+  holding registers are idle and ``status_full`` is held at 0. The bank's
+  reset lasts at least two cycles.
+
+The bank's own draw had one control survivor, ``lane_valid`` without its
+reset. It shifts in ``reader_active``, which is reset, so it is 0 after nine
+reset cycles, and the shortest reset is 40 cycles.
+
+Coverage misses at the top: three lines of the control unit decode K values
+(1280, 1792 and 2560) that no run uses, and one line of the reduction.
 
 Not run here: gate-level simulation, equivalence and every layout check.

@@ -47,12 +47,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched after placement, so the RTL leaves scan_in unread and scan_out low"
 
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan_out is tied low in the RTL and driven by the chains only once they are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan_in is read by the chains only once they are stitched"

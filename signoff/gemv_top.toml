@@ -68,13 +68,3 @@ reason = "K, N and the token count are held from the START write on and copied b
 what = "constant_output"
 names = ["apb_pslverr"]
 reason = "every APB transfer completes without error, so PSLVERR is tied low"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan_out is tied low in the RTL and driven by the chains only once they are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan_in is read by the chains only once they are stitched"

@@ -194,17 +194,25 @@ proc place_edge_pins {names edge from to layers} {
   }
 }
 
-# North edge: the fill port in bus order around the clock pin at the middle,
-# the reset and the clk scan chains west of it
-set middle [expr {$die_width / 2.0}]
+# North edge: the clock pin at the centre of the four bank clock pins, above
+# the channel between banks 1 and 2, where the H-tree is symmetric. The fill
+# port goes around it in bus order, the reset and the clk scan chains west of it.
+set bank_clock_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gemv_bank"} {
+    set box [[$inst findITerm clk] getBBox]
+    lappend bank_clock_xs [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+  }
+}
+set clock_x [expr {[tcl::mathop::+ {*}$bank_clock_xs] / 4.0}]
 set fill_pins [ports_in_order {fill_valid fill_ready fill_bank[*] fill_scale fill_addr[*] fill_data[*]}]
 set half_count [expr {[llength $fill_pins] / 2}]
 set pin_step 0.3
-set fill_west [expr {$middle - 1.0 - $half_count * $pin_step}]
-set fill_east [expr {$middle + 1.0 + ([llength $fill_pins] - $half_count) * $pin_step}]
-place_edge_pins [lrange $fill_pins 0 [expr {$half_count - 1}]] north $fill_west [expr {$middle - 1.0}] $north_pin_layers
-place_edge_pins [lrange $fill_pins $half_count end] north [expr {$middle + 1.0}] $fill_east $north_pin_layers
-place_pin -pin_name clk -layer M7 -location [list [expr {0.016 + round(($middle - 0.016) / 0.064) * 0.064}] $die_height] -force_to_die_boundary
+set fill_west [expr {$clock_x - 1.0 - $half_count * $pin_step}]
+set fill_east [expr {$clock_x + 1.0 + ([llength $fill_pins] - $half_count) * $pin_step}]
+place_edge_pins [lrange $fill_pins 0 [expr {$half_count - 1}]] north $fill_west [expr {$clock_x - 1.0}] $north_pin_layers
+place_edge_pins [lrange $fill_pins $half_count end] north [expr {$clock_x + 1.0}] $fill_east $north_pin_layers
+place_pin -pin_name clk -layer M7 -location [list [expr {0.016 + round(($clock_x - 0.016) / 0.064) * 0.064}] $die_height] -force_to_die_boundary
 set chain_pins [ports_in_order {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                                scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 place_edge_pins $chain_pins north [expr {$fill_west - 2.0 - [llength $chain_pins] * $pin_step}] [expr {$fill_west - 2.0}] $north_pin_layers

@@ -30,6 +30,7 @@ set activation_pattern {g_sram\D*(\d+)}
 set sync_first_stage_pattern {\.stage1\$}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_out_buffer BUFx4_ASAP7_75t_R
 # Chains of each clock, by scan_in bit
 set scan_chains {clk {0 1 2 3 4 5 6 7} pclk 8}
 

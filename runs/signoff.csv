@@ -1,0 +1,17 @@
+name,figure,value
+gemv_bank,bench_codes_per_cycle,256
+gemv_bank,bench_cycles,4397
+gemv_bank,bench_latency_cycles,21
+gemv_bank,bench_stream_codes_per_cycle,227.2
+gemv_bank,cell_area_um2,4680.15
+gemv_bank,core_area_um2,22725.3
+gemv_bank,die_area_um2,23435
+gemv_bank,excepted_endpoints,0
+gemv_bank,exceptions,2
+gemv_bank,hold_slack_ns,0.014329
+gemv_bank,period_ns,0.8888
+gemv_bank,power_mw,78.4277
+gemv_bank,setup_slack_ns,0.001564
+gemv_bank,synth_cells,31236
+gemv_bank,timed_endpoints,13682
+gemv_bank,wire_length_um,312755

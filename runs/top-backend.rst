@@ -1,0 +1,129 @@
+Top back end, first pass
+========================
+
+The top was placed again on the routed bank's views (the LEF abstract and
+the per-corner Liberty of bank-backend-1) and taken through its own clock
+tree, timing repair, global and detailed route, the repair on the routed
+database, the final database and GDS. The clk pin moved from the middle of
+the north edge to the centre of the four bank clock pins (x = 272.0 um),
+above the channel between banks 1 and 2, and the fill pins moved with it.
+Everything else in the floorplan is unchanged.
+
+The first trial with the shared clock-tree stage put the banks and the 33
+clock gates on one macro tree: the bank pins came 331 to 347 ps after the
+clk pin (budget 280) and the top's registers up to 672 ps, with 297 ps of
+skew. The top now has a stage of its own that builds the tree described in
+the plan, section Clocking:
+
+* an H-tree in the strip, from a root below the clk pin through a repeater
+  to a branch buffer between each pair of banks and a bank buffer above
+  each bank's clock pin, four stages of BUFx16f and BUFx12f to every bank;
+* beside each bank buffer, one region buffer for the top's registers of
+  that quarter of the die and one early buffer, so that the four bank
+  buffers carry the same load;
+* under each region buffer, taps for compact groups of registers (at most
+  60 um across) and one tap for the clock gates, each fed through a
+  repeater every 50 um, with a leaf tree built by the tree builder under
+  every tap, every gate and pclk;
+* the four SRAM clock pins on copies of their nearest leaf buffers.
+
+The bank's Liberty gives 225.3 ps from its clk pin to its registers
+(max_clock_tree_path, rise). bank-backend-1 measured 226 to 245 ps from the
+pin, so the view sits near the mean of the bank's sinks and not at the
+latest one. The top's registers are balanced to the bank pins plus that
+latency with chains of delay cells in front of each tap and each gate.
+
+Balancing
+---------
+
+top-backend-1 balanced the tree on the placement estimate, with clock wires
+as M5. At the cts stage it met every target (bank pins 165 to 175 ps from
+the clk pin, top registers 376 to 435 ps, 58.5 ps of spread over both
+levels), but on global routes the clock wires came out about twice as slow.
+The taps far down the west column, which hold the activation read
+registers, arrived 100 ps late, and global route read::
+
+    route_global_routed slow     WNS -138.0 TNS -36479.0 hold -49.4
+    route_global_routed fast     WNS 94.6 TNS 0.0 hold -68.4
+
+The repair after global route then made it worse (-654 ps at
+``u_act.bank_act[194]``), as in the earlier top run, and the run was
+stopped.
+
+top-backend-2 balances on global routes inside the clock-tree stage. The
+long wires from one region buffer to several taps were the slowest part of
+the tree there (154 ps of wire and 473 ps of slew on one of them), hence the
+repeaters every 50 um and the early buffers. The two halves of the trunk
+also routed differently around the strip's logic, by up to 40 ps, so the
+earlier bank pins get delay cells up to the latest one. Where a group still
+ends later than the banks' registers with no delay at all, the top is
+balanced to that group, because sign-off holds the top's port registers
+close to their own mean. The bank pins then move later too, up to 20 ps
+under their budget.
+
+==========================  ===========  =============  =============
+cts stage, SS, late (ps)    first trial  top-backend-1  top-backend-2
+==========================  ===========  =============  =============
+estimate                    placement    placement      global route
+bank pins from the clk pin  331 to 347   165 to 175     261 to 266
+top sinks from the clk pin  up to 628    361 to 420     451 to 532
+spread over both levels     297 (top)    58.5           80.2
+==========================  ===========  =============  =============
+
+The spread over both levels counts the top's register and SRAM pins and
+each bank pin plus the Liberty's 225.3 ps.
+
+Stages
+------
+
+=============  ========  ==========  =======  =======  ========  ========
+top-backend-2  WNS (ps)  TNS (ps)    SS hold  FF hold  overflow  time (s)
+=============  ========  ==========  =======  =======  ========  ========
+place          +0.4      0           n/a      n/a      n/a       99
+cts            -117.7    -9,472      -68.3    -45.9    n/a       246
+repair         -6.7      -6.7        +28.7    +5.5     n/a       224
+route_global   -49.8     -1,230      +22.4    +0.6     0         442
+=============  ========  ==========  =======  =======  ========  ========
+
+The cts and repair figures are on the placement estimate, where the tree
+balanced on global routes looks 50 ps uneven between the halves. After the
+repair on global routes the 20 worst paths run from the reduction's
+``row_scale`` registers near bank 0 to ``u_reduce.u_scale.carry_q`` near
+bank 1, and their clocks arrive 80 ps apart::
+
+    clkbuf_4_15_0_register_tap_0_8_clock/Y   508.3
+    u_reduce.row_scale[6]$_DFF_P_/CLK        515.8
+    ...
+    u_reduce.u_scale.carry_q[26]$_DFF_P_/CLK 1324.5
+    slack (VIOLATED)                         -49.8
+
+The bank buffers, balanced to 5 ps in the clock-tree stage, came 34 ps
+apart on the new global route after repair, and the tap near bank 0 has a
+leaf tree 45 ps slower than its estimate. The routes of the trunk are not
+held between the two global routes, so a balance made on one is only
+approximate on the next.
+
+Detailed route
+--------------
+
+Detailed routing of top-backend-2 started from the route_global database
+with 0 overflow and a clean antenna check, although setup was short of the
+-20 ps we aim for at that point, because its repair on extracted
+parasitics comes after it. On 4 threads each of the first iterations took
+20 to 30 minutes::
+
+    [INFO DRT-0199]   Number of violations = 8587.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 1448.    (iteration 1)
+    [INFO DRT-0199]   Number of violations = 946.     (iteration 2)
+
+Most markers of iteration 0 were on M2 to M4 in the strip (eolKeepOut 1,425
+and Short 484 on M2, Metal Spacing 537 on M3).
+
+Not run or not checked yet: the end of detailed routing, the repair on the
+routed database, extraction, the final database, GDS and sign-off of the
+top. The insertion and spread figures above rest on global routes and on
+the bank's Liberty, not on extracted wires or a flat timing run. The scan
+chains were left unstitched in this run, because the new stitching stage
+starts chains at the banks' scan_out pins, and the first bank views carry
+no timing arcs on them, which left 8 scan inputs unconstrained at the
+place stage's check.
