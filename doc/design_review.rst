@@ -11,13 +11,25 @@ test or run that covers it.
 
 The bench runs named below are workload, fillrate, shapes, halfload,
 backpressure, reconfig, reset_core, reset_apb, reset_cross and seeds. All of
-them pass on the base RTL (run top-function-1 in the runs table). The rows
-whose cover is a final-revision run (R3, R9, and the final parts of R2 and
-R6) stay open until that revision exists. R7 is covered by the top's first
-global route (top-groute-1, no overflow). R8 needs the clock trees and the
-flat insertion and skew script, and neither has been run, so it is open.
-R10 is covered by the first synthesis (bank-synth-1). R15 was found by the
-fillrate run.
+them pass on the frozen base RTL (run top-function-2 in the runs table). The
+rows whose cover is a final-revision run (R3, R9, and the final parts of R2
+and R6) stay open until that revision exists.
+
+* R2: bench_max_latency_cycles is 21 (top-function-2), and the stage slack
+  check gives every register group of the routed bank positive setup slack
+  at SS, the least +2.4 ps at the weight SRAMs' write data
+  (bank-backend-3). The top's stages are not closed: top-backend-3 reads
+  -445.5 ps at global route, so R2 stays open at the top.
+* R7: top-backend-3 routed the strip as built with 0 overflow at global
+  route. Its congestion map was not drawn in that run; the last one is
+  from top-groute-3.
+* R8: the bank's insertion is 241.7 ps from its pin (budget 285) and its
+  skew 35.6 ps (bank-signoff-2). The top's tree met its budgets at the cts
+  stage (bank pins 199 to 235 ps, 73 ps of spread over both levels) but not
+  on global routes (top-backend-3), and the flat insertion and skew script
+  has not run on routed levels, so R8 is open.
+* R10 is covered by the first synthesis (bank-synth-1). R15 was found by the
+  fillrate run.
 
 .. list-table::
    :header-rows: 1

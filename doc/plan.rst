@@ -354,7 +354,19 @@ side. The bank outline is therefore 109.0 x 215.0 um, a die area of
 23,435 um2, at 44.0% starting utilization (22,725 um2 of core).
 
 The outline and every bank pin are frozen from RTL freeze on, and the final
-revision must close in them.
+revision must close in them. The bank's pins, layers and rectangles are
+listed in the frozen pin file of the bank's flow settings, which our outline
+check compares with every routed bank.
+
+RTL freeze
+~~~~~~~~~~
+
+The base revision's RTL is frozen at commit 7468619. The first routed runs
+of both levels called for one RTL change before it, which arms the RTL's
+internal assertions at the first reset, so that a random start in gate
+simulation no longer trips them. From the freeze on, every RTL change needs a
+failing run, a review row or a failing test as its reason, and the bank's
+outline (109.0 x 215.0 um, 23,435 um2) and pins stay as they are.
 
 =============  ===========  ===================================================
 region         orientation  contents
@@ -485,7 +497,9 @@ margin                                   2
 
 Skew is at most 100 ps over both levels, and we aim for 30 ps within a bank.
 Our flat insertion and skew script measures both on the routed levels at SS
-with derates. It has not been run yet.
+with derates. It has not yet run on routed levels, because the top has no
+routed database. The bank alone measured 241.7 ps from its pin and 35.6 ps
+of skew (bank-signoff-2).
 
 ``pclk`` reaches only the APB registers, the pclk ends of the handshake
 synchronizers and the ``irq`` register, all at the south end of the west
@@ -612,7 +626,8 @@ the macros (6.8 uA/um2) in the bank, gives about 1.1 mV on M5 and 1.1 mV on
 M6 against 3.8 mV. With the bank's average density (2.6 uA/um2) and M8
 straps at a 40 um pitch, the M7 straps drop about 3.9 mV against 8.8 mV. The
 layer resistances are the kit's. The sign-off IR check replaces these
-figures and has not been run yet.
+figures. The bank's sign-off read 0.45% (bank-signoff-2). The top's has
+not been run.
 
 Scan
 ----

@@ -54,10 +54,33 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/eco.conge
 puts "eco          nets routed again $touched"
 
 # DETAILED ROUTE OF THE TOUCHED NETS
+# The router can stop with DRT-1231 on a pin of an untouched net next to a
+# moved cell. That net loses its wires too and the route runs again.
+set route_attempts 4
 if {$touched > 0} {
-  utl::teeStringBegin
-  detailed_route -output_drc $out_dir/reports/eco.drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-  set messages [utl::teeStringEnd]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/reports/eco.drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} error_message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= $route_attempts || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
+      error $error_message
+    }
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      regsub -all {\\} $inst_name {} inst_name
+      set inst [$block findInst $inst_name]
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco          route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+  }
   set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
   if {$violations ne "" && $violations > 0} {
     write_checkpoint eco_failed

@@ -203,8 +203,9 @@ dict for {clock chains} $scan_chains {
     }
     set wire [expr {$wire + [distance $location $exit_location]}]
 
-    # The scan_out port loses its tie cell and takes the last QN through a
-    # buffer at the port, so that no flop drives the port directly.
+    # The scan_out port loses its tie cell and takes the last QN, through a
+    # buffer at the port where the level sets one, so that no flop drives the
+    # port directly.
     set port_net [$scan_out getNet]
     if {$port_net eq "NULL"} {
       set port_net [odb::dbNet_create $block scan_out_$chain]
@@ -217,12 +218,18 @@ dict for {clock chains} $scan_chains {
       }
       odb::dbInst_destroy $tie
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    lassign $exit_location x y
-    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setPlacementStatus PLACED
+    if {[info exists scan_out_buffer]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      lassign $exit_location x y
+      $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setPlacementStatus PLACED
+    } else {
+      $scan_out disconnect
+      odb::dbNet_destroy $port_net
+      $scan_out connect $net
+    }
 
     set line [format "%-6s %-5s %-20s %6d %9.1f  %s  %s" $chain $clock $entry_name [llength $order] \
       [ord::dbu_to_microns $wire] [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -105,3 +105,48 @@ eco                 +2.4       0          22.4      11.7      242, 53
 * Insertion from the clk pin 241.7 ps (budget 285), skew 52.7 ps over flops
   and SRAM clock pins (aim 30). 40,386 cells without fill and taps,
   4,679 um2 of cells.
+
+Sign-off of bank-backend-3
+--------------------------
+
+bank-signoff-1 ran ``signoff run signoff/gemv_bank.toml`` on bank-backend-3
+with every check, in both modes at SS, TT and FF. It failed two checks::
+
+    FAIL  structure    fail listed: 2 [[allow]] names that match no finding:
+                       constant_output scan_out, unread_input scan_in
+    FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or
+                       pad between: scan_out[0], scan_out[1]
+
+The two allowances date from before the chains were stitched and were
+dropped. The stitch stage then learnt to drive a scan_out port through a
+buffer. bank-backend-4 rebuilt the bank with those buffers: detailed route
+ended at 0 violations and -16.8 ps, but its eco route stopped with
+``DRT-1231`` (``u_fill.weight_hold[364]/SI`` has no access point), and on
+the second attempt, with that net's wires removed, stayed at 47 violations
+for three passes. The run was stopped there for time. The bank of record is
+therefore bank-backend-3, without the port buffers, and only the bank's
+settings leave them out. bank-signoff-2 reran the whole sign-off on it::
+
+    SIGNOFF OPEN gemv_bank (not signed off): 26 passed; open: electrical
+
+================================  ===========  ================
+figure (bank-signoff-2)           measured     limit or aim
+================================  ===========  ================
+setup slack, func SS              +1.6 ps      at least 0
+hold slack, FF                    +14.3 ps     at least 0
+clock latency (mean)              225 ps       285 to the latest
+clock skew                        35.6 ps      aim 30
+port skew                         17.3 ps
+clock slew, TT                    48.9 ps      at most 60
+utilization (final)               48.7%
+cells placed                      40,410
+power (workload, TT)              78.4 mW
+static IR drop                    0.45%        at most 0.6%
+DRC                               0
+LVS, equivalence, gatesim         pass
+mutants, control mutants          100%, 95%
+================================  ===========  ================
+
+The setup and hold figures of paths that touch the SRAMs are estimates,
+because the SRAM views are typical only. The port_buffers miss stands in the
+pending list.

@@ -4,8 +4,14 @@ Runs
 bank-synth-1 and bank-place-3 used the RTL of commit e630194 and the flow of
 commit e5cb487, top-synth-2, top-place-3 and top-groute-2 the same, and
 top-place-4 and top-groute-3 the flow of commit adea21d. top-function-1 ran
-on commit e630194. The earlier runs
-were made on working copies between the first RTL and those commits.
+on commit e630194. bank-backend-3 and bank-signoff-1 used the RTL of commit
+7468619 (RTL freeze) and the flow of commit bb62334, bank-signoff-2 the same
+layout with the configuration of this commit, top-function-2 commit
+7468619, top-backend-3 the flow of commit a162a04 on bank-backend-3's
+views, and bank-backend-4 the flow of commit a162a04 with the eco stage of
+this commit. bank-backend-2 and top-backend-1 and -2 ran on working copies
+between commits b95234f and a162a04, as did the earlier runs between the
+first RTL and their commits.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -31,6 +37,13 @@ top-place-3        gemv_top   place       -99.3     -2,325        n/a     n/a   
 top-groute-2       gemv_top   groute      -190.2    -15,449       n/a     0         n/a   100,805
 top-place-4        gemv_top   place       0.0       0.0           n/a     n/a       n/a   100,846
 top-groute-3       gemv_top   groute      -154.9    -17,306       n/a     0         n/a   100,846
+bank-backend-1     gemv_bank  final       -8.8      -30.3         -3.4    0         8     10,753
+bank-backend-2     gemv_bank  droute      -1.5      -2.9          -8.6    0         0     n/a
+bank-backend-3     gemv_bank  eco         +2.4      0             +11.7   0         0     11,000
+top-backend-1      gemv_top   groute      -654      n/a           n/a     0         n/a   n/a
+top-backend-2      gemv_top   groute      -49.8     -1,230        +0.6    0         n/a   n/a
+bank-backend-4     gemv_bank  droute      -16.8     -82           +10.0   0         47    n/a
+top-backend-3      gemv_top   groute      -445.5    -43,064       -18.5   0         n/a   n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -48,6 +61,13 @@ bank-early-1       --early on bank-place-3's database (bank)        lock, placem
 top-early-1        --early on top-place-4's database (top)          the same checks pass; the bank's paths
                                                                     are not judged, having no per-corner
                                                                     Liberty view yet
+top-function-2     lock, design, bench, coverage, mutants (both)    all pass; mutants 29/30 and 17/20 (top),
+                                                                    30/30 and 19/20 (bank)
+bank-signoff-1     every check on bank-backend-3 (bank)             FAIL, 25 pass; structure (two stale
+                                                                    allowances) and electrical (scan_out
+                                                                    without port buffers)
+bank-signoff-2     every check on bank-backend-3 (bank)             OPEN, 26 pass; electrical port_buffers
+                                                                    on the pending list
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -56,4 +76,6 @@ Records of the runs that decided something:
   decision)
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
-* Function sign-off on the RTL (top-function-1)
+* Function sign-off on the RTL (top-function-1, top-function-2)
+* Bank back end (bank-backend-1 to bank-backend-4, bank-signoff-1 and -2)
+* Top back end (top-backend-1 to top-backend-3)

@@ -127,3 +127,38 @@ chains were left unstitched in this run, because the new stitching stage
 starts chains at the banks' scan_out pins, and the first bank views carry
 no timing arcs on them, which left 8 scan inputs unconstrained at the
 place stage's check.
+
+Third pass on the stitched bank
+-------------------------------
+
+top-backend-3 ran the top from synthesis on the views of bank-backend-3
+(the stitched bank, commit bb62334) with the scan chains stitched through
+the banks and a buffer on each top scan_out port, from commit a162a04's
+flow, stage by stage outside make.
+
+=============  ========  =========  ========  ========  ==============
+stage          SS WNS    SS TNS     SS hold   FF hold   bank pins,
+               (ps)      (ps)       (ps)      (ps)      spread (ps)
+=============  ========  =========  ========  ========  ==============
+place (ideal)  -17.0     -17        n/a       n/a       n/a
+cts            -77.6     -17,056    -80.8     -55.9     199-235, 73
+repair         -57.6     -58        14.0      7.7       199-235, 73
+route_global   -445.5    -43,064    9.0       -18.5     276-288, 323
+=============  ========  =========  ========  ========  ==============
+
+* The scan chains came out as planned: eight clk chains of 468 or 469 top
+  flops after a bank chain of 1,537, and the pclk chain of 71 flops.
+* Global route had 0 overflow (22% of the resources used).
+* On global routes the bank pins moved to 276 to 288 ps from the clk pin
+  (budget 280) and the top's latest sink to 598.6 ps (limit 595), with
+  323 ps of spread, against 73 ps at the cts stage.
+* The worst paths run from the activation read registers in the west
+  column to ``u_act.bank_act`` beside the far banks, as in top-backend-1.
+  Global route gave ``place15401`` a 119 fF net with 967 ps of slew, which
+  repair did not split, and ``u_act.bank_act[239]`` reads -445.5 ps at SS
+  and -286.0 ps at FF. The long activation wires to banks 2 and 3 need
+  repeaters placed in the strip before the tree is balanced, which the flow
+  does not do yet.
+* Detailed routing started from this database and was still running when
+  these notes were written. The top has no final database, GDS or sign-off
+  run yet.

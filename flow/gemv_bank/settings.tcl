@@ -26,7 +26,6 @@ set scale_pattern {g_half\D*(\d+)\D*u_scale}
 set sync_first_stage_pattern {\.stage1\$}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_out_buffer BUFx4_ASAP7_75t_R
 # Chains of each clock, by scan_in bit
 set scan_chains {clk {0 1}}
 

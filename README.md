@@ -9,41 +9,51 @@ of K, and the top `gemv_top` holds the activation buffer, the fill router,
 the sequencer and the reduction. The design is at full size: four banks of
 ten SRAMs each and four activation SRAMs, 44 in all.
 
-![gemv_top after placement](runs/gemv_top_place.png)
+![gemv_bank after routing](runs/gemv_bank_final.png)
 
-The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans and meet 888.8 ps at SS after placement, and the
-RTL passes its testbench, coverage and mutants. Clock trees, routing and
-the full `signoff` run are not done yet (see Open items).
+The design is **not signed off**. The RTL is frozen (commit `7468619`) and
+passes its testbench, coverage and mutants at both levels. The bank is
+routed, and its full `signoff` run ends OPEN on one listed item (its two
+scan_out ports have no port buffer). The top is placed, clocked and globally
+routed on the routed bank's views, but misses timing badly at global route
+and has no routed database, GDS or sign-off run yet (see Open items).
 
 ## Targets and results
 
-Figures name the run that made them (the runs table and the run records are
-under `runs/`). All runs used the RTL of commit `e630194`. bank-synth-1,
-bank-place-3 and top-synth-2 used the flow of commit `e5cb487`, top-place-4
-and top-groute-3 the flow of commit `adea21d`, and the function run
-top-function-1 ran on commit `e630194`. Timing figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the
-SRAMs' typical-only views, so they are estimates, and placement-stage
-timing uses ideal clocks.
+Figures name the run that made them. The runs table and the run records are
+under `runs/`, and `runs/signoff.csv` holds the figures of the last bank
+sign-off run. bank-backend-3 and its sign-off runs used the RTL of commit
+`7468619` and the flow of commit `bb62334`; top-backend-3 the flow of commit
+`a162a04` on bank-backend-3's views; the function runs commit `7468619`.
+Timing figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the SRAMs'
+typical-only views, so every path through an SRAM is an estimate.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, bank | 888.8 ps at SS | WNS 0.0 ps placed | bank-place-3 | met at placement |
-| core clock, top | 888.8 ps at SS | WNS 0.0 ps placed (-154.9 ps at global route, before repair) | top-place-4, top-groute-3 | met at placement |
-| port budgets, uncertainty, derates | 490 / 355 / 2500 ps, 25 / 8 ps | in the SDC of each mode; `signoff --early` passes on both placed databases | bank-early-1, top-early-1 | met in the constraints |
-| clock insertion | at most 595 ps | not measured | none | open |
-| clock skew | at most 100 ps | not measured | none | open |
-| SLVT share | at most 32% of cells | bank 0.0%, top 6.1% | bank-place-3, top-place-4 | met at placement |
-| static IR drop | 2% (bank 0.6%, top 1.4%) | not measured | none | open |
-| latency | at most 23 cycles | 21 | top-function-1 | met in RTL |
-| resident throughput | 256 codes per cycle | 256 | top-function-1 | met in RTL |
-| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-1 | met in RTL |
+| core clock, bank | 888.8 ps at SS, hold at FF | setup +1.6 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-2 | met |
+| core clock, top | 888.8 ps at SS | -445.5 ps at global route (-17.0 ps placed) | top-backend-3 | missed, open |
+| clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-3, bank-signoff-2 | met |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | 199 to 235 ps and 465 ps at the cts stage; 276 to 288 ps and 598.6 ps at global route | top-backend-3 | missed at global route |
+| clock skew | at most 100 ps over both levels | bank 35.6 ps (sign-off); both levels 73 ps at the cts stage, 323 ps at global route; the flat clock script has not run on routed levels | bank-signoff-2, top-backend-3 | open |
+| clock slew | at most 60 ps at TT | bank 48.9 ps | bank-signoff-2 | met (bank) |
+| SLVT share | at most 32% of cells | bank 0.0%, top 10.8% (2.1% with the banks) | slvt check on bank-backend-3 and top-backend-3's global route | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45% | bank-signoff-2 | met (bank), top not run |
+| DRC, LVS | clean | bank 0 and pass | bank-signoff-2 | met (bank), top not run |
+| latency | at most 23 cycles | 21 | top-function-2 | met in RTL |
+| resident throughput | 256 codes per cycle | 256 | top-function-2 | met in RTL |
+| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-2 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
-| bank outline | 44% starting utilization | 44.0%, 109 x 215 um | bank-place-3 | met |
-| top outline | about 2:1, channels at most 12 um | 510 x 258 um, 12 um channels | top-place-4 | met |
-| cells, bank | about 25,000 | 31,216 (25,934 without ABC's buffers) | bank-synth-1 | recorded |
-| cells, top | about 14,000 | 22,182 | top-synth-2 | recorded |
-| north strip routing | no overflow | 0 overflow at global route | top-groute-3 | met |
+| coverage | at least 90% lines and branches | top 99.47% and 98.86%, bank 100% and 100% | top-function-2 | met, in CI |
+| mutants | 85% (control 70%) | top 29/30 (17/20), bank 30/30 (19/20) | top-function-2 | met |
+| bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-3 | met, frozen |
+| top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | outline check on top-backend-3 | met |
+| north strip routing | no overflow | 0 overflow at global route | top-backend-3 | met |
+| cells, bank | about 25,000 | 31,236 synthesized, 40,410 placed and routed | bank-signoff-2 | recorded |
+| cells, top | about 14,000 | 21,758 synthesized | top-backend-3 | recorded |
+
+The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
+declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
+change needs a failing run, a review row or a failing test as its reason.
 
 ## Layout of the repository
 
@@ -57,39 +67,62 @@ timing uses ideal clocks.
 | `flow/` | the Yosys and OpenROAD stages, with settings per level |
 | `scripts/` | stage stamps, pictures, and the project's own checks |
 | `signoff/` | the sign-off configurations, locked limits and the pending list |
-| `runs/` | the runs table, run records and layout pictures |
+| `runs/` | the runs table, run records, layout pictures and the sign-off figures |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python
-3 with pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus
+Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 - `make ci` is the test command, run by `.ci/run`: `signoff run --only
-  lock,design,bench,mutants` at both levels, the bank's flow through global
-  placement, `signoff run --early` at both levels, the model's tests, the
-  floorplan and scan check, the four-state check and the SLVT share, each of
-  the own checks also on its bad input.
-- `make place` builds both levels through placement, and `make top-groute`
-  the top's first global route. Stages restart from the last checkpoint
-  whose inputs' content is unchanged.
-- `make check-scan`, `check-four-state` and `check-slvt` run the own checks.
+  lock,design,bench,mutants,coverage` at both levels, the bank's flow through
+  global placement, `signoff run --early` at both levels, the model's tests,
+  the floorplan and scan check, the four-state check and the SLVT share, each
+  of the own checks also on its bad input.
+- `make bank` builds the bank from synthesis to GDS and its per-corner views,
+  and `make top` the top on those views. Stages restart from the last
+  checkpoint whose inputs' content is unchanged; `BUILD=dir` puts the results
+  elsewhere.
+- `make signoff` rebuilds both levels to GDS and runs `signoff` at each, then
+  the own checks: flat timing and flat clock over both levels, stage slack,
+  outline and frozen bank pins, SLVT share, four-state and scan shift.
+- Each own check has a target `check-NAME` and a `check-NAME-bad` that must
+  fail on its bad input in `tests/cases/`.
+
+## Own checks in this revision
+
+| check | run on | result |
+|---|---|---|
+| scan shift (`check-scan`) | bank-backend-3's final database; top-backend-3's placed top with bank-backend-3 | see the bank back-end record |
+| four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
+| SLVT share (`check-slvt`) | bank-backend-3, top-backend-3 at global route | pass, bank 0.0%, top 10.8% |
+| outline (`check-outline`) | bank-backend-3, top-backend-3 at global route | pass, bank pins as frozen |
+| stage slack (`check-stage-slack`) | bank-backend-3 | pass, worst group +2.4 ps (weight SRAM write data) |
+| flat timing, flat clock | not run on routed levels | the top has no final netlist and SPEF yet |
 
 ## Open items
 
-- At global route the top reads 155 ps short on the four-operand add,
-  because the global-route stage does no repair yet (run record "Top
-  through placement and its first global route").
-- Clock trees, routing, GDS, the bank's routed views and a full `signoff`
-  run at each level have not been made, so insertion, skew, IR drop, DRC and
-  LVS are not measured. `make signoff` does not exist yet.
-- Scan chains are not stitched, so the scan shift check fails on the placed
-  databases; it passes only on a stitch made outside the flow.
-- Five mutants survive and need better tests (run record "Function sign-off on the RTL").
+- The top misses timing at global route by 445.5 ps on the activation wires
+  from the west column to the far banks (a 119 fF net with 967 ps of slew
+  that repair did not split), and its tree's balance does not survive global
+  route (323 ps of spread, 598.6 ps of insertion). Its detailed route was not
+  finished, so the top has no GDS and no full `signoff` run; the item is on
+  the pending list.
+- The flat timing and flat clock scripts have run only on a stand-in top
+  built from placed and globally routed databases, not on routed levels, so
+  R8's flat insertion and skew are not measured.
+- The bank's scan_out ports have no port buffer in the bank of record. The
+  stitch stage can add them, but the bank run with them (bank-backend-4)
+  stopped in its routed-database repair with 47 router violations. On the
+  pending list.
+- Four mutants survive at the top and one at the bank; each changes nothing
+  that a port can see, by the reasoning in the function record.
 - The 4096 x 4096 streamed projection takes 73,856 cycles per token plus
   512 for the activations, against 65,536, because the 512-bit fill port
-  carries 4.5 bits per code; it is in `signoff/pending`.
+  carries 4.5 bits per code; it is on the pending list.
 - The last beat of each half-load waits one port cycle, so streaming gives
   227.2 codes per cycle where the plan's count gives 227.6.
