@@ -19,15 +19,16 @@ and R6) stay open until that revision exists.
   check gives every register group of the routed bank positive setup slack
   at SS, the least +2.4 ps at the weight SRAMs' write data
   (bank-backend-3). The top's stages are not closed: top-backend-3 reads
-  -445.5 ps at global route, so R2 stays open at the top.
+  -133.2 ps at SS after extraction, so R2 stays open at the top.
 * R7: top-backend-3 routed the strip as built with 0 overflow at global
   route. Its congestion map was not drawn in that run; the last one is
   from top-groute-3.
-* R8: the bank's insertion is 241.7 ps from its pin (budget 285) and its
-  skew 35.6 ps (bank-signoff-2). The top's tree met its budgets at the cts
-  stage (bank pins 199 to 235 ps, 73 ps of spread over both levels) but not
-  on global routes (top-backend-3), and the flat insertion and skew script
-  has not run on routed levels, so R8 is open.
+* R8: the flat clock script on bank-backend-3 and top-backend-3 measured
+  578.8 ps from the clk pin to the latest sink (limit 595) and 235.5 ps
+  inside each bank (budget 285), but 270.7 to 288.0 ps to the bank pins
+  (budget 280) and 125.2 ps of spread over both levels (limit 100). The
+  top's tree met its budgets at the cts stage and lost its balance on
+  global routes, so R8 is open.
 * R10 is covered by the first synthesis (bank-synth-1). R15 was found by the
   fillrate run.
 

@@ -44,6 +44,7 @@ top-backend-1      gemv_top   groute      -654      n/a           n/a     0     
 top-backend-2      gemv_top   groute      -49.8     -1,230        +0.6    0         n/a   n/a
 bank-backend-4     gemv_bank  droute      -16.8     -82           +10.0   0         47    n/a
 top-backend-3      gemv_top   groute      -445.5    -43,064       -18.5   0         n/a   n/a
+top-backend-3      gemv_top   final       -133.2    -22,815       -23.5   0         3     n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -68,6 +69,9 @@ bank-signoff-1     every check on bank-backend-3 (bank)             FAIL, 25 pas
                                                                     without port buffers)
 bank-signoff-2     every check on bank-backend-3 (bank)             OPEN, 26 pass; electrical port_buffers
                                                                     on the pending list
+top-signoff-1      every check on top-backend-3 (top)               fails structure, electrical, slack,
+                                                                    clocks and routing (see the top
+                                                                    back-end record)
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:

@@ -159,6 +159,59 @@ route_global   -445.5    -43,064    9.0       -18.5     276-288, 323
   and -286.0 ps at FF. The long activation wires to banks 2 and 3 need
   repeaters placed in the strip before the tree is balanced, which the flow
   does not do yet.
-* Detailed routing started from this database and was still running when
-  these notes were written. The top has no final database, GDS or sign-off
-  run yet.
+* Detailed route ran on 14 threads for 65 minutes (10,126, 1,561, 1,304,
+  91, 15, 14, 14, then 3 for the remaining 27 iterations) and ended with 3
+  M4 spacing markers, each between the ``rdata[0]`` pin of an activation
+  SRAM and the SRAM below it in the west column, the fault that the bank's
+  0.54 um macro gap cured. The top's floorplan now has the same gap; it
+  was not run.
+* The eco stage was left out of this pass for time, and the final stage
+  ran on the router's database with its 3 markers. The final stage first
+  stopped with ``DPL-0050 No fillers found for SLVTN`` and the GDS stream
+  with empty SLVT cells, because the top's repair uses SLVT; the fill list
+  and the stream now include the SLVT cells.
+* Extracted, at the final stage: setup -133.2 ps at SS (TNS -22,815 ps),
+  hold -0.3 ps at SS and -23.5 ps at FF; insertion 578.8 ps from the clk
+  pin to the latest sink, bank pins 272.5 to 289.9 ps (budget 280), 306 ps
+  of spread. 40,204 cells without fill and taps.
+
+Sign-off and flat checks of top-backend-3
+-----------------------------------------
+
+top-signoff-1 ran ``signoff run signoff/gemv_top.toml`` with every check on
+top-backend-3 and the views of bank-backend-3. These lines were printed
+before these notes were written::
+
+    FAIL  structure    9 constant outputs (apb_prdata[17] and others) and 18
+                       unread inputs (apb_paddr[1:0], apb_pwdata[16] and
+                       others) not listed under [[allow]]
+    FAIL  electrical   slew/func/SS: 29 pins over; worst place15255/A
+                       0.5457 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.1332 ns, u_reduce.u_scale.product[47]
+                       to u_result.u_fifo...stored[27]; 588 of 10445
+                       endpoints miss; hold/func/TT: -0.005508 ns
+    FAIL  clocks       port_skew/func/SS 57.2 ps (at most 44.4) at
+                       u_fill.bus_data[433]; slew/func/TT 181.35 ps (at most
+                       60) on 67 of 3825 pins
+    FAIL  routing      rules/Metal_Spacing/M4: 3, under the activation SRAMs
+    PASS  placement, size, grid, crossings, equiv, design, macros, coverage,
+          bench, parasitics, corners, gatesim, rtl, constrained, exceptions,
+          sdc
+
+The flat scripts on both routed levels (func at SS and FF):
+
+=================================  ==========  ==========
+figure                             measured    limit
+=================================  ==========  ==========
+setup, func SS                     -127.3 ps   0
+hold, func FF                      -21.5 ps    0
+insertion, clk pin to latest sink  578.8 ps    595
+clk pin to bank pins 0 to 3        288.0, 280.4, 270.7, 271.8 ps  280
+inside each bank                   235.5 ps    285
+spread over both levels            125.2 ps    100
+=================================  ==========  ==========
+
+The worst flat hold path runs from ``fill_bank[1]`` to
+``u_fill.bus_bank[1]``, a port input with no minimum delay against a late
+strip register. The clock slew of 181 ps at TT on the strip's fill bus
+registers comes from a leaf of the tree that the balancing left long.

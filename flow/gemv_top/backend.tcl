@@ -56,9 +56,10 @@ set eco_slew_margin 10
 
 # FINAL
 # Each threshold flavour has its own implant, so each gets its own fill, and
-# decaps take the wide gaps to keep the instance count down.
+# decaps take the wide gaps to keep the instance count down. Timing repair at
+# the top may use SLVT, whose rows need SLVT fill.
 set fill_cells {}
-foreach vt $vt_list {
+foreach vt [concat $vt_list SL] {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${size}_ASAP7_75t_$vt
   }

@@ -53,6 +53,9 @@ foreach {left right} [lrange $bank_edges 1 end-1] {
 # ACTIVATION SRAMS
 # The west column holds the four activation SRAMs under the stream registers,
 # SRAM 0 at the north, mirrored so that their pins face the channel to bank 0.
+# Stacked SRAMs stand two rows apart, because the router cannot reach the
+# lowest output pin of each on M4 clear of the blockage of the one below.
+set macro_gap 0.54
 set placed_srams 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
@@ -62,7 +65,7 @@ foreach inst [$block getInsts] {
     error "activation SRAM [$inst getName] does not carry its index"
   }
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  set y [expr {$strip_bottom - ($index + 1) * $height}]
+  set y [expr {$strip_bottom - ($index + 1) * ($height + $macro_gap)}]
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   incr placed_srams
 }

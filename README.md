@@ -14,9 +14,11 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 The design is **not signed off**. The RTL is frozen (commit `7468619`) and
 passes its testbench, coverage and mutants at both levels. The bank is
 routed, and its full `signoff` run ends OPEN on one listed item (its two
-scan_out ports have no port buffer). The top is placed, clocked and globally
-routed on the routed bank's views, but misses timing badly at global route
-and has no routed database, GDS or sign-off run yet (see Open items).
+scan_out ports have no port buffer). The top reaches GDS on the routed
+bank's views, dirty: 3 router markers, -133.2 ps of setup at SS and a clock
+tree whose balance did not survive routing (see Open items).
+
+![gemv_top after routing](runs/gemv_top_final.png)
 
 ## Targets and results
 
@@ -31,14 +33,14 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.6 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-2 | met |
-| core clock, top | 888.8 ps at SS | -445.5 ps at global route (-17.0 ps placed) | top-backend-3 | missed, open |
+| core clock, top | 888.8 ps at SS | -133.2 ps at SS, hold -23.5 ps at FF (extracted, final); flat over both levels -127.3 ps at SS, hold -21.5 ps at FF | top-backend-3, flat timing on it | missed, open |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-3, bank-signoff-2 | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | 199 to 235 ps and 465 ps at the cts stage; 276 to 288 ps and 598.6 ps at global route | top-backend-3 | missed at global route |
-| clock skew | at most 100 ps over both levels | bank 35.6 ps (sign-off); both levels 73 ps at the cts stage, 323 ps at global route; the flat clock script has not run on routed levels | bank-signoff-2, top-backend-3 | open |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: 270.7 to 288.0 ps to the bank pins, 578.8 ps to the latest sink, bank trees 235.5 ps (199 to 235 ps and 465 ps at the cts stage) | flat clock on bank-backend-3 and top-backend-3 | bank pins 0 and 1 missed, total met |
+| clock skew | at most 100 ps over both levels | flat 125.2 ps over every clk register and SRAM pin (73 ps at the cts stage); bank alone 35.6 ps | flat clock, bank-signoff-2 | missed, open |
 | clock slew | at most 60 ps at TT | bank 48.9 ps | bank-signoff-2 | met (bank) |
 | SLVT share | at most 32% of cells | bank 0.0%, top 10.8% (2.1% with the banks) | slvt check on bank-backend-3 and top-backend-3's global route | met |
 | static IR drop | bank at most 0.6%, top 1.4% | bank 0.45% | bank-signoff-2 | met (bank), top not run |
-| DRC, LVS | clean | bank 0 and pass | bank-signoff-2 | met (bank), top not run |
+| DRC, LVS | clean | bank 0 and pass; top 3 router markers (M4 spacing under the activation SRAMs) | bank-signoff-2, top-backend-3 | met (bank), missed (top) |
 | latency | at most 23 cycles | 21 | top-function-2 | met in RTL |
 | resident throughput | 256 codes per cycle | 256 | top-function-2 | met in RTL |
 | streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-2 | met in RTL |
@@ -97,24 +99,25 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 | check | run on | result |
 |---|---|---|
-| scan shift (`check-scan`) | bank-backend-3's final database; top-backend-3's placed top with bank-backend-3 | see the bank back-end record |
+| scan shift (`check-scan`) | bank-backend-3's final database; top-backend-3's placed top with bank-backend-3 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,801 bits, 9 chains, 16,117 of 16,117 scan flops on chains) |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
 | SLVT share (`check-slvt`) | bank-backend-3, top-backend-3 at global route | pass, bank 0.0%, top 10.8% |
 | outline (`check-outline`) | bank-backend-3, top-backend-3 at global route | pass, bank pins as frozen |
 | stage slack (`check-stage-slack`) | bank-backend-3 | pass, worst group +2.4 ps (weight SRAM write data) |
-| flat timing, flat clock | not run on routed levels | the top has no final netlist and SPEF yet |
+| flat timing (`check-flat-timing`) | bank-backend-3 and top-backend-3, func at SS and FF | fail: setup -127.3 ps at SS, hold -21.5 ps at FF; the shift mode and TT sessions were not run |
+| flat clock (`check-flat-clock`) | bank-backend-3 and top-backend-3 | fail: bank pins 0 and 1 at 288.0 and 280.4 ps (280), spread 125.2 ps (100); insertion 578.8 ps passes |
 
 ## Open items
 
-- The top misses timing at global route by 445.5 ps on the activation wires
-  from the west column to the far banks (a 119 fF net with 967 ps of slew
-  that repair did not split), and its tree's balance does not survive global
-  route (323 ps of spread, 598.6 ps of insertion). Its detailed route was not
-  finished, so the top has no GDS and no full `signoff` run; the item is on
+- The top misses timing: -445.5 ps at global route and -133.2 ps extracted
+  at SS, on the activation wires from the west column to the far banks (a
+  119 fF net with 967 ps of slew that repair did not split) and on the
+  result path, and its tree's balance did not survive global route (bank
+  pins up to 288 ps, 125 ps of flat spread). Its detailed route ended with 3
+  M4 spacing markers under the activation SRAMs, the eco stage was left out
+  for time, and its `signoff` run fails (see the top back-end record). On
   the pending list.
-- The flat timing and flat clock scripts have run only on a stand-in top
-  built from placed and globally routed databases, not on routed levels, so
-  R8's flat insertion and skew are not measured.
+- The flat timing script ran func at SS and FF only, not shift or TT.
 - The bank's scan_out ports have no port buffer in the bank of record. The
   stitch stage can add them, but the bank run with them (bank-backend-4)
   stopped in its routed-database repair with 47 router violations. On the
