@@ -179,8 +179,18 @@ Sign-off and flat checks of top-backend-3
 -----------------------------------------
 
 top-signoff-1 ran ``signoff run signoff/gemv_top.toml`` with every check on
-top-backend-3 and the views of bank-backend-3. These lines were printed
-before these notes were written::
+top-backend-3 and the views of bank-backend-3. It ended::
+
+    SIGNOFF FAIL gemv_top (not signed off): 21 passed; failed: structure,
+    routing, power, ir, slack, clocks, electrical, record; open: levels
+
+The power and IR checks stopped with ``power.macro_mw: fakeram7_256x32 must
+be a macro of the layout, with a power above zero``: the locked top limits
+name a power for the 256x32 SRAM, which only the banks hold, so the
+top's IR drop was not measured. This may need a 'tool:' or limits row, and
+is not settled. levels is open because the bank's run is OPEN. No --record
+was given, so record failed. drc, lvs and mutants passed. The other
+failures, in the tool's words::
 
     FAIL  structure    9 constant outputs (apb_prdata[17] and others) and 18
                        unread inputs (apb_paddr[1:0], apb_pwdata[16] and
