@@ -68,3 +68,18 @@ reason = "K, N and the token count are held from the START write on and copied b
 what = "constant_output"
 names = ["apb_pslverr"]
 reason = "every APB transfer completes without error, so PSLVERR is tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[17]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits 31 to 16 of read data come only from the identification register (0x47454D56, Powellite-GEMV interface, APB registers), and these nine bits are 0 in it; every other register reads 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses; the byte offset is ignored, as Powellite-GEMV interface, APB registers, states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field is wider than 16 bits (NTILE, bits 15 to 0), so write data above bit 15 is ignored, as Powellite-GEMV interface, APB registers, states"
