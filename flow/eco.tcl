@@ -32,6 +32,11 @@ set pins_before [net_pins]
 
 # REPAIR ON EXTRACTED PARASITICS
 global_route -start_incremental
+# A level may balance its clock tree again on the extracted wires first.
+if {[info exists clock_balance_script]} {
+  source $clock_balance_script
+  balance_clock_tree eco
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
@@ -55,17 +60,18 @@ puts "eco          nets routed again $touched"
 
 # DETAILED ROUTE OF THE TOUCHED NETS
 # The router can stop with DRT-1231 on a pin of an untouched net next to a
-# moved cell. That net loses its wires too and the route runs again.
-set route_attempts 4
-if {$touched > 0} {
+# moved cell. That net loses its wires too and the route runs again. Returns
+# the router's last count of violations.
+proc route_eco {attempts end_iteration} {
+  global block out_dir
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/reports/eco.drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} error_message]
+    set failed [catch {detailed_route -output_drc $out_dir/reports/eco.drc.rpt -droute_end_iter $end_iteration -verbose 1} error_message]
     set messages [utl::teeStringEnd]
     if {!$failed} {
       break
     }
-    if {$attempt >= $route_attempts || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
+    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
       error $error_message
     }
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
@@ -82,7 +88,26 @@ if {$touched > 0} {
     puts "eco          route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
   }
   set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-  if {$violations ne "" && $violations > 0} {
+  if {$violations eq ""} {
+    error "no violation count from the ECO route"
+  }
+  return $violations
+}
+
+if {$touched > 0} {
+  set violations [route_eco 4 $droute_end_iteration]
+  # Where the incremental route leaves markers, every signal wire is removed
+  # and routed again on the kept global guides, as in the droute stage.
+  if {$violations > 0} {
+    puts "eco          the incremental route left $violations violations, every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set violations [route_eco 4 $droute_end_iteration]
+  }
+  if {$violations > 0} {
     write_checkpoint eco_failed
     error "the ECO route ended with $violations violations, see reports/eco.drc.rpt"
   }

@@ -29,6 +29,11 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_corner_timing route_global_routed
 global_route -start_incremental
+# A level may balance its clock tree again on these routes before the repair.
+if {[info exists clock_balance_script]} {
+  source $clock_balance_script
+  balance_clock_tree route_global
+}
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

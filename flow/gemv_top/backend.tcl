@@ -36,6 +36,13 @@ set delay_fine_step 10.0
 set insertion_budget 595.0
 set bank_pin_budget 280.0
 set bank_pin_margin 20.0
+# The tree is balanced again on the extracted wires of the routed database,
+# by the delay chains and by splitting slow leaves. Not on global routes:
+# after the balance's edits, the repair in the same session stops with
+# EST-0104 (inconsistent parasitics state), with or without a new global
+# route and estimate in between.
+set clock_balance_script scripts/clock_balance.tcl
+set clock_balance_stages {eco}
 
 # TIMING REPAIR
 set setup_margin 10.0
