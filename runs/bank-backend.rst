@@ -150,3 +150,30 @@ mutants, control mutants          100%, 95%
 The setup and hold figures of paths that touch the SRAMs are estimates,
 because the SRAM views are typical only. The port_buffers miss stands in the
 pending list.
+
+bank-backend-5 and bank-backend-6
+---------------------------------
+
+bank-backend-5 rebuilt the bank with the scan_out port buffers again, on a
+working copy whose eco stage held unchanged cells in place (LOCKED) around
+legalisation and fell back to a full reroute of every signal net on the kept
+global guides. Detailed route ended at 0 violations, but the eco route left
+39 violations after the incremental route and the same 39 after the full
+reroute, most of them Metal1 and Metal2 spacing between the double-spaced
+clock root nets (``clknet_0_clk``, the weight and scale gates' outputs) and
+the supply rails near the north edge, at x 20 to 65 um. The cause was not
+found. That machine was then replaced and the run's databases went with it;
+these figures are from its logs as read at the time, and no file of it is
+kept. The port buffers stay out of the bank's settings, and the eco stage
+keeps the fallback (which only runs when the incremental route leaves
+violations) but not the locking.
+
+bank-backend-6 rebuilt the bank of record from a clean build folder with
+the flow of commit 0a6aaeb and the settings of bank-backend-3, on 8 threads.
+Every stage's figures equal bank-backend-3's (route_global -9.9 ps at SS,
+eco +2.4 ps at SS, hold +22.4 ps at SS and +11.7 ps at FF, 61 nets routed
+again in the eco stage, insertion 241.7 ps, skew 52.7 ps), so the flow
+repeats at a fixed thread count. It took 51 minutes to the views (droute
+23 minutes, eco 14). Its views are the ones the top of top-backend-5 reads,
+each corner written in a session of its own from the SDC without
+set_driving_cell.
