@@ -13,7 +13,7 @@ previous_final := eco.odb
 
 backend_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/corners.tcl \
   scripts/clock_report.tcl scripts/layout_picture.tcl $(backend_extra_$(1))
-# The top balances its tree again after global and detailed route.
+# The top balances its tree again in the eco stage, on extracted wires.
 backend_extra_gemv_bank :=
 backend_extra_gemv_top := scripts/clock_balance.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \
