@@ -174,6 +174,23 @@ Every stage's figures equal bank-backend-3's (route_global -9.9 ps at SS,
 eco +2.4 ps at SS, hold +22.4 ps at SS and +11.7 ps at FF, 61 nets routed
 again in the eco stage, insertion 241.7 ps, skew 52.7 ps), so the flow
 repeats at a fixed thread count. It took 51 minutes to the views (droute
-23 minutes, eco 14). Its views are the ones the top of top-backend-5 reads,
-each corner written in a session of its own from the SDC without
-set_driving_cell.
+23 minutes, eco 14). Its views, each corner written in a session of its
+own from the SDC without set_driving_cell, fed top-backend-5, which was lost
+with that machine before its detailed route ended.
+
+bank-backend-7 and bank-signoff-3
+---------------------------------
+
+bank-backend-7 rebuilt the bank on a new machine from an empty build folder,
+with commit 7873ca5 and 8 threads, in 45 minutes to the views. Every stage's
+figures again equal bank-backend-3's, down to the 61 nets of the eco stage
+and the 241.7 ps insertion. top-backend-6 reads its views.
+
+bank-signoff-3 ran every check on it::
+
+    SIGNOFF OPEN gemv_bank (not signed off): 27 passed; open: electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures are those of bank-signoff-2 (setup +1.6 ps at SS, hold +14.3 ps
+at FF, power 78.4 mW, IR drop 0.45%, 0 DRC). The one open item is still the
+scan_out port buffers.

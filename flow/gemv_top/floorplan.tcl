@@ -199,7 +199,7 @@ proc place_edge_pins {names edge from to layers} {
 
 # North edge: the clock pin at the centre of the four bank clock pins, above
 # the channel between banks 1 and 2, where the H-tree is symmetric. The fill
-# port goes around it in bus order, the reset and the clk scan chains west of it.
+# port goes around it in bus order, the reset west of it.
 set bank_clock_xs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "gemv_bank"} {
@@ -216,9 +216,37 @@ set fill_east [expr {$clock_x + 1.0 + ([llength $fill_pins] - $half_count) * $pi
 place_edge_pins [lrange $fill_pins 0 [expr {$half_count - 1}]] north $fill_west [expr {$clock_x - 1.0}] $north_pin_layers
 place_edge_pins [lrange $fill_pins $half_count end] north [expr {$clock_x + 1.0}] $fill_east $north_pin_layers
 place_pin -pin_name clk -layer M7 -location [list [expr {0.016 + round(($clock_x - 0.016) / 0.064) * 0.064}] $die_height] -force_to_die_boundary
-set chain_pins [ports_in_order {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                               scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-place_edge_pins $chain_pins north [expr {$fill_west - 2.0 - [llength $chain_pins] * $pin_step}] [expr {$fill_west - 2.0}] $north_pin_layers
+place_edge_pins {rst_n} north [expr {$fill_west - 2.0 - $pin_step}] [expr {$fill_west - 2.0}] $north_pin_layers
+
+# Chains 2i and 2i+1 enter bank i, so their four pins stand above that bank's
+# scan pins. The scan_in ports carry the fill port's input budget in
+# functional mode, which leaves no time for a wire across the strip. A group
+# that would fall on the fill port or the reset moves to the nearer side of them.
+set chain_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gemv_bank"} {
+    continue
+  }
+  regexp $bank_pattern [$inst getName] -> index
+  set box [[$inst findITerm "scan_in\[0\]"] getBBox]
+  set scan_x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+  set names [list "scan_in\[[expr {2 * $index}]\]" "scan_in\[[expr {2 * $index + 1}]\]" \
+                  "scan_out\[[expr {2 * $index}]\]" "scan_out\[[expr {2 * $index + 1}]\]"]
+  set names [ports_in_order $names]
+  set width [expr {[llength $names] * $pin_step}]
+  set from [expr {$scan_x - $width / 2.0}]
+  set busy_west [expr {$fill_west - 3.0 - $pin_step}]
+  set busy_east [expr {$fill_east + 2.0}]
+  if {$from + $width > $busy_west && $from < $busy_east} {
+    if {$scan_x - $busy_west < $busy_east - $scan_x} {
+      set from [expr {$busy_west - $width}]
+    } else {
+      set from $busy_east
+    }
+  }
+  place_edge_pins $names north $from [expr {$from + $width}] $north_pin_layers
+  incr chain_pins [llength $names]
+}
 
 # West edge, north end: the activation and result streams
 set stream_pins [ports_in_order {act_tvalid act_tready act_tlast act_tuser[*] act_tdata[*] res_tready res_tvalid res_tlast res_tdata[*]}]
@@ -230,7 +258,7 @@ set apb_pins [ports_in_order {pclk presetn apb_psel apb_penable apb_pwrite apb_p
                              apb_prdata[*] apb_pready apb_pslverr irq scan_en scan_in[8] scan_out[8]}]
 place_edge_pins $apb_pins south [expr {$core_left + 1.0}] [expr {$core_left + $west_column_width + $bank_channel - 1.0}] $south_pin_layers
 
-set placed_pins [expr {[llength $fill_pins] + 1 + [llength $chain_pins] + [llength $stream_pins] + [llength $apb_pins]}]
+set placed_pins [expr {[llength $fill_pins] + 2 + $chain_pins + [llength $stream_pins] + [llength $apb_pins]}]
 if {$placed_pins != [llength [get_ports *]]} {
   error "placed $placed_pins of [llength [get_ports *]] pins"
 }
