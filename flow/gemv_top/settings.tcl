@@ -41,7 +41,18 @@ set place_density 0.60
 set place_routability 0
 # Longest unbuffered wire, so that a weak macro output never drives a wire across the die
 set max_wire_length 150
-set max_wire_length 150
+
+# LEGALIZATION
+# Repair buffers the activation wires along their straight path, which crosses
+# bank 0, and a buffer there can lie 27 um from the nearest free row, beyond
+# the legalizer's default search of 500 sites. Every legalization of the top
+# searches 100 um.
+if {[info commands detailed_placement] ne "" && [info commands detailed_placement_rows] eq ""} {
+  rename detailed_placement detailed_placement_rows
+  proc detailed_placement {args} {
+    detailed_placement_rows -max_displacement {100 100} {*}$args
+  }
+}
 
 # REPAIR FLAVOURS
 # Placement repair may use SLVT on the reduction's worst paths, which LVT
