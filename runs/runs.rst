@@ -6,12 +6,18 @@ commit e5cb487, top-synth-2, top-place-3 and top-groute-2 the same, and
 top-place-4 and top-groute-3 the flow of commit adea21d. top-function-1 ran
 on commit e630194. bank-backend-3 and bank-signoff-1 used the RTL of commit
 7468619 (RTL freeze) and the flow of commit bb62334, bank-signoff-2 the same
-layout with the configuration of this commit, top-function-2 commit
+layout with the configuration of commit 72823e4, top-function-2 commit
 7468619, top-backend-3 the flow of commit a162a04 on bank-backend-3's
 views, and bank-backend-4 the flow of commit a162a04 with the eco stage of
-this commit. bank-backend-2 and top-backend-1 and -2 ran on working copies
-between commits b95234f and a162a04, as did the earlier runs between the
-first RTL and their commits.
+commit 72823e4. bank-backend-2 and top-backend-1 and -2 ran on working
+copies between commits b95234f and a162a04, as did the earlier runs between
+the first RTL and their commits. bank-backend-5, top-backend-4 and
+top-backend-5 ran on working copies between commits 2ded7f1 and 0a6aaeb on a
+machine that was then replaced, and left only the figures read from their
+logs at the time. bank-backend-6 used commit 0a6aaeb. bank-backend-7 and
+bank-signoff-3 used commit 7873ca5, top-backend-6 and top-signoff-2 commit
+0d2d001 on bank-backend-7's views, and top-backend-7 commit d804830 on the
+same views.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -45,6 +51,12 @@ top-backend-2      gemv_top   groute      -49.8     -1,230        +0.6    0     
 bank-backend-4     gemv_bank  droute      -16.8     -82           +10.0   0         47    n/a
 top-backend-3      gemv_top   groute      -445.5    -43,064       -18.5   0         n/a   n/a
 top-backend-3      gemv_top   final       -133.2    -22,815       -23.5   0         3     n/a
+top-backend-4      gemv_top   groute      -135.6    n/a           n/a     0         n/a   n/a
+bank-backend-5     gemv_bank  eco         n/a       n/a           n/a     0         39    n/a
+bank-backend-6     gemv_bank  eco         +2.4      0             +11.7   0         0     11,000
+bank-backend-7     gemv_bank  eco         +2.4      0             +11.7   0         0     11,000
+top-backend-6      gemv_top   groute      -135.6    -889          +7.2    0         n/a   n/a
+top-backend-6      gemv_top   final       -71.0     -128          -27.5   0         0     n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:

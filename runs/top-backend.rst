@@ -225,3 +225,79 @@ The worst flat hold path runs from ``fill_bank[1]`` to
 ``u_fill.bus_bank[1]``, a port input with no minimum delay against a late
 strip register. The clock slew of 181 ps at TT on the strip's fill bus
 registers comes from a leaf of the tree that the balancing left long.
+
+Fourth pass: the tree balanced on routed wires
+----------------------------------------------
+
+top-backend-3 lost the tree's balance between the cts stage and the routed
+database. The eco stage now balances the tree again on the extracted wires
+of the detailed route, before its repair: leaves with more than 50 ps of
+slew at SS are split, the bank pins are set to one arrival with chains of
+delay cells, and each register tap and clock gate goes to the bank pins
+plus the bank's own latency (225.3 ps from its Liberty). Balancing at the
+route_global stage was tried first and dropped, because the repair in the
+same session then stops with ``EST-0104`` (inconsistent parasitics state),
+with or without a new global route in between.
+
+top-backend-4 and top-backend-5 ran this flow on the machine that was then
+replaced. top-backend-4 read -135.6 ps at SS after the global route's
+repair, and its detailed route was not finished; top-backend-5 was lost
+during detailed route. Neither left a database.
+
+top-backend-6 ran the top with commit 0d2d001 on 12 threads, on the views
+of bank-backend-7.
+
+=============  ========  =========  ========  ========  ==============
+stage          SS WNS    SS TNS     SS hold   FF hold   bank pins from
+               (ps)      (ps)       (ps)      (ps)      the clk pin (ps)
+=============  ========  =========  ========  ========  ==============
+cts            -131.0    -5,765     -57.5     -42.5     199-214
+repair         -118.8    -235       16.1      4.0       199-214
+route_global   -135.6    -889       23.5      7.2       233-252
+droute         -89.9     -233       8.4       -3.5      n/a
+eco            -104.3    -225       2.9       -10.1     232-261
+final          -71.0     -128       -27.3     -27.5     232-261
+=============  ========  =========  ========  ========  ==============
+
+* Detailed route ended at 0 violations in 50 minutes. The two rows of
+  space between the stacked activation SRAMs cured the three M4 markers of
+  top-backend-3.
+* The eco stage split 10 leaves (the fill bus leaves had up to 137.5 ps of
+  slew), changed 7 delay cells in front of the bank buffers and 53 in front
+  of the taps and gates, and left every group within 9.9 ps of its target
+  (bank pins 217.3 ps, top groups 443.9 ps from the clk pin). Its repair
+  then added 526 hold buffers, 3,955 nets were routed again (5,137
+  violations, then 445, 335, 18 and 0), and the stage took 47 minutes.
+* Once routed, the new delay cells' wires moved the bank pins to 231.6 to
+  261.4 ps, up to 44 ps from the balance's target. The balance measures a
+  new cell with the wire that it will drive still unrouted.
+* The eco and final figures differ because the SDC sets the port budgets
+  at the mean clock arrival of the top's registers, which it measures when
+  it is read. The eco stage read it before the balance, the final stage
+  after, so the final stage's figures are the ones that count.
+* The worst paths, in the final stage: ``scan_in[7]`` to bank 3 (-71.0 ps
+  at SS), ``fill_ready`` from the core reset synchronizer (-30.6 ps) and
+  ``scan_in[5]`` to bank 2 (-13.1 ps). In hold, ``act_tuser[16]`` to
+  ``u_act.token_scale[16]`` at -27.3 ps: the input's minimum delay of 0
+  stands at the registers' mean arrival (395 ps), and this register's clock
+  comes 112 ps later, behind two delay cells of its tap.
+
+The flat scripts on top-backend-6 and bank-backend-7:
+
+=================================  ==========================  ==========
+figure                             measured                    limit
+=================================  ==========================  ==========
+insertion, clk pin to latest sink  497.7 ps                    595
+clk pin to bank pins 0 to 3        258.2, 259.7, 236.6, 229.9  280
+inside each bank                   235.4 to 235.6 ps           285
+spread over both levels            85.2 ps                     100
+setup, func SS, TT, FF             -167.7, -48.7, +26.6 ps     0
+hold, func SS, TT, FF              -17.5, -15.7, -19.0 ps      0
+setup, shift SS                    +4,404.7 ps                 0
+hold, shift SS, TT, FF             -17.4, -12.9, -16.1 ps      0
+=================================  ==========================  ==========
+
+The flat clock check passes on this pair for the first time. The worst
+flat setup path is ``scan_in[7]`` through bank 3's port to the first scan
+flop of its chain, and the worst hold paths start at the stream and fill
+inputs. The flat timing check fails.

@@ -15,8 +15,12 @@ The design is **not signed off**. The RTL is frozen (commit `7468619`) and
 passes its testbench, coverage and mutants at both levels. The bank is
 routed, and its full `signoff` run ends OPEN on one listed item (its two
 scan_out ports have no port buffer). The top reaches GDS on the routed
-bank's views, dirty: 3 router markers, -133.2 ps of setup at SS and a clock
-tree whose balance did not survive routing (see Open items).
+bank's views with 0 router markers and a clock tree that meets its
+insertion and skew budgets over both levels, but its `signoff` run fails on
+timing (-89.0 ps of setup at SS on two scan chain inputs, -14.2 ps of hold
+at FF on stream inputs), 3 clock pins and 5 data pins over their slew
+limits, and power and IR drop, which the command does not run at the top
+(see Open items).
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -24,34 +28,35 @@ tree whose balance did not survive routing (see Open items).
 
 Figures name the run that made them. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last bank
-sign-off run. bank-backend-3 and its sign-off runs used the RTL of commit
-`7468619` and the flow of commit `bb62334`; top-backend-3 the flow of commit
-`a162a04` on bank-backend-3's views; the function runs commit `7468619`.
-Timing figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the SRAMs'
+sign-off run. bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+(RTL of commit `7468619`), top-backend-6 and top-signoff-2 commit `0d2d001`
+on bank-backend-7's views, and the function runs commit `7468619`. Timing
+figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the SRAMs'
 typical-only views, so every path through an SRAM is an estimate.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, bank | 888.8 ps at SS, hold at FF | setup +1.6 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-2 | met |
-| core clock, top | 888.8 ps at SS | -133.2 ps at SS, hold -23.5 ps at FF (extracted, final); flat over both levels -127.3 ps at SS, hold -21.5 ps at FF | top-backend-3, flat timing on it | missed, open |
-| clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-3, bank-signoff-2 | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: 270.7 to 288.0 ps to the bank pins, 578.8 ps to the latest sink, bank trees 235.5 ps (199 to 235 ps and 465 ps at the cts stage) | flat clock on bank-backend-3 and top-backend-3 | bank pins 0 and 1 missed, total met |
-| clock skew | at most 100 ps over both levels | flat 125.2 ps over every clk register and SRAM pin (73 ps at the cts stage); bank alone 35.6 ps | flat clock, bank-signoff-2 | missed, open |
-| clock slew | at most 60 ps at TT | bank 48.9 ps | bank-signoff-2 | met (bank) |
-| SLVT share | at most 32% of cells | bank 0.0%, top 10.8% (2.1% with the banks) | slvt check on bank-backend-3 and top-backend-3's global route | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45% | bank-signoff-2 | met (bank), top not run |
-| DRC, LVS | clean | bank 0 and pass; top 3 router markers (M4 spacing under the activation SRAMs) | bank-signoff-2, top-backend-3 | met (bank), missed (top) |
-| latency | at most 23 cycles | 21 | top-function-2 | met in RTL |
-| resident throughput | 256 codes per cycle | 256 | top-function-2 | met in RTL |
-| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-2 | met in RTL |
+| core clock, bank | 888.8 ps at SS, hold at FF | setup +1.6 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-3 | met |
+| core clock, top | 888.8 ps at SS, hold at FF | setup -89.0 ps at SS (6 endpoints, scan_in[7] to bank 3), output fill_ready -12.5 ps, hold -14.2 ps at FF (57 endpoints); flat over both levels -167.7 ps at SS, hold -19.0 ps at FF | top-signoff-2, flat timing on top-backend-6 | missed, open |
+| clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-7, bank-signoff-3 | met |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: 229.9 to 259.7 ps to the bank pins, 497.7 ps to the latest sink, 235.4 to 235.6 ps inside the banks | flat clock on bank-backend-7 and top-backend-6 | met |
+| clock skew | at most 100 ps over both levels | flat 85.2 ps over every clk register and SRAM pin; bank alone 35.6 ps | flat clock, bank-signoff-3 | met |
+| clock slew | at most 60 ps at TT | bank 48.9 ps; top 61.4 ps on 3 of 3,825 pins | bank-signoff-3, top-signoff-2 | met (bank), missed (top) |
+| data slew | at most 0.32 ns at SS | bank within; top 0.330 ns on 5 pins | bank-signoff-3, top-signoff-2 | met (bank), missed (top) |
+| SLVT share | at most 32% of cells | bank 0.0%, top see own checks | slvt check on bank-backend-7 and top-backend-6 | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top not run by the command, own stand-in 1.81% (VDD) and 1.80% (VSS), pessimistic | bank-signoff-3, top IR stand-in on top-backend-6 | met (bank), open (top) |
+| DRC, LVS | clean | bank 0 and pass; top 0 and pass | bank-signoff-3, top-signoff-2 | met |
+| latency | at most 23 cycles | 21 | top-function-2, top-signoff-2 | met |
+| resident throughput | 256 codes per cycle | 256 | top-function-2, top-signoff-2 | met in RTL |
+| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-2, top-signoff-2 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | coverage | at least 90% lines and branches | top 99.47% and 98.86%, bank 100% and 100% | top-function-2 | met, in CI |
-| mutants | 85% (control 70%) | top 29/30 (17/20), bank 30/30 (19/20) | top-function-2 | met |
-| bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-3 | met, frozen |
-| top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | outline check on top-backend-3 | met |
-| north strip routing | no overflow | 0 overflow at global route | top-backend-3 | met |
-| cells, bank | about 25,000 | 31,236 synthesized, 40,410 placed and routed | bank-signoff-2 | recorded |
-| cells, top | about 14,000 | 21,758 synthesized | top-backend-3 | recorded |
+| mutants | 85% (control 70%) | top 29/30 (17/20), bank 30/30 (19/20) | top-function-2; both pass again in top-signoff-2 and bank-signoff-3 | met |
+| bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-3, bank-signoff-3 | met, frozen |
+| top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-2 | met |
+| north strip routing | no overflow | 0 overflow at global route, congestion map in `runs/` | top-backend-6 | met |
+| cells, bank | about 25,000 | 31,236 synthesized, 40,410 placed and routed | bank-signoff-3 | recorded |
+| cells, top | about 14,000 | 21,750 synthesized, 38,502 placed and routed without fill | top-signoff-2, top-backend-6 | recorded |
 
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
@@ -99,29 +104,38 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 | check | run on | result |
 |---|---|---|
-| scan shift (`check-scan`) | bank-backend-3's final database; top-backend-3's placed top with bank-backend-3 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,801 bits, 9 chains, 16,117 of 16,117 scan flops on chains) |
+| scan shift (`check-scan`) | bank-backend-7's placed bank; top-backend-6's placed top with bank-backend-7 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,801 bits, 9 chains, 16,117 of 16,117 scan flops on chains) |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
-| SLVT share (`check-slvt`) | bank-backend-3, top-backend-3 at global route | pass, bank 0.0%, top 10.8% |
-| outline (`check-outline`) | bank-backend-3, top-backend-3 at global route | pass, bank pins as frozen |
-| stage slack (`check-stage-slack`) | bank-backend-3 | pass, worst group +2.4 ps (weight SRAM write data) |
-| flat timing (`check-flat-timing`) | bank-backend-3 and top-backend-3, func at SS and FF | fail: setup -127.3 ps at SS, hold -21.5 ps at FF; the shift mode and TT sessions were not run |
-| flat clock (`check-flat-clock`) | bank-backend-3 and top-backend-3 | fail: bank pins 0 and 1 at 288.0 and 280.4 ps (280), spread 125.2 ps (100); insertion 578.8 ps passes |
+| SLVT share (`check-slvt`) | bank-backend-7, top-backend-6 final | pass, bank 0.0%, top 12.2% (2.3% with the banks) |
+| outline (`check-outline`) | bank-backend-7, top-backend-6 final | pass, bank pins as frozen |
+| stage slack (`check-stage-slack`) | bank-backend-7, top-backend-6 final | bank pass, worst group +2.4 ps (weight SRAM write data); top fail, 4 of 189 groups: bank 3 and bank 2 scan inputs -71.0 and -13.1 ps, u_reduce.u_scale.sum_q -12.3 ps, result FIFO -0.8 ps |
+| flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-6, both modes at SS, TT and FF | fail: setup -167.7 ps (func SS), -48.7 ps (func TT); hold -17.5, -15.7, -19.0 ps (func SS, TT, FF), -17.4, -12.9, -16.1 ps (shift) |
+| flat clock (`check-flat-clock`) | bank-backend-7 and top-backend-6 | pass: insertion 497.7 ps (595), bank pins 229.9 to 259.7 ps (280), bank trees 235.6 ps (285), spread 85.2 ps (100) |
+| top IR stand-in (`check-top-ir`) | top-backend-6 with each bank at 78.4 mW | fail: 1.81% VDD, 1.80% VSS (1.4%), pessimistic because each bank's current enters at one node |
 
 ## Open items
 
-- The top misses timing: -445.5 ps at global route and -133.2 ps extracted
-  at SS, on the activation wires from the west column to the far banks (a
-  119 fF net with 967 ps of slew that repair did not split) and on the
-  result path, and its tree's balance did not survive global route (bank
-  pins up to 288 ps, 125 ps of flat spread). Its detailed route ended with 3
-  M4 spacing markers under the activation SRAMs, the eco stage was left out
-  for time, and its `signoff` run fails (see the top back-end record). On
-  the pending list.
-- The flat timing script ran func at SS and FF only, not shift or TT.
+- The top misses timing (top-signoff-2): -89.0 ps of setup at SS on six
+  endpoints, the scan chain inputs of banks 2 and 3, whose pins stood west
+  of the fill port up to 300 um from the bank; -12.5 ps from the core reset
+  synchronizer to fill_ready; and -10.2 to -14.2 ps of hold at SS to FF on
+  the stream inputs, where the late register groups come up to 112 ps after
+  the mean clock arrival at which the port budgets stand. The floorplan now
+  places each chain's pins above its bank (commit `87b431e`), and
+  top-backend-7 on that floorplan read +9.0 ps at SS after its repair
+  stage, but did not reach its final database in this revision.
+- The eco stage balances the top's tree again on extracted wires, and the
+  routed delay cells then move the bank pins by up to 44 ps from the
+  balance's target. The flat clock check passes, with 85.2 ps of spread.
+- Clock slew at TT is 61.4 ps on 3 fill bus clock pins (60), and 5 data
+  pins at SS are up to 0.330 ns (0.32).
+- `signoff` stops its power and IR checks at the top on the limits' power
+  entry for the 256x32 SRAM, which only the banks hold. These are 'tool:'
+  rows on the pending list; the own IR stand-in reads 1.81% against 1.4%.
+- The top has no run of record with `--record`, so its record check fails.
 - The bank's scan_out ports have no port buffer in the bank of record. The
-  stitch stage can add them, but the bank run with them (bank-backend-4)
-  stopped in its routed-database repair with 47 router violations. On the
-  pending list.
+  stitch stage can add them, but both bank runs with them stopped in the
+  eco stage's route (47 and 39 router violations). On the pending list.
 - Four mutants survive at the top and one at the bank; each changes nothing
   that a port can see, by the reasoning in the function record.
 - The 4096 x 4096 streamed projection takes 73,856 cycles per token plus
