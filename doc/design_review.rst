@@ -15,20 +15,21 @@ them pass on the frozen base RTL (run top-function-2 in the runs table). The
 rows whose cover is a final-revision run (R3, R9, and the final parts of R2
 and R6) stay open until that revision exists.
 
-* R2: bench_max_latency_cycles is 21 (top-function-2), and the stage slack
-  check gives every register group of the routed bank positive setup slack
-  at SS, the least +2.4 ps at the weight SRAMs' write data
-  (bank-backend-3). The top's stages are not closed: top-backend-3 reads
-  -133.2 ps at SS after extraction, so R2 stays open at the top.
-* R7: top-backend-3 routed the strip as built with 0 overflow at global
-  route. Its congestion map was not drawn in that run; the last one is
-  from top-groute-3.
-* R8: the flat clock script on bank-backend-3 and top-backend-3 measured
-  578.8 ps from the clk pin to the latest sink (limit 595) and 235.5 ps
-  inside each bank (budget 285), but 270.7 to 288.0 ps to the bank pins
-  (budget 280) and 125.2 ps of spread over both levels (limit 100). The
-  top's tree met its budgets at the cts stage and lost its balance on
-  global routes, so R8 is open.
+* R2: bench_max_latency_cycles is 21 (top-function-2, and again in
+  top-signoff-2), and the stage slack check gives every register group of
+  the routed bank positive setup slack at SS, the least +2.4 ps at the
+  weight SRAMs' write data (bank-backend-7). At the top, 4 of 189 groups
+  miss on top-backend-6: the scan inputs of banks 3 and 2 (-71.0 and
+  -13.1 ps), the scale stage's sum (-12.3 ps) and the result FIFO
+  (-0.8 ps), so R2 stays open at the top.
+* R7: top-backend-6 routed the strip as built with 0 overflow at global
+  route, and its congestion map is in the runs folder. The strip is the
+  busiest part of the die, with no overflow.
+* R8: the flat clock script on bank-backend-7 and top-backend-6 measured
+  497.7 ps from the clk pin to the latest sink (limit 595), 229.9 to
+  259.7 ps to the bank pins (budget 280), 235.6 ps inside each bank (budget
+  285) and 85.2 ps of spread over both levels (limit 100). R8 is met in the
+  base revision; the final revision is not run.
 * R10 is covered by the first synthesis (bank-synth-1). R15 was found by the
   fillrate run.
 

@@ -497,9 +497,17 @@ margin                                   2
 
 Skew is at most 100 ps over both levels, and we aim for 30 ps within a bank.
 Our flat insertion and skew script measures both on the routed levels at SS
-with derates. On the first routed levels it read 578.8 ps to the latest
-sink, 235.5 ps inside each bank, 270.7 to 288.0 ps to the bank pins and
-125.2 ps of spread, so the top's tree does not yet meet its share.
+with derates.
+
+The top's tree is balanced twice. The cts stage balances it on estimated
+wires, and routing then moves the bank pins by up to 60 ps. The eco stage
+balances it again on the extracted wires of the detailed route, before its
+repair: leaves with more than 50 ps of slew at SS are split, the bank pins
+are brought to one arrival with chains of delay cells, and each register
+tap and clock gate goes to the bank pins plus the bank's own latency from
+its Liberty view. On the routed levels of record (bank-backend-7 and
+top-backend-6) the script read 497.7 ps to the latest sink, 235.6 ps inside
+each bank, 229.9 to 259.7 ps to the bank pins and 85.2 ps of spread.
 
 ``pclk`` reaches only the APB registers, the pclk ends of the handshake
 synchronizers and the ``irq`` register, all at the south end of the west

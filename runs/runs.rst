@@ -57,6 +57,8 @@ bank-backend-6     gemv_bank  eco         +2.4      0             +11.7   0     
 bank-backend-7     gemv_bank  eco         +2.4      0             +11.7   0         0     11,000
 top-backend-6      gemv_top   groute      -135.6    -889          +7.2    0         n/a   n/a
 top-backend-6      gemv_top   final       -71.0     -128          -27.5   0         0     n/a
+top-backend-7      gemv_top   groute      -63.9     -1,168        -1.2    0         n/a   n/a
+top-backend-7      gemv_top   droute      -67.9     -1,337        -12.8   0         0     n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -84,6 +86,11 @@ bank-signoff-2     every check on bank-backend-3 (bank)             OPEN, 26 pas
 top-signoff-1      every check on top-backend-3 (top)               fails structure, electrical, slack,
                                                                     clocks and routing (see the top
                                                                     back-end record)
+bank-signoff-3     every check on bank-backend-7 (bank)             OPEN, 27 pass; electrical port_buffers
+                                                                    on the pending list
+top-signoff-2      every check on top-backend-6 (top)               FAIL, 23 pass; slack, clocks,
+                                                                    electrical, record fail, power and IR
+                                                                    stop (tool rows), levels open
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -93,5 +100,5 @@ Records of the runs that decided something:
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1, top-function-2)
-* Bank back end (bank-backend-1 to bank-backend-4, bank-signoff-1 and -2)
-* Top back end (top-backend-1 to top-backend-3)
+* Bank back end (bank-backend-1 to bank-backend-7, bank-signoff-1 to -3)
+* Top back end (top-backend-1 to top-backend-7, top-signoff-1 and -2)

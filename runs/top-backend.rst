@@ -301,3 +301,73 @@ The flat clock check passes on this pair for the first time. The worst
 flat setup path is ``scan_in[7]`` through bank 3's port to the first scan
 flop of its chain, and the worst hold paths start at the stream and fill
 inputs. The flat timing check fails.
+
+Sign-off of top-backend-6
+-------------------------
+
+top-signoff-2 ran ``signoff run signoff/gemv_top.toml`` with every check on
+top-backend-6 and the views of bank-backend-7, in about an hour on 4 jobs
+(drc 56 minutes, mutants 37)::
+
+    SIGNOFF FAIL gemv_top (not signed off): 23 passed; failed: power, ir,
+    slack, clocks, electrical, record; open: levels
+
+    FAIL  slack        setup/func/SS: -0.089038 ns, scan_in[7] to
+                       u_bank3/scan_in[1]; 6 of 10445 endpoints miss
+                       output_setup/func/SS: -0.012538 ns,
+                       u_core_reset_sync.stage2$_DFF_PN0_/QN to fill_ready
+                       hold/func/FF: -0.01415 ns, act_tuser[16] to
+                       u_act.token_scale[48]$_DFFE_PP_/D; 57 of 10441
+    FAIL  clocks       slew/func/TT: 61.403 ps (at most 60),
+                       u_fill.bus_bank[0]$_DFF_P_/CLK; 3 of 3825 pins over
+    FAIL  electrical   slew/func/SS: 5 pins over; worst place14004/Y
+                       0.3304 ns (at most 0.32)
+    ERROR power, ir    power.macro_mw: fakeram7_256x32 must be a macro of
+                       the layout, with a power above zero
+    ERROR record       runs/signoff.csv has no row for gemv_top
+
+Against top-signoff-1, structure now passes with the allow rows for the
+fixed APB read bits and the ignored write bits, routing and DRC pass with 0
+markers, and the clock slew at TT fell from 181.4 ps on 67 pins to 61.4 ps
+on 3, after the eco stage split the fill bus leaves. The power and IR
+checks stopped again on the same entry, so they stand on the pending list
+as 'tool:' rows with the own stand-in, which reads 1.81% (VDD) and 1.80%
+(VSS) against 1.4%. No run of the top was made with ``--record``.
+
+Fifth pass: chain pins above their banks
+----------------------------------------
+
+Every setup miss of top-backend-6 at the repair and route_global stages
+started at ``scan_in[4]`` to ``scan_in[7]``: the top floorplan put the 16
+clk chain pins in one group west of the fill port, while the plan places
+each above the bank that its chain enters. ``scan_in[7]`` ran about 300 um
+to bank 3 under the fill port's 490 ps input budget, with 470 ps of slew at
+the bank's pin. Commit 87b431e places each chain's four pins above its
+bank's scan pins (bank 1's just west of the fill port), and commit d804830
+lets the top's legalizer search 100 um, because the first try stopped with
+``DPL-0036`` on a repeater of an activation wire that repair had put over
+bank 0, 27 um from a free row.
+
+top-backend-7 ran that flow on 8 threads, partly beside top-backend-6.
+
+=============  ========  =========  ========  ========
+stage          SS WNS    SS TNS     SS hold   FF hold
+               (ps)      (ps)       (ps)      (ps)
+=============  ========  =========  ========  ========
+repair         +9.0      0          9.5       3.0
+route_global   -63.9     -1,168     5.9       -1.2
+droute         -67.9     -1,337     -3.2      -12.8
+=============  ========  =========  ========  ========
+
+* The scan inputs left the worst paths. At route_global the worst are
+  ``fill_valid`` to ``u_fill.port_tiles_left`` (-63.9 ps): eight levels of
+  logic behind the input budget, captured by a register group 60 ps ahead
+  of the mean clock arrival.
+* Detailed route ended at 0 violations in 74 minutes.
+* In the eco stage the balance split 6 leaves and changed 10 + 54 delay
+  cells, and 4,898 nets were routed again. The router stopped three times
+  with ``DRT-1231`` on a pin next to a moved cell, and the fourth
+  incremental route stayed at 1,856 violations. The stage had begun its
+  full reroute of every signal net when the run was stopped for time,
+  after 108 minutes in the eco stage. No final database, sign-off or flat
+  figure exists for this pass.
