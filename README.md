@@ -123,7 +123,10 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   the mean clock arrival at which the port budgets stand. The floorplan now
   places each chain's pins above its bank (commit `87b431e`), and
   top-backend-7 on that floorplan read +9.0 ps at SS after its repair
-  stage, but did not reach its final database in this revision.
+  stage, but its eco route stopped three times on pins without access
+  points and then stayed at 1,856 violations, and the run was stopped for
+  time in its full reroute. `make top` at this commit runs top-backend-7's
+  flow; the top of record, top-backend-6, is commit `0d2d001`.
 - The eco stage balances the top's tree again on extracted wires, and the
   routed delay cells then move the bank pins by up to 44 ps from the
   balance's target. The flat clock check passes, with 85.2 ps of spread.
