@@ -33,9 +33,16 @@ set pins_before [net_pins]
 # REPAIR ON EXTRACTED PARASITICS
 global_route -start_incremental
 # A level may balance its clock tree again on the extracted wires first.
+# The SDC was read before the extracted wires, so its port reference pin was
+# chosen at the mean clock arrival of estimated wires. After the balance the
+# SDC is read again, which chooses that pin at the mean of the balanced,
+# extracted arrivals, as the final stage and sign-off do; the repair then
+# sees the port budgets that sign-off judges.
 if {[info exists clock_balance_script]} {
   source $clock_balance_script
   balance_clock_tree eco
+  read_timing_setup
+  report_corner_timing eco_balanced
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
@@ -44,26 +51,31 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-set touched 0
+set touched_nets {}
 dict for {name pins} [net_pins] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
     continue
   }
+  lappend touched_nets $name
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr touched
 }
+set touched [llength $touched_nets]
 global_route -end_incremental -congestion_report_file $out_dir/reports/eco.congestion.rpt
 puts "eco          nets routed again $touched"
 
 # DETAILED ROUTE OF THE TOUCHED NETS
 # The router can stop with DRT-1231 on a pin of an untouched net next to a
-# moved cell. That net loses its wires too and the route runs again. Returns
-# the router's last count of violations.
+# moved cell, also after some passes. Every net that it names so far loses its
+# wires, and so does every touched net, since a stopped run can leave part of
+# its wiring in the database, which the next run would then treat as fixed
+# (top-backend-7 stayed at 1,856 violations for 20 passes that way). The
+# route then runs again. Returns the router's last count of violations.
 proc route_eco {attempts end_iteration} {
-  global block out_dir
+  global block out_dir touched_nets
+  set access_nets {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/reports/eco.drc.rpt -droute_end_iter $end_iteration -verbose 1} error_message]
@@ -71,21 +83,33 @@ proc route_eco {attempts end_iteration} {
     if {!$failed} {
       break
     }
-    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
+    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    if {$attempt >= $attempts || ![llength $pin_names]} {
       error $error_message
     }
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      regsub -all {\\} $inst_name {} inst_name
+    foreach {- pin_name} $pin_names {
+      regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
       set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        regsub -all {\\} $inst_name {} inst_name
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL"} {
+        error "the router names pin $pin_name, which is not in the database"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net ne "NULL" && [lsearch -exact $access_nets [$net getName]] < 0} {
+        lappend access_nets [$net getName]
+      }
+      puts "eco          route attempt $attempt stopped at $pin_name"
     }
-    set net [[$inst findITerm $term_name] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    foreach name [concat $touched_nets $access_nets] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
-    puts "eco          route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+    puts "eco          route attempt [expr {$attempt + 1}]: [llength $touched_nets] touched and [llength $access_nets] named nets routed again"
   }
   set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
   if {$violations eq ""} {
@@ -95,17 +119,19 @@ proc route_eco {attempts end_iteration} {
 }
 
 if {$touched > 0} {
-  set violations [route_eco 4 $droute_end_iteration]
+  set violations [route_eco 8 $droute_end_iteration]
   # Where the incremental route leaves markers, every signal wire is removed
   # and routed again on the kept global guides, as in the droute stage.
   if {$violations > 0} {
     puts "eco          the incremental route left $violations violations, every signal net is routed again"
+    set touched_nets {}
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend touched_nets [$net getName]
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set violations [route_eco 4 $droute_end_iteration]
+    set violations [route_eco 8 $droute_end_iteration]
   }
   if {$violations > 0} {
     write_checkpoint eco_failed
