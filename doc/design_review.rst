@@ -22,9 +22,11 @@ and R6) stay open until that revision exists.
   miss on top-backend-6: the scan inputs of banks 3 and 2 (-71.0 and
   -13.1 ps), the scale stage's sum (-12.3 ps) and the result FIFO
   (-0.8 ps), so R2 stays open at the top.
-* R7: top-backend-6 routed the strip as built with 0 overflow at global
-  route, and its congestion map is in the runs folder. The strip is the
-  busiest part of the die, with no overflow.
+* R7: top-backend-6 and top-backend-7 routed the strip as built with 0
+  overflow at global route. The congestion map in the runs folder is
+  top-backend-7's global route (the top back-end record, sixth pass); the
+  strip is the busiest part of the die, most of all its west part, with no
+  overflow. The eco route of top-backend-8 stalled in that west part.
 * R8: the flat clock script on bank-backend-7 and top-backend-6 measured
   497.7 ps from the clk pin to the latest sink (limit 595), 229.9 to
   259.7 ps to the bank pins (budget 280), 235.6 ps inside each bank (budget

@@ -69,10 +69,11 @@ puts "eco          nets routed again $touched"
 # DETAILED ROUTE OF THE TOUCHED NETS
 # The router can stop with DRT-1231 on a pin of an untouched net next to a
 # moved cell, also after some passes. Every net that it names so far loses its
-# wires, and so does every touched net, since a stopped run can leave part of
-# its wiring in the database, which the next run would then treat as fixed
-# (top-backend-7 stayed at 1,856 violations for 20 passes that way). The
-# route then runs again. Returns the router's last count of violations.
+# wires, and so does every touched net, so that no part of a stopped
+# attempt's wiring is kept, and the route runs again. This let top-backend-8
+# past three such stops; its route then stalled at 1,820 violations in the
+# strip, and so did the full reroute below, which keeps the same global
+# guides. Returns the router's last count of violations.
 proc route_eco {attempts end_iteration} {
   global block out_dir touched_nets
   set access_nets {}

@@ -194,3 +194,25 @@ bank-signoff-3 ran every check on it::
 Its figures are those of bank-signoff-2 (setup +1.6 ps at SS, hold +14.3 ps
 at FF, power 78.4 mW, IR drop 0.45%, 0 DRC). The one open item is still the
 scan_out port buffers.
+
+bank-backend-8: the port buffers with the new eco route
+-------------------------------------------------------
+
+Commit f11af8f made the eco stage's route remove the wires of every touched
+net and of every net that the router names in ``DRT-1231`` before each new
+attempt, with up to eight attempts. bank-backend-8 tried the scan_out port
+buffers once more with it, on a working copy of that commit with
+``scan_out_buffer`` set in the bank's settings, 6 threads and its own build
+folder. Its figures repeat bank-backend-4's: detailed route 0 violations
+and -16.8 ps at SS; the eco stage routed 130 nets again, stopped once with
+``DRT-1231`` at ``u_fill.weight_hold[364]$_DFF_P_/SI``, then stayed at 47
+violations for the remaining passes, and its full reroute of every signal
+net (32 minutes) ended at 47 as well: 31 Metal1 and Metal2 spacing
+markers, 7 shorts on Metal2 to Metal5 and 9 end-of-line and cut spacing
+markers (the router's table after its last pass). The marker file that
+was read holds 13 of an earlier pass, 12 of them within 12 um of the north
+edge at x 23 to 34 um, among the fill_data pins. The buffers themselves
+stand at the scan_out pins (x 91 um), so these markers come from the
+changed placement and tree of the whole bank rather than from the buffers'
+own wires; that is inferred from the positions, not shown. The stage stopped with its error, and the port buffers stay out
+of the bank's settings.

@@ -17,12 +17,18 @@ machine that was then replaced, and left only the figures read from their
 logs at the time. bank-backend-6 used commit 0a6aaeb. bank-backend-7 and
 bank-signoff-3 used commit 7873ca5, top-backend-6 and top-signoff-2 commit
 0d2d001 on bank-backend-7's views, and top-backend-7 commit d804830 on the
-same views.
+same views. top-backend-8 reran only the eco stage of top-backend-7 with
+commit f11af8f, bank-backend-8 ran a working copy of that commit with the
+bank's scan_out port buffers set, and top-signoff-3 ran the sign-off
+configuration of commit f11af8f on top-backend-6's layout with
+``--record``.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
 reports. Placement-stage timing uses ideal clocks and estimated wires, and
-every figure that rests on the fakeram views is an estimate.
+every figure that rests on the fakeram views is an estimate. The eco row
+of top-backend-8 is its balanced database before the repair, because the
+stage stopped in its route; its DRC column is the router's last count.
 
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC   area (um2)
@@ -59,6 +65,8 @@ top-backend-6      gemv_top   groute      -135.6    -889          +7.2    0     
 top-backend-6      gemv_top   final       -71.0     -128          -27.5   0         0     n/a
 top-backend-7      gemv_top   groute      -63.9     -1,168        -1.2    0         n/a   n/a
 top-backend-7      gemv_top   droute      -67.9     -1,337        -12.8   0         0     n/a
+bank-backend-8     gemv_bank  eco         n/a       n/a           n/a     0         47    n/a
+top-backend-8      gemv_top   eco         -58.3     -1,094        -17.7   0         1,820 n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -100,5 +108,5 @@ Records of the runs that decided something:
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1, top-function-2)
-* Bank back end (bank-backend-1 to bank-backend-7, bank-signoff-1 to -3)
-* Top back end (top-backend-1 to top-backend-7, top-signoff-1 and -2)
+* Bank back end (bank-backend-1 to bank-backend-8, bank-signoff-1 to -3)
+* Top back end (top-backend-1 to top-backend-8, top-signoff-1 to -3)

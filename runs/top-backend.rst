@@ -371,3 +371,67 @@ droute         -67.9     -1,337     -3.2      -12.8
   full reroute of every signal net when the run was stopped for time,
   after 108 minutes in the eco stage. No final database, sign-off or flat
   figure exists for this pass.
+
+Sixth pass: the eco stage again on top-backend-7's routed database
+-------------------------------------------------------------------
+
+Commit f11af8f changed only the eco stage, so top-backend-8 reran the bank's
+eco, final and view stages (their outputs came out unchanged, so the top's
+earlier stamps held) and then the top's eco stage on top-backend-7's
+``droute.odb``, on 8 threads. Two changes were in it:
+
+* The SDC is read again after the clock balance. At the stage's start it is
+  read before the extracted wires, so its port reference pin stood at the
+  mean of estimated arrivals. With the second reading the hold repair found
+  171 endpoints instead of 386 and inserted 208 hold buffers instead of
+  418, and 2,370 nets were routed again instead of 4,898.
+* The route's retry after ``DRT-1231`` removes the wires of every touched
+  net and of every net named so far, with up to eight attempts.
+
+=============  ========  =========  ========  ========
+step           SS WNS    SS TNS     SS hold   FF hold
+               (ps)      (ps)       (ps)      (ps)
+=============  ========  =========  ========  ========
+eco_routed     -67.9     -1,337     -3.2      -12.8
+eco_balanced   -58.3     -1,094     -17.3     -17.7
+setup repair   -46.6     n/a        n/a       n/a
+=============  ========  =========  ========  ========
+
+* The balance gave the same result as in top-backend-7 (6 leaves split,
+  10 + 54 delay cells, bank pins at 235.3 ps, top groups at 457.4 ps). The
+  worst setup path after the repair is still ``fill_valid`` to
+  ``u_fill.port_tiles_left[13]``: the input budget of 490 ps leaves about
+  350 ps for an AND, a NOR, an inverter and a NAND behind the input buffer,
+  then about 200 ps of repeaters and clones to the counter's registers,
+  which the repair could not shorten (RSZ-0075 on the same drivers).
+* The router stopped with ``DRT-1231`` at the same three pins as in
+  top-backend-7 (``u_result.u_fifo`` entry 4 bit 15 D, ``u_reduce.u_add``
+  last_term_q[35] SE, ``u_fill.scale_beats[2]`` SE, the last after two
+  passes); the retry went past each. The fourth attempt then fell from
+  8,551 to 1,921 violations in four passes and stayed at 1,820 for the
+  remaining passes. The full reroute of every signal net on the kept
+  global guides fell from 11,900 to 1,885 and also ended at exactly 1,820,
+  and the stage stopped with its error after about three hours. The
+  markers are shorts and spacing on M2 to M7, four fifths of them at
+  y 210 to 240 um and x 10 to 90 um, the west part of the strip, where the
+  global route of top-backend-7 is busiest (picture below). That both
+  routes end at the same count points at the kept guides there rather than
+  at wiring left by the stopped attempts; that is inferred, not shown.
+* A scratch test on the stage's failed database, not part of the flow,
+  drops every signal wire and guide, routes globally afresh and then in
+  detail; its outcome is in the next section if it finished.
+
+.. image:: gemv_top_groute_congestion_backend7.png
+
+This map is byte for byte the one committed with top-backend-6's record
+(commit 6c44c3d), which was described there as top-backend-6's. It was
+not: to draw it, make had first rebuilt the placement and global route
+stages in top-backend-6's build folder with top-backend-7's flow, so it
+shows top-backend-7's global route, whose database was identical to the
+one in top-backend-7's own folder. That folder's detailed route, eco and
+final databases, which sign-off and the own checks read, are still
+top-backend-6's. The map of top-groute-3 is back under its own name in the
+top placement record.
+
+The top of record therefore stays top-backend-6, and ``make top`` at this
+commit stops in the top's eco stage with 1,820 router violations.

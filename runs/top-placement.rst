@@ -88,7 +88,7 @@ whole die::
     M6    655235   145654   22.23%   0 / 0 / 0
     Total                  18.42%    0 / 0 / 0
 
-.. image:: gemv_top_groute_congestion.png
+.. image:: gemv_top_groute3_congestion.png
    :width: 600
 
 Not run: the clock tree, detailed routing and extraction of the top.

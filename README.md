@@ -54,7 +54,7 @@ typical-only views, so every path through an SRAM is an estimate.
 | mutants | 85% (control 70%) | top 29/30 (17/20), bank 30/30 (19/20) | top-function-2; both pass again in top-signoff-2 and bank-signoff-3 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-3, bank-signoff-3 | met, frozen |
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-2 | met |
-| north strip routing | no overflow | 0 overflow at global route, congestion map in `runs/` | top-backend-6 | met |
+| north strip routing | no overflow | 0 overflow at global route (top-backend-6 and -7); congestion map of top-backend-7 in `runs/` | top-backend-6, top-backend-7 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,410 placed and routed | bank-signoff-3 | recorded |
 | cells, top | about 14,000 | 21,750 synthesized, 38,502 placed and routed without fill | top-signoff-2, top-backend-6 | recorded |
 
@@ -115,18 +115,27 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Open items
 
-- The top misses timing (top-signoff-2): -89.0 ps of setup at SS on six
-  endpoints, the scan chain inputs of banks 2 and 3, whose pins stood west
-  of the fill port up to 300 um from the bank; -12.5 ps from the core reset
-  synchronizer to fill_ready; and -10.2 to -14.2 ps of hold at SS to FF on
-  the stream inputs, where the late register groups come up to 112 ps after
-  the mean clock arrival at which the port budgets stand. The floorplan now
-  places each chain's pins above its bank (commit `87b431e`), and
-  top-backend-7 on that floorplan read +9.0 ps at SS after its repair
-  stage, but its eco route stopped three times on pins without access
-  points and then stayed at 1,856 violations, and the run was stopped for
-  time in its full reroute. `make top` at this commit runs top-backend-7's
-  flow; the top of record, top-backend-6, is commit `0d2d001`.
+- The top misses timing (top-signoff-2, and again top-signoff-3 on the
+  same layout): -89.0 ps of setup at SS on six endpoints, the scan chain
+  inputs of banks 2 and 3, whose pins stood west of the fill port up to
+  300 um from the bank; -12.5 ps from the core reset synchronizer to
+  fill_ready; and -10.2 to -14.2 ps of hold at SS to FF on the stream
+  inputs, where the late register groups come up to 112 ps after the mean
+  clock arrival at which the port budgets stand. The floorplan now places
+  each chain's pins above its bank (commit `87b431e`); top-backend-7 on
+  that floorplan read +9.0 ps at SS after repair and -67.9 ps after
+  detailed route, its worst path now `fill_valid` to the fill port's tile
+  counter.
+- `make top` at this commit does not finish: the top's eco stage stops
+  with 1,820 router violations (top-backend-8, commit `f11af8f`, on
+  top-backend-7's detailed route). Reading the SDC again after the clock
+  balance halved the hold buffers (208 for 418) and the rerouted nets
+  (2,370 for 4,898), and the retry got past the three `DRT-1231` stops,
+  but the incremental route and the full reroute on the kept global
+  guides both ended at exactly 1,820 markers in the west part of the
+  strip. The top of record, top-backend-6, is commit `0d2d001`; the next
+  step is a fresh global route before the eco stage's full reroute (see
+  the top back-end record, sixth pass).
 - The eco stage balances the top's tree again on extracted wires, and the
   routed delay cells then move the bank pins by up to 44 ps from the
   balance's target. The flat clock check passes, with 85.2 ps of spread.
@@ -137,8 +146,9 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   rows on the pending list; the own IR stand-in reads 1.81% against 1.4%.
 - The top has no run of record with `--record`, so its record check fails.
 - The bank's scan_out ports have no port buffer in the bank of record. The
-  stitch stage can add them, but both bank runs with them stopped in the
-  eco stage's route (47 and 39 router violations). On the pending list.
+  stitch stage can add them, but every bank run with them stopped in the
+  eco stage's route (47, 39 and, with the new retry, 47 router violations
+  in bank-backend-8, also after a full reroute). On the pending list.
 - Four mutants survive at the top and one at the bank; each changes nothing
   that a port can see, by the reasoning in the function record.
 - The 4096 x 4096 streamed projection takes 73,856 cycles per token plus
