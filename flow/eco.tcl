@@ -72,8 +72,9 @@ puts "eco          nets routed again $touched"
 # wires, and so does every touched net, so that no part of a stopped
 # attempt's wiring is kept, and the route runs again. This let top-backend-8
 # past three such stops; its route then stalled at 1,820 violations in the
-# strip, and so did the full reroute below, which keeps the same global
-# guides. Returns the router's last count of violations.
+# strip, and so did a full reroute on the kept global guides, which is why
+# the fallback below routes globally anew. Returns the router's last count
+# of violations.
 proc route_eco {attempts end_iteration} {
   global block out_dir touched_nets
   set access_nets {}
@@ -121,17 +122,29 @@ proc route_eco {attempts end_iteration} {
 
 if {$touched > 0} {
   set violations [route_eco 8 $droute_end_iteration]
-  # Where the incremental route leaves markers, every signal wire is removed
-  # and routed again on the kept global guides, as in the droute stage.
+  # Where the incremental route leaves markers, every signal wire and every
+  # global guide is removed, and the nets are routed again globally and then
+  # in detail, as in the route_global and droute stages. On top-backend-8 the
+  # incremental route and a full detailed reroute on the kept guides both
+  # stalled at 1,820 markers; a scratch run of these steps on that stage's
+  # failed database went from 9,359 markers to 32 in three passes.
   if {$violations > 0} {
     puts "eco          the incremental route left $violations violations, every signal net is routed again"
     set touched_nets {}
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        lappend touched_nets [$net getName]
+      if {[$net isSpecial]} {
+        continue
+      }
+      lappend touched_nets [$net getName]
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      $net clearGuides
     }
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/eco.reroute.congestion.rpt
     set violations [route_eco 8 $droute_end_iteration]
   }
   if {$violations > 0} {
