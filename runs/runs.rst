@@ -99,6 +99,9 @@ bank-signoff-3     every check on bank-backend-7 (bank)             OPEN, 27 pas
 top-signoff-2      every check on top-backend-6 (top)               FAIL, 23 pass; slack, clocks,
                                                                     electrical, record fail, power and IR
                                                                     stop (tool rows), levels open
+top-signoff-3      every check on top-backend-6 (top), --record     FAIL, 23 pass; only record fails (its
+                                                                    pending row had to go); slack, clocks,
+                                                                    electrical, power, IR, levels open
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:

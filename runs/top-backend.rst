@@ -416,10 +416,17 @@ setup repair   -46.6     n/a        n/a       n/a
   y 210 to 240 um and x 10 to 90 um, the west part of the strip, where the
   global route of top-backend-7 is busiest (picture below). That both
   routes end at the same count points at the kept guides there rather than
-  at wiring left by the stopped attempts; that is inferred, not shown.
-* A scratch test on the stage's failed database, not part of the flow,
-  drops every signal wire and guide, routes globally afresh and then in
-  detail; its outcome is in the next section if it finished.
+  at wiring left by the stopped attempts; the scratch test below bears
+  that out.
+* A scratch test on the stage's failed database (``eco_failed.odb``), run
+  by hand outside the flow on 8 threads, removed every signal wire and
+  every global guide, routed globally afresh (0 overflow, 21.6% usage,
+  1.6 minutes) and then in detail with the droute stage's settings. The
+  detailed route went 9,359, 1,466, 1,032, 32, then 1 for three passes,
+  then 0 violations after eight passes, in about an hour. So the stall came
+  with the guides that the stage kept, and not with the placement or its
+  eco cells. Commit 4a9cc95 puts these steps into the eco
+  stage's fallback; that fallback has not yet run inside the stage.
 
 .. image:: gemv_top_groute_congestion_backend7.png
 
@@ -433,5 +440,7 @@ final databases, which sign-off and the own checks read, are still
 top-backend-6's. The map of top-groute-3 is back under its own name in the
 top placement record.
 
-The top of record therefore stays top-backend-6, and ``make top`` at this
-commit stops in the top's eco stage with 1,820 router violations.
+The top of record therefore stays top-backend-6. ``make top`` at commit
+f11af8f stops in the top's eco stage with 1,820 router violations; from
+commit 4a9cc95 on, the stage's fallback routes globally anew as in the
+scratch test, which has not been run through the stage or to sign-off.

@@ -20,17 +20,25 @@ insertion and skew budgets over both levels, but its `signoff` run fails on
 timing (-89.0 ps of setup at SS on two scan chain inputs, -14.2 ps of hold
 at FF on stream inputs), 3 clock pins and 5 data pins over their slew
 limits, and power and IR drop, which the command does not run at the top
-(see Open items).
+(see Open items). top-signoff-3 repeated the whole run on the same layout
+with `--record`, so `runs/signoff.csv` now holds the top's figures too.
+The top's flow at this commit, with the chain pins above their banks, has
+not yet been run to the end. Its eco stage stopped with router violations
+in top-backend-8. The stage's new fallback, a fresh global route, routed
+that database clean in a scratch run outside the flow.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
 ## Targets and results
 
 Figures name the run that made them. The runs table and the run records are
-under `runs/`, and `runs/signoff.csv` holds the figures of the last bank
-sign-off run. bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+under `runs/`, and `runs/signoff.csv` holds the figures of the last
+sign-off run of each level recorded with `--record` (bank-signoff-3 and
+top-signoff-3). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
 (RTL of commit `7468619`), top-backend-6 and top-signoff-2 commit `0d2d001`
-on bank-backend-7's views, and the function runs commit `7468619`. Timing
+on bank-backend-7's views, top-signoff-3 the sign-off configuration of
+commit `f11af8f` on that same layout, and the function runs commit
+`7468619`. Timing
 figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the SRAMs'
 typical-only views, so every path through an SRAM is an estimate.
 
@@ -126,16 +134,18 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   that floorplan read +9.0 ps at SS after repair and -67.9 ps after
   detailed route, its worst path now `fill_valid` to the fill port's tile
   counter.
-- `make top` at this commit does not finish: the top's eco stage stops
-  with 1,820 router violations (top-backend-8, commit `f11af8f`, on
-  top-backend-7's detailed route). Reading the SDC again after the clock
-  balance halved the hold buffers (208 for 418) and the rerouted nets
-  (2,370 for 4,898), and the retry got past the three `DRT-1231` stops,
-  but the incremental route and the full reroute on the kept global
-  guides both ended at exactly 1,820 markers in the west part of the
-  strip. The top of record, top-backend-6, is commit `0d2d001`; the next
-  step is a fresh global route before the eco stage's full reroute (see
-  the top back-end record, sixth pass).
+- The top's flow with the chain pins above their banks has not yet
+  reached a final database. top-backend-8 (commit `f11af8f`, the eco stage
+  again on top-backend-7's detailed route) stopped with 1,820 router
+  violations. Reading the SDC again after the clock balance halved the hold
+  buffers (208 for 418) and the rerouted nets (2,370 for 4,898), and the
+  retry got past the three `DRT-1231` stops. But the incremental route and
+  the full reroute on the kept global guides both ended at exactly 1,820
+  markers in the west part of the strip. A scratch run on that failed
+  database, outside the flow, removed every wire and guide, routed
+  globally afresh and reached 0 violations in detailed route. Commit
+  `4a9cc95` makes this the eco stage's fallback, which has not yet run
+  inside the stage. The top of record, top-backend-6, is commit `0d2d001`.
 - The eco stage balances the top's tree again on extracted wires, and the
   routed delay cells then move the bank pins by up to 44 ps from the
   balance's target. The flat clock check passes, with 85.2 ps of spread.
@@ -144,7 +154,10 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 - `signoff` stops its power and IR checks at the top on the limits' power
   entry for the 256x32 SRAM, which only the banks hold. These are 'tool:'
   rows on the pending list; the own IR stand-in reads 1.81% against 1.4%.
-- The top has no run of record with `--record`, so its record check fails.
+- top-signoff-3 is the top's run with `--record`. It failed only because the
+  pending list still held the record row, which is now removed. A later
+  run of the figure checks and `record` on the same layout is in the top
+  back-end record.
 - The bank's scan_out ports have no port buffer in the bank of record. The
   stitch stage can add them, but every bank run with them stopped in the
   eco stage's route (47, 39 and, with the new retry, 47 router violations
