@@ -372,6 +372,25 @@ droute         -67.9     -1,337     -3.2      -12.8
   after 108 minutes in the eco stage. No final database, sign-off or flat
   figure exists for this pass.
 
+Sign-off of top-backend-6 with --record
+---------------------------------------
+
+top-signoff-3 ran every check again on top-backend-6's layout (the same
+databases as top-signoff-2, and bank-backend-7's views), with the
+sign-off configuration of commit f11af8f, 4 jobs and ``--record``::
+
+    SIGNOFF FAIL gemv_top (not signed off): 23 passed; failed: record;
+    open: power, ir, slack, clocks, electrical, levels
+
+Every figure equals top-signoff-2's (setup -89.0 ps at SS, hold -14.2 ps
+at FF, clock slew 61.4 ps at TT, data slew 0.330 ns at SS); mutants and
+DRC pass again, and power and IR stop on the same entry with signoff 1.6d.
+It wrote the top's 16 figures to ``runs/signoff.csv``. The record check
+failed only because the pending list still held the row for the missing
+record, which was then removed. A run of size, bench, parasitics, slack,
+clocks, electrical and record on the same layout then read ``record`` as
+passed, 9 of 9 items.
+
 Sixth pass: the eco stage again on top-backend-7's routed database
 -------------------------------------------------------------------
 
