@@ -442,7 +442,11 @@ setup repair   -46.6     n/a        n/a       n/a
   every global guide, routed globally afresh (0 overflow, 21.6% usage,
   1.6 minutes) and then in detail with the droute stage's settings. The
   detailed route went 9,359, 1,466, 1,032, 32, then 1 for three passes,
-  then 0 violations after eight passes, in about an hour. So the stall came
+  then 0 violations after eight passes, in about an hour. Extracted and
+  timed by hand in the same way as the flow's stages, that database reads
+  -78.4 ps (TNS -1,496 ps) at SS and hold -10.5 ps at SS and -18.8 ps at
+  FF, so the fresh routes cost about 32 ps of setup against the eco repair's
+  -46.6 ps, and the eco stage's later repair is still needed. So the stall came
   with the guides that the stage kept, and not with the placement or its
   eco cells. Commit 4a9cc95 puts these steps into the eco
   stage's fallback; that fallback has not yet run inside the stage.
