@@ -16,6 +16,8 @@ backend_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/
 # The top balances its tree again in the eco stage, on extracted wires.
 backend_extra_gemv_bank :=
 backend_extra_gemv_top := scripts/clock_balance.tcl
+# A level's own eco script sources the common one.
+stage_extra_eco := flow/eco.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \
   $(BUILD)/gemv_bank/gemv_bank_fast.lib
 routed_bank_views := $(BUILD)/gemv_bank/gemv_bank.lef $(routed_bank_libs)
@@ -26,7 +28,7 @@ backend_blocks_gemv_top := $(routed_bank_views)
 define backend_rules
 $(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
 	@$(STAMP) $$@ $(BUILD)/$(1)/$(previous_$(2)) $(call stage_script,$(1),$(2)) $(call backend_inputs,$(1)) \
-	  $(call sdc,$(1)) $(backend_blocks_$(1))
+	  $(stage_extra_$(2)) $(call sdc,$(1)) $(backend_blocks_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
 	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) $(call stage_script,$(1),$(2))

@@ -28,53 +28,57 @@ proc net_pins {} {
   }
   return $pins
 }
-set pins_before [net_pins]
+if {![info exists eco_route]} {
+  set eco_route incremental
+}
 
-# REPAIR ON EXTRACTED PARASITICS
-global_route -start_incremental
+# REPAIR ROUND
 # A level may balance its clock tree again on the extracted wires first.
 # The SDC was read before the extracted wires, so its port reference pin was
 # chosen at the mean clock arrival of estimated wires. After the balance the
 # SDC is read again, which chooses that pin at the mean of the balanced,
 # extracted arrivals, as the final stage and sign-off do; the repair then
-# sees the port budgets that sign-off judges.
-if {[info exists clock_balance_script]} {
-  source $clock_balance_script
-  balance_clock_tree eco
-  read_timing_setup
-  report_corner_timing eco_balanced
-}
-repair_design -slew_margin $eco_slew_margin -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-global_connect
-detailed_placement
-check_placement -verbose
+# sees the port budgets that sign-off judges. Every net whose pins were added,
+# removed, moved or resized loses its wires and global guides are made for it.
+proc repair_round {stage} {
+  global block out_dir touched_nets clock_balance_script
+  global eco_slew_margin eco_setup_margin eco_hold_margin
+  set pins_before [net_pins]
+  global_route -start_incremental
+  if {[info exists clock_balance_script]} {
+    balance_clock_tree $stage
+    read_timing_setup
+    report_corner_timing ${stage}_balanced
+  }
+  repair_design -slew_margin $eco_slew_margin -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+  global_connect
+  detailed_placement
+  check_placement -verbose
 
-set touched_nets {}
-dict for {name pins} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    continue
+  set touched_nets {}
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+      continue
+    }
+    lappend touched_nets $name
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  lappend touched_nets $name
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  global_route -end_incremental -congestion_report_file $out_dir/reports/$stage.congestion.rpt
+  puts "[format %-12s $stage] nets routed again [llength $touched_nets]"
+  return [llength $touched_nets]
 }
-set touched [llength $touched_nets]
-global_route -end_incremental -congestion_report_file $out_dir/reports/eco.congestion.rpt
-puts "eco          nets routed again $touched"
 
 # DETAILED ROUTE OF THE TOUCHED NETS
 # The router can stop with DRT-1231 on a pin of an untouched net next to a
 # moved cell, also after some passes. Every net that it names so far loses its
 # wires, and so does every touched net, so that no part of a stopped
 # attempt's wiring is kept, and the route runs again. This let top-backend-8
-# past three such stops; its route then stalled at 1,820 violations in the
-# strip, and so did a full reroute on the kept global guides, which is why
-# the fallback below routes globally anew. Returns the router's last count
-# of violations.
+# past three such stops. Returns the router's last count of violations.
 proc route_eco {attempts end_iteration} {
   global block out_dir touched_nets
   set access_nets {}
@@ -120,32 +124,72 @@ proc route_eco {attempts end_iteration} {
   return $violations
 }
 
+# FULL REROUTE
+# Every signal wire and every global guide is removed, and the nets are
+# routed again globally and then in detail, as in the route_global and droute
+# stages. On top-backend-8 the incremental route and a full detailed reroute
+# on the kept guides both stalled at 1,820 markers in the strip; a scratch run
+# of these steps on that stage's failed database went from 9,359 markers to
+# 32 in three passes and to 0 later.
+proc route_fresh {} {
+  global block out_dir touched_nets layer_adjustments droute_end_iteration
+  set touched_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    lappend touched_nets [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/eco.reroute.congestion.rpt
+  return [route_eco 8 $droute_end_iteration]
+}
+
+proc read_extracted {name} {
+  global out_dir kit_dir corners
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+}
+
+if {[info exists clock_balance_script]} {
+  source $clock_balance_script
+}
+set touched [repair_round eco]
+
+# ROUTE
+# The incremental route keeps every untouched wire. Where it leaves markers,
+# or where the level asks for it (eco_route fresh), every signal net is
+# routed again. A full reroute moves wires under the repair's cells, so the
+# level then gets a second repair round on the new extraction, whose few
+# touched nets are routed incrementally, or anew where that fails.
 if {$touched > 0} {
-  set violations [route_eco 8 $droute_end_iteration]
-  # Where the incremental route leaves markers, every signal wire and every
-  # global guide is removed, and the nets are routed again globally and then
-  # in detail, as in the route_global and droute stages. On top-backend-8 the
-  # incremental route and a full detailed reroute on the kept guides both
-  # stalled at 1,820 markers; a scratch run of these steps on that stage's
-  # failed database went from 9,359 markers to 32 in three passes.
-  if {$violations > 0} {
-    puts "eco          the incremental route left $violations violations, every signal net is routed again"
-    set touched_nets {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      lappend touched_nets [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
-    }
-    foreach {layer adjustment} $layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/eco.reroute.congestion.rpt
+  set violations 1
+  if {$eco_route ne "fresh"} {
     set violations [route_eco 8 $droute_end_iteration]
+  }
+  if {$violations > 0} {
+    puts "eco          every signal net is routed again ($eco_route route, $violations violations)"
+    set violations [route_fresh]
+    if {$violations == 0 && $eco_route eq "fresh"} {
+      read_extracted eco_rerouted
+      report_corner_timing eco_rerouted
+      if {[repair_round eco_reroute] > 0} {
+        set violations [route_eco 8 $droute_end_iteration]
+        if {$violations > 0} {
+          puts "eco          the second round left $violations violations, every signal net is routed again"
+          set violations [route_fresh]
+        }
+      }
+    }
   }
   if {$violations > 0} {
     write_checkpoint eco_failed
@@ -163,11 +207,7 @@ if {$touched > 0} {
 write_checkpoint eco
 
 # REPORTS
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/eco.spef
-}
+read_extracted eco
 report_corner_timing eco
 report_clock_tree eco
 report_design_area

@@ -1,0 +1,7 @@
+# ECO ROUTE
+# The top's incremental route stalls in the strip (top-backend-8), so every
+# signal net is routed anew after the repair, and the clock balance and the
+# repair run once more on the new wires.
+set eco_route fresh
+lappend clock_balance_stages eco_reroute
+source flow/eco.tcl
