@@ -368,6 +368,15 @@ simulation no longer trips them. From the freeze on, every RTL change needs a
 failing run, a review row or a failing test as its reason, and the bank's
 outline (109.0 x 215.0 um, 23,435 um2) and pins stay as they are.
 
+One such change followed. From top-backend-6 to top-backend-8 the worst
+setup path of the top ran from ``fill_valid`` to the fill router's port
+counters (-58.3 ps at SS before the eco stage's repair on top-backend-8):
+the take fanned out to all 27 counter bits through about 250 ps of buffers
+inside the 490 ps input budget. The beat and tile counters now run one cycle
+behind the port, and the counts of the current cycle are formed from them
+and the registered take, so ``fill_valid`` loads six flops. The port's
+behaviour is unchanged and the top's testbench passes as before.
+
 =============  ===========  ===================================================
 region         orientation  contents
 =============  ===========  ===================================================

@@ -37,8 +37,14 @@ module gemv_top_fill (
   logic         bus_free;
   logic         port_open;
   logic         port_open_next;
-  logic [9:0]   port_beats_left;
-  logic [16:0]  port_tiles_left;
+  logic         take_q;
+  logic         fill_open_q;
+  logic         port_open_q;
+  logic [9:0]   port_beats_left;     // one cycle behind the port
+  logic [16:0]  port_tiles_left;     // one cycle behind the port
+  logic [9:0]   beats_now;
+  logic [16:0]  tiles_now;
+  logic         reload_q;
   logic [16:0]  port_size_left;
   logic [16:0]  port_next_left;
   logic [9:0]   port_next_beats;
@@ -71,9 +77,26 @@ module gemv_top_fill (
   assign fill_ready = port_enable && port_open && (last_beat ? last_ready_q : bus_free);
   assign take = fill_valid && fill_ready;
 
+  // PORT COUNTERS
+  // The beat and tile counters run one cycle behind the port, on the take
+  // and the open of the cycle before, so that fill_valid loads a few flops
+  // near the pins rather than all 27 counter bits. The port's own counts of
+  // this cycle are formed again from the counters and those two flops.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take_q <= 1'b0;
+      fill_open_q <= 1'b0;
+      port_open_q <= 1'b0;
+    end else begin
+      take_q <= take;
+      fill_open_q <= fill_open;
+      port_open_q <= port_open;
+    end
+  end
+
   // Sizes of the next half-load follow two cycles after the tiles left. They
   // are needed at the end of a half-load, at least 20 beats after that.
-  assign port_size_left = port_open ? port_tiles_left : tile_count;
+  assign port_size_left = port_open_q ? port_tiles_left : tile_count;
 
   gemv_top_half_size u_port_size (
     .clk            (clk),
@@ -87,7 +110,20 @@ module gemv_top_fill (
     .all_beats      (port_next_beats)
   );
 
-  assign port_open_next = fill_open || (port_open && !(take && port_beats_left == 10'd1 && port_tiles_left == 17'd0));
+  assign reload_q = take_q && port_beats_left == 10'd1 && port_tiles_left != 17'd0;
+
+  always_comb begin
+    beats_now = port_beats_left;
+    tiles_now = port_tiles_left;
+    if (fill_open_q || reload_q) begin
+      beats_now = port_next_beats;
+      tiles_now = port_next_left;
+    end else if (take_q && port_beats_left != 10'd1) begin
+      beats_now = port_beats_left - 10'd1;
+    end
+  end
+
+  assign port_open_next = fill_open || (port_open && !(take && beats_now == 10'd1 && tiles_now == 17'd0));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -96,17 +132,8 @@ module gemv_top_fill (
       port_tiles_left <= '0;
     end else begin
       port_open <= port_open_next;
-      if (fill_open) begin
-        port_beats_left <= port_next_beats;
-        port_tiles_left <= port_next_left;
-      end else if (take) begin
-        if (port_beats_left != 10'd1) begin
-          port_beats_left <= port_beats_left - 10'd1;
-        end else if (port_tiles_left != 17'd0) begin
-          port_beats_left <= port_next_beats;
-          port_tiles_left <= port_next_left;
-        end
-      end
+      port_beats_left <= beats_now;
+      port_tiles_left <= tiles_now;
     end
   end
 
@@ -193,7 +220,7 @@ module gemv_top_fill (
   // fill_ready drops for it and rises, from a register, once the beat on the
   // pins, the bus register and its bank are all clear. This costs one cycle
   // per half-load.
-  assign last_next = !fill_open && port_open_next && (take ? port_beats_left == 10'd2 : port_beats_left == 10'd1);
+  assign last_next = !fill_open && port_open_next && (take ? beats_now == 10'd2 : beats_now == 10'd1);
 
   assign pin_ready = fill_scale ? (scale_ready_q[fill_bank] && !scale_offered[fill_bank])
                                 : (weight_ready_q[fill_bank] && !weight_offered[fill_bank]);
@@ -257,7 +284,7 @@ module gemv_top_fill (
       scale_age <= '1;
       last_taken <= 1'b0;
     end else begin
-      last_taken <= take && port_beats_left == 10'd1;
+      last_taken <= take && beats_now == 10'd1;
       if (offer && !bus_scale) begin
         weight_age <= 6'd1;
       end else if (weight_age != 6'h3F) begin
