@@ -69,6 +69,11 @@ module gemv_top_fill (
   logic [5:0]   weight_age;
   logic [5:0]   scale_age;
   logic         last_taken;
+  (* keep *) logic       last_if_take;
+  (* keep *) logic       last_if_idle;
+  (* keep *) logic       close_if_take;
+  (* keep *) logic       hold_if_idle;
+  (* keep *) logic [7:0] lane_free;     // by kind and bank
 
   // PORT
   // fill_ready follows from registers only. It is high while the bus
@@ -123,7 +128,15 @@ module gemv_top_fill (
     end
   end
 
-  assign port_open_next = fill_open || (port_open && !(take && beats_now == 10'd1 && tiles_now == 17'd0));
+  // fill_valid arrives late in the cycle, so the next state of the port is
+  // built from terms of registers alone, and fill_valid and the other port
+  // inputs enter only at the last gates. keep stops synthesis from merging
+  // these terms back into the port inputs' cones.
+  assign close_if_take = beats_now == 10'd1 && tiles_now == 17'd0;
+  assign last_if_take = !fill_open && port_open && beats_now == 10'd2;
+  assign last_if_idle = !fill_open && port_open && beats_now == 10'd1;
+
+  assign port_open_next = fill_open || (port_open && !(take && close_if_take));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -152,7 +165,7 @@ module gemv_top_fill (
       if (bus_free) begin
         bus_valid <= take;
       end
-      last_ready_q <= last_next && !take && straight;
+      last_ready_q <= hold_if_idle && straight;
     end
   end
 
@@ -220,12 +233,23 @@ module gemv_top_fill (
   // fill_ready drops for it and rises, from a register, once the beat on the
   // pins, the bus register and its bank are all clear. This costs one cycle
   // per half-load.
-  assign last_next = !fill_open && port_open_next && (take ? beats_now == 10'd2 : beats_now == 10'd1);
+  assign last_next = take ? last_if_take : last_if_idle;
+  assign hold_if_idle = last_if_idle && !fill_ready && bus_free;
 
-  assign pin_ready = fill_scale ? (scale_ready_q[fill_bank] && !scale_offered[fill_bank])
-                                : (weight_ready_q[fill_bank] && !weight_offered[fill_bank]);
-  assign straight = fill_valid && bus_free && pin_ready
-                 && !(offer && bus_bank == fill_bank && bus_scale == fill_scale);
+  // A beat on the pins can go straight to its bank when that bank's ready
+  // of the cycle before was high, no beat of its kind went to it then, and
+  // none is offered to it now.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      lane_free[bank] = weight_ready_q[bank] && !weight_offered[bank]
+                     && !(offer && bus_bank == 2'(bank) && !bus_scale);
+      lane_free[4 + bank] = scale_ready_q[bank] && !scale_offered[bank]
+                         && !(offer && bus_bank == 2'(bank) && bus_scale);
+    end
+  end
+
+  assign pin_ready = lane_free[{fill_scale, fill_bank}];
+  assign straight = fill_valid && pin_ready;
 
   // HALF-LOAD SIZE AT THE BANKS
   // weight_beats and scale_beats move to the next half-load at the edge that
