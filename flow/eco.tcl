@@ -180,6 +180,9 @@ if {$touched > 0} {
     puts "eco          every signal net is routed again ($eco_route route, $violations violations)"
     set violations [route_fresh]
     if {$violations == 0 && $eco_route eq "fresh"} {
+      # The reroute moves the clock wires too, so the tree is balanced again.
+      # The settings are read with the corners, so the stage is added here.
+      lappend clock_balance_stages eco_reroute
       read_extracted eco_rerouted
       report_corner_timing eco_rerouted
       if {[repair_round eco_reroute] > 0} {

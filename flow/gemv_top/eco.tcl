@@ -3,5 +3,4 @@
 # signal net is routed anew after the repair, and the clock balance and the
 # repair run once more on the new wires.
 set eco_route fresh
-lappend clock_balance_stages eco_reroute
 source flow/eco.tcl
