@@ -368,14 +368,22 @@ simulation no longer trips them. From the freeze on, every RTL change needs a
 failing run, a review row or a failing test as its reason, and the bank's
 outline (109.0 x 215.0 um, 23,435 um2) and pins stay as they are.
 
-One such change followed. From top-backend-6 to top-backend-8 the worst
-setup path of the top ran from ``fill_valid`` to the fill router's port
-counters (-58.3 ps at SS before the eco stage's repair on top-backend-8):
-the take fanned out to all 27 counter bits through about 250 ps of buffers
-inside the 490 ps input budget. The beat and tile counters now run one cycle
-behind the port, and the counts of the current cycle are formed from them
-and the registered take, so ``fill_valid`` loads six flops. The port's
-behaviour is unchanged and the top's testbench passes as before.
+One such change followed, in two steps. From top-backend-6 to
+top-backend-8 the worst setup path of the top ran from ``fill_valid`` to
+the fill router's port counters (-58.3 ps at SS before the eco stage's
+repair on top-backend-8). The input budget of 490 ps leaves about 350 ps,
+and the take fanned out to all 27 counter bits through about 250 ps of
+buffers. First the beat and tile counters were moved one cycle behind the
+port, with the counts of the current cycle formed from them and the
+registered take, so that the take loads six flops. At global route this
+only moved the worst path to ``last_ready_q`` (-61.1 ps), because synthesis
+does not see the late arrival and put ``fill_valid`` at the start of a
+seven-gate cone. The port's next state is therefore built from terms of
+registers alone, held apart by ``keep``, and ``fill_valid``, ``fill_bank``
+and ``fill_scale`` enter only at the last gates. With both steps the five
+worst setup paths of the top's global route are in the reduction, at -45.2
+ps and better, and none starts at the fill port (top-backend-10).
+The port's behaviour is unchanged and the top's testbench passes as before.
 
 =============  ===========  ===================================================
 region         orientation  contents

@@ -88,25 +88,28 @@ Coverage misses at the top: three lines of the control unit decode K values
 After the fill router change
 ----------------------------
 
-top-function-3 ran the same checks on commit c45ba60, whose fill router
-keeps its port counters one cycle behind the port (the plan, RTL freeze).
-Lock, design and bench pass with the same figures (4,397 cycles, 256 and
-227.2 codes per cycle, a latency of 21 cycles). Coverage and mutants pass:
+The fill router changed twice after the freeze, for the top's setup path
+from ``fill_valid`` (the plan, RTL freeze). top-function-3 ran the checks
+above on commit c45ba60 (port counters one cycle behind the port), and
+top-function-4 on commit a11da55 (the port's next state from register terms
+kept apart from the port inputs). Lock, design and bench pass in both with
+the same figures as before (4,397 cycles, 256 and 227.2 codes per cycle, a
+latency of 21 cycles), and so do coverage and mutants:
 
-=========================  ===================
-figure                     top-function-3 top
-=========================  ===================
-mutants                    30 of 30
-control mutants            18 of 20
-lines                      99.48% (948 of 953)
-branches                   98.85% (345 of 349)
-=========================  ===================
+=========================  ===================  ===================
+figure                     top-function-3       top-function-4
+=========================  ===================  ===================
+mutants                    30 of 30             30 of 30
+control mutants            18 of 20             18 of 20
+lines                      99.48% (948 of 953)  99.48% (953 of 958)
+branches                   98.85% (345 of 349)  98.85% (345 of 349)
+=========================  ===================  ===================
 
-The changed RTL gives the draw other mutants. Two control mutants survive,
-and both are on the list above: ``running`` in ``projection_end &&
-running`` (survivor 95 again) and ``fill_wready`` in bank 3's
-``take_weight`` (now numbered 110). The uncovered lines that the report
-lists are the same three control unit lines and one reduction line as
-before.
+The changed RTL gives the draw other mutants. In both runs two control
+mutants survive, and both are on the list above: ``running`` in
+``projection_end && running`` (survivor 95 again) and ``fill_wready`` in
+bank 3's ``take_weight`` (now numbered 110). The uncovered lines that the
+report lists are the same three control unit lines and one reduction line
+as before.
 
 Not run here: gate-level simulation, equivalence and every layout check.
