@@ -216,3 +216,39 @@ stand at the scan_out pins (x 91 um), so these markers come from the
 changed placement and tree of the whole bank rather than from the buffers'
 own wires; that is inferred from the positions, not shown. The stage stopped with its error, and the port buffers stay out
 of the bank's settings.
+
+bank-backend-9: the port buffers with a fresh global route
+----------------------------------------------------------
+
+Commit fa94aaf's eco stage routes every signal net anew, globally and in
+detail, when its incremental route leaves markers. bank-backend-9 tried
+the scan_out port buffers a fourth time with it, on a working copy of that
+commit with ``scan_out_buffer`` set in the bank's settings, 4 threads and
+its own build folder. The detailed route stage again ended at 0 violations
+(-16.8 ps at SS, as in bank-backend-4 and -8). In the eco stage 130 nets
+were routed again; the incremental route stopped once with ``DRT-1231`` at
+``u_fill.weight_hold[364]$_DFF_P_/SI``, went past it and stayed at 47
+violations for 30 passes. The fresh global and detailed route then went
+8,774, 1,499, 1,167, 97, 55, 55 and again 47 for its remaining passes, and
+the stage stopped with ``the ECO route ended with 47 violations``::
+
+    Viol/Layer          M1     M2     M3     M4     V4     M5
+    CutSpcTbl            0      0      0      0      2      0
+    EOL                  0      0      0      1      0      0
+    Metal Spacing       10     21      2      1      0      0
+    Short                0      2      1      2      0      2
+    eolKeepOut           0      0      0      3      0      0
+
+This time the marker file is the last pass's. Most markers lie at x 20 to 70
+um, 39 of the 47 within 30 um of the bank's north edge, and the nets most
+often named are the roots of the fill clock gates' trees
+(``clknet_0_u_fill.u_weight_gate.gated_clk`` 10 times,
+``clknet_0_u_fill.scale_clock`` 7 times, the two gates' own outputs twice
+each and ``clknet_0_clk_regs`` twice), mostly against ``VSS`` and ``VDD``. A
+route from new guides ends at the same 47 as the kept guides, which points at
+the placement that the eco stage's repair leaves near those clock
+roots rather than at the routes (inferred, not shown). This is the fourth attempt, after bank-backend-4,
+-5 and -8, each with a different route, so the item stays listed with its
+cause and the bank of record keeps its scan_out ports without buffers. A fix
+would have to move or protect the fill clock roots at the north edge before
+routing, which was not tried.

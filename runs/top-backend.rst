@@ -467,3 +467,45 @@ The top of record therefore stays top-backend-6. ``make top`` at commit
 f11af8f stops in the top's eco stage with 1,820 router violations; from
 commit 4a9cc95 on, the stage's fallback routes globally anew as in the
 scratch test, which has not been run through the stage or to sign-off.
+
+Seventh pass: the eco stage routes anew (top-backend-9)
+-------------------------------------------------------
+
+Commit fa94aaf gave the top an eco script of its own that sets
+``eco_route fresh``: after the first repair the stage skips the incremental
+route, removes every signal wire and guide, routes globally and in detail
+anew, and then runs a second clock balance and repair on the new
+extraction, whose touched nets are routed incrementally. top-backend-9 ran
+the eco stage of that commit on top-backend-7's ``droute.odb`` on 8
+threads; the bank's eco stage ran again first and came out unchanged.
+
+=====================  ========  =========  ========  ========
+step                   SS WNS    SS TNS     SS hold   FF hold
+                       (ps)      (ps)       (ps)      (ps)
+=====================  ========  =========  ========  ========
+eco_balanced           -58.3     -1,094     -17.3     -17.7
+first setup repair     -46.6     n/a        n/a       n/a
+eco_rerouted           -82.0     -1,618     -4.0      -16.6
+eco_reroute_balanced   -82.0     -1,116     -4.0      -16.6
+second setup repair    -30.0     n/a        n/a       n/a
+=====================  ========  =========  ========  ========
+
+* The fresh route inside the stage went 9,042, 1,435, 1,081, 42, 2, 1, 1
+  and 0 violations, in about 70 minutes with two other runs on the
+  machine. Its global route had no overflow.
+* The second balance did not run. The top's eco script added its stage
+  name to ``clock_balance_stages`` before sourcing the common script, which
+  reads the level's settings again with the corners, so the log says
+  ``eco_reroute clock balance not run at this stage``. The SDC was still
+  read again, which is the difference between the two middle rows. Commit
+  ca527ce adds the stage name inside the common script instead.
+* The second repair inserted 22 buffers for slew, reached -30.0 ps on
+  ``fill_valid`` to ``u_fill.port_tiles_left[13]`` and inserted 321 hold
+  buffers for 271 endpoints; 2,481 nets were routed again. The incremental
+  route went 8,851 and 664 violations and was at 583 in its third pass
+  when the kernel's out-of-memory killer ended the stage (``Killed process
+  30476 (openroad.bin) ... anon-rss:18172716kB``). Two other runs were on
+  the machine with it (top-backend-10's detailed route and bank-backend-9's
+  eco stage, together about 30 GB of 47 GB). That was a fault of how the
+  runs were scheduled, not of the stage, and the run was not repeated,
+  because top-backend-10 carries the RTL that its worst path asked for.
