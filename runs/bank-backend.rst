@@ -245,10 +245,10 @@ often named are the roots of the fill clock gates' trees
 (``clknet_0_u_fill.u_weight_gate.gated_clk`` 10 times,
 ``clknet_0_u_fill.scale_clock`` 7 times, the two gates' own outputs twice
 each and ``clknet_0_clk_regs`` twice), mostly against ``VSS`` and ``VDD``. A
-route from new guides ends at the same 47 as the kept guides, which points at
-the placement that the eco stage's repair leaves near those clock
-roots rather than at the routes (inferred, not shown). This is the fourth attempt, after bank-backend-4,
--5 and -8, each with a different route, so the item stays listed with its
-cause and the bank of record keeps its scan_out ports without buffers. A fix
-would have to move or protect the fill clock roots at the north edge before
-routing, which was not tried.
+route from new guides ends at the same 47 as the kept guides, which points
+at the placement that the eco stage's repair leaves near those clock roots
+rather than at the routes (inferred, not shown). This is the fourth attempt,
+after bank-backend-4, -5 and -8, each with a different route, so the item
+stays listed with its cause and the bank of record keeps its scan_out ports
+without buffers. A fix would have to move or protect the fill clock roots at
+the north edge before routing, which was not tried.
