@@ -509,3 +509,42 @@ second setup repair    -30.0     n/a        n/a       n/a
   eco stage, together about 30 GB of 47 GB). That was a fault of how the
   runs were scheduled, not of the stage, and the run was not repeated,
   because top-backend-10 carries the RTL that its worst path asked for.
+
+Eighth pass: the fill router change (top-backend-10)
+----------------------------------------------------
+
+The worst path of every earlier pass started at ``fill_valid``, so the fill
+router was changed after the freeze (the plan, RTL freeze). top-backend-10
+is the whole top flow from synthesis on that RTL, on bank-backend-7's views,
+on 7 threads in its own build folder. The first attempt, on commit c45ba60
+(the port counters one cycle behind the port), was stopped in its detailed
+route, because its global route still had ``fill_valid`` to
+``u_fill.last_ready_q`` at -61.1 ps through seven gates; top-backend-7 had
+-63.9 ps to ``u_fill.port_tiles_left[13]`` at the same stage. The run was
+started again on commit a11da55, which builds the port's next state from
+register terms kept apart from the port inputs, and its eco stage uses
+commit ca527ce (the second clock balance enabled).
+
+==============  ========  =========  ========  ========  ========
+stage           SS WNS    SS TNS     SS hold   FF hold   overflow
+                (ps)      (ps)       (ps)      (ps)
+==============  ========  =========  ========  ========  ========
+repair          +4.4      0          +15.1     +7.9      n/a
+route_global    -45.2     -528       +13.9     -7.3      0
+droute          -41.1     -469       -10.6     -13.7     n/a
+eco_balanced    -40.4     -231       -13.8     -24.8     n/a
+==============  ========  =========  ========  ========  ========
+
+* Synthesis gives 21,857 cells (21,750 before). The global route has no
+  overflow at 21.3% usage. The detailed route went from 9,063 violations to
+  0 in about 83 minutes, with two other runs on the machine.
+* At global route the five worst setup paths are in the reduction
+  (``u_reduce.row_scale`` to ``u_reduce.u_scale``), at detailed route they
+  are the activation wires from ``u_act.act_read`` to ``u_act.bank_act`` of
+  the far banks (-41.1 ps), and none starts at the fill port. The worst hold
+  paths at FF after detailed route are scan shift paths into
+  ``u_fill.bus_data``, and at SS the stream inputs to ``u_act.token_scale``.
+* The eco stage's first repair met setup with its margin (+5.2 ps at the
+  end of ``repair_timing``, 126 cells resized) and inserted 458 hold buffers
+  for 415 endpoints. 5,198 nets changed, and the stage routed every signal
+  net anew.
