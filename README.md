@@ -11,21 +11,24 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 ![gemv_bank after routing](runs/gemv_bank_final.png)
 
-The design is **not signed off**. The RTL is frozen (commit `7468619`) and
+The design is **not signed off**. The RTL was frozen at commit `7468619`
+and changed once since, in the fill router, for the top's worst setup path
+(commits `c45ba60` and `a11da55`, see the plan's RTL freeze section). It
 passes its testbench, coverage and mutants at both levels. The bank is
 routed, and its full `signoff` run ends OPEN on one listed item (its two
-scan_out ports have no port buffer). The top reaches GDS on the routed
-bank's views with 0 router markers and a clock tree that meets its
+scan_out ports have no port buffer, missed in four attempts). The top of
+record, top-backend-6 (before the fill router change), reaches GDS on the
+routed bank's views with 0 router markers and a clock tree that meets its
 insertion and skew budgets over both levels, but its `signoff` run fails on
 timing (-89.0 ps of setup at SS on two scan chain inputs, -14.2 ps of hold
 at FF on stream inputs), 3 clock pins and 5 data pins over their slew
 limits, and power and IR drop, which the command does not run at the top
 (see Open items). top-signoff-3 repeated the whole run on the same layout
-with `--record`, so `runs/signoff.csv` now holds the top's figures too.
-The top's flow at this commit, with the chain pins above their banks, has
-not yet been run to the end. Its eco stage stopped with router violations
-in top-backend-8. The stage's new fallback, a fresh global route, routed
-that database clean in a scratch run outside the flow.
+with `--record`, so `runs/signoff.csv` holds the top's figures too. The
+top's flow at this commit is top-backend-10. On the new RTL its eco stage's
+first repair met setup, and the stage then routes every net anew, which
+had not finished when these figures were written; no layout of this commit
+has been signed off.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
