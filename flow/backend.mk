@@ -3,21 +3,29 @@
 # routed database and the final database of both levels.
 # The stages read the slow and fast corners, each from the checkpoint of the
 # one before, and the top reads the routed bank's views.
+# The top repairs once more after its eco stage has routed every net anew.
 backend_stages := cts repair route_global droute eco final
+backend_stages_gemv_bank := $(backend_stages)
+backend_stages_gemv_top := cts repair route_global droute eco reroute final
 previous_cts := place.odb
 previous_repair := cts.odb
 previous_route_global := repair.odb
 previous_droute := route_global.odb
 previous_eco := droute.odb
+previous_reroute := eco.odb
 previous_final := eco.odb
+previous_final_gemv_top := reroute.odb
+backend_previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
 
 backend_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/corners.tcl \
   scripts/clock_report.tcl scripts/layout_picture.tcl $(backend_extra_$(1))
 # The top balances its tree again in the eco stage, on extracted wires.
 backend_extra_gemv_bank :=
 backend_extra_gemv_top := scripts/clock_balance.tcl
-# A level's own eco script sources the common one.
-stage_extra_eco := flow/eco.tcl
+# A level's own eco and final scripts source the common ones.
+stage_extra_eco := flow/eco.tcl flow/eco_procs.tcl
+stage_extra_reroute := flow/eco_procs.tcl
+stage_extra_final := flow/final.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \
   $(BUILD)/gemv_bank/gemv_bank_fast.lib
 routed_bank_views := $(BUILD)/gemv_bank/gemv_bank.lef $(routed_bank_libs)
@@ -26,15 +34,15 @@ backend_blocks_gemv_top := $(routed_bank_views)
 
 # $(1) level, $(2) stage
 define backend_rules
-$(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
-	@$(STAMP) $$@ $(BUILD)/$(1)/$(previous_$(2)) $(call stage_script,$(1),$(2)) $(call backend_inputs,$(1)) \
+$(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(call backend_previous,$(1),$(2)) $(backend_blocks_$(1))
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(call backend_previous,$(1),$(2)) $(call stage_script,$(1),$(2)) $(call backend_inputs,$(1)) \
 	  $(stage_extra_$(2)) $(call sdc,$(1)) $(backend_blocks_$(1))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(previous_$(2)) $(backend_blocks_$(1))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(call backend_previous,$(1),$(2)) $(backend_blocks_$(1))
 	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) $(call stage_script,$(1),$(2))
 endef
 
-$(foreach level,gemv_bank gemv_top,$(foreach stage,$(backend_stages),\
+$(foreach level,gemv_bank gemv_top,$(foreach stage,$(backend_stages_$(level)),\
   $(eval $(call backend_rules,$(level),$(stage)))))
 
 # The congestion map of the global route is drawn in a session of its own.
@@ -71,7 +79,7 @@ $(routed_bank_libs) $(bank_views) &: $(BUILD)/gemv_bank/views.sha | $(BUILD)/gem
 
 # TARGETS
 $(foreach stage,$(backend_stages),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
-$(foreach stage,$(backend_stages),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
+$(foreach stage,$(backend_stages_gemv_top),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
 bank-route_global: $(BUILD)/gemv_bank/route_global_congestion.png
 top-route_global: $(BUILD)/gemv_top/route_global_congestion.png
 bank-gds: $(BUILD)/gemv_bank/final.gds
@@ -81,4 +89,4 @@ bank: bank-gds bank-views
 top: top-gds
 
 .PHONY: bank top bank-gds top-gds bank-views $(addprefix bank-,$(backend_stages)) \
-  $(addprefix top-,$(backend_stages))
+  $(addprefix top-,$(backend_stages_gemv_top))

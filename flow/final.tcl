@@ -2,7 +2,10 @@ source flow/corners.tcl
 source scripts/clock_report.tcl
 source scripts/layout_picture.tcl
 set ::clock_tree_built 1
-read_checkpoint eco
+if {![info exists final_input]} {
+  set final_input eco
+}
+read_checkpoint $final_input
 
 # FILL
 # Every row is filled, which the kit's deck wants.

@@ -1,0 +1,3 @@
+# The top's last routed database is its reroute stage's.
+set final_input reroute
+source flow/final.tcl
