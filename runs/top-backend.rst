@@ -548,3 +548,26 @@ eco_balanced    -40.4     -231       -13.8     -24.8     n/a
   end of ``repair_timing``, 126 cells resized) and inserted 458 hold buffers
   for 415 endpoints. 5,198 nets changed, and the stage routed every signal
   net anew.
+* The fresh route went 9,196, 1,517, 1,093, 85, 3, 3 and 0 violations, in
+  about 70 minutes. On the new wires the design read -71.9 ps at SS and
+  -24.8 ps of hold at FF (``eco_rerouted``), and after the second balance
+  (11 leaves split, 7 + 109 delay cells) -54.1 ps and -29.2 ps. The second
+  repair reached -6.5 ps (one endpoint, ``u_reduce.u_scale.carry_q[26]``)
+  and inserted 264 hold buffers. Right after its detailed placement the
+  stage crashed with ``Signal 11 received`` in several threads, at the
+  incremental global route of the touched nets. In top-backend-9 the same
+  step, in the same session after a full global route, had written its
+  congestion report under a garbled file name in the working folder. Both
+  point at the global router's incremental mode after a full route in one
+  session, which we take as a fault of the tool and avoid.
+
+Ninth pass: a reroute stage (top-backend-11)
+--------------------------------------------
+
+Commit 5b6241a moves the second balance and repair into a stage of its
+own, ``reroute``, which reads the eco stage's checkpoint and extraction in a
+new session, as the eco stage itself reads the detailed route's; the final
+stage of the top reads the reroute checkpoint. top-backend-11 is
+top-backend-10 from its ``droute.odb`` on with that commit, on 14 threads
+because the machine was otherwise idle. The bank's eco and final stages ran
+again first, since their scripts changed.
