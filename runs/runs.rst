@@ -21,7 +21,13 @@ same views. top-backend-8 reran only the eco stage of top-backend-7 with
 commit f11af8f, bank-backend-8 ran a working copy of that commit with the
 bank's scan_out port buffers set, and top-signoff-3 ran the sign-off
 configuration of commit f11af8f on top-backend-6's layout with
-``--record``.
+``--record``. top-backend-9 reran top-backend-7's eco stage with commit
+fa94aaf, and bank-backend-9 ran a working copy of that commit with the
+bank's scan_out port buffers set. top-function-3 and top-backend-10's first
+attempt used commit c45ba60, top-function-4 commit a11da55, and
+top-backend-10 commit a11da55 with the eco stage of commit ca527ce, on
+bank-backend-7's views. top-backend-11 ran commit 5b6241a from
+top-backend-10's detailed route on.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -29,6 +35,10 @@ reports. Placement-stage timing uses ideal clocks and estimated wires, and
 every figure that rests on the fakeram views is an estimate. The eco row
 of top-backend-8 is its balanced database before the repair, because the
 stage stopped in its route; its DRC column is the router's last count.
+top-backend-9's eco row is its balanced database before the second repair,
+its DRC column the count when the stage was killed. top-backend-10's eco
+row is its freshly routed and balanced database before the second repair,
+after which the stage crashed.
 
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC   area (um2)
@@ -67,6 +77,11 @@ top-backend-7      gemv_top   groute      -63.9     -1,168        -1.2    0     
 top-backend-7      gemv_top   droute      -67.9     -1,337        -12.8   0         0     n/a
 bank-backend-8     gemv_bank  eco         n/a       n/a           n/a     0         47    n/a
 top-backend-8      gemv_top   eco         -58.3     -1,094        -17.7   0         1,820 n/a
+top-backend-9      gemv_top   eco         -82.0     -1,116        -16.6   0         583   n/a
+bank-backend-9     gemv_bank  eco         n/a       n/a           n/a     0         47    n/a
+top-backend-10     gemv_top   groute      -45.2     -528          -7.3    0         n/a   n/a
+top-backend-10     gemv_top   droute      -41.1     -469          -13.7   0         0     n/a
+top-backend-10     gemv_top   eco         -54.1     -714          -29.2   0         0     n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -102,6 +117,10 @@ top-signoff-2      every check on top-backend-6 (top)               FAIL, 23 pas
 top-signoff-3      every check on top-backend-6 (top), --record     FAIL, 23 pass; only record fails (its
                                                                     pending row had to go); slack, clocks,
                                                                     electrical, power, IR, levels open
+top-function-3     lock, design, bench, coverage, mutants (top)     all pass; bench figures unchanged,
+                                                                    mutants 30/30 and 18/20, lines 99.48%
+top-function-4     lock, design, bench, coverage, mutants (top)     all pass; bench figures unchanged,
+                                                                    mutants 30/30 and 18/20, lines 99.48%
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -110,6 +129,6 @@ Records of the runs that decided something:
   decision)
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
-* Function sign-off on the RTL (top-function-1, top-function-2)
-* Bank back end (bank-backend-1 to bank-backend-8, bank-signoff-1 to -3)
-* Top back end (top-backend-1 to top-backend-8, top-signoff-1 to -3)
+* Function sign-off on the RTL (top-function-1 to top-function-4)
+* Bank back end (bank-backend-1 to bank-backend-9, bank-signoff-1 to -3)
+* Top back end (top-backend-1 to top-backend-11, top-signoff-1 to -3)
