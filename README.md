@@ -25,10 +25,12 @@ at FF on stream inputs), 3 clock pins and 5 data pins over their slew
 limits, and power and IR drop, which the command does not run at the top
 (see Open items). top-signoff-3 repeated the whole run on the same layout
 with `--record`, so `runs/signoff.csv` holds the top's figures too. The
-top's flow at this commit is top-backend-10. On the new RTL its eco stage's
-first repair met setup, and the stage then routes every net anew, which
-had not finished when these figures were written; no layout of this commit
-has been signed off.
+top's flow on the new RTL (top-backend-10) no longer has a fill path among
+its worst, and its eco stage's repairs reached +5.2 ps and -6.5 ps of
+setup, but the stage crashed in the global router before its last route.
+top-backend-11 reruns the eco stage with the second repair in a stage of
+its own; it had not finished when these figures were written, and no layout
+of the new RTL has been signed off.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -138,17 +140,16 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   detailed route, its worst path now `fill_valid` to the fill port's tile
   counter.
 - The top's flow with the chain pins above their banks has not yet
-  reached a final database. top-backend-8 (commit `f11af8f`, the eco stage
-  again on top-backend-7's detailed route) stopped with 1,820 router
-  violations. Reading the SDC again after the clock balance halved the hold
-  buffers (208 for 418) and the rerouted nets (2,370 for 4,898), and the
-  retry got past the three `DRT-1231` stops. But the incremental route and
-  the full reroute on the kept global guides both ended at exactly 1,820
-  markers in the west part of the strip. A scratch run on that failed
-  database, outside the flow, removed every wire and guide, routed
-  globally afresh and reached 0 violations in detailed route. Commit
-  `4a9cc95` makes this the eco stage's fallback, which has not yet run
-  inside the stage. The top of record, top-backend-6, is commit `0d2d001`.
+  reached a final database. top-backend-8 stopped at 1,820 router
+  violations in the incremental route of its eco stage. From commit
+  `fa94aaf` the top's eco stage routes every net anew after its repair,
+  which routed clean in top-backend-9 and -10 (0 violations in about 70
+  minutes). top-backend-9's second repair was ended by the out-of-memory
+  killer (three runs on the machine at once), and top-backend-10's crashed
+  with signal 11 in the global router's incremental mode after the full
+  route in the same session. From commit `5b6241a` that repair is the
+  reroute stage, in a session of its own (top-backend-11, running). The top
+  of record, top-backend-6, is commit `0d2d001`.
 - The eco stage balances the top's tree again on extracted wires, and the
   routed delay cells then move the bank pins by up to 44 ps from the
   balance's target. The flat clock check passes, with 85.2 ps of spread.
@@ -163,10 +164,14 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   back-end record.
 - The bank's scan_out ports have no port buffer in the bank of record. The
   stitch stage can add them, but every bank run with them stopped in the
-  eco stage's route (47, 39 and, with the new retry, 47 router violations
-  in bank-backend-8, also after a full reroute). On the pending list.
-- Four mutants survive at the top and one at the bank; each changes nothing
-  that a port can see, by the reasoning in the function record.
+  eco stage's route: 47, 39 and 47 router violations in bank-backend-4, -5
+  and -8, and 47 again in bank-backend-9 after a fresh global route, around
+  the fill clock roots at the north edge. On the pending list after four
+  attempts.
+- Four mutants survived at the top and one at the bank in top-function-2,
+  two at the top in top-function-3 and -4 on the changed fill router; each
+  changes nothing that a port can see, by the reasoning in the function
+  record.
 - The 4096 x 4096 streamed projection takes 73,856 cycles per token plus
   512 for the activations, against 65,536, because the 512-bit fill port
   carries 4.5 bits per code; it is on the pending list.
