@@ -63,8 +63,8 @@ typical-only views, so every path through an SRAM is an estimate.
 | resident throughput | 256 codes per cycle | 256 | top-function-2, top-signoff-2 | met in RTL |
 | streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-2, top-signoff-2 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
-| coverage | at least 90% lines and branches | top 99.47% and 98.86%, bank 100% and 100% | top-function-2 | met, in CI |
-| mutants | 85% (control 70%) | top 29/30 (17/20), bank 30/30 (19/20) | top-function-2; both pass again in top-signoff-2 and bank-signoff-3 | met |
+| coverage | at least 90% lines and branches | top 99.48% and 98.85%, bank 100% and 100% | top-function-4 (top, commit `a11da55`), top-function-2 (bank) | met, in CI |
+| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20) | top-function-4 (top, commit `a11da55`), top-function-2 (bank); both passed in top-signoff-2 and bank-signoff-3 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-3, bank-signoff-3 | met, frozen |
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-2 | met |
 | north strip routing | no overflow | 0 overflow at global route (top-backend-6 and -7); congestion map of top-backend-7 in `runs/` | top-backend-6, top-backend-7 | met at global route |
