@@ -38,7 +38,8 @@ stage stopped in its route; its DRC column is the router's last count.
 top-backend-9's eco row is its balanced database before the second repair,
 its DRC column the count when the stage was killed. top-backend-10's eco
 row is its freshly routed and balanced database before the second repair,
-after which the stage crashed.
+after which the stage crashed. top-backend-11's eco row is the stage's
+own report after the fresh route; its reroute stage had not finished.
 
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC   area (um2)
@@ -82,6 +83,7 @@ bank-backend-9     gemv_bank  eco         n/a       n/a           n/a     0     
 top-backend-10     gemv_top   groute      -45.2     -528          -7.3    0         n/a   n/a
 top-backend-10     gemv_top   droute      -41.1     -469          -13.7   0         0     n/a
 top-backend-10     gemv_top   eco         -54.1     -714          -29.2   0         0     n/a
+top-backend-11     gemv_top   eco         -71.9     -981          -24.8   0         0     n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:

@@ -571,3 +571,32 @@ stage of the top reads the reroute checkpoint. top-backend-11 is
 top-backend-10 from its ``droute.odb`` on with that commit, on 14 threads
 because the machine was otherwise idle. The bank's eco and final stages ran
 again first, since their scripts changed.
+
+The eco stage repeated top-backend-10's figures exactly on 14 threads (the
+same router counts, 9,196 to 0, and -71.9 ps at SS and -24.8 ps of hold at
+FF on the new wires), in 37 minutes. The reroute stage read that
+checkpoint in a new session, balanced (11 leaves split, 7 + 109 delay
+cells, -54.1 ps), repaired to -6.5 ps with 264 hold buffers as before, and
+its incremental global route of the 4,559 touched nets ran without a crash.
+Its detailed route went 7,781 and 635 violations, then stopped with
+``DRT-1231`` at ``u_result.u_fifo.g_gated.g_entry[5].stored[4]$_DFF_P_/SI``
+in its third pass; the retry routed the touched and named nets again from
+8,314 violations. It was still running when this record was written, so
+top-backend-11 has no final database yet and no sign-off run.
+
+=========================  ========  =========  ========  ========
+step                       SS WNS    SS TNS     SS hold   FF hold
+                           (ps)      (ps)       (ps)      (ps)
+=========================  ========  =========  ========  ========
+droute (top-backend-10)    -41.1     -469       -10.6     -13.7
+eco_balanced               -40.4     -231       -13.8     -24.8
+first setup repair         +5.2      0          n/a       n/a
+eco (routed anew)          -71.9     -981       -15.7     -24.8
+reroute_balanced           -54.1     -714       -31.3     -29.2
+second setup repair        -6.5      -6.5       n/a       n/a
+=========================  ========  =========  ========  ========
+
+Each full route costs 30 to 40 ps of setup and adds hold misses, and the
+repair wins them back, so the top needs the route after its last repair to
+be incremental. Whether the reroute stage's route converges is the next
+thing to see.
