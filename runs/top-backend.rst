@@ -581,8 +581,14 @@ its incremental global route of the 4,559 touched nets ran without a crash.
 Its detailed route went 7,781 and 635 violations, then stopped with
 ``DRT-1231`` at ``u_result.u_fifo.g_gated.g_entry[5].stored[4]$_DFF_P_/SI``
 in its third pass; the retry routed the touched and named nets again from
-8,314 violations. It was still running when this record was written, so
-top-backend-11 has no final database yet and no sign-off run.
+8,314 violations, went 1,172, 1,049, 591 and then stayed at 536 for the
+remaining 36 passes. 391 of the 536 markers lie at x 50 to 100 um and y 220
+to 240 um, 294 of them on M2: the west part of the strip, where
+top-backend-8's incremental route stalled at 1,820. The stage then fell
+back to routing every net anew, which was still running when this record
+was written, so top-backend-11 has no final database yet and no sign-off
+run. A database from that fallback would carry the unrepaired timing of a
+full route (about -72 ps at SS, as in the eco row below).
 
 =========================  ========  =========  ========  ========
 step                       SS WNS    SS TNS     SS hold   FF hold
@@ -598,5 +604,10 @@ second setup repair        -6.5      -6.5       n/a       n/a
 
 Each full route costs 30 to 40 ps of setup and adds hold misses, and the
 repair wins them back, so the top needs the route after its last repair to
-be incremental. Whether the reroute stage's route converges is the next
-thing to see.
+be incremental. That route fails twice in the same place, the strip's west
+end beside bank 0, where the activation wires, the fill bus and the eco
+stage's hold buffers (264 to 458 a round) meet. We take it that the strip
+there has too little room for the eco cells, which is inferred from where
+the markers lie and not shown. A blockage or lower placement density in
+that corner before the first route, or fewer hold buffers there, would
+address it; neither was tried.

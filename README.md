@@ -29,8 +29,9 @@ top's flow on the new RTL (top-backend-10) no longer has a fill path among
 its worst, and its eco stage's repairs reached +5.2 ps and -6.5 ps of
 setup, but the stage crashed in the global router before its last route.
 top-backend-11 reruns the eco stage with the second repair in a stage of
-its own; it had not finished when these figures were written, and no layout
-of the new RTL has been signed off.
+its own, whose incremental route stalled at 536 violations in the strip's
+west end; no layout of the new RTL has reached a final database or
+sign-off.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -148,8 +149,11 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   killer (three runs on the machine at once), and top-backend-10's crashed
   with signal 11 in the global router's incremental mode after the full
   route in the same session. From commit `5b6241a` that repair is the
-  reroute stage, in a session of its own (top-backend-11, running). The top
-  of record, top-backend-6, is commit `0d2d001`.
+  reroute stage, in a session of its own. Its crash is gone in
+  top-backend-11, but the incremental route of the 4,559 touched nets
+  stalled at 536 violations in the strip's west end, where top-backend-8
+  stalled too, and the stage fell back to routing every net anew, which had
+  not finished. The top of record, top-backend-6, is commit `0d2d001`.
 - The eco stage balances the top's tree again on extracted wires, and the
   routed delay cells then move the bank pins by up to 44 ps from the
   balance's target. The flat clock check passes, with 85.2 ps of spread.
