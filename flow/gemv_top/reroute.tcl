@@ -10,12 +10,17 @@ report_corner_timing reroute_routed
 source flow/eco_procs.tcl
 
 # SECOND REPAIR
-# The eco stage routed every net anew, which moved the clock wires and the
-# repair's buffers alike, so the tree is balanced and the design repaired
-# once more on the new extraction. The touched nets are routed incrementally,
-# or every net anew where that leaves markers.
+# The eco stage routed every net anew, which moved the repair's buffers, so
+# the design is repaired once more on the new extraction. The touched nets
+# are routed incrementally, or every net anew where that leaves markers.
+# The tree is not balanced again here. In top-backend-11 that balance split
+# 11 leaves and changed 116 delay cells, most of them on the result FIFO's
+# gated branches at the strip's west end; the incremental route then stalled
+# at 536 markers there, 225 of them on clock nets with the tree's
+# double-spacing rule. The balance script is still read: its stage list
+# leaves this stage out, and the repair round then reads the SDC again on the
+# extracted clock arrivals.
 source $clock_balance_script
-lappend clock_balance_stages reroute
 set touched [repair_round reroute]
 
 if {$touched > 0} {
