@@ -35,7 +35,12 @@ set scan_out_buffer BUFx4_ASAP7_75t_R
 set scan_chains {clk {0 1 2 3 4 5 6 7} pclk 8}
 
 # PLACEMENT
-set place_density 0.60
+# The strip's west end holds the result FIFO, whose 32 gated branches get
+# their own trees. At a density of 0.60 its bins were at 61% after placement
+# and at 77 to 85% once the tree and the repair were in (top-backend-10),
+# and the eco stage's incremental route stalled there (top-backend-8 and -11).
+# At 0.50 the tree and the repair find room beside the FIFO.
+set place_density 0.50
 # The strip has tracks to spare, and the placer's congestion estimate diverges
 # around the small transport regions, so placement is driven by timing alone.
 set place_routability 0
