@@ -13,14 +13,74 @@ source flow/eco_procs.tcl
 # The eco stage routed every net anew, which moved the repair's buffers, so
 # the design is repaired once more on the new extraction. The touched nets
 # are routed incrementally, or every net anew where that leaves markers.
-# The tree is not balanced again here. In top-backend-11 that balance split
-# 11 leaves and changed 116 delay cells, most of them on the result FIFO's
+# The full balance is not run again here. In top-backend-11 it split 11
+# leaves and changed 116 delay cells, most of them on the result FIFO's
 # gated branches at the strip's west end; the incremental route then stalled
 # at 536 markers there, 225 of them on clock nets with the tree's
-# double-spacing rule. The balance script is still read: its stage list
-# leaves this stage out, and the repair round then reads the SDC again on the
-# extracted clock arrivals.
+# double-spacing rule.
 source $clock_balance_script
+lappend clock_balance_stages reroute
+
+# BANK PINS
+# The full route also moves the four bank pins' arrivals: in top-backend-13
+# they came out at 227.7 to 287.7 ps from the clk pin, against their one
+# target of 242.0 ps and the budget of 280 ps. Only the bank groups are
+# balanced again, to the mean arrival of the top's groups less the bank's
+# latency and within the budget less its margin, as the full balance sets
+# them. Their delay cells stand at the bank buffers; no leaf is split and no
+# register tap or clock gate changes.
+proc balance_clock_tree {stage} {
+  global block_masters block_corner_liberty bank_pin_budget bank_pin_margin
+  global balance_count balance_stage
+  set balance_stage $stage
+  set balance_count 0
+  set block [ord::get_db_block]
+  set bank_liberty [format [lindex $block_corner_liberty 0] slow]
+  set handle [open $bank_liberty]
+  set liberty_text [read $handle]
+  close $handle
+  if {![regexp {pin\s*\(\s*"?clk"?\s*\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+      $liberty_text -> bank_latency]} {
+    error "$bank_liberty gives no max_clock_tree_path on clk"
+  }
+  set bank_groups {}
+  set groups {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $block_masters $master] >= 0} {
+      set pin [$inst findITerm clk]
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "the clk pin of $name has no driver"
+      }
+      lappend bank_groups [list [[$driver getInst] findITerm A] [list $pin]]
+    } elseif {[regexp {^register_tap_\d+_\d+$} $name]} {
+      lappend groups [list [$inst findITerm A] [balance_sinks [[$inst findITerm Y] getNet]]]
+    } elseif {[string match ICG* $master]} {
+      set sinks [balance_sinks [[$inst findITerm GCLK] getNet]]
+      if {[llength $sinks] > 0} {
+        lappend groups [list [$inst findITerm CLK] $sinks]
+      }
+    }
+  }
+  if {[llength $bank_groups] != 4} {
+    error "found [llength $bank_groups] bank clock pins, the top has 4"
+  }
+  set root_input [[[$block findInst clock_root] findITerm A] getName /]
+  set pin_arrival [get_property [get_pins $root_input] arrival_max_rise]
+  set bank_earliest [tcl::mathfunc::max {*}[lmap group $bank_groups {balance_earliest $group}]]
+  set top_mean [expr {[tcl::mathop::+ {*}[lmap group $groups {balance_mean [lindex $group 1]}]] / double([llength $groups])}]
+  set bank_limit [expr {$pin_arrival + $bank_pin_budget - $bank_pin_margin}]
+  set bank_target [expr {min($bank_limit, max($bank_earliest, $top_mean - $bank_latency))}]
+  set bank_moved [balance_groups $bank_groups $bank_target]
+  set worst [balance_report $stage $groups $bank_groups [expr {$bank_target + $bank_latency}] $bank_target $pin_arrival]
+  set bank_means [lmap group $bank_groups {format %.1f [expr {[balance_mean [lindex $group 1]] - $pin_arrival}]}]
+  puts [format "%-12s clock balance of the bank pins: target %.1f ps (earliest %.1f, top groups at %.1f), %d delay cells changed, bank pins at %s ps, worst group %.1f ps off" \
+    $stage [expr {$bank_target - $pin_arrival}] [expr {$bank_earliest - $pin_arrival}] \
+    [expr {$top_mean - $pin_arrival}] $bank_moved [join $bank_means ", "] $worst]
+}
+
 set touched [repair_round reroute]
 
 if {$touched > 0} {
