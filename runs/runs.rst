@@ -27,7 +27,9 @@ bank's scan_out port buffers set. top-function-3 and top-backend-10's first
 attempt used commit c45ba60, top-function-4 commit a11da55, and
 top-backend-10 commit a11da55 with the eco stage of commit ca527ce, on
 bank-backend-7's views. top-backend-11 ran commit 5b6241a from
-top-backend-10's detailed route on.
+top-backend-10's detailed route on. top-backend-12 ran the reroute stage of
+commit 6e9217a on top-backend-11's eco checkpoint, and top-backend-13 and
+top-signoff-4 commit a3312ef from synthesis on bank-backend-7's views.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -40,6 +42,9 @@ its DRC column the count when the stage was killed. top-backend-10's eco
 row is its freshly routed and balanced database before the second repair,
 after which the stage crashed. top-backend-11's eco row is the stage's
 own report after the fresh route; its reroute stage had not finished.
+top-backend-12's reroute row has only the router's count when it was
+stopped. top-backend-13's final row is its reroute stage's database, which
+the final stage only fills.
 
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC   area (um2)
@@ -84,6 +89,11 @@ top-backend-10     gemv_top   groute      -45.2     -528          -7.3    0     
 top-backend-10     gemv_top   droute      -41.1     -469          -13.7   0         0     n/a
 top-backend-10     gemv_top   eco         -54.1     -714          -29.2   0         0     n/a
 top-backend-11     gemv_top   eco         -71.9     -981          -24.8   0         0     n/a
+top-backend-12     gemv_top   reroute     n/a       n/a           n/a     0         860   n/a
+top-backend-13     gemv_top   groute      -92.5     -283          +7.5    0         n/a   n/a
+top-backend-13     gemv_top   droute      -29.7     -322          -4.6    0         0     n/a
+top-backend-13     gemv_top   eco         -77.9     -1,187        -19.7   0         0     n/a
+top-backend-13     gemv_top   final       -42.8     -904          -24.9   0         0     101,347
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -133,4 +143,4 @@ Records of the runs that decided something:
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-4)
 * Bank back end (bank-backend-1 to bank-backend-9, bank-signoff-1 to -3)
-* Top back end (top-backend-1 to top-backend-11, top-signoff-1 to -3)
+* Top back end (top-backend-1 to top-backend-13, top-signoff-1 to -4)

@@ -611,3 +611,108 @@ there has too little room for the eco cells, which is inferred from where
 the markers lie and not shown. A blockage or lower placement density in
 that corner before the first route, or fewer hold buffers there, would
 address it; neither was tried.
+
+Tenth pass: the reroute stage without a second balance (top-backend-12)
+-------------------------------------------------------------------------
+
+The stall of top-backend-11 had 225 of its 536 markers on clock nets, 162
+of them on the root nets of the result FIFO's gated branches
+(``clknet_0_u_result.u_fifo.g_gated.g_entry[*].entry_clk``), which carry the
+tree's double-spacing rule. That stage's balance had split 11 leaves and
+changed 116 delay cells, most of them on those branches. Commit 6e9217a
+drops the second balance from the reroute stage. top-backend-12 ran that
+stage alone, on 7 threads, from top-backend-11's eco checkpoint.
+
+The repair alone took setup from -71.9 ps to +5.5 ps at SS with 70 resizes
+and 9 pin swaps, and inserted 460 hold buffers for 322 endpoints, the worst
+of them scan inputs of the result FIFO
+(``u_result.u_fifo.g_gated.g_entry[17].stored[32]$_DFF_P_/SI``, -24.8 ps at
+FF). 3,376 nets were routed again. The detailed route went 6,721 and 566
+violations and stopped on ``DRT-1231`` at
+``u_reduce.u_add.significand_q[21]$_SDFF_PN0_/SI``; the retry went 7,162
+and 998 and stopped on ``DRT-1231`` at
+``u_result.u_fifo.g_gated.g_entry[5].stored[4]$_DFF_P_/SI``; the third
+attempt went 7,590, 1,419, 1,248, 885 and 863 and then stayed at 860 for 36
+passes, and was stopped there. Without the balance's clock changes the
+route still does not converge in that corner, so the cause lies in the
+room there rather than in the clock nets alone.
+
+A cell count of the strip in bins of 20 x 10 um (an OpenROAD script on the
+databases of top-backend-10, not kept) shows it. After placement the bins
+at x 40 to 100 um and y 226 to 236 um stood at 61 to 62% of their area,
+the placement density of 0.60. After the tree and the repair stage they
+stood at 77 to 85%, about half of it result FIFO cells, and after the eco
+stage at 81 to 89%. The east part of the strip (x above 360 um) and its
+top row were nearly empty. The FIFO's 32 clock gates each get a tree of
+their own, whose buffers, with the hold buffers on the FIFO's scan inputs,
+land in the FIFO's bins.
+
+Eleventh pass: placement density 0.50 (top-backend-13)
+------------------------------------------------------
+
+Commit 7f096a8 lowers the top's placement density from 0.60 to 0.50, so
+that the tree and the repairs find room beside the FIFO. Commit a3312ef
+balances the four bank pins again in the reroute stage, but no register
+tap, clock gate or leaf. top-backend-13 ran commit a3312ef from synthesis
+in the build cache ``build_h`` on bank-backend-7's views, on 7 threads up
+to the eco stage and on 14 threads for the reroute and final stages (the
+stages before the reroute stage read none of the files that a3312ef
+changed after 7f096a8).
+
+=========================  ========  =========  ========  ========
+step                       SS WNS    SS TNS     SS hold   FF hold
+                           (ps)      (ps)       (ps)      (ps)
+=========================  ========  =========  ========  ========
+repair                     +6.5      0          +22.7     +8.2
+route_global               -92.5     -283       +30.8     +7.5
+droute                     -29.7     -322       +24.6     -4.6
+eco_balanced               -67.8     -653       -0.7      -32.0
+first setup repair         +5.0      0          n/a       n/a
+eco (routed anew)          -77.9     -1,187     -10.9     -19.7
+reroute_balanced           -77.9     -651       +5.9      -20.5
+second setup repair        +5.2      0          n/a       n/a
+reroute (routed)           -42.8     -904       -24.1     -24.9
+=========================  ========  =========  ========  ========
+
+The congestion map of its global route (``make top-route_global``; red
+is full use of a tile's tracks):
+
+.. image:: gemv_top_groute_congestion_backend13.png
+
+* Global route had no overflow. Its worst path is one activation wire
+  (``u_act.act_read[207]`` to ``u_act.bank_act[207]``, 233 ps on one
+  segment at 701 ps of slew); the next is -17.2 ps in the reduction.
+* The detailed route went 8,510, 1,160, 754, 5 and 0 violations in 49
+  minutes, against 83 minutes and more passes for top-backend-10 at 0.60.
+* The eco stage's balance split 13 leaves and changed 3 + 30 delay cells,
+  and its figures fell from -29.7 to -67.8 ps at SS and from -4.6 to -32.0
+  ps of hold at FF. The repair met setup with 32 resizes and inserted 950
+  hold buffers, the worst on the fill bus's scan inputs. The fresh route
+  went 8,427, 1,139, 692, 21 and 0. After it the bank pins stood at 250.7,
+  287.7, 238.8 and 227.7 ps from the clk pin, bank 1 past its budget of
+  280 ps.
+* The reroute stage balanced the bank pins to 254.8 ps on its estimate (6
+  delay cells changed), repaired setup with 37 resizes and 6 pin swaps,
+  inserted 381 hold buffers, and routed the 3,524 touched nets
+  incrementally: 5,109, 366, 299, 14, 2, 2 and 0 violations, where
+  top-backend-8, -11 and -12 had stalled.
+* On the extracted wires the bank pins came out at 249.8, 299.6, 260.4 and
+  263.8 ps. Bank 1's two new delay cells read 51 ps later than the balance
+  had estimated, and bank 1's buffer also drives its region of the top's
+  registers, so the region's launch came later by as much: the worst path
+  (-42.8 ps) runs from ``u_reduce.u_add.kept[15]``, launched at 525 ps
+  through those cells, to ``u_reduce.u_scale.sum_q[40]``. Hold at FF is
+  -24.9 ps after the route.
+* The final stage filled the rows: 37,682 cells without fill, 4,695 um2 of
+  cell area, 78% utilization of the rows with the banks.
+
+The balance reads its changes on nets that have lost their extracted
+parasitics: a delay cell added or removed in front of a bank buffer leaves
+the long wire from the branch buffer without a wire model, so the estimate
+is early by the wire's delay. A working copy then tried a further stage
+that took delay cells off each bank pin over 260 ps and repaired once more.
+Its estimates read bank 1 at 183.6 ps with both cells removed, which shows
+the same fault, and its repair_design stopped on ``RSZ-0074`` (no tree from
+the global routes for the net ``_03962_`` of
+``u_reduce.row_scale[21]``). It is not in the flow, and top-backend-13's
+final database is the reroute stage's.
