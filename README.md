@@ -17,21 +17,20 @@ and changed once since, in the fill router, for the top's worst setup path
 passes its testbench, coverage and mutants at both levels. The bank is
 routed, and its full `signoff` run ends OPEN on one listed item (its two
 scan_out ports have no port buffer, missed in four attempts). The top of
-record, top-backend-6 (before the fill router change), reaches GDS on the
-routed bank's views with 0 router markers and a clock tree that meets its
-insertion and skew budgets over both levels, but its `signoff` run fails on
-timing (-89.0 ps of setup at SS on two scan chain inputs, -14.2 ps of hold
-at FF on stream inputs), 3 clock pins and 5 data pins over their slew
-limits, and power and IR drop, which the command does not run at the top
-(see Open items). top-signoff-3 repeated the whole run on the same layout
-with `--record`, so `runs/signoff.csv` holds the top's figures too. The
-top's flow on the new RTL (top-backend-10) no longer has a fill path among
-its worst, and its eco stage's repairs reached +5.2 ps and -6.5 ps of
-setup, but the stage crashed in the global router before its last route.
-top-backend-11 reruns the eco stage with the second repair in a stage of
-its own, whose incremental route stalled at 536 violations in the strip's
-west end; no layout of the new RTL has reached a final database or
-sign-off.
+record is now top-backend-13 (commit `a3312ef`, the current RTL), on the
+routed bank's views. It reaches GDS with 0 router markers at a placement
+density of 0.50; at 0.60 the incremental routes after a repair had stalled
+in the strip's west end (top-backend-8, -11 and -12). Its `signoff` run,
+top-signoff-4, ends OPEN: 23 checks pass, DRC and LVS among them, and every
+miss is on the pending list, the first top run to end so. It misses setup
+by 42.8 ps at SS in the reduction and hold by 24.9 ps at FF on five scan
+inputs, 11 clock pins and 3 data pins are over their slew limits, and power
+and IR drop stay open because the command does not run them at the top
+(see Open items). The flat clock check fails on bank 1's pin (297.9 ps
+against 280) and on the spread (103.0 ps against 100): the reroute stage's
+delay cells in front of bank 1's buffer came out 51 ps later once routed
+than the balance had estimated, and that buffer also clocks the
+reduction's region, which is where the setup miss is.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -40,37 +39,36 @@ sign-off.
 Figures name the run that made them. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
 sign-off run of each level recorded with `--record` (bank-signoff-3 and
-top-signoff-3). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
-(RTL of commit `7468619`), top-backend-6 and top-signoff-2 commit `0d2d001`
-on bank-backend-7's views, top-signoff-3 the sign-off configuration of
-commit `f11af8f` on that same layout, and the function runs commit
-`7468619`. Timing
+top-signoff-4). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+(RTL of commit `7468619`), top-backend-13 and top-signoff-4 commit
+`a3312ef` (RTL of commit `a11da55`) on bank-backend-7's views, and the
+function runs commit `7468619` (bank) and `a11da55` (top). Timing
 figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the SRAMs'
 typical-only views, so every path through an SRAM is an estimate.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.6 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-3 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | setup -89.0 ps at SS (6 endpoints, scan_in[7] to bank 3), output fill_ready -12.5 ps, hold -14.2 ps at FF (57 endpoints); flat over both levels -167.7 ps at SS, hold -19.0 ps at FF | top-signoff-2, flat timing on top-backend-6 | missed, open |
+| core clock, top | 888.8 ps at SS, hold at FF | setup -42.8 ps at SS (95 endpoints, in the reduction), hold -24.9 ps at FF (5 endpoints, scan inputs in u_reduce.u_scale); flat over both levels -42.8 ps at SS, hold -25.4 ps at FF | top-signoff-4, flat timing on top-backend-13 | missed, open |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-7, bank-signoff-3 | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: 229.9 to 259.7 ps to the bank pins, 497.7 ps to the latest sink, 235.4 to 235.6 ps inside the banks | flat clock on bank-backend-7 and top-backend-6 | met |
-| clock skew | at most 100 ps over both levels | flat 85.2 ps over every clk register and SRAM pin; bank alone 35.6 ps | flat clock, bank-signoff-3 | met |
-| clock slew | at most 60 ps at TT | bank 48.9 ps; top 61.4 ps on 3 of 3,825 pins | bank-signoff-3, top-signoff-2 | met (bank), missed (top) |
-| data slew | at most 0.32 ns at SS | bank within; top 0.330 ns on 5 pins | bank-signoff-3, top-signoff-2 | met (bank), missed (top) |
-| SLVT share | at most 32% of cells | bank 0.0%, top see own checks | slvt check on bank-backend-7 and top-backend-6 | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top not run by the command, own stand-in 1.81% (VDD) and 1.80% (VSS), pessimistic | bank-signoff-3, top IR stand-in on top-backend-6 | met (bank), open (top) |
-| DRC, LVS | clean | bank 0 and pass; top 0 and pass | bank-signoff-3, top-signoff-2 | met |
-| latency | at most 23 cycles | 21 | top-function-2, top-signoff-2 | met |
-| resident throughput | 256 codes per cycle | 256 | top-function-2, top-signoff-2 | met in RTL |
-| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-2, top-signoff-2 | met in RTL |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: 247.9 to 297.9 ps to the bank pins (bank 1 over), 533.5 ps to the latest sink, 235.3 to 235.6 ps inside the banks | flat clock on bank-backend-7 and top-backend-13 | missed (bank 1 pin), open |
+| clock skew | at most 100 ps over both levels | flat 103.0 ps over every clk register and SRAM pin; bank alone 35.6 ps | flat clock on top-backend-13, bank-signoff-3 | missed (flat), open |
+| clock slew | at most 60 ps at TT | bank 48.9 ps; top 85.1 ps on 11 of 3,828 pins (fill bus leaves) | bank-signoff-3, top-signoff-4 | met (bank), missed (top) |
+| data slew | at most 0.32 ns at SS | bank within; top 0.3317 ns on 3 pins | bank-signoff-3, top-signoff-4 | met (bank), missed (top) |
+| SLVT share | at most 32% of cells | bank 0.0%, top 9.9% (1.9% with the banks) | slvt check on bank-backend-7 and top-backend-13 | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top not run by the command, own stand-in 1.81% (VDD) and 1.80% (VSS), pessimistic | bank-signoff-3, top IR stand-in on top-backend-13 | met (bank), open (top) |
+| DRC, LVS | clean | bank 0 and pass; top 0 and pass | bank-signoff-3, top-signoff-4 | met |
+| latency | at most 23 cycles | 21 | top-function-4, top-signoff-4 | met |
+| resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-4 | met in RTL |
+| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-4 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | coverage | at least 90% lines and branches | top 99.48% and 98.85%, bank 100% and 100% | top-function-4 (top, commit `a11da55`), top-function-2 (bank) | met, in CI |
-| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20) | top-function-4 (top, commit `a11da55`), top-function-2 (bank); both passed in top-signoff-2 and bank-signoff-3 | met |
+| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20) | top-function-4 (top, commit `a11da55`), top-function-2 (bank); both passed in top-signoff-4 and bank-signoff-3 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-3, bank-signoff-3 | met, frozen |
-| top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-2 | met |
-| north strip routing | no overflow | 0 overflow at global route (top-backend-6 and -7); congestion map of top-backend-7 in `runs/` | top-backend-6, top-backend-7 | met at global route |
+| top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-4 | met |
+| north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7 and -13); congestion map of top-backend-13 in `runs/` | top-backend-13 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,410 placed and routed | bank-signoff-3 | recorded |
-| cells, top | about 14,000 | 21,750 synthesized, 38,502 placed and routed without fill | top-signoff-2, top-backend-6 | recorded |
+| cells, top | about 14,000 | 21,857 synthesized, 37,682 placed and routed without fill | top-backend-13 | recorded |
 
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
@@ -118,54 +116,46 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 | check | run on | result |
 |---|---|---|
-| scan shift (`check-scan`) | bank-backend-7's placed bank; top-backend-6's placed top with bank-backend-7 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,801 bits, 9 chains, 16,117 of 16,117 scan flops on chains) |
+| scan shift (`check-scan`) | bank-backend-7's placed bank; top-backend-13's placed top with bank-backend-7 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,807 bits, 9 chains, 16,120 of 16,120 scan flops on chains) |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
-| SLVT share (`check-slvt`) | bank-backend-7, top-backend-6 final | pass, bank 0.0%, top 12.2% (2.3% with the banks) |
-| outline (`check-outline`) | bank-backend-7, top-backend-6 final | pass, bank pins as frozen |
-| stage slack (`check-stage-slack`) | bank-backend-7, top-backend-6 final | bank pass, worst group +2.4 ps (weight SRAM write data); top fail, 4 of 189 groups: bank 3 and bank 2 scan inputs -71.0 and -13.1 ps, u_reduce.u_scale.sum_q -12.3 ps, result FIFO -0.8 ps |
-| flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-6, both modes at SS, TT and FF | fail: setup -167.7 ps (func SS), -48.7 ps (func TT); hold -17.5, -15.7, -19.0 ps (func SS, TT, FF), -17.4, -12.9, -16.1 ps (shift) |
-| flat clock (`check-flat-clock`) | bank-backend-7 and top-backend-6 | pass: insertion 497.7 ps (595), bank pins 229.9 to 259.7 ps (280), bank trees 235.6 ps (285), spread 85.2 ps (100) |
-| top IR stand-in (`check-top-ir`) | top-backend-6 with each bank at 78.4 mW | fail: 1.81% VDD, 1.80% VSS (1.4%), pessimistic because each bank's current enters at one node |
+| SLVT share (`check-slvt`) | bank-backend-7, top-backend-13 final | pass, bank 0.0%, top 9.9% (1.9% with the banks) |
+| outline (`check-outline`) | bank-backend-7, top-backend-13 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
+| stage slack (`check-stage-slack`) | bank-backend-7, top-backend-13 final | bank pass, worst group +2.4 ps (weight SRAM write data); top fail, 14 of 192 groups: u_reduce.u_scale.sum_q -42.8 ps, exponent_q -40.6 ps, carry_q -23.4 ps, result FIFO -20.4 ps, the rest from -15.9 to -2.6 ps |
+| flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-13, both modes at SS, TT and FF | fail: setup -42.8 ps (func SS), +95.9 ps (func TT); hold -24.1, -25.8, -25.4 ps (SS, TT, FF) in both modes, one scan path family in u_reduce.u_scale |
+| flat clock (`check-flat-clock`) | bank-backend-7 and top-backend-13 | fail on 2 of 10 figures: bank 1's pin 297.9 ps (280), spread 103.0 ps (100); insertion 533.5 ps (595), other bank pins 247.9 to 262.1 ps, bank trees 235.6 ps (285) pass |
+| top IR stand-in (`check-top-ir`) | top-backend-13 with each bank at 78.4 mW | fail: 1.81% VDD, 1.80% VSS (1.4%), pessimistic because each bank's current enters at one node |
 
 ## Open items
 
-- The top misses timing (top-signoff-2, and again top-signoff-3 on the
-  same layout): -89.0 ps of setup at SS on six endpoints, the scan chain
-  inputs of banks 2 and 3, whose pins stood west of the fill port up to
-  300 um from the bank; -12.5 ps from the core reset synchronizer to
-  fill_ready; and -10.2 to -14.2 ps of hold at SS to FF on the stream
-  inputs, where the late register groups come up to 112 ps after the mean
-  clock arrival at which the port budgets stand. The floorplan now places
-  each chain's pins above its bank (commit `87b431e`); top-backend-7 on
-  that floorplan read +9.0 ps at SS after repair and -67.9 ps after
-  detailed route, its worst path now `fill_valid` to the fill port's tile
-  counter.
-- The top's flow with the chain pins above their banks has not yet
-  reached a final database. top-backend-8 stopped at 1,820 router
-  violations in the incremental route of its eco stage. From commit
-  `fa94aaf` the top's eco stage routes every net anew after its repair,
-  which routed clean in top-backend-9 and -10 (0 violations in about 70
-  minutes). top-backend-9's second repair was ended by the out-of-memory
-  killer (three runs on the machine at once), and top-backend-10's crashed
-  with signal 11 in the global router's incremental mode after the full
-  route in the same session. From commit `5b6241a` that repair is the
-  reroute stage, in a session of its own. Its crash is gone in
-  top-backend-11, but the incremental route of the 4,559 touched nets
-  stalled at 536 violations in the strip's west end, where top-backend-8
-  stalled too, and the stage fell back to routing every net anew, which had
-  not finished. The top of record, top-backend-6, is commit `0d2d001`.
-- The eco stage balances the top's tree again on extracted wires, and the
-  routed delay cells then move the bank pins by up to 44 ps from the
-  balance's target. The flat clock check passes, with 85.2 ps of spread.
-- Clock slew at TT is 61.4 ps on 3 fill bus clock pins (60), and 5 data
-  pins at SS are up to 0.330 ns (0.32).
+- The top of record, top-backend-13 (commit `a3312ef`), misses timing in
+  top-signoff-4: -42.8 ps of setup at SS on 95 endpoints in the reduction,
+  whose region of the top's registers hangs under bank 1's clock buffer,
+  and -24.1 to -25.4 ps of hold on 4 to 5 scan inputs in u_reduce.u_scale
+  at every corner. The reroute stage balances the bank pins on estimates in
+  which a changed net has no wire model; bank 1's two new delay cells came
+  out 51 ps later once routed, which put bank 1's pin at 297.9 ps (280) and
+  the flat spread at 103.0 ps (100), and made the reduction's region
+  launch late. A stage that takes those cells off and repairs once more
+  ran on a working copy and stopped on RSZ-0074 in repair_design; it is not
+  in the flow. top-signoff-2's misses on top-backend-6 (scan chain inputs
+  at -89.0 ps, fill_ready at -12.5 ps, stream input hold at -14.2 ps) are
+  gone on this layout.
+- The top's incremental routes after a repair stalled in the strip's west
+  end at a placement density of 0.60 (top-backend-8 at 1,820 router
+  violations, -11 at 536, -12 at 860 and twice on DRT-1231), where the
+  result FIFO's clock trees and the repairs had taken the bins from 61% to
+  up to 89%. At 0.50 (commit `7f096a8`) the detailed route took 49 minutes
+  instead of 83, and the reroute stage's incremental route of 3,524 nets
+  converged. The eco stage still routes every net anew after its first
+  repair (commit `fa94aaf`), which costs that repair's gains, and the
+  reroute stage repairs once more.
+- Clock slew at TT is 85.1 ps on 11 fill bus clock pins (60), and 3 data
+  pins at SS are up to 0.3317 ns (0.32), top-signoff-4.
 - `signoff` stops its power and IR checks at the top on the limits' power
   entry for the 256x32 SRAM, which only the banks hold. These are 'tool:'
   rows on the pending list; the own IR stand-in reads 1.81% against 1.4%.
-- top-signoff-3 is the top's run with `--record`. It failed only because the
-  pending list still held the record row, which is now removed. A later
-  run of the figure checks and `record` on the same layout is in the top
-  back-end record.
+- top-signoff-4 is the top's run with `--record`, so `runs/signoff.csv`
+  holds top-backend-13's figures.
 - The bank's scan_out ports have no port buffer in the bank of record. The
   stitch stage can add them, but every bank run with them stopped in the
   eco stage's route: 47, 39 and 47 router violations in bank-backend-4, -5
