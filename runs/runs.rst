@@ -133,6 +133,9 @@ top-function-3     lock, design, bench, coverage, mutants (top)     all pass; be
                                                                     mutants 30/30 and 18/20, lines 99.48%
 top-function-4     lock, design, bench, coverage, mutants (top)     all pass; bench figures unchanged,
                                                                     mutants 30/30 and 18/20, lines 99.48%
+top-signoff-4      every check on top-backend-13 (top), --record    OPEN, 23 pass (DRC and LVS among them);
+                                                                    slack, clocks, electrical, levels open,
+                                                                    power and IR stop (tool rows)
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:

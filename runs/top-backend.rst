@@ -716,3 +716,33 @@ the same fault, and its repair_design stopped on ``RSZ-0074`` (no tree from
 the global routes for the net ``_03962_`` of
 ``u_reduce.row_scale[21]``). It is not in the flow, and top-backend-13's
 final database is the reroute stage's.
+
+top-signoff-4 on top-backend-13
+-------------------------------
+
+``signoff run signoff/gemv_top.toml -j 8 --record`` on top-backend-13's
+final database and GDS (signoff 1.6d, 39 minutes of DRC) ends
+``SIGNOFF OPEN gemv_top (not signed off): 23 passed; open: power, ir,
+slack, clocks, electrical, levels``. Excerpts of its report:
+
+* slack: setup -42.8 ps at SS (func), ``u_reduce.u_add.kept[15]`` to
+  ``u_reduce.u_scale.sum_q[40]``, 95 of 10,451 endpoints; hold -24.1 ps
+  (SS), -25.4 ps (TT) and -24.9 ps (FF), ``u_reduce.u_scale.sum_q[38]`` to
+  ``u_reduce.u_scale.carry_q[36]/SI``, 4 to 5 endpoints, in both modes.
+* clocks: slew 85.1 ps at TT (at most 60) at ``u_fill.bus_addr[1]``, 11 of
+  3,828 pins, in both modes.
+* electrical: slew at SS 0.3317 ns at ``place12319/Y`` and 0.3213 ns at
+  ``place12529/Y`` (at most 0.32), 3 pins, in both modes.
+* power and ir stop on ``power.macro_mw: fakeram7_256x32 must be a macro of
+  the layout, with a power above zero``, as in every run at the top.
+* levels: open with the bank's own run.
+* drc 3 of 3 and lvs 7 of 7 pass; bench, coverage and mutants pass.
+* record: setup_slack_ns -0.042795, hold_slack_ns -0.025418, synth_cells
+  21,849, cell_area_um2 4,696.9, wire_length_um 599,448.
+
+The own checks on the same databases: flat timing fails (setup -42.8 ps at
+SS, hold -24.1 to -25.8 ps), flat clock fails on bank 1's pin (297.9 ps,
+budget 280) and the spread (103.0 ps, budget 100), stage slack fails on 14
+of 192 groups, the top IR stand-in reads 1.81% and 1.80% (1.4%), and scan
+shift, SLVT share (top 9.9%) and outline pass.
+
