@@ -3,10 +3,12 @@
 # routed database and the final database of both levels.
 # The stages read the slow and fast corners, each from the checkpoint of the
 # one before, and the top reads the routed bank's views.
-# The top repairs once more after its eco stage has routed every net anew.
+# The top repairs once more after its eco stage has routed every net anew
+# (reroute), and then takes a late bank pin's delay cell off and repairs hold
+# (retouch).
 backend_stages := cts repair route_global droute eco final
 backend_stages_gemv_bank := $(backend_stages)
-backend_stages_gemv_top := cts repair route_global droute eco reroute final
+backend_stages_gemv_top := cts repair route_global droute eco reroute retouch final
 previous_cts := place.odb
 previous_repair := cts.odb
 previous_route_global := repair.odb
@@ -14,7 +16,8 @@ previous_droute := route_global.odb
 previous_eco := droute.odb
 previous_reroute := eco.odb
 previous_final := eco.odb
-previous_final_gemv_top := reroute.odb
+previous_retouch := reroute.odb
+previous_final_gemv_top := retouch.odb
 backend_previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
 
 backend_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/corners.tcl \
@@ -25,6 +28,7 @@ backend_extra_gemv_top := scripts/clock_balance.tcl
 # A level's own eco and final scripts source the common ones.
 stage_extra_eco := flow/eco.tcl flow/eco_procs.tcl
 stage_extra_reroute := flow/eco_procs.tcl
+stage_extra_retouch := flow/eco_procs.tcl
 stage_extra_final := flow/final.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \
   $(BUILD)/gemv_bank/gemv_bank_fast.lib

@@ -1,3 +1,3 @@
-# The top's last routed database is its reroute stage's.
-set final_input reroute
+# The top's last routed database is its retouch stage's.
+set final_input retouch
 source flow/final.tcl
