@@ -29,7 +29,8 @@ top-backend-10 commit a11da55 with the eco stage of commit ca527ce, on
 bank-backend-7's views. top-backend-11 ran commit 5b6241a from
 top-backend-10's detailed route on. top-backend-12 ran the reroute stage of
 commit 6e9217a on top-backend-11's eco checkpoint, and top-backend-13 and
-top-signoff-4 commit a3312ef from synthesis on bank-backend-7's views.
+top-signoff-4 commit a3312ef from synthesis on bank-backend-7's views. top-backend-14
+and top-signoff-5 ran commit b6158e5 from top-backend-13's reroute stage on.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -94,6 +95,7 @@ top-backend-13     gemv_top   groute      -92.5     -283          +7.5    0     
 top-backend-13     gemv_top   droute      -29.7     -322          -4.6    0         0     n/a
 top-backend-13     gemv_top   eco         -77.9     -1,187        -19.7   0         0     n/a
 top-backend-13     gemv_top   final       -42.8     -904          -24.9   0         0     101,347
+top-backend-14     gemv_top   final       -20.4     -76           +8.1    0         0     n/a
 =================  =========  ==========  ========  ============  ======  ========  ====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -136,6 +138,9 @@ top-function-4     lock, design, bench, coverage, mutants (top)     all pass; be
 top-signoff-4      every check on top-backend-13 (top), --record    OPEN, 23 pass (DRC and LVS among them);
                                                                     slack, clocks, electrical, levels open,
                                                                     power and IR stop (tool rows)
+top-signoff-5      slack, clocks, electrical, corners, parasitics   PARTIAL; setup -20.4 ps at SS (9
+                   on top-backend-14 (top)                          endpoints), hold met at every corner,
+                                                                    clock slew 85.1 ps and 3 data pins open
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -146,4 +151,4 @@ Records of the runs that decided something:
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-4)
 * Bank back end (bank-backend-1 to bank-backend-9, bank-signoff-1 to -3)
-* Top back end (top-backend-1 to top-backend-13, top-signoff-1 to -4)
+* Top back end (top-backend-1 to top-backend-14, top-signoff-1 to -5)

@@ -746,3 +746,49 @@ budget 280) and the spread (103.0 ps, budget 100), stage slack fails on 14
 of 192 groups, the top IR stand-in reads 1.81% and 1.80% (1.4%), and scan
 shift, SLVT share (top 9.9%) and outline pass.
 
+Twelfth pass: a retouch stage (top-backend-14)
+----------------------------------------------
+
+Taking the one delay cell nearest bank 1's buffer off top-backend-13's
+reroute database read -20.3 ps of setup at SS and -13.2 ps of hold at FF in
+an OpenROAD session on its extraction (not kept), against -42.8 and -24.9
+ps. Commit b6158e5 makes that a stage, ``retouch``, between the reroute and
+final stages: a bank pin over its budget of 280 ps on the extracted wires
+loses the delay cell nearest its buffer, then the design gets its slew and
+hold repair and the touched nets an incremental route. top-backend-14 ran
+that stage and the final stage from top-backend-13's reroute database, on
+14 threads.
+
+The setup repair is left out of the stage. On this database it stopped on
+``RSZ-0074`` (no tree from the global routes for the net ``net14950`` of
+``place14956/Y``) with the global router in its incremental mode, also
+after a fresh global route of every net, without buffering and cloning,
+and without buffer removal, and with the router idle it crashed with signal
+11 in ``grt::GlobalRouter::getPinGridPositions``, called from the buffer
+removal move. These five trials ran on working copies of the stage.
+
+* The stage took ``clock_balance_reroute_1`` off bank 1 (299.6 ps) and no
+  cell off the other banks; on the estimate that gave -20.3 ps at SS and
+  -13.2 ps of hold at FF.
+* The hold repair inserted 19 buffers for 14 endpoints; 81 nets were
+  routed again: 771, 140, 141 and 0 violations.
+* On the extracted wires: setup -20.4 ps at SS (TNS -75.7 ps), hold +24.4
+  ps at SS and +8.1 ps at FF; bank pins at 249.8, 277.3, 260.4 and 263.8 ps
+  from the clk pin.
+
+top-signoff-5 is ``signoff run signoff/gemv_top.toml -j 6 --only
+slack,clocks,electrical,corners,parasitics`` on top-backend-14 (PARTIAL):
+
+* slack: setup -20.4 ps at SS (func), ``u_reduce.u_add.kept[15]`` to
+  ``u_reduce.u_scale.sum_q[40]``, 9 of 10,451 endpoints, 75.7 ps in all;
+  every hold item passes, at SS, TT and FF in both modes.
+* clocks: slew 85.1 ps at TT at ``u_fill.bus_addr[1]``, 11 of 3,828 pins,
+  as on top-backend-13.
+* electrical: 3 pins over 0.32 ns at SS, worst ``place12319/Y`` at 0.3317
+  ns, as on top-backend-13.
+* corners and parasitics pass.
+
+The flat clock check passes on top-backend-14: insertion 521.1 ps (595),
+bank pins 247.9 to 275.7 ps (280), bank trees 235.6 ps (285), spread 90.6
+ps (100).
+
