@@ -791,4 +791,10 @@ slack,clocks,electrical,corners,parasitics`` on top-backend-14 (PARTIAL):
 The flat clock check passes on top-backend-14: insertion 521.1 ps (595),
 bank pins 247.9 to 275.7 ps (280), bank trees 235.6 ps (285), spread 90.6
 ps (100).
-
+The flat timing check on top-backend-14 fails in one of its six views:
+setup -38.4 ps at SS (func, TNS -194.4 ps) from ``u_steps.step_addr[29]``
+into bank 3 (``u_bank3/u_step.step_addr_q[5]``), which the top's own run
+reads on the bank's Liberty view; hold passes in every view, worst +3.5 ps
+(func FF). The stage slack check fails on 3 of the top's 192 groups
+(``u_reduce.u_scale.sum_q`` -20.4 ps, ``exponent_q`` -18.2 ps, ``carry_q``
+-0.9 ps).

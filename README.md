@@ -26,11 +26,15 @@ miss is on the pending list, the first top run to end so. It misses setup
 by 42.8 ps at SS in the reduction and hold by 24.9 ps at FF on five scan
 inputs, 11 clock pins and 3 data pins are over their slew limits, and power
 and IR drop stay open because the command does not run them at the top
-(see Open items). The flat clock check fails on bank 1's pin (297.9 ps
+(see Open items). Its flat clock check failed on bank 1's pin (297.9 ps
 against 280) and on the spread (103.0 ps against 100): the reroute stage's
 delay cells in front of bank 1's buffer came out 51 ps later once routed
 than the balance had estimated, and that buffer also clocks the
-reduction's region, which is where the setup miss is.
+reduction's region, where the setup miss is. A retouch stage (commit
+`b6158e5`) takes that cell off and repairs hold: on top-backend-14 the
+flat clock check passes (bank pins 247.9 to 275.7 ps, spread 90.6 ps),
+hold is met at every corner, and setup misses by 20.4 ps at SS on 9
+endpoints (top-signoff-5, a partial run of the timing checks).
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -49,10 +53,10 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.6 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-3 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | setup -42.8 ps at SS (95 endpoints, in the reduction), hold -24.9 ps at FF (5 endpoints, scan inputs in u_reduce.u_scale); flat over both levels -42.8 ps at SS, hold -25.4 ps at FF | top-signoff-4, flat timing on top-backend-13 | missed, open |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-13: setup -42.8 ps at SS (95 endpoints, in the reduction), hold -24.9 ps at FF (5 endpoints, scan inputs in u_reduce.u_scale); flat over both levels -42.8 ps at SS, hold -25.4 ps at FF. top-backend-14: setup -20.4 ps at SS (9 endpoints), hold met at SS, TT and FF; flat -38.4 ps at SS, hold met | top-signoff-4, flat timing on top-backend-13; top-signoff-5 (partial), flat timing on top-backend-14 | missed, open |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-7, bank-signoff-3 | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: 247.9 to 297.9 ps to the bank pins (bank 1 over), 533.5 ps to the latest sink, 235.3 to 235.6 ps inside the banks | flat clock on bank-backend-7 and top-backend-13 | missed (bank 1 pin), open |
-| clock skew | at most 100 ps over both levels | flat 103.0 ps over every clk register and SRAM pin; bank alone 35.6 ps | flat clock on top-backend-13, bank-signoff-3 | missed (flat), open |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-14: 247.9 to 275.7 ps to the bank pins, 521.1 ps to the latest sink, 235.3 to 235.6 ps inside the banks (top-backend-13: bank 1 at 297.9 ps) | flat clock on bank-backend-7 with top-backend-14 and -13 | met on top-backend-14 |
+| clock skew | at most 100 ps over both levels | flat 90.6 ps over every clk register and SRAM pin on top-backend-14 (103.0 ps on top-backend-13); bank alone 35.6 ps | flat clock on top-backend-14 and -13, bank-signoff-3 | met on top-backend-14 |
 | clock slew | at most 60 ps at TT | bank 48.9 ps; top 85.1 ps on 11 of 3,828 pins (fill bus leaves) | bank-signoff-3, top-signoff-4 | met (bank), missed (top) |
 | data slew | at most 0.32 ns at SS | bank within; top 0.3317 ns on 3 pins | bank-signoff-3, top-signoff-4 | met (bank), missed (top) |
 | SLVT share | at most 32% of cells | bank 0.0%, top 9.9% (1.9% with the banks) | slvt check on bank-backend-7 and top-backend-13 | met |
@@ -120,8 +124,11 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
 | SLVT share (`check-slvt`) | bank-backend-7, top-backend-13 final | pass, bank 0.0%, top 9.9% (1.9% with the banks) |
 | outline (`check-outline`) | bank-backend-7, top-backend-13 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
+| stage slack (`check-stage-slack`) | bank-backend-7, top-backend-14 final | bank pass; top fail, 3 of 192 groups: u_reduce.u_scale.sum_q -20.4 ps, exponent_q -18.2 ps, carry_q -0.9 ps |
 | stage slack (`check-stage-slack`) | bank-backend-7, top-backend-13 final | bank pass, worst group +2.4 ps (weight SRAM write data); top fail, 14 of 192 groups: u_reduce.u_scale.sum_q -42.8 ps, exponent_q -40.6 ps, carry_q -23.4 ps, result FIFO -20.4 ps, the rest from -15.9 to -2.6 ps |
+| flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-14, both modes at SS, TT and FF | fail in 1 of 6 views: setup -38.4 ps (func SS), u_steps.step_addr[29] into bank 3; hold passes in every view (worst +3.5 ps, func FF) |
 | flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-13, both modes at SS, TT and FF | fail: setup -42.8 ps (func SS), +95.9 ps (func TT); hold -24.1, -25.8, -25.4 ps (SS, TT, FF) in both modes, one scan path family in u_reduce.u_scale |
+| flat clock (`check-flat-clock`) | bank-backend-7 and top-backend-14 | pass: insertion 521.1 ps (595), bank pins 247.9 to 275.7 ps (280), bank trees 235.6 ps (285), spread 90.6 ps (100) |
 | flat clock (`check-flat-clock`) | bank-backend-7 and top-backend-13 | fail on 2 of 10 figures: bank 1's pin 297.9 ps (280), spread 103.0 ps (100); insertion 533.5 ps (595), other bank pins 247.9 to 262.1 ps, bank trees 235.6 ps (285) pass |
 | top IR stand-in (`check-top-ir`) | top-backend-13 with each bank at 78.4 mW | fail: 1.81% VDD, 1.80% VSS (1.4%), pessimistic because each bank's current enters at one node |
 
@@ -135,11 +142,15 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   which a changed net has no wire model; bank 1's two new delay cells came
   out 51 ps later once routed, which put bank 1's pin at 297.9 ps (280) and
   the flat spread at 103.0 ps (100), and made the reduction's region
-  launch late. A stage that takes those cells off and repairs once more
-  ran on a working copy and stopped on RSZ-0074 in repair_design; it is not
-  in the flow. top-signoff-2's misses on top-backend-6 (scan chain inputs
+  launch late. top-signoff-2's misses on top-backend-6 (scan chain inputs
   at -89.0 ps, fill_ready at -12.5 ps, stream input hold at -14.2 ps) are
   gone on this layout.
+- The retouch stage (commit `b6158e5`) takes the late cell off bank 1 and
+  repairs hold. On top-backend-14 setup misses by 20.4 ps at SS on 9
+  endpoints and hold is met (top-signoff-5, partial); the flat clock check
+  passes. The stage does not repair setup: on this database the setup
+  repair stopped on RSZ-0074 in every trial, with the global router in
+  its incremental mode, and crashed in the router with it idle.
 - The top's incremental routes after a repair stalled in the strip's west
   end at a placement density of 0.60 (top-backend-8 at 1,820 router
   violations, -11 at 536, -12 at 860 and twice on DRT-1231), where the
