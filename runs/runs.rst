@@ -30,7 +30,7 @@ bank-backend-7's views. top-backend-11 ran commit 5b6241a from
 top-backend-10's detailed route on. top-backend-12 ran the reroute stage of
 commit 6e9217a on top-backend-11's eco checkpoint, and top-backend-13 and
 top-signoff-4 commit a3312ef from synthesis on bank-backend-7's views. top-backend-14
-and top-signoff-5 ran commit b6158e5 from top-backend-13's reroute stage on.
+and top-signoff-5 and -6 ran commit b6158e5 from top-backend-13's reroute stage on.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -141,6 +141,9 @@ top-signoff-4      every check on top-backend-13 (top), --record    OPEN, 23 pas
 top-signoff-5      slack, clocks, electrical, corners, parasitics   PARTIAL; setup -20.4 ps at SS (9
                    on top-backend-14 (top)                          endpoints), hold met at every corner,
                                                                     clock slew 85.1 ps and 3 data pins open
+top-signoff-6      every check on top-backend-14 (top), --record    OPEN, 23 pass (DRC, LVS, hold); setup
+                                                                    -20.4 ps, clock and data slew, levels
+                                                                    open, power and IR stop (tool rows)
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -151,4 +154,4 @@ Records of the runs that decided something:
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-4)
 * Bank back end (bank-backend-1 to bank-backend-9, bank-signoff-1 to -3)
-* Top back end (top-backend-1 to top-backend-14, top-signoff-1 to -5)
+* Top back end (top-backend-1 to top-backend-14, top-signoff-1 to -6)

@@ -798,3 +798,11 @@ reads on the bank's Liberty view; hold passes in every view, worst +3.5 ps
 (func FF). The stage slack check fails on 3 of the top's 192 groups
 (``u_reduce.u_scale.sum_q`` -20.4 ps, ``exponent_q`` -18.2 ps, ``carry_q``
 -0.9 ps).
+
+top-signoff-6 is the whole run with ``--record`` on top-backend-14
+(``-j 8``, 31 minutes of DRC). It ends ``SIGNOFF OPEN gemv_top (not
+signed off): 23 passed; open: power, ir, slack, clocks, electrical,
+levels``, with the same slack, clock slew and data slew items as
+top-signoff-5, hold met at every corner (hold_slack_ns +0.008094), DRC 3
+of 3 and LVS 7 of 7, and setup_slack_ns -0.020366 recorded.
+

@@ -17,24 +17,20 @@ and changed once since, in the fill router, for the top's worst setup path
 passes its testbench, coverage and mutants at both levels. The bank is
 routed, and its full `signoff` run ends OPEN on one listed item (its two
 scan_out ports have no port buffer, missed in four attempts). The top of
-record is now top-backend-13 (commit `a3312ef`, the current RTL), on the
+record is now top-backend-14 (commit `b6158e5`, the current RTL), on the
 routed bank's views. It reaches GDS with 0 router markers at a placement
 density of 0.50; at 0.60 the incremental routes after a repair had stalled
-in the strip's west end (top-backend-8, -11 and -12). Its `signoff` run,
-top-signoff-4, ends OPEN: 23 checks pass, DRC and LVS among them, and every
-miss is on the pending list, the first top run to end so. It misses setup
-by 42.8 ps at SS in the reduction and hold by 24.9 ps at FF on five scan
-inputs, 11 clock pins and 3 data pins are over their slew limits, and power
-and IR drop stay open because the command does not run them at the top
-(see Open items). Its flat clock check failed on bank 1's pin (297.9 ps
-against 280) and on the spread (103.0 ps against 100): the reroute stage's
-delay cells in front of bank 1's buffer came out 51 ps later once routed
-than the balance had estimated, and that buffer also clocks the
-reduction's region, where the setup miss is. A retouch stage (commit
-`b6158e5`) takes that cell off and repairs hold: on top-backend-14 the
-flat clock check passes (bank pins 247.9 to 275.7 ps, spread 90.6 ps),
-hold is met at every corner, and setup misses by 20.4 ps at SS on 9
-endpoints (top-signoff-5, a partial run of the timing checks).
+in the strip's west end (top-backend-8, -11 and -12). Its `signoff` run
+with `--record`, top-signoff-6, ends OPEN: 23 checks pass, DRC, LVS and
+hold at every corner among them, and every miss is on the pending list.
+It misses setup by 20.4 ps at SS on 9 endpoints in the reduction, 11 clock
+pins and 3 data pins are over their slew limits, and power and IR drop
+stay open because the command does not run them at the top (see Open
+items). The flat clock check passes (bank pins 247.9 to 275.7 ps, spread
+90.6 ps). top-backend-13 and its run top-signoff-4, the first top run to
+end OPEN, came before the retouch stage (commit `b6158e5`), which takes a
+late delay cell off bank 1's buffer and repairs hold: there setup missed by
+42.8 ps and hold by 24.9 ps at FF, and bank 1's pin stood at 297.9 ps.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -43,9 +39,11 @@ endpoints (top-signoff-5, a partial run of the timing checks).
 Figures name the run that made them. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
 sign-off run of each level recorded with `--record` (bank-signoff-3 and
-top-signoff-4). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+top-signoff-6). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
 (RTL of commit `7468619`), top-backend-13 and top-signoff-4 commit
-`a3312ef` (RTL of commit `a11da55`) on bank-backend-7's views, and the
+`a3312ef` (RTL of commit `a11da55`) on bank-backend-7's views,
+top-backend-14, top-signoff-5 and top-signoff-6 commit `b6158e5` from
+top-backend-13's reroute stage on, and the
 function runs commit `7468619` (bank) and `a11da55` (top). Timing
 figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the SRAMs'
 typical-only views, so every path through an SRAM is an estimate.
@@ -53,23 +51,23 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.6 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-3 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | top-backend-13: setup -42.8 ps at SS (95 endpoints, in the reduction), hold -24.9 ps at FF (5 endpoints, scan inputs in u_reduce.u_scale); flat over both levels -42.8 ps at SS, hold -25.4 ps at FF. top-backend-14: setup -20.4 ps at SS (9 endpoints), hold met at SS, TT and FF; flat -38.4 ps at SS, hold met | top-signoff-4, flat timing on top-backend-13; top-signoff-5 (partial), flat timing on top-backend-14 | missed, open |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-13: setup -42.8 ps at SS (95 endpoints, in the reduction), hold -24.9 ps at FF (5 endpoints, scan inputs in u_reduce.u_scale); flat over both levels -42.8 ps at SS, hold -25.4 ps at FF. top-backend-14: setup -20.4 ps at SS (9 endpoints), hold met at SS, TT and FF (+8.1 ps at FF); flat -38.4 ps at SS, hold met | top-signoff-4, flat timing on top-backend-13; top-signoff-6, flat timing on top-backend-14 | missed, open |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-7, bank-signoff-3 | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-14: 247.9 to 275.7 ps to the bank pins, 521.1 ps to the latest sink, 235.3 to 235.6 ps inside the banks (top-backend-13: bank 1 at 297.9 ps) | flat clock on bank-backend-7 with top-backend-14 and -13 | met on top-backend-14 |
 | clock skew | at most 100 ps over both levels | flat 90.6 ps over every clk register and SRAM pin on top-backend-14 (103.0 ps on top-backend-13); bank alone 35.6 ps | flat clock on top-backend-14 and -13, bank-signoff-3 | met on top-backend-14 |
-| clock slew | at most 60 ps at TT | bank 48.9 ps; top 85.1 ps on 11 of 3,828 pins (fill bus leaves) | bank-signoff-3, top-signoff-4 | met (bank), missed (top) |
-| data slew | at most 0.32 ns at SS | bank within; top 0.3317 ns on 3 pins | bank-signoff-3, top-signoff-4 | met (bank), missed (top) |
+| clock slew | at most 60 ps at TT | bank 48.9 ps; top 85.1 ps on 11 of 3,828 pins (fill bus leaves) | bank-signoff-3, top-signoff-4 and -6 | met (bank), missed (top) |
+| data slew | at most 0.32 ns at SS | bank within; top 0.3317 ns on 3 pins | bank-signoff-3, top-signoff-4 and -6 | met (bank), missed (top) |
 | SLVT share | at most 32% of cells | bank 0.0%, top 9.9% (1.9% with the banks) | slvt check on bank-backend-7 and top-backend-13 | met |
 | static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top not run by the command, own stand-in 1.81% (VDD) and 1.80% (VSS), pessimistic | bank-signoff-3, top IR stand-in on top-backend-13 | met (bank), open (top) |
-| DRC, LVS | clean | bank 0 and pass; top 0 and pass | bank-signoff-3, top-signoff-4 | met |
-| latency | at most 23 cycles | 21 | top-function-4, top-signoff-4 | met |
-| resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-4 | met in RTL |
-| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-4 | met in RTL |
+| DRC, LVS | clean | bank 0 and pass; top 0 and pass | bank-signoff-3, top-signoff-4 and -6 | met |
+| latency | at most 23 cycles | 21 | top-function-4, top-signoff-6 | met |
+| resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-6 | met in RTL |
+| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-6 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | coverage | at least 90% lines and branches | top 99.48% and 98.85%, bank 100% and 100% | top-function-4 (top, commit `a11da55`), top-function-2 (bank) | met, in CI |
-| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20) | top-function-4 (top, commit `a11da55`), top-function-2 (bank); both passed in top-signoff-4 and bank-signoff-3 | met |
+| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20) | top-function-4 (top, commit `a11da55`), top-function-2 (bank); both passed in top-signoff-4, top-signoff-6 and bank-signoff-3 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-3, bank-signoff-3 | met, frozen |
-| top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-4 | met |
+| top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-6 | met |
 | north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7 and -13); congestion map of top-backend-13 in `runs/` | top-backend-13 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,410 placed and routed | bank-signoff-3 | recorded |
 | cells, top | about 14,000 | 21,857 synthesized, 37,682 placed and routed without fill | top-backend-13 | recorded |
@@ -147,8 +145,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   gone on this layout.
 - The retouch stage (commit `b6158e5`) takes the late cell off bank 1 and
   repairs hold. On top-backend-14 setup misses by 20.4 ps at SS on 9
-  endpoints and hold is met (top-signoff-5, partial); the flat clock check
-  passes. The stage does not repair setup: on this database the setup
+  endpoints and hold is met (top-signoff-6); the flat clock check passes. The stage does not repair setup: on this database the setup
   repair stopped on RSZ-0074 in every trial, with the global router in
   its incremental mode, and crashed in the router with it idle.
 - The top's incremental routes after a repair stalled in the strip's west
@@ -165,8 +162,8 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 - `signoff` stops its power and IR checks at the top on the limits' power
   entry for the 256x32 SRAM, which only the banks hold. These are 'tool:'
   rows on the pending list; the own IR stand-in reads 1.81% against 1.4%.
-- top-signoff-4 is the top's run with `--record`, so `runs/signoff.csv`
-  holds top-backend-13's figures.
+- top-signoff-6 is the top's run with `--record`, so `runs/signoff.csv`
+  holds top-backend-14's figures.
 - The bank's scan_out ports have no port buffer in the bank of record. The
   stitch stage can add them, but every bank run with them stopped in the
   eco stage's route: 47, 39 and 47 router violations in bank-backend-4, -5
