@@ -132,22 +132,21 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Open items
 
-- The top of record, top-backend-13 (commit `a3312ef`), misses timing in
-  top-signoff-4: -42.8 ps of setup at SS on 95 endpoints in the reduction,
-  whose region of the top's registers hangs under bank 1's clock buffer,
-  and -24.1 to -25.4 ps of hold on 4 to 5 scan inputs in u_reduce.u_scale
-  at every corner. The reroute stage balances the bank pins on estimates in
-  which a changed net has no wire model; bank 1's two new delay cells came
-  out 51 ps later once routed, which put bank 1's pin at 297.9 ps (280) and
-  the flat spread at 103.0 ps (100), and made the reduction's region
-  launch late. top-signoff-2's misses on top-backend-6 (scan chain inputs
-  at -89.0 ps, fill_ready at -12.5 ps, stream input hold at -14.2 ps) are
-  gone on this layout.
-- The retouch stage (commit `b6158e5`) takes the late cell off bank 1 and
-  repairs hold. On top-backend-14 setup misses by 20.4 ps at SS on 9
-  endpoints and hold is met (top-signoff-6); the flat clock check passes. The stage does not repair setup: on this database the setup
-  repair stopped on RSZ-0074 in every trial, with the global router in
-  its incremental mode, and crashed in the router with it idle.
+- The top of record, top-backend-14 (commit `b6158e5`), misses setup by
+  20.4 ps at SS on 9 endpoints in the reduction (top-signoff-6); hold is
+  met at every corner and the flat clock check passes. Its retouch stage
+  took a late delay cell off bank 1's buffer and repaired hold, but it
+  repairs no setup: on this database the setup repair stopped on RSZ-0074
+  (no tree from the global routes for a net) in every trial with the global
+  router in its incremental mode, and crashed in the router with it idle.
+- Before that stage, top-backend-13 (commit `a3312ef`, top-signoff-4)
+  missed setup by 42.8 ps and hold by 24.9 ps at FF, and bank 1's pin stood
+  at 297.9 ps (280) with a flat spread of 103.0 ps (100). The reroute stage
+  balances the bank pins on estimates in which a changed net has no wire
+  model, and bank 1's two new delay cells came out 51 ps later once routed.
+  The same holds for the eco stage's balance. top-signoff-2's misses on
+  top-backend-6 (scan chain inputs at -89.0 ps, fill_ready at -12.5 ps,
+  stream input hold at -14.2 ps) are gone on both layouts.
 - The top's incremental routes after a repair stalled in the strip's west
   end at a placement density of 0.60 (top-backend-8 at 1,820 router
   violations, -11 at 536, -12 at 860 and twice on DRT-1231), where the
@@ -158,7 +157,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   repair (commit `fa94aaf`), which costs that repair's gains, and the
   reroute stage repairs once more.
 - Clock slew at TT is 85.1 ps on 11 fill bus clock pins (60), and 3 data
-  pins at SS are up to 0.3317 ns (0.32), top-signoff-4.
+  pins at SS are up to 0.3317 ns (0.32), in top-signoff-4 and -6.
 - `signoff` stops its power and IR checks at the top on the limits' power
   entry for the 256x32 SRAM, which only the banks hold. These are 'tool:'
   rows on the pending list; the own IR stand-in reads 1.81% against 1.4%.
