@@ -4,11 +4,12 @@
 # The stages read the slow and fast corners, each from the checkpoint of the
 # one before, and the top reads the routed bank's views.
 # The top repairs once more after its eco stage has routed every net anew
-# (reroute), and then takes a late bank pin's delay cell off and repairs hold
-# (retouch).
-backend_stages := cts repair route_global droute eco final
-backend_stages_gemv_bank := $(backend_stages)
-backend_stages_gemv_top := cts repair route_global droute eco reroute retouch final
+# (reroute), then takes a late bank pin's delay cell off and repairs hold
+# (retouch), then swaps cells to SLVT on failing paths and splits slow clock
+# leaves (trim), and swaps once more on the last wires (swap). The bank
+# buffers its scan outputs on the routed database (ports).
+backend_stages_gemv_bank := cts repair route_global droute eco ports final
+backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap final
 previous_cts := place.odb
 previous_repair := cts.odb
 previous_route_global := repair.odb
@@ -17,7 +18,11 @@ previous_eco := droute.odb
 previous_reroute := eco.odb
 previous_final := eco.odb
 previous_retouch := reroute.odb
-previous_final_gemv_top := retouch.odb
+previous_trim := retouch.odb
+previous_swap := trim.odb
+previous_final_gemv_top := swap.odb
+previous_ports := eco.odb
+previous_final_gemv_bank := ports.odb
 backend_previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
 
 backend_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/corners.tcl \
@@ -29,6 +34,9 @@ backend_extra_gemv_top := scripts/clock_balance.tcl
 stage_extra_eco := flow/eco.tcl flow/eco_procs.tcl
 stage_extra_reroute := flow/eco_procs.tcl
 stage_extra_retouch := flow/eco_procs.tcl
+stage_extra_trim := flow/eco_procs.tcl flow/vt_swap.tcl
+stage_extra_swap := flow/vt_swap.tcl
+stage_extra_ports := flow/eco_procs.tcl
 stage_extra_final := flow/final.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \
   $(BUILD)/gemv_bank/gemv_bank_fast.lib
@@ -82,7 +90,7 @@ $(routed_bank_libs) $(bank_views) &: $(BUILD)/gemv_bank/views.sha | $(BUILD)/gem
 	@cp $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank.lib
 
 # TARGETS
-$(foreach stage,$(backend_stages),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
+$(foreach stage,$(backend_stages_gemv_bank),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
 $(foreach stage,$(backend_stages_gemv_top),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
 bank-route_global: $(BUILD)/gemv_bank/route_global_congestion.png
 top-route_global: $(BUILD)/gemv_top/route_global_congestion.png
@@ -92,5 +100,5 @@ bank-views: $(routed_bank_libs)
 bank: bank-gds bank-views
 top: top-gds
 
-.PHONY: bank top bank-gds top-gds bank-views $(addprefix bank-,$(backend_stages)) \
+.PHONY: bank top bank-gds top-gds bank-views $(addprefix bank-,$(backend_stages_gemv_bank)) \
   $(addprefix top-,$(backend_stages_gemv_top))

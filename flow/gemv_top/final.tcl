@@ -1,3 +1,3 @@
-# The top's last routed database is its retouch stage's.
-set final_input retouch
+# The top's last routed database is its swap stage's.
+set final_input swap
 source flow/final.tcl
