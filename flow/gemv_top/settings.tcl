@@ -44,6 +44,18 @@ set place_density 0.50
 # The strip has tracks to spare, and the placer's congestion estimate diverges
 # around the small transport regions, so placement is driven by timing alone.
 set place_routability 0
+# The timing-driven placement diverged (GPL-0307) at its 190th iteration in
+# the activation read regions on the bank views of commit 7ac789f, at 7 and
+# at 8 threads, where those of bank-backend-7 had converged. The density
+# penalty grows in smaller steps here.
+set place_max_phi_coef 1.03
+if {[info commands global_placement] ne "" && [info commands global_placement_default] eq ""} {
+  rename global_placement global_placement_default
+  proc global_placement {args} {
+    global place_max_phi_coef
+    global_placement_default -max_phi_coef $place_max_phi_coef {*}$args
+  }
+}
 # Longest unbuffered wire, so that a weak macro output never drives a wire across the die
 set max_wire_length 150
 
