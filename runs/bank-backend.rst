@@ -252,3 +252,39 @@ after bank-backend-4, -5 and -8, each with a different route, so the item
 stays listed with its cause and the bank of record keeps its scan_out ports
 without buffers. A fix would have to move or protect the fill clock roots at
 the north edge before routing, which was not tried.
+
+Scan output buffers on the routed bank (bank-backend-10)
+--------------------------------------------------------
+
+The four runs above set the scan_out port buffers at stitching, before
+placement and the tree, and each ended in an eco route that did not
+converge. Commit 7ac789f puts the buffers in a stage of their own,
+``ports``, between the eco and final stages, on the routed database: each
+scan_out port gets a ``BUFx4_ASAP7_75t_R`` inside the core under its pin,
+the port's branch moves to the buffer's output, and only the nets whose pins
+changed lose their wires and are routed again. bank-backend-10 ran that
+stage and the final stage from a copy of bank-backend-7's eco database, on
+6 threads.
+
+* The buffers follow ``u_fill.weight_hold[245]`` (chain 0) and
+  ``u_lane.part_data[15]`` (chain 1). Legalization moved neighbours, so 55
+  nets were routed again: 72, 13, 13, 3, 3 and 0 violations, in 1,105 s.
+* On the extracted wires: setup +2.4 ps at SS, hold +22.8 ps at SS and
+  +11.7 ps at FF, insertion 241.7 ps from the pin (285), skew 52.7 ps;
+  40,388 cells (bank-backend-7: 40,386).
+* The per-corner views were written again, a session a corner.
+
+bank-signoff-4 is the whole run with ``--record`` (``-j 4``) on
+bank-backend-10. It ends::
+
+    SIGNOFF PASS gemv_bank: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+with electrical's port_buffers item passing, setup +1.5 ps at SS, hold
++14.3 ps at FF, power 78.4 mW at TT and one surviving control mutant
+(``local_rst_n`` stuck at 1 in the lane), the same as in the earlier bank
+runs. A
+first attempt of this run was stopped after its electrical check, which
+failed only on the pending row for port_buffers that the stage had made
+stale; the row was removed (commit 083f154) and the run started again.
+bank-backend-10 is the bank of record from here.

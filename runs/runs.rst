@@ -31,6 +31,11 @@ top-backend-10's detailed route on. top-backend-12 ran the reroute stage of
 commit 6e9217a on top-backend-11's eco checkpoint, and top-backend-13 and
 top-signoff-4 commit a3312ef from synthesis on bank-backend-7's views. top-backend-14
 and top-signoff-5 and -6 ran commit b6158e5 from top-backend-13's reroute stage on.
+bank-backend-10 ran the ports and final stages of commit 7ac789f from
+bank-backend-7's eco database, and bank-signoff-4 the configuration of
+commit 083f154 on it. top-backend-15 ran the trim, swap and final stages of
+commit 7ac789f from top-backend-14's retouch database on bank-backend-7's
+views, and top-signoff-7 and -8 the configuration of commit 083f154 on it.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -47,56 +52,59 @@ top-backend-12's reroute row has only the router's count when it was
 stopped. top-backend-13's final row is its reroute stage's database, which
 the final stage only fills.
 
-=================  =========  ==========  ========  ============  ======  ========  ====  ==============
-run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC   area (um2)
-=================  =========  ==========  ========  ============  ======  ========  ====  ==============
-bank-synth-1       gemv_bank  synthesis   n/a       n/a           n/a     n/a       n/a   9,880 (31,216
-                                                                                          cells)
-bank-place-1       gemv_bank  gplace      -96.7     -28,072       n/a     n/a       n/a   10,008
-bank-place-2       gemv_bank  place       -1.1      -1.5          n/a     n/a       n/a   10,604
-bank-place-3       gemv_bank  place       0.0       0.0           n/a     n/a       n/a   10,604
-top-synth-1        gemv_top   synthesis   n/a       n/a           n/a     n/a       n/a   6,191 (28,340
-                                                                                          cells)
-top-place-1        gemv_top   place       -614.5    -4,666        n/a     n/a       n/a   100,545
-top-place-2        gemv_top   place       -263.9    -1,992        n/a     n/a       n/a   100,545
-top-groute-1       gemv_top   groute      -189.0    -16,345       n/a     0         n/a   100,545
-top-synth-2        gemv_top   synthesis   n/a       n/a           n/a     n/a       n/a   5,599 (22,182
-                                                                                          cells)
-top-place-3        gemv_top   place       -99.3     -2,325        n/a     n/a       n/a   100,805
-top-groute-2       gemv_top   groute      -190.2    -15,449       n/a     0         n/a   100,805
-top-place-4        gemv_top   place       0.0       0.0           n/a     n/a       n/a   100,846
-top-groute-3       gemv_top   groute      -154.9    -17,306       n/a     0         n/a   100,846
-bank-backend-1     gemv_bank  final       -8.8      -30.3         -3.4    0         8     10,753
-bank-backend-2     gemv_bank  droute      -1.5      -2.9          -8.6    0         0     n/a
-bank-backend-3     gemv_bank  eco         +2.4      0             +11.7   0         0     11,000
-top-backend-1      gemv_top   groute      -654      n/a           n/a     0         n/a   n/a
-top-backend-2      gemv_top   groute      -49.8     -1,230        +0.6    0         n/a   n/a
-bank-backend-4     gemv_bank  droute      -16.8     -82           +10.0   0         47    n/a
-top-backend-3      gemv_top   groute      -445.5    -43,064       -18.5   0         n/a   n/a
-top-backend-3      gemv_top   final       -133.2    -22,815       -23.5   0         3     n/a
-top-backend-4      gemv_top   groute      -135.6    n/a           n/a     0         n/a   n/a
-bank-backend-5     gemv_bank  eco         n/a       n/a           n/a     0         39    n/a
-bank-backend-6     gemv_bank  eco         +2.4      0             +11.7   0         0     11,000
-bank-backend-7     gemv_bank  eco         +2.4      0             +11.7   0         0     11,000
-top-backend-6      gemv_top   groute      -135.6    -889          +7.2    0         n/a   n/a
-top-backend-6      gemv_top   final       -71.0     -128          -27.5   0         0     n/a
-top-backend-7      gemv_top   groute      -63.9     -1,168        -1.2    0         n/a   n/a
-top-backend-7      gemv_top   droute      -67.9     -1,337        -12.8   0         0     n/a
-bank-backend-8     gemv_bank  eco         n/a       n/a           n/a     0         47    n/a
-top-backend-8      gemv_top   eco         -58.3     -1,094        -17.7   0         1,820 n/a
-top-backend-9      gemv_top   eco         -82.0     -1,116        -16.6   0         583   n/a
-bank-backend-9     gemv_bank  eco         n/a       n/a           n/a     0         47    n/a
-top-backend-10     gemv_top   groute      -45.2     -528          -7.3    0         n/a   n/a
-top-backend-10     gemv_top   droute      -41.1     -469          -13.7   0         0     n/a
-top-backend-10     gemv_top   eco         -54.1     -714          -29.2   0         0     n/a
-top-backend-11     gemv_top   eco         -71.9     -981          -24.8   0         0     n/a
-top-backend-12     gemv_top   reroute     n/a       n/a           n/a     0         860   n/a
-top-backend-13     gemv_top   groute      -92.5     -283          +7.5    0         n/a   n/a
-top-backend-13     gemv_top   droute      -29.7     -322          -4.6    0         0     n/a
-top-backend-13     gemv_top   eco         -77.9     -1,187        -19.7   0         0     n/a
-top-backend-13     gemv_top   final       -42.8     -904          -24.9   0         0     101,347
-top-backend-14     gemv_top   final       -20.4     -76           +8.1    0         0     n/a
-=================  =========  ==========  ========  ============  ======  ========  ====  ==============
+=================  =========  ==========  ========  ============  ======  ========  =====  ==============
+run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC    area (um2)
+=================  =========  ==========  ========  ============  ======  ========  =====  ==============
+bank-synth-1       gemv_bank  synthesis   n/a       n/a           n/a     n/a       n/a    9,880 (31,216
+                                                                                           cells)
+bank-place-1       gemv_bank  gplace      -96.7     -28,072       n/a     n/a       n/a    10,008
+bank-place-2       gemv_bank  place       -1.1      -1.5          n/a     n/a       n/a    10,604
+bank-place-3       gemv_bank  place       0.0       0.0           n/a     n/a       n/a    10,604
+top-synth-1        gemv_top   synthesis   n/a       n/a           n/a     n/a       n/a    6,191 (28,340
+                                                                                           cells)
+top-place-1        gemv_top   place       -614.5    -4,666        n/a     n/a       n/a    100,545
+top-place-2        gemv_top   place       -263.9    -1,992        n/a     n/a       n/a    100,545
+top-groute-1       gemv_top   groute      -189.0    -16,345       n/a     0         n/a    100,545
+top-synth-2        gemv_top   synthesis   n/a       n/a           n/a     n/a       n/a    5,599 (22,182
+                                                                                           cells)
+top-place-3        gemv_top   place       -99.3     -2,325        n/a     n/a       n/a    100,805
+top-groute-2       gemv_top   groute      -190.2    -15,449       n/a     0         n/a    100,805
+top-place-4        gemv_top   place       0.0       0.0           n/a     n/a       n/a    100,846
+top-groute-3       gemv_top   groute      -154.9    -17,306       n/a     0         n/a    100,846
+bank-backend-1     gemv_bank  final       -8.8      -30.3         -3.4    0         8      10,753
+bank-backend-2     gemv_bank  droute      -1.5      -2.9          -8.6    0         0      n/a
+bank-backend-3     gemv_bank  eco         +2.4      0             +11.7   0         0      11,000
+top-backend-1      gemv_top   groute      -654      n/a           n/a     0         n/a    n/a
+top-backend-2      gemv_top   groute      -49.8     -1,230        +0.6    0         n/a    n/a
+bank-backend-4     gemv_bank  droute      -16.8     -82           +10.0   0         47     n/a
+top-backend-3      gemv_top   groute      -445.5    -43,064       -18.5   0         n/a    n/a
+top-backend-3      gemv_top   final       -133.2    -22,815       -23.5   0         3      n/a
+top-backend-4      gemv_top   groute      -135.6    n/a           n/a     0         n/a    n/a
+bank-backend-5     gemv_bank  eco         n/a       n/a           n/a     0         39     n/a
+bank-backend-6     gemv_bank  eco         +2.4      0             +11.7   0         0      11,000
+bank-backend-7     gemv_bank  eco         +2.4      0             +11.7   0         0      11,000
+top-backend-6      gemv_top   groute      -135.6    -889          +7.2    0         n/a    n/a
+top-backend-6      gemv_top   final       -71.0     -128          -27.5   0         0      n/a
+top-backend-7      gemv_top   groute      -63.9     -1,168        -1.2    0         n/a    n/a
+top-backend-7      gemv_top   droute      -67.9     -1,337        -12.8   0         0      n/a
+bank-backend-8     gemv_bank  eco         n/a       n/a           n/a     0         47     n/a
+top-backend-8      gemv_top   eco         -58.3     -1,094        -17.7   0         1,820  n/a
+top-backend-9      gemv_top   eco         -82.0     -1,116        -16.6   0         583    n/a
+bank-backend-9     gemv_bank  eco         n/a       n/a           n/a     0         47     n/a
+top-backend-10     gemv_top   groute      -45.2     -528          -7.3    0         n/a    n/a
+top-backend-10     gemv_top   droute      -41.1     -469          -13.7   0         0      n/a
+top-backend-10     gemv_top   eco         -54.1     -714          -29.2   0         0      n/a
+top-backend-11     gemv_top   eco         -71.9     -981          -24.8   0         0      n/a
+top-backend-12     gemv_top   reroute     n/a       n/a           n/a     0         860    n/a
+top-backend-13     gemv_top   groute      -92.5     -283          +7.5    0         n/a    n/a
+top-backend-13     gemv_top   droute      -29.7     -322          -4.6    0         0      n/a
+top-backend-13     gemv_top   eco         -77.9     -1,187        -19.7   0         0      n/a
+top-backend-13     gemv_top   final       -42.8     -904          -24.9   0         0      101,347
+top-backend-14     gemv_top   final       -20.4     -76           +8.1    0         0      n/a
+bank-backend-10    gemv_bank  final       +2.4      0             +11.7   0         0      n/a
+top-backend-15     gemv_top   trim        -0.3      -0.3          +3.6    0         0      n/a
+top-backend-15     gemv_top   final       +5.4      0             +3.6    0         0      n/a
+=================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
 
@@ -144,6 +152,14 @@ top-signoff-5      slack, clocks, electrical, corners, parasitics   PARTIAL; set
 top-signoff-6      every check on top-backend-14 (top), --record    OPEN, 23 pass (DRC, LVS, hold); setup
                                                                     -20.4 ps, clock and data slew, levels
                                                                     open, power and IR stop (tool rows)
+bank-signoff-4     every check on bank-backend-10 (bank) with       PASS, 27 pass (the first level signed
+                   --record                                         off); port_buffers passes
+top-signoff-7      slack, clocks, electrical, corners, parasitics   FAIL only on the stale pending rows of
+                   on top-backend-15 (top)                          slack, clocks and electrical, all of
+                                                                    whose items pass
+top-signoff-8      every check on top-backend-15 (top), --record    OPEN, 26 pass; power and IR stop (tool
+                                                                    rows), levels open (bank-backend-7
+                                                                    under it)
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -153,5 +169,5 @@ Records of the runs that decided something:
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-4)
-* Bank back end (bank-backend-1 to bank-backend-9, bank-signoff-1 to -3)
-* Top back end (top-backend-1 to top-backend-14, top-signoff-1 to -6)
+* Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4)
+* Top back end (top-backend-1 to top-backend-15, top-signoff-1 to -8)

@@ -3,31 +3,31 @@ gemv_bank,bench_codes_per_cycle,256
 gemv_bank,bench_cycles,4397
 gemv_bank,bench_latency_cycles,21
 gemv_bank,bench_stream_codes_per_cycle,227.2
-gemv_bank,cell_area_um2,4680.15
+gemv_bank,cell_area_um2,4680.35
 gemv_bank,core_area_um2,22725.3
 gemv_bank,die_area_um2,23435
 gemv_bank,excepted_endpoints,0
 gemv_bank,exceptions,2
-gemv_bank,hold_slack_ns,0.014329
+gemv_bank,hold_slack_ns,0.014252
 gemv_bank,period_ns,0.8888
 gemv_bank,power_mw,78.4277
-gemv_bank,setup_slack_ns,0.001564
+gemv_bank,setup_slack_ns,0.001456
 gemv_bank,synth_cells,31236
 gemv_bank,timed_endpoints,13682
-gemv_bank,wire_length_um,312755
+gemv_bank,wire_length_um,312781
 gemv_top,bench_codes_per_cycle,256
 gemv_top,bench_cycles,4397
 gemv_top,bench_latency_cycles,21
 gemv_top,bench_stream_codes_per_cycle,227.2
-gemv_top,cell_area_um2,4698.22
+gemv_top,cell_area_um2,4698.57
 gemv_top,core_area_um2,129843
 gemv_top,die_area_um2,131580
 gemv_top,excepted_endpoints,120
 gemv_top,exceptions,14
-gemv_top,hold_slack_ns,0.008094
+gemv_top,hold_slack_ns,0.003611
 gemv_top,max_delays_ns,10.8888
 gemv_top,period_ns,0.8888
-gemv_top,setup_slack_ns,-0.020366
+gemv_top,setup_slack_ns,0.005434
 gemv_top,synth_cells,21849
 gemv_top,timed_endpoints,21050
-gemv_top,wire_length_um,599226
+gemv_top,wire_length_um,599007
