@@ -65,9 +65,12 @@ late derate, and the skew inside the block is at most 100 ps. The chip
 balances the vector unit's stream registers and the NoC port's fill
 registers against the block's mean insertion, not its latest, because the
 port budgets above are measured from the mean. The balance point is the
-``clk`` pin on the north edge. The block's runs table will give the measured
-mean and latest insertion from the flat insertion script, which has not been
-run yet.
+``clk`` pin on the north edge. On the top of record (top-backend-15 with
+bank-backend-7) the flat insertion script read 521.1 ps from the pin to the
+latest register or SRAM clock pin at SS, and sign-off (top-signoff-8) put
+the mean clock arrival at the port registers at 457.4 ps at SS, 352.7 ps at
+TT and 293.1 ps at FF, counted from the clock source, with at most 27.3 ps
+between a port register and that mean.
 
 ``pclk`` is the 200 MHz APB clock and is asynchronous to ``clk``. It needs no
 balancing against clk, since every crossing inside the block goes through a

@@ -522,9 +522,12 @@ balances it again on the extracted wires of the detailed route, before its
 repair: leaves with more than 50 ps of slew at SS are split, the bank pins
 are brought to one arrival with chains of delay cells, and each register
 tap and clock gate goes to the bank pins plus the bank's own latency from
-its Liberty view. On the routed levels of record (bank-backend-7 and
-top-backend-6) the script read 497.7 ps to the latest sink, 235.6 ps inside
-each bank, 229.9 to 259.7 ps to the bank pins and 85.2 ps of spread.
+its Liberty view. The reroute and retouch stages set only the bank pins
+again, and the trim stage splits any leaf still over 60 ps at SS once the
+last full route has moved the wires. On the top of record, top-backend-15
+with bank-backend-7, the script read 521.1 ps to the latest sink, 235.3 to
+235.6 ps inside each bank, 247.9 to 275.7 ps to the bank pins and 90.6 ps
+of spread.
 
 ``pclk`` reaches only the APB registers, the pclk ends of the handshake
 synchronizers and the ``irq`` register, all at the south end of the west
