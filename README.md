@@ -36,7 +36,10 @@ flat timing check still misses one endpoint by 1.6 ps, and the top's IR
 stand-in reads 1.81% against 1.4% (see Open items).
 
 The top rebuilt from synthesis on bank-backend-10's views, top-backend-16,
-had not reached its last stages when this revision was written.
+reached the reroute stage, whose incremental route stalled at 252 router
+markers in the strip's west end, on the result FIFO's gated clock nets, as
+top-backend-8, -11 and -12 had; the stage then fell back to routing every
+net anew, which was still running when this revision was written.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -143,8 +146,13 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 - The top of record, top-backend-15, stands on bank-backend-7's views, so
   the top's levels check stays open: the bank under it is not the bank that
-  passed. The top on bank-backend-10's views, top-backend-16, was rebuilt
-  from synthesis; see its record in `runs/` for how far it reached.
+  passed. The top on bank-backend-10's views, top-backend-16, rebuilt from
+  synthesis, stalled in its reroute stage's incremental route at 252
+  markers (201 on M2, 217 touching clock nets, 131 on the result FIFO's
+  gated clocks, 147 in the strip's west end at x 40 to 100 um) and fell
+  back to a full reroute. The FIFO's gated trees and the eco stage's
+  balance edits there still crowd that corner at a density of 0.50; a
+  region or padding for the FIFO was not tried.
 - `signoff` stops its power and IR checks at the top on the limits' power
   entry for the 256x32 SRAM, which only the banks hold (again in
   top-signoff-8 and in a run of power and IR alone on top-backend-14 with
