@@ -37,7 +37,8 @@ commit 083f154 on it. top-backend-15 ran the trim, swap and final stages of
 commit 7ac789f from top-backend-14's retouch database on bank-backend-7's
 views, and top-signoff-7 and -8 the configuration of commit 083f154 on it.
 top-backend-16 ran commit 083f154 from synthesis on bank-backend-10's
-views.
+views, and top-backend-17 its reroute stage again with commit 5e51a8f,
+stopped in that stage's route.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -51,8 +52,9 @@ row is its freshly routed and balanced database before the second repair,
 after which the stage crashed. top-backend-11's eco row is the stage's
 own report after the fresh route; its reroute stage had not finished.
 top-backend-12's reroute row has only the router's count when it was
-stopped, and top-backend-16's the count at which its incremental route
-stalled before the stage routed every net anew. top-backend-13's final
+stopped, top-backend-16's the count at which both its incremental route
+and its full reroute stalled, and top-backend-17's the count when it was
+stopped. top-backend-13's final
 row is its reroute stage's database, which the final stage only fills.
 
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
@@ -111,6 +113,7 @@ top-backend-16     gemv_top   groute      -18.9     n/a           +3.9    0     
 top-backend-16     gemv_top   droute      -51.1     -92           -4.3    0         0      n/a
 top-backend-16     gemv_top   eco         -70.5     -682          -37.9   0         0      n/a
 top-backend-16     gemv_top   reroute     n/a       n/a           n/a     0         252    n/a
+top-backend-17     gemv_top   reroute     n/a       n/a           n/a     0         377    n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -177,4 +180,4 @@ Records of the runs that decided something:
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-4)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-16, top-signoff-1 to -8)
+* Top back end (top-backend-1 to top-backend-17, top-signoff-1 to -8)

@@ -37,9 +37,14 @@ stand-in reads 1.81% against 1.4% (see Open items).
 
 The top rebuilt from synthesis on bank-backend-10's views, top-backend-16,
 reached the reroute stage, whose incremental route stalled at 252 router
-markers in the strip's west end, on the result FIFO's gated clock nets, as
-top-backend-8, -11 and -12 had; the stage then fell back to routing every
-net anew, which was still running when this revision was written.
+markers in the strip's west end, on the result FIFO's gated clock nets and
+the clock roots' non-default rule, as top-backend-8, -11 and -12 had
+stalled there; the full reroute after it ended at the same 252 markers, and
+the stage stopped. Commit `5e51a8f` routes the nets named in the markers
+again without that rule before any full reroute, which took the fully
+rerouted database to 0 markers in a separate session; top-backend-17,
+the reroute stage run again with it, was stopped at 377 markers after three
+passes of that step for this revision.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -149,8 +154,12 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   passed. The top on bank-backend-10's views, top-backend-16, rebuilt from
   synthesis, stalled in its reroute stage's incremental route at 252
   markers (201 on M2, 217 touching clock nets, 131 on the result FIFO's
-  gated clocks, 147 in the strip's west end at x 40 to 100 um) and fell
-  back to a full reroute. The FIFO's gated trees and the eco stage's
+  gated clocks, 147 in the strip's west end at x 40 to 100 um), and its
+  full reroute ended at the same 252. 108 of the 192 nets named carry the
+  clock tree's double-spacing rule, which the router holds against the
+  rails and sign-off does not; commit `5e51a8f` reroutes such nets without
+  the rule (top-backend-17 stopped at 377 markers after three passes of
+  it). The FIFO's gated trees and the eco stage's
   balance edits there still crowd that corner at a density of 0.50; a
   region or padding for the FIFO was not tried.
 - `signoff` stops its power and IR checks at the top on the limits' power
