@@ -10,7 +10,7 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
-macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 1.6 }
+macro_mw = { fakeram_256x64 = 3.0 }
 
 [[timing.clock]]
 name = ["clk"]
