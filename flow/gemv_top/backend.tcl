@@ -45,7 +45,8 @@ set clock_balance_script scripts/clock_balance.tcl
 set clock_balance_stages {eco}
 
 # TIMING REPAIR
-set setup_margin 10.0
+# Detailed route read 32 ps of setup below the global route in top-backend-16.
+set setup_margin 25.0
 set hold_margin 12.0
 set slew_margin 20
 

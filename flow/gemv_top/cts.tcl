@@ -138,6 +138,16 @@ foreach side {0 1} {
 }
 set trunk [concat $trunk $bank_buffers]
 
+# TRUNK RULE
+# The trunk's long wires take double width and spacing. The leaf trees take
+# no rule: the tree builder's default spacing rule on each of their roots
+# covered the result FIFO's 32 gated roots, and 108 of the 192 nets named in
+# top-backend-16's stalled markers carried it.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach inst $trunk {
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
+
 # TAPS
 # Every other clk sink is given to the bank buffer nearest in x. Each bank
 # buffer drives its bank's pin and one region buffer alone, so that the four
@@ -280,7 +290,7 @@ foreach inst $trunk {
 
 # LEAF TREES
 clock_tree_synthesis -clk_nets [join $tap_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -apply_ndr none -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 global_connect
 detailed_placement

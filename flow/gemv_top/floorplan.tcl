@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "gemv_bank" && [regexp $bank_pattern $name -> index]} {
     set xs {}
     foreach iterm [$inst getITerms] {
-      if {[string match act_data* [[$iterm getMTerm] getName]]} {
+      if {[regexp {^(act_data|step_)} [[$iterm getMTerm] getName]]} {
         lappend xs [ord::dbu_to_microns [[$iterm getBBox] xMin]]
       }
     }
@@ -151,10 +151,35 @@ foreach inst [$block getInsts] {
     for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} {
       lappend patterns "^u_act\\.bank_act\\\\?\\\[$bit\\\\?\\\]"
     }
+    # The bank's own copy of the last step stage sits beside its step pins.
+    for {set bit [expr {8 * $index}]} {$bit < 8 * ($index + 1)} {incr bit} {
+      lappend patterns "^u_steps\\.step_addr\\\\?\\\[$bit\\\\?\\\]"
+    }
+    lappend patterns "^u_steps\\.step_(valid|half|group_last|tile_last|release|begin)\\\\?\\\[$index\\\\?\\\]"
     transport_region bank_act_$index [list [expr {[lindex $xs 0] - 4.0}] $bottom \
       [expr {[lindex $xs end] + 4.0}] [expr {$bottom + $transport_width}]] $patterns
   }
 }
+
+# RESULT FIFO
+# The result FIFO (32 entries of 33 bits, each entry behind a clock gate of
+# its own) is held in the west column south of the activation SRAMs. In the
+# strip's west end it filled the bins to 60% after the tree, and every top
+# from top-backend-8 to -17 stalled in detailed route there, on its gated
+# clocks. It drains toward the res_ ports through a transport register.
+set lowest_sram $die_height
+set bank0_left $die_width
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set lowest_sram [expr {min($lowest_sram, [ord::dbu_to_microns [$box yMin]])}]
+  }
+  if {[[$inst getMaster] getName] eq "gemv_bank"} {
+    set bank0_left [expr {min($bank0_left, [ord::dbu_to_microns [$box xMin]])}]
+  }
+}
+transport_region result_fifo [list $core_left $core_bottom [expr {$bank0_left - $macro_halo}] \
+  [expr {$lowest_sram - $macro_halo}]] [list {^u_result\.u_fifo\.}]
 
 # PINS
 # Pins are spread evenly between two points of one edge, on the layers given

@@ -3,6 +3,22 @@ set top_module gemv_top
 set black_boxes {gemv_bank}
 set clock_period_ps 888.8
 set block_masters {gemv_bank}
+# Synthesis merged the last step stage into one register for all four banks,
+# 450 um from bank 3 (top-backend-15's worst flat path). Each bank keeps its
+# own copy, placed above its step pins, by a keep on the elaborated registers.
+set keep_registers {gemv_top_steps/c:$driver$step_*}
+if {[info commands read_slang] ne "" && [info commands hierarchy_elaborated] eq ""} {
+  rename hierarchy hierarchy_elaborated
+  proc hierarchy {args} {
+    global keep_registers
+    hierarchy_elaborated {*}$args
+    yosys proc
+    foreach pattern $keep_registers {
+      select -assert-min 1 $pattern
+      setattr -set keep 1 $pattern
+    }
+  }
+}
 # The routed bank's views, from the build folder that make uses
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set block_lefs [list $build_dir/gemv_bank/gemv_bank.lef]
