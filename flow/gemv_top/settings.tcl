@@ -6,7 +6,7 @@ set block_masters {gemv_bank}
 # Synthesis merged the last step stage into one register for all four banks,
 # 450 um from bank 3 (top-backend-15's worst flat path). Each bank keeps its
 # own copy, placed above its step pins, by a keep on the elaborated registers.
-set keep_registers {gemv_top_steps/c:$driver$step_*}
+set keep_registers {gemv_top/c:$driver$u_steps.step_*}
 if {[info commands read_slang] ne "" && [info commands hierarchy_elaborated] eq ""} {
   rename hierarchy hierarchy_elaborated
   proc hierarchy {args} {
