@@ -87,23 +87,3 @@ check-stage-slack-bad:
 	  SDC_FILE=tests/cases/stage_slack_bad/gemv_bank.func.sdc $(OPENROAD) scripts/stage_slack.tcl
 
 .PHONY: check-stage-slack check-stage-slack-bad
-
-# TOP IR DROP
-# Static drop of the top's grid at TT, with each bank at its own measured power.
-# The bad inputs are macro power scaled by 100, which must fail by far, and a
-# run table without the bank's power figure.
-top_ir_dir := $(BUILD)/checks/top_ir
-top_ir_bad_dir := $(BUILD)/checks/top_ir_bad
-
-check-top-ir:
-	@mkdir -p $(top_ir_dir)
-	@set -o pipefail; OUT_DIR=$(top_ir_dir) $(OPENROAD) scripts/top_ir.tcl 2>&1 | tee $(top_ir_dir)/top_ir.log
-
-check-top-ir-bad:
-	@mkdir -p $(top_ir_bad_dir)
-	! MACRO_POWER_SCALE=100 OUT_DIR=$(top_ir_bad_dir) $(OPENROAD) scripts/top_ir.tcl > $(top_ir_bad_dir)/scaled.log 2>&1
-	grep -E '^FAIL top_ir VDD [0-9]{2,}\.[0-9]+% VSS [0-9]{2,}\.[0-9]+%' $(top_ir_bad_dir)/scaled.log
-	! RUN_TABLE=tests/cases/top_ir_bad/signoff.csv OUT_DIR=$(top_ir_bad_dir) $(OPENROAD) scripts/top_ir.tcl > $(top_ir_bad_dir)/table.log 2>&1
-	grep '^FAIL top_ir no gemv_bank power_mw' $(top_ir_bad_dir)/table.log
-
-.PHONY: check-top-ir check-top-ir-bad

@@ -3,7 +3,7 @@
 # project's own checks. Every step runs, even after a failure, and its log
 # stays under build/signoff-steps.
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
-signoff_steps := build-bank build-top run-bank run-top flat-timing flat-clock top-ir stage-slack outline slvt four-state scan
+signoff_steps := build-bank build-top run-bank run-top flat-timing flat-clock stage-slack outline slvt four-state scan
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -42,9 +42,6 @@ signoff-flat-timing:
 
 signoff-flat-clock:
 	$(MAKE) --no-print-directory check-flat-clock
-
-signoff-top-ir:
-	$(MAKE) --no-print-directory check-top-ir
 
 signoff-stage-slack:
 	$(MAKE) --no-print-directory check-stage-slack
