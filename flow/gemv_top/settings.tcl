@@ -13,9 +13,12 @@ if {[info commands read_slang] ne "" && [info commands hierarchy_elaborated] eq 
     global keep_registers
     hierarchy_elaborated {*}$args
     yosys proc
+    # A register of several equal bits is cut into single bits first, since
+    # the width reduction keeps one bit of a kept register.
     foreach pattern $keep_registers {
       select -assert-min 1 $pattern
       setattr -set keep 1 $pattern
+      simplemap $pattern
     }
   }
 }
