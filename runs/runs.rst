@@ -1,44 +1,52 @@
 Runs
 ====
 
-bank-synth-1 and bank-place-3 used the RTL of commit e630194 and the flow of
-commit e5cb487, top-synth-2, top-place-3 and top-groute-2 the same, and
-top-place-4 and top-groute-3 the flow of commit adea21d. top-function-1 ran
-on commit e630194. bank-backend-3 and bank-signoff-1 used the RTL of commit
-7468619 (RTL freeze) and the flow of commit bb62334, bank-signoff-2 the same
-layout with the configuration of commit 72823e4, top-function-2 commit
-7468619, top-backend-3 the flow of commit a162a04 on bank-backend-3's
-views, and bank-backend-4 the flow of commit a162a04 with the eco stage of
-commit 72823e4. bank-backend-2 and top-backend-1 and -2 ran on working
-copies between commits b95234f and a162a04, as did the earlier runs between
-the first RTL and their commits. bank-backend-5, top-backend-4 and
-top-backend-5 ran on working copies between commits 2ded7f1 and 0a6aaeb on a
-machine that was then replaced, and left only the figures read from their
-logs at the time. bank-backend-6 used commit 0a6aaeb. bank-backend-7 and
-bank-signoff-3 used commit 7873ca5, top-backend-6 and top-signoff-2 commit
-0d2d001 on bank-backend-7's views, and top-backend-7 commit d804830 on the
-same views. top-backend-8 reran only the eco stage of top-backend-7 with
-commit f11af8f, bank-backend-8 ran a working copy of that commit with the
-bank's scan_out port buffers set, and top-signoff-3 ran the sign-off
-configuration of commit f11af8f on top-backend-6's layout with
-``--record``. top-backend-9 reran top-backend-7's eco stage with commit
-fa94aaf, and bank-backend-9 ran a working copy of that commit with the
-bank's scan_out port buffers set. top-function-3 and top-backend-10's first
-attempt used commit c45ba60, top-function-4 commit a11da55, and
-top-backend-10 commit a11da55 with the eco stage of commit ca527ce, on
-bank-backend-7's views. top-backend-11 ran commit 5b6241a from
-top-backend-10's detailed route on. top-backend-12 ran the reroute stage of
-commit 6e9217a on top-backend-11's eco checkpoint, and top-backend-13 and
-top-signoff-4 commit a3312ef from synthesis on bank-backend-7's views. top-backend-14
-and top-signoff-5 and -6 ran commit b6158e5 from top-backend-13's reroute stage on.
-bank-backend-10 ran the ports and final stages of commit 7ac789f from
-bank-backend-7's eco database, and bank-signoff-4 the configuration of
-commit 083f154 on it. top-backend-15 ran the trim, swap and final stages of
-commit 7ac789f from top-backend-14's retouch database on bank-backend-7's
-views, and top-signoff-7 and -8 the configuration of commit 083f154 on it.
-top-backend-16 ran commit 083f154 from synthesis on bank-backend-10's
-views, and top-backend-17 its reroute stage again with commit 5e51a8f,
-stopped in that stage's route.
+Each run used the commit below and started from the checkpoint named.
+
+==============================================  ================================================  ================================================
+run                                             commit                                            started from
+==============================================  ================================================  ================================================
+bank-synth-1, bank-place-3                      RTL e630194, flow e5cb487                         synthesis
+top-synth-2, top-place-3, top-groute-2          RTL e630194, flow e5cb487                         synthesis
+top-place-4, top-groute-3                       RTL e630194, flow adea21d                         synthesis
+top-function-1                                  e630194                                           RTL
+bank-backend-3, bank-signoff-1                  RTL 7468619 (RTL freeze), flow bb62334            synthesis
+bank-signoff-2                                  configuration 72823e4                             bank-backend-3's layout
+top-function-2                                  7468619                                           RTL
+top-backend-3                                   flow a162a04                                      synthesis, on bank-backend-3's views
+bank-backend-4                                  flow a162a04, eco stage of 72823e4                synthesis
+bank-backend-2, top-backend-1, -2               working copies between b95234f and a162a04        synthesis
+earlier runs                                    working copies between the first RTL and their    synthesis
+                                                commits
+bank-backend-5, top-backend-4, -5               working copies between 2ded7f1 and 0a6aaeb, on a  synthesis
+                                                machine since replaced (figures from their logs
+                                                only)
+bank-backend-6                                  0a6aaeb                                           synthesis
+bank-backend-7, bank-signoff-3                  7873ca5                                           synthesis
+top-backend-6, top-signoff-2                    0d2d001                                           synthesis, on bank-backend-7's views
+top-backend-7                                   d804830                                           synthesis, on bank-backend-7's views
+top-backend-8                                   f11af8f (eco stage only)                          top-backend-7's detailed route
+bank-backend-8                                  working copy of f11af8f with the scan_out port    synthesis
+                                                buffers set
+top-signoff-3                                   configuration f11af8f, --record                   top-backend-6's layout
+top-backend-9                                   fa94aaf (eco stage only)                          top-backend-7's detailed route
+bank-backend-9                                  working copy of fa94aaf with the scan_out port    synthesis
+                                                buffers set
+top-function-3, top-backend-10's first attempt  c45ba60                                           RTL; synthesis
+top-function-4                                  a11da55                                           RTL
+top-backend-10                                  a11da55, eco stage of ca527ce                     synthesis, on bank-backend-7's views
+top-backend-11                                  5b6241a                                           top-backend-10's detailed route
+top-backend-12                                  6e9217a (reroute stage)                           top-backend-11's eco checkpoint
+top-backend-13, top-signoff-4                   a3312ef                                           synthesis, on bank-backend-7's views
+top-backend-14, top-signoff-5, -6               b6158e5                                           top-backend-13's reroute stage
+bank-backend-10                                 7ac789f (ports and final stages)                  bank-backend-7's eco database
+bank-signoff-4                                  configuration 083f154                             bank-backend-10
+top-backend-15                                  7ac789f (trim, swap and final stages)             top-backend-14's retouch database, on bank-
+                                                                                                  backend-7's views
+top-signoff-7, -8                               configuration 083f154                             top-backend-15
+top-backend-16                                  083f154                                           synthesis, on bank-backend-10's views
+top-backend-17                                  5e51a8f (reroute stage, stopped in its route)     top-backend-16's eco database
+==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
