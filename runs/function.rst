@@ -112,4 +112,81 @@ bank 3's ``take_weight`` (now numbered 110). The uncovered lines that the
 report lists are the same three control unit lines and one reduction line
 as before.
 
+Survivors of top-function-5
+---------------------------
+
+top-function-5 ran ``signoff run --only lock,design,bench,coverage,mutants``
+at both levels on commit 0bb1d50, whose RTL and testbench are those of
+top-function-4. All five checks pass at each level with the same bench
+figures as before (4,397 cycles, 256 and 227.2 codes per cycle, a latency of
+21 cycles). A run of the mutants check alone at each level just before it
+drew the same mutants and left the same three survivors.
+
+=================  ===================  ===================  ==============  ==============
+figure             top, top-function-4  top, top-function-5  bank,           bank,
+                                                             top-function-2  top-function-5
+=================  ===================  ===================  ==============  ==============
+mutants            30 of 30             30 of 30             30 of 30        30 of 30
+control mutants    18 of 20             18 of 20             19 of 20        19 of 20
+lines              99.48% (953 of 958)  99.48% (953 of 958)  100% (322)      100% (322)
+branches           98.85% (345 of 349)  98.85% (345 of 349)  100% (99)       100% (99)
+=================  ===================  ===================  ==============  ==============
+
+We added no test, because none of the three survivors can be reached from
+the ports of the level whose draw holds it. The mutants check builds every
+mutant into one flattened copy of that level's top, so a mutant of the top's
+draw is seen only by a bench of ``gemv_top``, and a unit bench of the
+control unit or of a lone bank would run the unmutated RTL. Each survivor
+touches a term that is redundant in the assembled design:
+
+* ``running`` stuck at 1 in ``projection_end && running`` (top, survivor
+  95). The acknowledge would then also follow a ``projection_end`` that
+  comes while ``running`` is low. ``projection_end`` is the registered take
+  of the one result beat of a projection that carries ``res_tlast``, which
+  the sequencer tags on the last tile of the last token of the last
+  half-load. ``running`` is set by the start and falls only at the edge
+  after ``projection_end``, and the control unit and the result FIFO share
+  ``core_reset_n``. ``running`` is therefore high in every cycle in which
+  ``projection_end`` is, and the term could be removed with no change at
+  any port or register.
+* ``fill_wready`` stuck at 1 in bank 3's ``take_weight`` (top, survivor
+  110). Bank 3 would then take a weight beat offered while its ready is
+  low. The fill router offers a beat to a bank only when that bank's ready
+  of the cycle before was high and no beat of that kind went to it then. A
+  ready that was high falls only at the edge after a take of its kind, or
+  in reset, and the banks enter and leave reset two edges after the router.
+  No weight beat ever reaches a bank whose ready is low, whatever the DMA
+  sends, so the term is redundant inside the top. It is the bank's own
+  port rule (Powellite-GEMV interface, Bank ports), which only a driver
+  that holds a beat against a low ready would need.
+* ``lane_valid`` without its reset (bank, survivor 109). ``lane_valid``
+  shifts in ``reader_active``, which is reset, so nine edges of reset
+  clear it. The bank's reset comes through the top's registered tree and
+  lasts as long as the top's ``rst_n``, at least 40 cycles. A test would
+  need a bank reset of eight edges or fewer, which the top cannot produce.
+  Note that the interface note gives the bank port no minimum reset length
+  of its own.
+
+To back this, we ran the ten bench runs on a scratch copy of the RTL with
+counters added to the control unit, the banks' fill units and the lanes
+(the copy was not kept). In every run ``projection_end`` was never high
+without ``running``, no bank was offered a weight beat with ``fill_wready``
+low (2,528 offers per bank in the backpressure run), and ``lane_valid`` was
+0 at every release of a bank reset, the shortest of which lasted 42 cycles
+at the lane. A proof with SymbiYosys (abc pdr) on the fill router and bank
+3's fill unit, with the fill port, the sizes, ``step_begin``, the releases
+and the other banks' readies left free and every reset at least four
+cycles long, shows that a weight beat is never offered against a low
+ready. The same harness with the router's ``bus_blocked`` term removed
+fails in 11 cycles, and it also fails once resets shorter than four cycles
+are allowed, which the top's minimum of 40 cycles rules out.
+
+Holding ``scan_en`` high during a fill would reload the bus register under
+a waiting beat, and could offer it to a bank against a low ready. The
+interface note defines ``scan_en`` as 0 in functional mode and gives no
+outcome there, so a bench cannot expect one, and we did not use it.
+
+The three survivors remain, inside the bars (14 of 20 control mutants).
+The RTL and the draw are unchanged.
+
 Not run here: gate-level simulation, equivalence and every layout check.
