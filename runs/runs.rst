@@ -38,7 +38,7 @@ commit 7ac789f from top-backend-14's retouch database on bank-backend-7's
 views, and top-signoff-7 and -8 the configuration of commit 083f154 on it.
 top-backend-16 ran commit 083f154 from synthesis on bank-backend-10's
 views, and top-backend-17 its reroute stage again with commit 5e51a8f,
-stopped in that stage's route.
+stopped in that stage's route. top-function-5 used commit 0bb1d50.
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
 typical-only views and 25 ps setup uncertainty, from the flow's own timing
@@ -170,6 +170,10 @@ top-signoff-7      slack, clocks, electrical, corners, parasitics   FAIL only on
 top-signoff-8      every check on top-backend-15 (top), --record    OPEN, 26 pass; power and IR stop (tool
                                                                     rows), levels open (bank-backend-7
                                                                     under it)
+top-function-5     lock, design, bench, coverage, mutants (both)    all pass; bench figures unchanged,
+                                                                    mutants 30/30 and 18/20 (top), 30/30
+                                                                    and 19/20 (bank); the three survivors
+                                                                    are redundant terms that no port reaches
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -178,6 +182,6 @@ Records of the runs that decided something:
   decision)
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
-* Function sign-off on the RTL (top-function-1 to top-function-4)
+* Function sign-off on the RTL (top-function-1 to top-function-5)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4)
 * Top back end (top-backend-1 to top-backend-17, top-signoff-1 to -8)
