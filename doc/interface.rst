@@ -295,7 +295,10 @@ Bank ports
 ----------
 
 The bank is driven only by the top. Its reset ``rst_n`` is synchronous to
-``clk`` (the top's registered reset tree). Every input is registered at the
+``clk`` (the top's registered reset tree) and must stay low for at least 40
+clk cycles, as the core reset does. The bank's shortest own need is nine
+cycles, for the lane's valid pipeline, which is cleared only through the
+reset reader stage ahead of it. Every input is registered at the
 bank's north edge before use, and ``part_``, ``status_`` and the fill readies
 come from registers.
 
