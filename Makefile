@@ -7,10 +7,14 @@ THREADS ?= 6
 BUILD := build
 export TMPDIR := /tmp
 export THREADS BUILD
+# Placement and routing repeat exactly only at a fixed thread count, so each
+# level builds at its own (bank-backend-7 at 8, the top from top-backend-18 at 10).
+$(BUILD)/gemv_bank/%: THREADS = 8
+$(BUILD)/gemv_top/%: THREADS = 10
 # Pictures are drawn without a display.
 export QT_QPA_PLATFORM := offscreen
 
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys -c
 STAMP := python3 scripts/stage_hash.py
 RUN := scripts/run_stage.sh
@@ -62,7 +66,7 @@ $(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(previous_$(2)) $(block_inputs_$(
 	  $(call common_inputs,$(1)) $(call sdc,$(1)) $(block_inputs_$(1)) $(stage_inputs_$(2))
 
 $(3): $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(previous_$(2)) $(block_inputs_$(1))
-	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) $(call stage_script,$(1),$(2))
+	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $$(OPENROAD) $(call stage_script,$(1),$(2))
 endef
 
 $(foreach level,gemv_bank gemv_top,$(eval $(call synth_rules,$(level))))

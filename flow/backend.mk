@@ -51,7 +51,7 @@ $(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(call backend_previous,$(1),$(2))
 	  $(stage_extra_$(2)) $(call sdc,$(1)) $(backend_blocks_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(call backend_previous,$(1),$(2)) $(backend_blocks_$(1))
-	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $(OPENROAD) $(call stage_script,$(1),$(2))
+	@SDC_FILE=$(call sdc,$(1)) $(RUN) $(1) $(2) $$(OPENROAD) $(call stage_script,$(1),$(2))
 endef
 
 $(foreach level,gemv_bank gemv_top,$(foreach stage,$(backend_stages_$(level)),\
