@@ -1,7 +1,7 @@
 Powellite-GEMV integration notes
 ================================
 
-Powellite-GEMV is a hard block of about 500 x 260 um that computes
+Powellite-GEMV is a hard block of 510 x 258 um that computes
 ``y = s_tok * W a`` for one or two decode tokens. It takes weights from the
 DMA on its north edge, activations from the vector unit on its west edge and
 APB on its south edge, and returns BF16 results to the vector unit. Inside

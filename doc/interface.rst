@@ -162,6 +162,11 @@ All fields reset to 0 with presetn (so K = 256, N = 8, one token).
 * BUSY is 1 from the START write until DONE is set, and also while the core
   still reports a projection in progress (after a presetn alone, see
   Resets).
+* In the final revision K must be a multiple of 1024, so KBLK must be 3, 7,
+  11 or 15. The engine does not check this. With any other KBLK a projection
+  takes the beats and activations of that K, streams N results per token
+  and ends as in the base revision, but the values of its results are
+  undefined.
 
 Fill port rules
 ---------------
@@ -180,11 +185,9 @@ bits 15:0 hold the BF16 scale, bits 19:16 the zero point, and the other bits
 are ignored. Words of a half-used last scale beat beyond the half-load are
 ignored.
 
-In the final revision the four scale words of row r and super-block sb (256
-codes of the bank's quarter) are the words with g = 4 x sb to 4 x sb + 3.
-The first holds d in bits 15:0 and dmin in bits 31:16. The other three, read
-as one 96-bit value {third, second, first}, hold the pair (sc, m) of 32-code
-group j in bits 12j+11:12j, sc in the low six bits and m in the high six.
+In the final revision word i (0 to 3) of row r and super-block sb (256
+codes of the bank's quarter) is the scale word with g = 4 x sb + i. The
+fields of the four words are given in the plan, section Arithmetic.
 
 * ``fill_ready`` is low before START and after the last beat of the last
   half-load, so beats are accepted only while a projection takes them.
@@ -345,12 +348,17 @@ status_full[1:0]    out  half h is complete and not yet freed
   (edge 11 in the final revision) counted from the read of the tile's last
   word, and rows 1 to 7 follow on consecutive cycles.
 * ``step_saddr`` is driven on every step, although the base revision uses it
-  only with ``step_group_last``. The final revision reads a super-block's
-  scale words from its first step on, before its first 32-code group closes.
+  only with ``step_group_last``. The final revision reads one scale word
+  with every step, in the order given in the plan, section Final revision.
+* The steps of a tile are at the pins on consecutive cycles, and the top
+  pauses only before a tile's first step. The final revision relies on
+  this, because its scale reads advance with the steps while its lanes
+  follow each group end on a fixed schedule.
 * ``status_full[h]`` falls 10 cycles after the step with ``step_release``
-  was at the pins. The top looks at a half's flag only after it has used
-  the other half, so it never sees a stale 1. ``step_release`` comes only
-  with ``step_group_last``, and group ends are at least 8 steps apart.
+  was at the pins, in both revisions. The top looks at a half's flag only
+  after it has used the other half, so it never sees a stale 1.
+  ``step_release`` comes only with ``step_group_last``, and group ends are
+  at least 8 steps apart.
 * ``fill_wbeats`` and ``fill_sbeats`` are sampled with every beat and hold
   the counts of the half-load that the beat at the pins belongs to.
 * The bank takes a weight beat at most every second cycle and a scale beat

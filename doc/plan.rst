@@ -53,8 +53,8 @@ per group        BF16 scale, 4-bit zero point    6-bit scale sc, 6-bit min m
 per super-block  none                            BF16 scale d, BF16 min dmin
 weight           scale x (q - zp)                d x sc x q - dmin x m
 scale words      one per row and group, scale    four per row and super-block,
-                 in bits 15:0 and zp in bits     {dmin, d} and then the eight
-                 19:16, other bits zero          (sc, m) pairs in three words
+                 in bits 15:0 and zp in bits     laid out as in section
+                 19:16, other bits zero          Arithmetic
 K                multiple of 256, up to 4096     multiple of 1024, up to 4096
 ===============  ==============================  ==============================
 
@@ -71,7 +71,8 @@ adds nothing to the result, because a zero activation cancels both terms of
 the weight. It does cost fill beats, activation beats and compute cycles,
 in the ratio of the padded K to the true K. K = 1536 runs as 2048, with 4
 tiles per half-load instead of 5, and takes 4/3 of the fill traffic and
-time.
+time. What the engine does with a K that is not a multiple of 1024 is given
+in Powellite-GEMV interface, section APB registers.
 
 Arithmetic
 ----------
@@ -131,6 +132,67 @@ of a windowed sum:
 
 Then ``y = R32(S x s_tok)`` with s_tok decoded as above, and the result is
 ``R16(y)``.
+
+Final format
+~~~~~~~~~~~~
+
+The final revision replaces the per-group rule above, from the codes up to
+the bank's row partial. The top's sum, the token scale and the rounding to
+BF16 are the same in both revisions.
+
+A row has four scale words per super-block of 256 codes of the bank's
+quarter. Their addresses are given in Powellite-GEMV interface, section
+Fill port rules. Words 1 to 3 are read as one 96-bit value P = {word 3,
+word 2, word 1}.
+
+======  =================  ==================================================
+word    bits               field
+======  =================  ==================================================
+0       15:0               d, BF16
+0       31:16              dmin, BF16
+1 to 3  P[12j+5:12j]       sc of 32-code group j (0 to 7), unsigned 0 to 63
+1 to 3  P[12j+11:12j+6]    m of 32-code group j, unsigned 0 to 63
+======  =================  ==================================================
+
+The pairs of groups 2 and 5 (P[35:24] and P[71:60]) each straddle two words.
+
+The weight of code q in group j is ``d x sc_j x q - dmin x m_j``. For each
+row and 32-code group j of a super-block the bank forms, exactly:
+
+* ``dot_j = sum(q[k] * a[k])`` over the group, in [-61440, 60960];
+* ``asum_j = sum(a[k])`` over the group, in [-4096, 4064].
+
+Over the eight groups of the super-block it forms, exactly:
+
+* ``S1 = sum(sc_j * dot_j)``, in [-30,965,760, 30,723,840], 26 bits two's
+  complement;
+* ``S2 = sum(m_j * asum_j)``, in [-2,064,384, 2,048,256], 22 bits two's
+  complement.
+
+The super-block adds ``d x S1 - dmin x S2`` to the row, with d and dmin
+decoded as above. The products ``P1 = d x S1`` and ``P2 = dmin x S2`` are
+exact (8 by 26 and 8 by 22 bits of significand). S1 is never converted to
+FP32 on its own, because it can exceed 2^24 and would then be rounded twice.
+For example, S1 = 2^24 + 1 with d = 1.5 gives 25,165,826 here and
+25,165,824 after a conversion.
+
+Per bank, row and tile the accumulator A starts at +0 and takes the K/1024
+super-blocks of the bank's quarter in order of their position in K. Each
+gives ``A = W(A, P1, -P2)``, a sum with one rounding:
+
+* zero operands are left out, and if all three are zero the result is +0;
+* E is ``floor(log2(abs(x)))`` for the largest operand x among the others,
+  and u = 2^(E - 49);
+* each other operand x gives its magnitude truncated to a whole number of
+  u, with the sign of x;
+* the sum Z of these is exact, and ``W = R32(Z x u)``.
+
+For FP32 operands this is exactly the window of the top's four-operand sum.
+P1 has at most 34 significant bits and P2 at most 30, so the largest
+operand always lies whole in the window. Nothing is rounded between the
+addition of P1 and the subtraction of P2. A = 2^24 followed by P1 = P2 = 1
+stays 2^24, where two roundings would give 16,777,215. A after the last
+super-block is the bank's row partial.
 
 Fill
 ----
@@ -247,14 +309,17 @@ edge  base                                    final
       group activation sum from entry 15 of
       both tables
 4     correction lane at the north end,       two lanes, ``sc x dot`` and
-      ``acc - zp x asum``                     ``m x asum`` into the
-                                              super-block sums S1 and S2
-5     integer to FP32                         S1 and S2 to FP32
+      ``acc - zp x asum``                     ``m x asum`` into S1 and S2,
+                                              rows 0 and 1 (the other pairs
+                                              on edges 5 to 7)
+5     integer to FP32                         S1 and S2 of row 0 from its
+                                              holding registers, normalized
+                                              without rounding
 6, 7  times the BF16 scale                    ``d x S1`` and ``dmin x S2`` in
-                                              parallel
-8, 9  FP32 accumulate per row                 three-operand accumulate
-                                              ``acc + d x S1 - dmin x S2``
-                                              over edges 8 to 10
+                                              parallel, exact
+8, 9  FP32 accumulate per row                 ``A + d x S1 - dmin x S2``
+                                              with one rounding, over edges
+                                              8 to 10
 10    row 0 partial in the ``part_data``      edge 11
       register
 ====  ======================================  ================================
@@ -268,7 +333,8 @@ The base correction lane serves the eight rows in turn, one per cycle,
 which matches one 64-code group per row in eight cycles. The final
 revision closes a 32-code group for all eight rows every four cycles, so its
 integer step has two lanes, each with both products, and serves two rows
-per cycle. Its FP step runs once per row and super-block.
+per cycle. Its FP step runs once per row and super-block. Section Final
+revision gives the schedule of a whole super-block.
 
 Top stages
 ~~~~~~~~~~
@@ -391,8 +457,9 @@ region         orientation  contents
 west column    MY           H0, scale SRAM at the north end and weight SRAMs 0
                             to 3 below it, pins facing east
 east column    R0           H1 in the same order, pins facing west
-centre         none         about 67 um wide (107 - 2 x 1.08 - 2 x 16.72,
-                            less 2 um of keep-out on each pin side)
+centre         none         about 69 um wide (the 106.81 um core less
+                            2 x 16.72 um of macros and 2 um of keep-out on
+                            each pin side)
 =============  ===========  ===================================================
 
 The north end of the centre holds the input registers, the fill holding
@@ -411,20 +478,23 @@ straps. The bank routes on M1 to M6.
 Top
 ~~~
 
-The top is about 500 x 260 um (1.9:1).
+The top is 510 x 258 um (2.0:1).
 
 * West column, 23 um wide: the four activation SRAMs (``fakeram_256x64``,
   MY, pins facing east) stacked in the middle, the stream registers at the
   north end beside the ``act_`` and ``res_`` pins, APB and CDC at the south
   end beside the ``apb_`` and ``irq`` pins. SRAM j holds bank j's quarter of
   both token slots.
-* A 12 um channel, then the four banks at R0 in a row with 12 um channels
-  between them. The width is 23 + 12 + 4 x 107 + 3 x 12 = 499 um.
+* A 12 um channel, then the four banks at R0 in a row with channels of
+  about 12 um between them. The bank pitch is rounded down to the 0.048 um
+  track grid (120.96 um), so these channels are 11.96 um wide. Columns,
+  banks and channels take 23 + 12 + 4 x 109.0 + 3 x 11.96 = 506.9 um.
 * North strip, about 40 um high, above the banks: the fill pins and skid
   register, the 512-bit fill bus to the four banks' north edges, the
   sequencer, the reduction near the middle and the result path to the west.
-* The height is 215 um of bank, 40 um of strip and about 5 um of edge
-  margin.
+* The height is 215 um of bank and 40 um of strip.
+* With the 1.08 um core margin on every side the die is 510 x 258 um, which
+  leaves about 1 um to spare in each direction.
 
 Over the banks the top routes only on M7, which is vertical, so the strip's
 height is set by horizontal tracks rather than by cell area. The busiest cut
@@ -464,8 +534,8 @@ pins                                  edge   layers  position
 ``fill_``                             north  M3, M5  middle, above the skid
                                                      register
 ``clk``, ``rst_n``                    north  M5      above the channel between
-                                                     banks 1 and 2 (x about
-                                                     267 um)
+                                                     banks 1 and 2 (x 272.0
+                                                     um)
 ``scan_in[7:0]``, ``scan_out[7:0]``   north  M5      above the bank that the
                                                      chain crosses
 ``act_``, ``res_``                    west   M4, M6  north end, beside the
@@ -692,26 +762,184 @@ cells of each level on its routed netlist.
 Final revision
 --------------
 
-The final revision changes only the bank's correction path. It is checked
-here against the frozen bank interface and outline.
+The final revision changes only the bank's correction path, and it must
+close in the frozen bank outline with every bank pin in place. The bank's
+ports, the fill beats and the scale addressing stay as in the base
+revision, because both formats use one scale word per row and 64 codes.
+Word i of a row's super-block sb takes the address of the base revision's
+64-code group 4 x sb + i.
 
-* Pins: the same ``fill_``, ``step_``, ``act_``, ``part_`` and ``status_``
-  ports. With one scale word per row per 64 codes, the fill beats and the
-  scale addressing stay as in the base revision. Word i of a row's
-  super-block sb takes the address of the base revision's 64-code group
-  4 x sb + i.
-* Scale reads: the active half's scale SRAM is read once per cycle in both
-  revisions, eight words per 64-code group in the base and 32 words per
-  super-block in the final. The final bank reads a super-block's (sc, m)
-  words first and its {dmin, d} words last, so that each pair arrives
-  before its 32-code group closes.
-* Lane rate: a 32-code group closes for all eight rows every four cycles, so
-  the integer step has two lanes for two rows per cycle, each with both
-  products. The FP step runs once per row and super-block.
-* Latency: 11 cycles in the bank, one more than the base, so 22 in all
-  against 23.
-* Area: about 8% more logic (27,000 cells), which is 45% utilization in the
-  base outline.
+Super-blocks from the step pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With K a multiple of 1024 a tile has K/32 words in each bank, a multiple of
+32, and every tile starts at a multiple of 32 words in its half. The low
+five bits of ``step_addr`` therefore count the words of a super-block, and
+the bank finds its events from the step pins alone.
+
+=========================  =================================================
+event                      step at the pins
+=========================  =================================================
+32-code group end          ``step_addr[1:0]`` = 3, or a super-block end
+super-block end            ``step_addr[4:0]`` = 31, or ``step_tile_last``
+super-block start          the first step after ``step_begin`` or after a
+                           super-block end
+tile start (A from +0)     the first step after ``step_begin`` or after
+                           ``step_tile_last``
+=========================  =================================================
+
+The final bank does not use ``step_group_last``, which still marks 64-code
+groups. The ends at ``step_tile_last`` change nothing for a legal K. They
+make every tile give its eight partials for any other KBLK, so that such a
+projection still ends.
+
+Scale reads
+~~~~~~~~~~~
+
+Every step reads one scale word, at the step's own SRAM read (edge 0 of
+that word) and from the half in ``step_half``. Step i of a super-block
+(i = ``step_addr[4:0]``) reads the address
+``{step_saddr[7:5], (i + 8) mod 32}``, which is word (i/8 + 1) mod 4 of
+row i mod 8. The 24 (sc, m) words thus come first, word by word in address
+order (word 1 of rows 0 to 7, then word 2, then word 3), and the eight
+{dmin, d} words last.
+
+The scale SRAM is read on every step, 32 reads in the 32 steps of a
+super-block, so no word can be read twice and each is held in the bank
+until its last use. The reads advance with ``step_valid``. The steps of a
+tile come on consecutive cycles (Powellite-GEMV interface, section Bank
+ports), and the schedule below relies on it.
+
+Edges in the next table count from a super-block's first weight read (edge
+0), and a read at edge k is registered at edge k + 1.
+
+==================  ========================================================
+edges               event
+==================  ========================================================
+0 to 7              scale reads of word 1, rows 0 to 7
+8 to 15             word 2, rows 0 to 7
+16 to 23            word 3, rows 0 to 7
+24 to 31            word 0 ({dmin, d}), rows 0 to 7
+32                  first weight read of the next super-block, with no gap
+4j + 6              32-code group j closes in the row accumulators
+4j + 7 to 4j + 10   the two lanes take rows 0 and 1, 2 and 3, 4 and 5, then
+                    6 and 7 of group j
+35 to 38            group 7, whose sums go to the holding registers
+36 + r              the FP step takes row r
+==================  ========================================================
+
+A row's (sc, m) pair must be registered by the edge before its lane takes
+it. Row 7 is the tightest case. Its word 1 is registered at edge 8 and is
+needed by edge 9 for group 0, and its word 2 is registered at edge 16 and
+is needed by edge 17 for group 2, whose pair straddles words 1 and 2. Both
+have one cycle of slack. Read row by row, row 7's word 1 would come at edge
+21, 11 cycles late. The {dmin, d} word of row r is registered at edge
+25 + r, before the FP step uses it from edge 37 + r on.
+
+Each word register is written once per super-block and is used for the
+last time before the next super-block's read of the same word replaces it.
+
+============  ==================================  ==================
+word          last use                            replaced at edge
+============  ==================================  ==================
+1             lanes of group 2, edge 18           33 + r
+2             lanes of group 5, edge 30           41 + r
+3             lanes of group 7, edge 38           49 + r
+0             FP step of row 7, edge 45           57 + r
+============  ==================================  ==================
+
+Handover to the FP step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The FP step takes one row per cycle, rows 0 to 7 at edges 36 to 43. The
+lanes start the next super-block's group 0 at edge 39 and write the sums of
+rows 6 and 7 at edge 42, so the sums of row 7 would be replaced one edge
+before the FP step reads them. This would happen on every pair of
+back-to-back super-blocks.
+
+Each row therefore has a pair of holding registers. The lanes write group
+7's sums (S1 + sc_7 x dot_7 and S2 + m_7 x asum_7) into the row's holding
+registers, and group 0 of the next super-block starts S1 and S2 from its own
+terms. The FP step reads only the holding registers, which then stay
+unchanged for 32 cycles. A holding register for row 7 alone would be enough
+at this schedule, but row 6 would then be read at the very edge at which its
+sum is replaced. We hold all eight rows, so that a shift of the lanes or of
+the FP step by a cycle cannot break the handover.
+
+============================================  ===========  =====
+register                                      bits         flops
+============================================  ===========  =====
+(sc, m) words 1 to 3, per row                 8 x 96       768
+{dmin, d} word, per row                       8 x 32       256
+S1 and S2, per row                            8 x 48       384
+holding registers for S1 and S2, per row      8 x 48       384
+A, per row (as in the base revision)          8 x 32       256
+============================================  ===========  =====
+
+Release and latency
+~~~~~~~~~~~~~~~~~~~
+
+The last scale read of a half is the release step's own read, at edge 0,
+earlier than in the base revision. The bank keeps the base revision's
+release timing, so that ``status_full`` falls at the same edge and the top
+sees no change. Row 0's partial is in the ``part_data`` register at edge 11
+of the pipeline table, one edge later than in the base revision, which
+gives 22 cycles against the 23 that the scheduler assumes.
+
+Area
+~~~~
+
+The requirements estimate about 8% more logic for the final drop. Our hand
+count against the first synthesis of the base bank (bank-synth-1: 31,216
+cells, 3,074 flops and 3,692 um2 of cells) gives more, mainly because the
+8% leaves out the scale store and the holding registers.
+
+=======  ===========  ========================================================
+flops    other cells  added against the base bank
+=======  ===========  ========================================================
+1,024    100          scale store and its write enables
+768      0            S1, S2 and the holding registers
+0        1,900        two lanes (four small products, adders, and the
+                      selection of pairs, sums and rows)
+150      3,200        FP step (two normalizers, the exact products, the
+                      windowed sum and the selection of the row)
+0        50           step decode and scale address
+-45      -1,610       the base lane, conversion, scale product and add,
+                      removed
+0        740          delay buffers, 20% of the added logic as in
+                      bank-synth-1
+1,897    4,380        total
+=======  ===========  ========================================================
+
+At 0.29 um2 per flop (DFFHQNx1) and 0.099 um2 for the mean other cell of
+bank-synth-1 this is about 990 um2, or about 6,300 cells. The final bank
+would then have about 37,500 cells, 20% more than bank-synth-1, with 27%
+more cell area.
+
+========================================  ==================  ===============
+figure                                    base                final, estimate
+========================================  ==================  ===============
+cell area after synthesis                 3,692 um2           about 4,680 um2
+starting utilization                      44.0%               about 48.4%
+utilization after routing                 48.7%               about 54%
+                                          (bank-signoff-2)
+placed cells over the rows (15,400 um2)   0.31                about 0.39
+========================================  ==================  ===============
+
+The routed figure scales the final's cells by the base bank's growth from
+synthesis to routing (1.29, scan flops, buffers, hold cells and taps). The
+rows are the core less both macro columns and their 2 um halos.
+
+We take the bank's placement density target, 0.62, as the limit for the
+frozen outline. It allows about 9,550 um2 of placed cells over the rows,
+which is 70% utilization after routing, or about 7,400 um2 of cells after
+synthesis (60% starting utilization) at the base's growth. The estimate
+stays inside this with about 2,700 um2 to spare. The risk is local. Most of
+the added flops belong at the north end beside the scale SRAMs, where the
+input registers, the fill holding registers and the tables already sit, so
+the first placement of the final revision must show the north end's bins
+within the target. None of these figures comes from a run. The final's
+first synthesis and placement replace them.
 
 Rows per bank
 -------------
@@ -727,5 +955,6 @@ throughput following. Another value changes more than the SRAM count
 * Lane rate: the correction lane must serve ROWS/8 rows per cycle (1.25 at
   ROWS = 10), twice that in the final revision.
 
-The first synthesis cell count is recorded with the ROWS decision. It has
-not been run yet.
+The first synthesis (bank-synth-1) gave 31,216 cells, and we kept ROWS = 8.
+The run record Bank through placement, section Synthesis and ROWS, gives the
+reasons.
