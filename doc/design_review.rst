@@ -5,15 +5,28 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across the
 levels and corners, the clock and power plans, and the design's own hazards.
 R1 to R10 are the faults that this showed. R11 to R14 were found by working
-further cases through the corrected plan. Each row gives the failing case,
-its severity, the fix now in the plan or the reason there is none, and the
-test or run that covers it.
+further cases through the corrected plan. R16 to R22 come from a review of
+the plan's Final revision section by a reviewer outside the plan, who had
+only the requirements and the plan. Two of its seven findings (R18 and R19)
+are checks that found no fault. Each row gives the failing case, its
+severity, the fix now in the plan or the reason there is none, and the test
+or run that covers it.
 
 The bench runs named below are workload, fillrate, shapes, halfload,
 backpressure, reconfig, reset_core, reset_apb, reset_cross and seeds. All of
-them pass on the frozen base RTL (run top-function-2 in the runs table). The
-rows whose cover is a final-revision run (R3, R9, and the final parts of R2
-and R6) stay open until that revision exists.
+them pass on the frozen base RTL (run top-function-2 in the runs table).
+The final revision has neither RTL nor a reference model yet.
+
+* R9 stays open. The rule and its cost are in the plan, and the interface
+  now states what another KBLK does (R21), but nothing has yet shown that
+  zero codes and zero activations add nothing to a result.
+* The final part of R6 is closed for K = 1024 and open for K = 3072. The
+  final revision keeps the fill path and its counts, and halfload ran
+  K = 1024 on it (top-function-2). No bench case has K = 3072.
+* R3 and the final part of R2 stay open. The plan now gives the lanes, the
+  scale reads and the FP step edge by edge, and the review's recount agrees
+  with both the lane rate and the 22 cycles, but their covering runs need
+  the final RTL.
 
 * R2: bench_max_latency_cycles is 21 (top-function-2, and again in
   top-signoff-2), and the stage slack check gives every register group of
@@ -181,3 +194,81 @@ and R6) stay open until that revision exists.
        exact. The interface note states the cost, and 227.2 meets the goal
        of 227.0.
      - fillrate, which fails on any other stall
+   * - R16
+     - One FP step takes rows 0 to 7 at edges 36 to 43 of a super-block,
+       while the next super-block's group 0 writes the sums of rows 6 and 7
+       at edge 42. Row 7 then converts the new super-block's first term
+       instead of its own total, on every pair of back-to-back
+       super-blocks.
+     - high
+     - Each row has holding registers for S1 and S2 (8 x 48 flops), which
+       take group 7's sums, and the FP step reads only them. They are in
+       the plan's area count.
+     - shapes in the final revision at K = 2048 and 4096, where every tile
+       has back-to-back super-blocks. This bench does not exist yet.
+   * - R17
+     - The plan said that each (sc, m) pair arrives before its 32-code group
+       closes, which is false for rows 6 and 7 of group 0. A pair is needed
+       when the lane takes its row, and a row-by-row order brings row 7's
+       word 1 at edge 21, 11 cycles late. The start edge, the order, reads
+       during a pause, the storage and the way group ends are found from
+       the step pins were not stated.
+     - high
+     - Reads start with each super-block's first step and go word by word
+       in address order, one per step, with row 7 one cycle ahead of need
+       at groups 0 and 2. The steps of a tile are consecutive, 1,024 flops
+       hold the words, and group ends and super-block starts come from
+       ``step_addr``.
+     - seeds in the final revision with a different (sc, m) pair in every
+       group and row, so that a late or misplaced word changes a result.
+       This bench does not exist yet.
+   * - R18
+     - Release while the last super-block is read. The reads tied to steps
+       end with the release step's own read, before ``status_full`` falls.
+     - none
+     - None needed. The bank keeps the base revision's release timing.
+     - backpressure in the final revision, not run yet
+   * - R19
+     - Latency of the final revision, counted edge by edge, is 11 edges in
+       the bank and 11 in the top, 22 against 23.
+     - none
+     - None needed. The new contents of edges 5 to 10 keep the same edges.
+     - workload and halfload (latency_cycles) in the final revision, not run
+       yet
+   * - R20
+     - The plan gave 31,216 cells for the first synthesis and also said it
+       had not run, and its "8% more logic (27,000 cells)" is below that
+       synthesis. The flops that the final format needs take more than the
+       8% on their own. The top's width used a 107 um bank (499 um), where
+       the frozen bank is 109.0 um and the built top 510 um.
+     - medium
+     - The plan counts the added logic (1,897 flops, about 6,300 cells) and
+       gives about 48.4% starting and 54% routed utilization, against a
+       limit of 70% routed from the placement density target. Rows per bank
+       quotes bank-synth-1. The top is given as built, 510 x 258 um, with
+       the clock pin at x 272.0 um.
+     - the final revision's first synthesis and placement (utilization and
+       the north end's bins), not run yet
+   * - R21
+     - The final revision did not say what a KBLK other than 3, 7, 11 or 15
+       does.
+     - medium
+     - The interface states it. Nothing checks KBLK, and the projection
+       takes that K's beats, streams its results and ends, with undefined
+       values. The bank also ends a super-block at each tile end, so every
+       tile gives its partials.
+     - a final-revision bench case with KBLK = 4 that checks the beat
+       counts and the end of the projection. It does not exist yet.
+   * - R22
+     - The final format's arithmetic was not stated. S1 reaches 26 bits, so
+       converting it to FP32 rounds twice (S1 = 2^24 + 1 and d = 1.5 give
+       25,165,826 with one rounding, 25,165,824 with two), and two
+       roundings of the three-operand accumulate turn 2^24 + 1 - 1 into
+       16,777,215.
+     - high
+     - The plan's Arithmetic section states the format once: exact dot,
+       asum, S1 (26 bits) and S2 (22 bits), unsigned sc and m, exact
+       products, and one rounding per super-block in the window of the
+       top's sum, from A = +0 over the K/1024 super-blocks.
+     - corner tests of a final-revision reference model, with both failing
+       cases, and the final bench against that model. Neither exists yet.
