@@ -93,3 +93,4 @@ include ci.mk
 include checks.mk
 include flow/backend.mk
 include signoff.mk
+include eco.mk

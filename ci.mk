@@ -3,7 +3,8 @@ CI_PYTHON ?= python3
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_LOGS := $(BUILD)/ci
 CI_OPENROAD := openroad -no_init -no_splash -exit -threads $(CI_THREADS)
-ci_steps := top-bench bank-bench bank-flow bank-early top-early model floorplan floorplan-fault four-state slvt
+ci_steps := top-bench bank-bench bank-flow bank-early top-early model final-model floorplan floorplan-fault \
+  four-state slvt
 
 # Every step runs, even after a failure, and its log stays under build/ci.
 ci:
@@ -42,6 +43,9 @@ ci-top-early:
 # MODEL
 ci-model:
 	$(CI_PYTHON) -m pytest -q model
+
+ci-final-model:
+	$(MAKE) --no-print-directory final-model ECO_PYTHON=$(CI_PYTHON)
 
 # FLOORPLAN AND SCAN
 ci-floorplan:
