@@ -171,24 +171,24 @@ Over the eight groups of the super-block it forms, exactly:
 
 The super-block adds ``d x S1 - dmin x S2`` to the row, with d and dmin
 decoded as above. The products ``P1 = d x S1`` and ``P2 = dmin x S2`` are
-exact (8 by 26 and 8 by 22 bits of significand). S1 is never converted to
-FP32 on its own, because it can exceed 2^24 and would then be rounded twice.
-For example, S1 = 2^24 + 1 with d = 1.5 gives 25,165,826 here and
-25,165,824 after a conversion.
+exact (an 8-bit significand times a magnitude of 25 or 21 bits). S1 is
+never converted to FP32 on its own, because it can exceed 2^24 and would
+then be rounded twice. For example, S1 = 2^24 + 1 with d = 1.5 gives
+25,165,826 here and 25,165,824 after a conversion.
 
 Per bank, row and tile the accumulator A starts at +0 and takes the K/1024
 super-blocks of the bank's quarter in order of their position in K. Each
 gives ``A = W(A, P1, -P2)``, a sum with one rounding:
 
 * zero operands are left out, and if all three are zero the result is +0;
-* E is ``floor(log2(abs(x)))`` for the largest operand x among the others,
-  and u = 2^(E - 49);
+* E is ``floor(log2(abs(x)))`` for the operand x of largest magnitude
+  among the others, and u = 2^(E - 49);
 * each other operand x gives its magnitude truncated to a whole number of
   u, with the sign of x;
 * the sum Z of these is exact, and ``W = R32(Z x u)``.
 
 For FP32 operands this is exactly the window of the top's four-operand sum.
-P1 has at most 34 significant bits and P2 at most 30, so the largest
+P1 has at most 33 significant bits and P2 at most 29, so the largest
 operand always lies whole in the window. Nothing is rounded between the
 addition of P1 and the subtraction of P2. A = 2^24 followed by P1 = P2 = 1
 stays 2^24, where two roundings would give 16,777,215. A after the last
