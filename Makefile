@@ -97,3 +97,4 @@ include ci.mk
 include checks.mk
 include flow/backend.mk
 include signoff.mk
+include eco.mk
