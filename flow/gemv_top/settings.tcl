@@ -40,6 +40,8 @@ set west_pin_layers {M4 M6}
 
 # West column of activation SRAMs and stream logic, then a channel to bank 0
 set west_column_width 23.0
+# The result FIFO's place at the north end of the west column, above the SRAMs
+set result_fifo_height 44.0
 set bank_channel 12.0
 set strip_height 40.0
 set bank_pattern {u_bank(\d+)}
