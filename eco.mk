@@ -12,4 +12,16 @@ final-model:
 	  || { echo "eco/model.patch does not apply to model/"; exit 1; }
 	$(ECO_PYTHON) -m pytest -q -p no:cacheprovider $(FINAL)/model
 
-.PHONY: final-model
+# FINAL REVISION CASES
+# eco/tb.patch goes onto the patched model's case generator and a fresh copy
+# of the bench, and the cases are written beside them.
+final-cases: final-model
+	rm -rf $(FINAL)/tb $(FINAL)/tests/cases
+	cp -r tb $(FINAL)/tb
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(FINAL) < eco/tb.patch \
+	  || { echo "eco/tb.patch does not apply to tb/ and the final model"; exit 1; }
+	mkdir -p $(FINAL)/tests/cases
+	$(ECO_PYTHON) $(FINAL)/model/gen_cases.py
+	test -s $(FINAL)/tests/cases/workload/result.hex
+
+.PHONY: final-model final-cases
