@@ -24,4 +24,13 @@ final-cases: final-model
 	$(ECO_PYTHON) $(FINAL)/model/gen_cases.py
 	test -s $(FINAL)/tests/cases/workload/result.hex
 
-.PHONY: final-model final-cases
+# FINAL REVISION BENCH
+# The bench runs under the sign-off command, on the RTL that final-rtl leaves
+# in build/final/rtl. Without that copy the target fails rather than pass on
+# nothing.
+final-bench: final-cases
+	@test -d $(FINAL)/rtl || { echo "final-bench: $(FINAL)/rtl does not exist, make final-rtl first"; exit 1; }
+	$(ECO_PYTHON) eco/final_design.py $(FINAL)
+	signoff run eco/final_bench.toml --only design,bench --out $(FINAL)/signoff -j $(THREADS)
+
+.PHONY: final-model final-cases final-bench
