@@ -941,6 +941,67 @@ the first placement of the final revision must show the north end's bins
 within the target. None of these figures comes from a run. The final's
 first synthesis and placement replace them.
 
+Verification
+~~~~~~~~~~~~
+
+The final revision's testbench is the base testbench with a patch, and its
+expected results come from the final reference model. ``make final-cases``
+writes the final-format cases, and ``make final-bench`` runs the bench's ten
+runs on the final RTL under the sign-off command, with the same simulator
+build as the base bench. The bench prints the same FIGURE lines: cycles,
+codes_per_cycle and stream_codes_per_cycle from the workload run, and
+latency_cycles, which must be 22 for every half-load that the engine waited
+for.
+
+============  ================================================================
+run           cases (K, N, tokens)
+============  ================================================================
+workload      4096, 128, 2
+fillrate      the workload case, with both interleaved fill orders
+shapes        1024, 8, 1; 3072, 40, 2; 2048, 32, 2; 4096, 8, 1 and 2; a corner
+              case at 1024, 80, 2; 1536 padded to 2048, 40, 2; random beats
+              at KBLK = 4 (1280, 56, 2)
+halfload      1024, 160, 2; 3072, 40, 2; 2048, 32, 2
+backpressure  1024, 160, 2; 2048, 32, 2; 3072, 40, 2
+reconfig      4096, 8, 2; 2048, 48, 2; 1024, 8, 1
+reset_core    1024, 160, 2; 3072, 40, 2; 2048, 32, 2
+reset_apb     1024, 160, 2
+reset_cross   1024, 8, 1, and random beats at 256, 8, 1 for the sweeps with
+              presetn
+seeds         six random cases with K from 1024 to 4096, and corner cases at
+              1024, 80, 2 and 2048, 16, 2
+============  ================================================================
+
+The projections with random beats check only that every beat is taken, that
+N results per token leave with ``res_tlast`` on the last, and that the
+projection ends, because their result values are undefined. A START that is
+let through after presetn copies the reset values (K = 256), so the sweeps
+with presetn cannot use a legal K.
+
+Because the results are rounded to BF16, the final model's own cases give
+the same results for a bank that rounds S1 to FP32 before its product, or
+that sums without the window, as for the stated arithmetic. The bench's
+patch therefore adds three rounding rows to the corner cases. Each puts a
+partial above 2^24 into bank 0 and takes all but 126 to 190 of it back
+exactly in bank 1, so that each of these errors, and a second rounding in
+the accumulate, changes a result of the K = 1024 corner case and of seeds
+1, 3 and 5.
+
+We ran ``make final-bench`` with a copy of the base RTL in place of the
+final one (final-bench-1). All ten runs failed, on result values in every
+run and also on latency in workload, fillrate, shapes and halfload. The
+first lines of workload and halfload were::
+
+    fail run/test=workload: BENCH FAIL (140 errors), after: ERROR at 1237.9 ns
+      [results]: workload beat 0: got 786d7ccb last 0, expected 425c4173 last 0
+    ERROR at 5208.0 ns [timing]: workload half-load 2: latency 21 cycles
+    ERROR at 3028.0 ns [timing]: k1024_n160_t2 pass 0 of half-load 1: first
+      beat at cycle 1799, expected 1800
+
+The same bench with base-format cases of the same shapes and a latency of 21
+passed all ten runs on the base RTL, so the bench's own sequences hold at
+the final sizes. The final RTL has not been run on it yet.
+
 Rows per bank
 -------------
 

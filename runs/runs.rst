@@ -47,6 +47,7 @@ top-signoff-7, -8                               configuration 083f154           
 top-backend-16                                  083f154                                           synthesis, on bank-backend-10's views
 top-backend-17                                  5e51a8f (reroute stage, stopped in its route)     top-backend-16's eco database
 top-function-5                                  0bb1d50                                           RTL
+final-bench-1                                   65f7b05, with rtl/ copied to build/final/rtl      RTL
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -183,6 +184,10 @@ top-function-5     lock, design, bench, coverage, mutants (both)    all pass; be
                                                                     mutants 30/30 and 18/20 (top), 30/30
                                                                     and 19/20 (bank); the three survivors
                                                                     are redundant terms that no port reaches
+final-bench-1      design, bench: the final bench on the base RTL   FAIL as it must; all ten runs fail on
+                   (make final-bench)                               result values, and workload, fillrate,
+                                                                    shapes and halfload also on latency 21
+                                                                    against 22
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
