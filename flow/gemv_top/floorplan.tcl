@@ -51,9 +51,8 @@ foreach {left right} [lrange $bank_edges 1 end-1] {
 }
 
 # ACTIVATION SRAMS
-# The west column holds the result FIFO under the strip and the four
-# activation SRAMs below it, SRAM 0 at the north, mirrored so that their pins
-# face the channel to bank 0.
+# The west column holds the four activation SRAMs under the stream registers,
+# SRAM 0 at the north, mirrored so that their pins face the channel to bank 0.
 # Stacked SRAMs stand two rows apart, because the router cannot reach the
 # lowest output pin of each on M4 clear of the blockage of the one below.
 set macro_gap 0.54
@@ -66,7 +65,7 @@ foreach inst [$block getInsts] {
     error "activation SRAM [$inst getName] does not carry its index"
   }
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  set y [expr {$strip_bottom - $result_fifo_height - ($index + 1) * ($height + $macro_gap)}]
+  set y [expr {$strip_bottom - ($index + 1) * ($height + $macro_gap)}]
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   incr placed_srams
 }
@@ -161,28 +160,6 @@ foreach inst [$block getInsts] {
       [expr {[lindex $xs end] + 4.0}] [expr {$bottom + $transport_width}]] $patterns
   }
 }
-
-# RESULT FIFO
-# The result FIFO (32 entries of 33 bits, each entry behind a clock gate of
-# its own) is held in the west column between the strip and SRAM 0. In the
-# strip's west end it filled the bins to 60% after the tree, and every top
-# from top-backend-8 to -17 stalled in detailed route there, on its gated
-# clocks. South of the SRAMs (top-backend-18's first placement) every one of
-# its nets left through the channel beside them, and the global route
-# overflowed by 3,571 at the region's north edge.
-set highest_sram 0.0
-set bank0_left $die_width
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set highest_sram [expr {max($highest_sram, [ord::dbu_to_microns [$box yMax]])}]
-  }
-  if {[[$inst getMaster] getName] eq "gemv_bank"} {
-    set bank0_left [expr {min($bank0_left, [ord::dbu_to_microns [$box xMin]])}]
-  }
-}
-transport_region result_fifo [list $core_left [expr {$highest_sram + $macro_halo}] \
-  [expr {$bank0_left - $macro_halo}] $strip_bottom] [list {^u_result\.u_fifo\.}]
 
 # PINS
 # Pins are spread evenly between two points of one edge, on the layers given

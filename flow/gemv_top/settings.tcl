@@ -40,8 +40,6 @@ set west_pin_layers {M4 M6}
 
 # West column of activation SRAMs and stream logic, then a channel to bank 0
 set west_column_width 23.0
-# The result FIFO's place at the north end of the west column, above the SRAMs
-set result_fifo_height 44.0
 set bank_channel 12.0
 set strip_height 40.0
 set bank_pattern {u_bank(\d+)}
@@ -70,54 +68,11 @@ set place_routability 0
 # at 8 threads, where those of bank-backend-7 had converged. The density
 # penalty grows in smaller steps here.
 set place_max_phi_coef 1.03
-# The result FIFO's region lies 200 um from where the connectivity puts its
-# cells, and with the region in place from the start the placement diverged
-# (GPL-0307), its group still at 90% overflow after 300 iterations. The
-# design is placed without it first, then its cells are spread over the
-# region and placed again from there.
-set place_late_regions {result_fifo}
 if {[info commands global_placement] ne "" && [info commands global_placement_default] eq ""} {
   rename global_placement global_placement_default
   proc global_placement {args} {
-    global place_max_phi_coef place_late_regions
-    set block [ord::get_db_block]
-    set late {}
-    foreach name $place_late_regions {
-      set region [$block findRegion $name]
-      set box [lindex [$region getBoundaries] 0]
-      set group [$block findGroup $name]
-      set insts [$group getInsts]
-      foreach inst $insts {
-        $group removeInst $inst
-      }
-      lappend late [list $name $insts [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      odb::dbGroup_destroy $group
-      odb::dbRegion_destroy $region
-    }
+    global place_max_phi_coef
     global_placement_default -max_phi_coef $place_max_phi_coef {*}$args
-    if {[llength $late] == 0} {
-      return
-    }
-
-    foreach entry $late {
-      lassign $entry name insts x0 y0 x1 y1
-      set region [odb::dbRegion_create $block $name]
-      odb::dbBox_create $region $x0 $y0 $x1 $y1
-      $region setRegionType INCLUSIVE
-      set group [odb::dbGroup_create $region $name]
-      set columns [expr {int(ceil(sqrt([llength $insts] * double($x1 - $x0) / ($y1 - $y0))))}]
-      set rows [expr {int(ceil([llength $insts] / double($columns)))}]
-      set index 0
-      foreach inst $insts {
-        $group addInst $inst
-        set x [expr {$x0 + int(($index % $columns + 0.5) * ($x1 - $x0) / $columns)}]
-        set y [expr {$y0 + int(($index / $columns + 0.5) * ($y1 - $y0) / $rows)}]
-        $inst setLocation $x $y
-        incr index
-      }
-      puts "spread [llength $insts] cells over region $name"
-    }
-    global_placement_default -max_phi_coef $place_max_phi_coef -skip_initial_place {*}$args
   }
 }
 # Longest unbuffered wire, so that a weak macro output never drives a wire across the die
