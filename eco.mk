@@ -1,5 +1,10 @@
 ECO_PYTHON ?= python3
 FINAL := $(BUILD)/final
+FLOW_HOME ?= /opt/orfs/flow
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog
+FINAL_LINT = verilator --lint-only -Wall eco/lint.vlt $(FINAL)/lint/clock_gate.v \
+  $(KIT_MODELS)/fakeram_256x64.v $(KIT_MODELS)/fakeram7_256x32.v
+design_files = $$($(ECO_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # FINAL REVISION MODEL
 # The patch goes onto a fresh copy every time, so that a stale copy cannot pass.
@@ -12,4 +17,23 @@ final-model:
 	  || { echo "eco/model.patch does not apply to model/"; exit 1; }
 	$(ECO_PYTHON) -m pytest -q -p no:cacheprovider $(FINAL)/model
 
-.PHONY: final-model
+# FINAL REVISION RTL
+# The design descriptions list the patched tree, so the lint reads exactly the
+# files that the final revision's flow and bench will read. The kit's clock
+# gate model defines its latch primitive twice, so only the first copy is taken.
+final-rtl:
+	rm -rf $(FINAL)/rtl $(FINAL)/lint
+	mkdir -p $(FINAL)/lint
+	cp -r rtl $(FINAL)/rtl
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(FINAL) < eco/rtl.patch \
+	  || { echo "eco/rtl.patch does not apply to rtl/"; exit 1; }
+	$(ECO_PYTHON) scripts/final_design.py design.json $(FINAL)/rtl $(FINAL)/design.json
+	$(ECO_PYTHON) scripts/final_design.py designs/gemv_bank.json $(FINAL)/rtl $(FINAL)/gemv_bank.json
+	awk '/^primitive altos_latch /{keep=1} keep{print} /^endprimitive/{if (keep) exit}' \
+	  $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(FINAL)/lint/clock_gate.v
+	awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' \
+	  $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(FINAL)/lint/clock_gate.v
+	$(FINAL_LINT) --top-module gemv_bank $(call design_files,$(FINAL)/gemv_bank.json)
+	$(FINAL_LINT) --top-module gemv_top $(call design_files,$(FINAL)/design.json)
+
+.PHONY: final-model final-rtl
