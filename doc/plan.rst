@@ -451,6 +451,10 @@ worst setup paths of the top's global route are in the reduction, at -45.2
 ps and better, and none starts at the fill port (top-backend-10).
 The port's behaviour is unchanged and the top's testbench passes as before.
 
+The final revision's RTL is the patch eco/rtl.patch against this frozen
+RTL, which ``make final-rtl`` applies to a copy and lints at both levels.
+The base revision's RTL stays as it is.
+
 =============  ===========  ===================================================
 region         orientation  contents
 =============  ===========  ===================================================
@@ -762,10 +766,11 @@ cells of each level on its routed netlist.
 Final revision
 --------------
 
-The final revision changes only the bank's correction path, and it must
-close in the frozen bank outline with every bank pin in place. The bank's
-ports, the fill beats and the scale addressing stay as in the base
-revision, because both formats use one scale word per row and 64 codes.
+The final revision changes the bank's correction path and, in the fill,
+the width of the scale holding register. It must close in the frozen bank
+outline with every bank pin in place. The bank's ports, the fill beats and
+the scale addressing stay as in the base revision, because both formats use
+one scale word per row and 64 codes.
 Word i of a row's super-block sb takes the address of the base revision's
 64-code group 4 x sb + i.
 
@@ -832,8 +837,12 @@ A row's (sc, m) pair must be registered by the edge before its lane takes
 it. Row 7 is the tightest case. Its word 1 is registered at edge 8 and is
 needed by edge 9 for group 0, and its word 2 is registered at edge 16 and
 is needed by edge 17 for group 2, whose pair straddles words 1 and 2. Both
-have one cycle of slack. Read row by row, row 7's word 1 would come at edge
-21, 11 cycles late. The {dmin, d} word of row r is registered at edge
+words thus come a cycle early, and the RTL spends that cycle. Each lane
+selects its pair a cycle ahead into a register of its own, so that the
+32-way select stays out of the products, and row 7's pairs are selected in
+the cycles that follow edges 8 and 16. The scale reads can therefore come
+no later than this schedule. Read row by row, row 7's word 1 would come at
+edge 21, 11 cycles late. The {dmin, d} word of row r is registered at edge
 25 + r, before the FP step uses it from edge 37 + r on.
 
 Each word register is written once per super-block and is used for the
@@ -885,6 +894,48 @@ release timing, so that ``status_full`` falls at the same edge and the top
 sees no change. Row 0's partial is in the ``part_data`` register at edge 11
 of the pipeline table, one edge later than in the base revision, which
 gives 22 cycles against the 23 that the scheduler assumes.
+
+Final bank RTL
+~~~~~~~~~~~~~~
+
+The RTL settles these points that the sections above leave open.
+
+* The running sums S1 and S2 sit in four slots of one row pair each, which
+  turn by one slot with every lane cycle. A group turns them once, so the
+  lanes always take the head slot and need no row select. The slots hold
+  the 8 x 48 flops of the register table above.
+* Each lane forms ``S1 + sc x dot`` and ``S2 + m x asum`` as six partial
+  products and the running sum in a carry-save tree, with one
+  carry-propagate adder.
+* The word registers, the holding registers and the running sums are
+  loaded through clock gates, 32, 4 and 1 of them, because each is written
+  in a few cycles out of many. The bank then has 39 clock gates.
+* The fill's scale holding register keeps all 32 bits of each word, where
+  the base revision kept bits 19 to 0. This adds 192 flops to the fill.
+* The bank ignores ``step_group_last`` and ``step_saddr[4:0]``.
+  ``step_saddr[7:5]`` gives the super-block's first scale address.
+* The release step's read is delayed by eight edges before it frees the
+  half, which gives ``status_full`` exactly the base revision's timing.
+* The top has no change. Its stages follow the bank's partials one edge
+  later, and it does not check KBLK.
+
+The FP step and the accumulate take the edges of the pipeline table as
+follows, for row r of a super-block whose last weight read is at edge 0.
+
+====  ==================================================================
+edge  registered result
+====  ==================================================================
+5+r   magnitudes and leading-bit positions of S1 and S2, from the row's
+      holding registers, and the row's {dmin, d} word
+6+r   S1 and S2 normalized, and both products in carry-save form
+7+r   ``d x S1`` and ``dmin x S2`` with the exponents of their leading
+      bits, and the row's A (+0 at a tile's first super-block)
+8+r   the largest leading bit and the three operands aligned to its window
+9+r   the exact sum's magnitude and sign, from the sum and its negation
+      formed side by side
+10+r  the magnitude normalized and the result's exponent
+11+r  the rounded sum in ``part_data`` and in the row's A
+====  ==================================================================
 
 Area
 ~~~~
@@ -938,8 +989,18 @@ stays inside this with about 2,700 um2 to spare. The risk is local. Most of
 the added flops belong at the north end beside the scale SRAMs, where the
 input registers, the fill holding registers and the tables already sit, so
 the first placement of the final revision must show the north end's bins
-within the target. None of these figures comes from a run. The final's
-first synthesis and placement replace them.
+within the target. The figures above are a hand count.
+
+The first synthesis of the final bank, final-synth-1, ran the flow's
+synthesis script on the patched RTL. It gave 41,489 cells, of which 5,416
+are flops and 39 clock gates, and 11,336 um2 with the SRAMs, against 31,216
+cells and 9,880 um2 in bank-synth-1. The cell area without the SRAMs grows
+from 3,692 um2 to 5,145 um2 (39%), and the cell count by 33%. The hand
+count missed mainly flops. The FP step needs about 670 of them for its
+seven stages where we counted 150, and the fill's scale holding register
+adds 192. With the SRAMs' outline area of 6,320 um2 the starting
+utilization is 50.5%, inside the 60% limit above with about 2,250 um2 of
+cells to spare. The final revision has not been placed.
 
 Rows per bank
 -------------

@@ -47,6 +47,8 @@ top-signoff-7, -8                               configuration 083f154           
 top-backend-16                                  083f154                                           synthesis, on bank-backend-10's views
 top-backend-17                                  5e51a8f (reroute stage, stopped in its route)     top-backend-16's eco database
 top-function-5                                  0bb1d50                                           RTL
+final-synth-1                                   d6953c4 (eco/rtl.patch, make final-rtl)           final RTL, the flow's synthesis script run by
+                                                                                                  hand
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -123,6 +125,8 @@ top-backend-16     gemv_top   droute      -51.1     -92           -4.3    0     
 top-backend-16     gemv_top   eco         -70.5     -682          -37.9   0         0      n/a
 top-backend-16     gemv_top   reroute     n/a       n/a           n/a     0         252    n/a
 top-backend-17     gemv_top   reroute     n/a       n/a           n/a     0         377    n/a
+final-synth-1      gemv_bank  synthesis   n/a       n/a           n/a     n/a       n/a    11,336 (41,489
+                                                                                           cells)
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
