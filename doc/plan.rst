@@ -1059,6 +1059,11 @@ first lines of workload and halfload were::
     ERROR at 3028.0 ns [timing]: k1024_n160_t2 pass 0 of half-load 1: first
       beat at cycle 1799, expected 1800
 
+On the final RTL of ``eco/rtl.patch`` (final-bench-2, commit 94bdc25) every
+run passes: 14 of 14 bench items, 4,397 cycles for the workload, 256 codes
+per cycle resident and 227.2 streamed, and a latency of 22 cycles. Coverage,
+mutants and gate-level simulation have not been run on the final revision.
+
 The same bench with base-format cases of the same shapes and a latency of 21
 passed all ten runs on the base RTL, so the bench's own sequences hold at
 the final sizes. The final RTL has not been run on it yet.

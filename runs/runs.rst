@@ -50,6 +50,7 @@ top-function-5                                  0bb1d50                         
 final-bench-1                                   65f7b05, with rtl/ copied to build/final/rtl      RTL
 final-synth-1                                   d6953c4 (eco/rtl.patch, make final-rtl)           final RTL, the flow's synthesis script run by
                                                                                                   hand
+final-bench-2                                   94bdc25 (make final-bench, eco/rtl.patch)         final RTL
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -192,6 +193,9 @@ final-bench-1      design, bench: the final bench on the base RTL   FAIL as it m
                    (make final-bench)                               result values, and workload, fillrate,
                                                                     shapes and halfload also on latency 21
                                                                     against 22
+final-bench-2      design, bench: the final bench on the final RTL  PASS, 14 of 14 bench items; 4,397
+                   (make final-bench)                               cycles, 256 and 227.2 codes per cycle,
+                                                                    latency 22
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:
