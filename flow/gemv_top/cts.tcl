@@ -139,11 +139,13 @@ foreach side {0 1} {
 set trunk [concat $trunk $bank_buffers]
 
 # TRUNK RULE
-# The trunk's long wires take double width and spacing. The leaf trees take
-# no rule: the tree builder's default spacing rule on each of their roots
-# covered the result FIFO's 32 gated roots, and 108 of the 192 nets named in
-# top-backend-16's stalled markers carried it.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The trunk's long wires take double spacing. The leaf trees take no rule:
+# the tree builder's default spacing rule on each of their roots covered the
+# result FIFO's 32 gated roots, and 108 of the 192 nets named in
+# top-backend-16's stalled markers carried it. Double width broke the kit's
+# rectangles-only rule at every jog and via of the trunk (39 markers left
+# after ten passes in top-backend-20).
+create_ndr -name clock_trunk -spacing {*2}
 foreach inst $trunk {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
 }
