@@ -47,6 +47,15 @@ top-signoff-7, -8                               configuration 083f154           
 top-backend-16                                  083f154                                           synthesis, on bank-backend-10's views
 top-backend-17                                  5e51a8f (reroute stage, stopped in its route)     top-backend-16's eco database
 top-function-5                                  0bb1d50                                           RTL
+top-backend-18                                  ed66c59                                           synthesis, on bank-backend-10's views (stopped
+                                                                                                  after placement)
+top-backend-19                                  576e7de                                           synthesis, on bank-backend-10's views (stopped
+                                                                                                  in the tree stage)
+top-backend-20                                  667e1b6                                           synthesis, on bank-backend-10's views (stopped
+                                                                                                  in detailed route)
+top-backend-21                                  a954603                                           top-backend-20's placement, on bank-backend-10's
+                                                                                                  views
+top-signoff-9                                   configuration c402e23, --only power,ir            top-backend-15
 final-bench-1                                   65f7b05, with rtl/ copied to build/final/rtl      RTL
 final-synth-1                                   d6953c4 (eco/rtl.patch, make final-rtl)           final RTL, the flow's synthesis script run by
                                                                                                   hand
@@ -185,6 +194,8 @@ top-signoff-7      slack, clocks, electrical, corners, parasitics   FAIL only on
 top-signoff-8      every check on top-backend-15 (top), --record    OPEN, 26 pass; power and IR stop (tool
                                                                     rows), levels open (bank-backend-7
                                                                     under it)
+top-signoff-9      power and IR on top-backend-15 (top), new limits PASS both: 45.8 mW at TT (workload), IR
+                                                                    1.07% VDD and 0.95% VSS against 1.4%
 top-function-5     lock, design, bench, coverage, mutants (both)    all pass; bench figures unchanged,
                                                                     mutants 30/30 and 18/20 (top), 30/30
                                                                     and 19/20 (bank); the three survivors
