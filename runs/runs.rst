@@ -194,8 +194,8 @@ top-signoff-7      slack, clocks, electrical, corners, parasitics   FAIL only on
 top-signoff-8      every check on top-backend-15 (top), --record    OPEN, 26 pass; power and IR stop (tool
                                                                     rows), levels open (bank-backend-7
                                                                     under it)
-top-signoff-9      power and IR on top-backend-15 (top), new limits PASS both: 45.8 mW at TT (workload), IR
-                                                                    1.07% VDD and 0.95% VSS against 1.4%
+top-signoff-9      power and IR on top-backend-15 (top), with the   PASS both: 45.8 mW at TT (workload), IR
+                   corrected limits                                 1.07% VDD and 0.95% VSS against 1.4%
 top-function-5     lock, design, bench, coverage, mutants (both)    all pass; bench figures unchanged,
                                                                     mutants 30/30 and 18/20 (top), 30/30
                                                                     and 19/20 (bank); the three survivors
