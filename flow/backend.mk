@@ -89,6 +89,25 @@ $(routed_bank_libs) $(bank_views) &: $(BUILD)/gemv_bank/views.sha | $(BUILD)/gem
 	done
 	@cp $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank.lib
 
+# HAND-OFF VIEWS
+# Each level's GDS, netlists, SPEF and SDC, and the bank's abstract and
+# timing views, for chip integration. ASAP7 has one set of extraction rules,
+# so every corner's SPEF is the same extraction.
+handoff_dir := $(BUILD)/handoff/base
+handoff: bank top
+	rm -rf $(handoff_dir)
+	@for level in gemv_bank gemv_top; do \
+	  mkdir -p $(handoff_dir)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(handoff_dir)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(handoff_dir)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final_power.v $(handoff_dir)/$$level/$$level.power.v; \
+	  cp $(BUILD)/$$level/final.def $(handoff_dir)/$$level/$$level.def; \
+	  for corner in $(view_corners); do cp $(BUILD)/$$level/final.spef $(handoff_dir)/$$level/$$level.$$corner.spef; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(handoff_dir)/$$level/; \
+	done
+	cp $(BUILD)/gemv_bank/gemv_bank.lef $(routed_bank_libs) $(handoff_dir)/gemv_bank/
+	@ls $(handoff_dir)/*
+
 # TARGETS
 $(foreach stage,$(backend_stages_gemv_bank),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
 $(foreach stage,$(backend_stages_gemv_top),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
@@ -100,5 +119,5 @@ bank-views: $(routed_bank_libs)
 bank: bank-gds bank-views
 top: top-gds
 
-.PHONY: bank top bank-gds top-gds bank-views $(addprefix bank-,$(backend_stages_gemv_bank)) \
+.PHONY: handoff bank top bank-gds top-gds bank-views $(addprefix bank-,$(backend_stages_gemv_bank)) \
   $(addprefix top-,$(backend_stages_gemv_top))
