@@ -518,16 +518,16 @@ layer  pitch (um)  tracks/um  counted
 =====  ==========  =========  =============================================
 M2     0.036       27.8       half, the rest is taken by cell pins and rails
 M4     0.048       20.8       all
-M6     0.064       15.6       all, the strip has no M6 supply straps
+M6     0.064       13.7       all but the supply straps (12% of the layer)
 =====  ==========  =========  =============================================
 
-This gives 50.3 tracks per um, or 37.8 after the global router's 25%
+This gives 48.4 tracks per um, or 36.3 after the global router's 25%
 capacity adjustment. We keep the through wires to at most 60% of the
 adjusted tracks so that the strip's logic can route beside them, which
-needs 830 / 0.6 / 37.8 = 36.6 um. At 40 um the through wires take 55% of
-1,510 tracks. A 25 um strip would need 88%. The top's first global route
-confirms the height with its overflow and congestion map. It has not been
-run yet.
+needs 830 / 0.6 / 36.3 = 38.1 um. At 40 um the through wires take 57% of
+1,452 tracks. A 25 um strip would need 91%. Every global route of the top
+since top-backend-6 ended with 0 overflow in the 40 um strip
+(top-backend-20's congestion map is in the runs folder).
 
 Pins
 ~~~~
@@ -535,18 +535,19 @@ Pins
 ====================================  =====  ======  ===========================
 pins                                  edge   layers  position
 ====================================  =====  ======  ===========================
-``fill_``                             north  M3, M5  middle, above the skid
-                                                     register
-``clk``, ``rst_n``                    north  M5      above the channel between
+``fill_``                             north  M5, M7  middle, around the clock
+                                                     pin
+``clk``                               north  M7      above the channel between
                                                      banks 1 and 2 (x 272.0
                                                      um)
-``scan_in[7:0]``, ``scan_out[7:0]``   north  M5      above the bank that the
+``rst_n``                             north  M5      west of the fill port
+``scan_in[7:0]``, ``scan_out[7:0]``   north  M5, M7  above the bank that the
                                                      chain crosses
 ``act_``, ``res_``                    west   M4, M6  north end, beside the
                                                      stream registers
-``apb_``, ``irq``, ``pclk``,          south  M3, M5  west end, below APB and
+``apb_``, ``irq``, ``pclk``,          south  M5, M7  west end, below APB and
 ``presetn``                                          CDC
-``scan_en``, ``scan_in[8]``,          south  M5      beside the APB pins
+``scan_en``, ``scan_in[8]``,          south  M5, M7  beside the APB pins
 ``scan_out[8]``
 ====================================  =====  ======  ===========================
 
@@ -707,29 +708,30 @@ level  layer   dir  width and pitch                  role
 =====  ======  ===  ===============================  ==========================
 bank   M1, M2  H    0.018 um rails on the cell rows  cell supply
 bank   M5      V    0.12 um, a VDD and VSS pair      over the cells and over
-                    at 4.32 um pitch                 every macro, tied to the
-                                                     macros' M4 stripes
-bank   M6      H    0.288 um, a pair at 8.64 um      straps, the bank's supply
+                    at 5.4 um pitch (2.7 um over     every macro, tied to the
+                    the macros)                      macros' M4 stripes
+bank   M6      H    0.288 um, a pair at 5.4 um       straps, the bank's supply
                                                      pins
 top    M1, M2  H    0.018 um rails on the cell rows  cell supply in the strip
                                                      and west column
-top    M5      V    0.12 um, a pair at 4.32 um       strip and west column,
-                                                     over the activation SRAMs
-top    M7      V    0.576 um, a pair at 10.8 um      cross the banks' M6 pins,
+top    M5      V    0.12 um, a pair at 5.4 um        strip and west column,
+                    (2.7 um over the SRAMs)          over the activation SRAMs
+top    M6      H    0.288 um, a pair at 5.4 um       strip and west column
+top    M7      V    0.544 um, a pair at 10.8 um      cross the banks' M6 pins,
                                                      the top's supply pins
 =====  ======  ===  ===============================  ==========================
 
-The NPU feeds the top where its M8 straps cross the M7 straps. The top leaves
-out M6 straps to keep M6 free for the strip's through wires, and its M5
-straps reach M7 through stacked vias.
+The NPU feeds the top where its M8 straps cross the M7 straps. The top's M6
+straps join M5 to M7 in the strip and the west column, with the M6 to M7
+cuts spread to meet the kit's V6 spacing.
 
 A hand estimate, with straps fed at both ends and the current density of
 the macros (6.8 uA/um2) in the bank, gives about 1.1 mV on M5 and 1.1 mV on
 M6 against 3.8 mV. With the bank's average density (2.6 uA/um2) and M8
 straps at a 40 um pitch, the M7 straps drop about 3.9 mV against 8.8 mV. The
 layer resistances are the kit's. The sign-off IR check replaces these
-figures. The bank's sign-off read 0.45% (bank-signoff-2). The top's has
-not been run.
+figures. The bank's sign-off read 0.45% (bank-signoff-4), the top's 1.07% on
+VDD and 0.95% on VSS (top-signoff-9 on top-backend-15).
 
 Scan
 ----

@@ -164,8 +164,8 @@ touches a term that is redundant in the assembled design:
   clear it. The bank's reset comes through the top's registered tree and
   lasts as long as the top's ``rst_n``, at least 40 cycles. A test would
   need a bank reset of eight edges or fewer, which the top cannot produce.
-  Note that the interface note gives the bank port no minimum reset length
-  of its own.
+  The interface note gave the bank port no minimum reset length of its
+  own; it now states 40 cycles (the bank's own need is nine).
 
 To back this, we ran the ten bench runs on a scratch copy of the RTL with
 counters added to the control unit, the banks' fill units and the lanes

@@ -217,4 +217,4 @@ Records of the runs that decided something:
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-5)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-17, top-signoff-1 to -8)
+* Top back end (top-backend-1 to top-backend-21, top-signoff-1 to -9)
