@@ -15,36 +15,35 @@ The design is **not signed off** as a whole: the bank is, the top is not.
 The RTL was frozen at commit `7468619` and changed once since, in the fill
 router, for the top's worst setup path (commits `c45ba60` and `a11da55`,
 see the plan's RTL freeze section). It passes its testbench, coverage and
-mutants at both levels.
+mutants at both levels (top-function-5).
 
 The bank, bank-backend-10, is the first level to pass: its full `signoff`
 run with `--record`, bank-signoff-4, ends **SIGNOFF PASS** with 27 checks
-passing. Its scan_out ports now have their port buffers, which the ports
-stage (commit `7ac789f`) adds on the routed database after four runs that
-set them at stitching had failed to route.
+passing.
 
-The top of record is top-backend-15: the top's stages through retouch from
-top-backend-13 and -14, then the trim and swap stages of commit `7ac789f`,
-which take the worst cells of failing paths and slow drivers to their SLVT
-twins and split two slow clock leaves, on bank-backend-7's views. Its full
-run with `--record`, top-signoff-8, ends OPEN with every check passing
-except three: power and IR drop, which the command does not run at the top
-(a 'tool:' row each), and levels, because the bank under top-backend-15 is
-bank-backend-7, whose own run was OPEN. Setup is met at SS (+5.4 ps), hold
-at FF (+3.6 ps), clock slew at TT (47.4 ps against 60) and data slew. The
-flat timing check still misses one endpoint by 1.6 ps, and the top's IR
-stand-in reads 1.81% against 1.4% (see Open items).
+The top of record is still top-backend-15, on bank-backend-7's views. Its
+full run with `--record`, top-signoff-8, ends OPEN with every check passing
+except power, IR drop and levels. Power and IR now pass at the top under the
+corrected limits (top-signoff-9: 45.8 mW at TT, IR 1.07% on VDD and 0.95%
+on VSS against 1.4%), so levels is the one check left open: the bank under
+top-backend-15 is not the bank that passed.
 
-The top rebuilt from synthesis on bank-backend-10's views, top-backend-16,
-reached the reroute stage, whose incremental route stalled at 252 router
-markers in the strip's west end, on the result FIFO's gated clock nets and
-the clock roots' non-default rule, as top-backend-8, -11 and -12 had
-stalled there; the full reroute after it ended at the same 252 markers, and
-the stage stopped. Commit `5e51a8f` routes the nets named in the markers
-again without that rule before any full reroute, which took the fully
-rerouted database to 0 markers in a separate session; top-backend-17,
-the reroute stage run again with it, was stopped at 377 markers after three
-passes of that step for this revision.
+The top on the signed-off bank's views is being rebuilt from synthesis with
+three changes: one copy of the last step stage per bank, placed above its
+step pins; the leaf clock trees without the tree builder's spacing rule,
+which covered the result FIFO's 32 gated roots where every earlier top
+stalled in detailed route; and double spacing on the hand-built trunk
+alone. A region for the result FIFO in the west column was tried first and
+overflowed the global route at its edge (top-backend-18 and -19). The state
+of that rebuild, top-backend-21, is given under Open items.
+
+The final drop (32-code groups with super-block scales) is written as
+patches in `eco/`: its reference model (`make final-model`), its RTL
+(`make final-rtl`, 41,489 cells in the bank at its first synthesis,
+final-synth-1) and its testbench (`make final-bench`), which passes all ten
+runs on the final RTL (final-bench-2: 4,397 cycles, 256 and 227.2 codes per
+cycle, latency 22) and fails all ten on the base RTL (final-bench-1). The
+final revision has no layout yet and is not signed off.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -61,8 +60,9 @@ used commit `a3312ef` (RTL of commit `a11da55`) on bank-backend-7's views,
 top-backend-14 and top-signoff-5 and -6 commit `b6158e5` from
 top-backend-13's reroute stage on, and top-backend-15 commit `7ac789f`
 from top-backend-14's retouch stage on, still on bank-backend-7's views,
-with top-signoff-7 and -8 the configuration of commit `083f154`. The
-function runs used commit `7468619` (bank) and `a11da55` (top). Timing
+with top-signoff-7 and -8 the configuration of commit `083f154`.
+top-signoff-9 ran power and IR with the configuration of commit `c402e23`
+on top-backend-15, and top-function-5 commit `0bb1d50`. Timing
 figures are at SS (0.63 V, 100 C) with 5% OCV and 10% on the SRAMs'
 typical-only views, so every path through an SRAM is an estimate.
 
@@ -76,14 +76,15 @@ typical-only views, so every path through an SRAM is an estimate.
 | clock slew | at most 60 ps at TT | bank 48.9 ps; top 47.4 ps, no pin over (top-backend-14: 85.1 ps on 11 fill bus pins) | bank-signoff-4, top-signoff-7 and -8 | met |
 | data slew | at most 0.32 ns at SS | bank 0.269 ns; top 0.2999 ns (top-backend-14: 0.3317 ns on 3 pins) | bank-signoff-4, top-signoff-7 and -8 | met |
 | SLVT share | at most 32% of cells | bank 0.0%, top 10.0% (1.9% with the banks) | slvt check on bank-backend-10 and top-backend-15 | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top not run by the command, own stand-in 1.81% (VDD) and 1.80% (VSS), pessimistic | bank-signoff-4, top IR stand-in on top-backend-15 | met (bank), open (top) |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top 1.07% (VDD) and 0.95% (VSS) | bank-signoff-4, top-signoff-9 on top-backend-15 | met |
+| power | reported | bank 78.4 mW, top level 45.8 mW with each bank counted by its own run, at TT on the workload | bank-signoff-4, top-signoff-9 | recorded (estimate: SRAM power from the limits) |
 | DRC, LVS | clean | bank 0 and pass; top 0 and pass | bank-signoff-4, top-signoff-8 | met |
 | latency | at most 23 cycles | 21 | top-function-4, top-signoff-8 | met |
 | resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-8 | met in RTL |
 | streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-8 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | coverage | at least 90% lines and branches | top 99.48% and 98.85%, bank 100% and 100% | top-function-4 (top, commit `a11da55`), top-function-2 (bank) | met, in CI |
-| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20) | top-function-4 (top, commit `a11da55`), top-function-2 (bank); both passed in top-signoff-8 and bank-signoff-4 | met |
+| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20); the three survivors are redundant terms that no port of their level reaches | top-function-5 (commit `0bb1d50`); both passed in top-signoff-8 and bank-signoff-4 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-10, bank-signoff-4 | met, frozen |
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-8 | met |
 | north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7 and -13); congestion map of top-backend-13 in `runs/` | top-backend-13 | met at global route |
@@ -107,6 +108,7 @@ change needs a failing run, a review row or a failing test as its reason.
 | `scripts/` | stage stamps, pictures, and the project's own checks |
 | `signoff/` | the sign-off configurations, locked limits and the pending list |
 | `runs/` | the runs table, run records, layout pictures and the sign-off figures |
+| `eco/` | the final revision as patches to the model, RTL and testbench, and its bench configuration |
 
 ## Tools
 
@@ -131,6 +133,14 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   outline and frozen bank pins, SLVT share, four-state and scan shift.
 - Each own check has a target `check-NAME` and a `check-NAME-bad` that must
   fail on its bad input in `tests/cases/`.
+- Each level builds at its own fixed thread count (bank 8, top 10), set in
+  the Makefile, because placement and routing repeat exactly only at a fixed
+  count.
+- `make handoff` collects the hand-off views of both levels under
+  `build/handoff/base`.
+- `make final-model`, `make final-rtl` and `make final-bench` apply the
+  final revision's patches to copies under `build/final` and run its model
+  tests, lint and testbench.
 
 ## Own checks in this revision
 
@@ -145,61 +155,40 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 | flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-15, both modes at SS, TT and FF | fail in 1 of 6 views: setup -1.6 ps (func SS, 1 endpoint), u_steps.step_addr[27] into bank 3; hold passes in every view (worst +3.6 ps, FF) |
 | flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-14, both modes at SS, TT and FF | fail in 1 of 6 views: setup -38.4 ps (func SS), u_steps.step_addr[29] into bank 3; hold passes in every view (worst +3.5 ps, func FF) |
 | flat clock (`check-flat-clock`) | bank-backend-7 and top-backend-15 | pass: insertion 521.1 ps (595), bank pins 247.9 to 275.7 ps (280), bank trees 235.3 to 235.6 ps (285), spread 90.6 ps (100) |
-| top IR stand-in (`check-top-ir`) | top-backend-15 with each bank at 78.4 mW | fail: 1.81% VDD, 1.80% VSS (1.4%), pessimistic because each bank's current enters at one node |
 
 ## Open items
 
-- The top of record, top-backend-15, stands on bank-backend-7's views, so
-  the top's levels check stays open: the bank under it is not the bank that
-  passed. The top on bank-backend-10's views, top-backend-16, rebuilt from
-  synthesis, stalled in its reroute stage's incremental route at 252
-  markers (201 on M2, 217 touching clock nets, 131 on the result FIFO's
-  gated clocks, 147 in the strip's west end at x 40 to 100 um), and its
-  full reroute ended at the same 252. 108 of the 192 nets named carry the
-  clock tree's double-spacing rule, which the router holds against the
-  rails and sign-off does not; commit `5e51a8f` reroutes such nets without
-  the rule (top-backend-17 stopped at 377 markers after three passes of
-  it). The FIFO's gated trees and the eco stage's
-  balance edits there still crowd that corner at a density of 0.50; a
-  region or padding for the FIFO was not tried.
-- `signoff` stops its power and IR checks at the top on the limits' power
-  entry for the 256x32 SRAM, which only the banks hold (again in
-  top-signoff-8 and in a run of power and IR alone on top-backend-14 with
-  signoff 1.6d). These are 'tool:' rows on the pending list; the own IR
-  stand-in reads 1.81% against 1.4%, pessimistic because each bank's
-  current enters the top's grid at one node.
+- The top on bank-backend-10's views has not reached sign-off, so levels
+  stays open at the top. top-backend-21 (commit `a954603`) was in detailed
+  route when this revision was written: global route with 0 overflow,
+  -13.7 ps of setup at SS and +7.5 ps of hold at FF before it. top-backend-20,
+  the same run with a double-width trunk, stopped with 39 Rect Only markers,
+  every one on a trunk net.
+- The result FIFO stays in the strip's west end. In a region of the west
+  column south of the activation SRAMs its global route overflowed by 3,571
+  at the region's edge (top-backend-18), and between SRAM 0 and the strip by
+  286 after three iterations, with the tree's route unfinished after 13
+  minutes (top-backend-19).
 - The flat timing check misses one endpoint by 1.6 ps at SS on
-  top-backend-15 (u_steps.step_addr[27] to bank 3's step_saddr_q[3]), a
-  path that the top's run reads on the bank's Liberty view with more than
-  60 ps to spare: the top's repeater reaches the bank pin with a slow edge,
-  and the bank's hold buffers behind the pin slow with it more than the view
-  has it. The swaps on that path ran out of cells.
-- The retouch stage repairs no setup: on top-backend-13's reroute database
-  the setup repair stopped on RSZ-0074 (no tree from the global routes for
-  a net) in every trial with the global router in its incremental mode, and
-  crashed in the router with it idle. The trim and swap stages stand in with
-  threshold swaps, which keep every wire; they cannot add a repeater.
-- The eco and reroute stages balance the clock on estimates in which a
-  changed net has no wire model: bank 1's two new delay cells came out
-  51 ps later once routed in top-backend-13, and in the trim stage's first
-  attempt hold read -42.8 ps at FF right after two leaf splits. The trim
-  stage therefore routes its splits before any repair.
-- The top's incremental routes after a repair stalled in the strip's west
-  end at a placement density of 0.60 (top-backend-8 at 1,820 router
-  violations, -11 at 536, -12 at 860 and twice on DRT-1231), where the
-  result FIFO's clock trees and the repairs had taken the bins from 61% to
-  up to 89%. At 0.50 (commit `7f096a8`) the detailed route took 49 minutes
-  instead of 83, and the reroute stage's incremental route of 3,524 nets
-  converged. The eco stage still routes every net anew after its first
-  repair (commit `fa94aaf`), which costs that repair's gains, and the
-  reroute stage repairs once more.
-- On bank-backend-10's views the top's timing-driven global placement
-  diverged (GPL-0307) at 7 and 8 threads; commit `083f154` lets the density
-  penalty grow in smaller steps (max_phi_coef 1.03).
-- Four mutants survived at the top and one at the bank in top-function-2,
-  two at the top in top-function-3 and -4 on the changed fill router; each
-  changes nothing that a port can see, by the reasoning in the function
-  record.
+  top-backend-15 (u_steps.step_addr[27] to bank 3's step_saddr_q[3]). The
+  path crossed 450 um from one merged register, reaching the bank pin with
+  a 287 ps edge, behind which the bank's seven input hold buffers took
+  250 ps. Each bank now has its own register beside its pins; the check has
+  not yet run on a top that has them.
+- The top's routed flow still has six stages after detailed route (eco,
+  reroute, retouch, trim, swap, final). The retouch stage repairs no setup
+  (RSZ-0074, signal 11), and the trim and swap stages stand in with
+  threshold swaps, which cannot add a repeater. None of them has been
+  retired yet.
+- The final revision's bank has not been placed in the frozen outline, the
+  top has not been closed on it, and its sign-off configurations with the
+  frozen table are not written. Its coverage, mutants and gate-level
+  simulation have not run.
+- The three surviving mutants (top-function-5) change terms that no port of
+  their level can reach: `running` in `projection_end && running`,
+  `fill_wready` in bank 3's `take_weight` (proved for the fill router with
+  one bank's fill unit in a formal run) and `lane_valid`'s reset in the
+  bank. No test can kill them, and the design is not changed for them.
 - The 4096 x 4096 streamed projection takes 73,856 cycles per token plus
   512 for the activations, against 65,536, because the 512-bit fill port
   carries 4.5 bits per code; it is on the pending list.
