@@ -3,8 +3,8 @@ CI_PYTHON ?= python3
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_LOGS := $(BUILD)/ci
 CI_OPENROAD := openroad -no_init -no_splash -exit -threads $(CI_THREADS)
-ci_steps := top-bench bank-bench bank-flow bank-early top-early model final-model floorplan floorplan-fault \
-  four-state slvt
+ci_steps := top-bench bank-bench bank-flow bank-early top-early model final-model final-bench floorplan \
+  floorplan-fault four-state slvt
 
 # Every step runs, even after a failure, and its log stays under build/ci.
 ci:
@@ -46,6 +46,9 @@ ci-model:
 
 ci-final-model:
 	$(MAKE) --no-print-directory final-model ECO_PYTHON=$(CI_PYTHON)
+
+ci-final-bench:
+	$(MAKE) --no-print-directory final-bench ECO_PYTHON=$(CI_PYTHON) THREADS=$(CI_THREADS)
 
 # FLOORPLAN AND SCAN
 ci-floorplan:

@@ -122,8 +122,9 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 - `make ci` is the test command, run by `.ci/run`: `signoff run --only
   lock,design,bench,mutants,coverage` at both levels, the bank's flow through
   global placement, `signoff run --early` at both levels, the model's tests,
-  the floorplan and scan check, the four-state check and the SLVT share, each
-  of the own checks also on its bad input.
+  the final revision's model tests, lint and testbench (`final-model`,
+  `final-bench`), the floorplan and scan check, the four-state check and the
+  SLVT share, each of the own checks also on its bad input.
 - `make bank` builds the bank from synthesis to GDS and its per-corner views,
   and `make top` the top on those views. Stages restart from the last
   checkpoint whose inputs' content is unchanged; `BUILD=dir` puts the results
