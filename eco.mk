@@ -58,3 +58,97 @@ final-bench: final-cases final-rtl
 	signoff run eco/final_bench.toml --only design,bench --out $(FINAL)/signoff -j $(THREADS)
 
 .PHONY: final-model final-rtl final-cases final-bench
+
+# FINAL REVISION BANK
+# The final bank is built in its own folder from the base bank's frozen
+# floorplan and grid, with the base stage scripts pointed at that folder.
+FINAL_BANK := $(FINAL)/gemv_bank
+BASE_BANK := $(BUILD)/gemv_bank
+$(FINAL_BANK)/%: THREADS = 4
+# The file list exists only once final-rtl has run, so it is read in the recipes.
+final_rtl_files = $(call design_files,$(FINAL)/gemv_bank.json)
+
+$(FINAL_BANK)/synth.sha: FORCE | final-rtl
+	@mkdir -p $(FINAL_BANK)
+	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(call common_inputs,gemv_bank) $(final_rtl_files)
+
+$(FINAL_BANK)/synth.v: $(FINAL_BANK)/synth.sha
+	@RTL_FILES="$(final_rtl_files)" BUILD=$(FINAL) $(RUN) gemv_bank synth $(YOSYS) flow/synth.tcl
+	@grep -A3 "Number of cells\|cells$$" $(FINAL_BANK)/reports/synth_stat.txt | head -n 1
+
+# The base bank's grid checkpoint is written as DEF with its macros and
+# supply wires alone, and the pdn stage reads it onto the final netlist. The
+# checkpoint is no prerequisite, so that make never rebuilds the frozen base
+# on the way, and the stamp fails when it is missing.
+$(FINAL_BANK)/base_floorplan.sha: FORCE
+	@mkdir -p $(FINAL_BANK)
+	@$(STAMP) $@ $(BASE_BANK)/pdn.odb eco/gemv_bank/base_floorplan.tcl
+
+$(FINAL_BANK)/base_floorplan.def: $(FINAL_BANK)/base_floorplan.sha
+	@BASE_DB=$(BASE_BANK)/pdn.odb BUILD=$(FINAL) $(RUN) gemv_bank base_floorplan $(OPENROAD) eco/gemv_bank/base_floorplan.tcl
+
+# STAGES
+# Every stage but pdn runs the base bank's own script on the final folder.
+final_bank_stages := pdn tapcell scan gplace stitch place cts repair route_global droute eco ports final
+final_previous_pdn := synth.v
+final_previous_tapcell := pdn.odb
+final_previous_scan := tapcell.odb
+final_previous_gplace := scan.odb
+final_previous_stitch := gplace.odb
+final_previous_place := stitch.odb
+final_previous_cts := place.odb
+final_previous_repair := cts.odb
+final_previous_route_global := repair.odb
+final_previous_droute := route_global.odb
+final_previous_eco := droute.odb
+final_previous_ports := eco.odb
+final_previous_final := ports.odb
+final_script = $(firstword $(wildcard eco/gemv_bank/$(1).tcl) $(call stage_script,gemv_bank,$(1)))
+final_inputs_pdn := $(FINAL_BANK)/base_floorplan.def $(FINAL_BANK)/base_floorplan.core flow/open.tcl
+final_place_inputs := flow/open.tcl
+final_backend_inputs := $(call backend_inputs,gemv_bank)
+$(foreach stage,tapcell scan gplace stitch place,$(eval final_inputs_$(stage) := $(final_place_inputs) $(stage_inputs_$(stage))))
+$(foreach stage,cts repair route_global droute eco ports final,$(eval final_inputs_$(stage) := $(final_backend_inputs) $(stage_extra_$(stage))))
+
+# $(1) stage
+define final_bank_rules
+$(FINAL_BANK)/$(1).sha: FORCE | $(FINAL_BANK)/$(final_previous_$(1))
+	@$(STAMP) $$@ $(FINAL_BANK)/$(final_previous_$(1)) $(call final_script,$(1)) $(call common_inputs,gemv_bank) \
+	  $(call sdc,gemv_bank) $(final_inputs_$(1))
+
+$(FINAL_BANK)/$(1).odb: $(FINAL_BANK)/$(1).sha | $(FINAL_BANK)/$(final_previous_$(1))
+	@SDC_FILE=$(call sdc,gemv_bank) BUILD=$(FINAL) $(RUN) gemv_bank $(1) $$(OPENROAD) $(call final_script,$(1))
+endef
+$(foreach stage,$(final_bank_stages),$(eval $(call final_bank_rules,$(stage))))
+$(FINAL_BANK)/pdn.sha: | $(FINAL_BANK)/base_floorplan.def
+
+# The floorplan that the pdn stage leaves and the final database must both
+# keep the base bank's outline, pins, macros, rows, tracks and grid.
+$(FINAL_BANK)/reports/frozen_%.txt: $(FINAL_BANK)/%.odb eco/check_frozen.py scripts/check_outline.py \
+  flow/gemv_bank/frozen_pins.txt
+	@BUILD=$(BUILD) $(ECO_PYTHON) eco/check_frozen.py $* > $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -n 1 $@
+$(FINAL_BANK)/tapcell.sha: $(FINAL_BANK)/reports/frozen_pdn.txt
+
+# GDS AND VIEWS
+$(FINAL_BANK)/final.gds: $(FINAL_BANK)/final.odb scripts/stream_gds.sh
+	@BUILD=$(FINAL) $(RUN) gemv_bank gds scripts/stream_gds.sh gemv_bank gemv_bank
+
+final_bank_libs := $(foreach corner,$(view_corners),$(FINAL_BANK)/gemv_bank_$(corner).lib)
+$(FINAL_BANK)/views.sha: FORCE | $(FINAL_BANK)/final.odb
+	@$(STAMP) $@ $(FINAL_BANK)/final.odb flow/views.tcl $(final_backend_inputs) $(call sdc,gemv_bank)
+
+$(final_bank_libs) $(FINAL_BANK)/gemv_bank.lef &: $(FINAL_BANK)/views.sha | $(FINAL_BANK)/final.odb
+	@for corner in $(view_corners); do \
+	  CORNERS=$$corner SDC_FILE=$(call sdc,gemv_bank) BUILD=$(FINAL) $(RUN) gemv_bank views_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# TARGETS
+final-bank-synth: $(FINAL_BANK)/synth.v
+$(foreach stage,$(final_bank_stages),$(eval final-bank-$(stage): $(FINAL_BANK)/$(stage).odb))
+final-bank-gds: $(FINAL_BANK)/final.gds
+final-bank-views: $(final_bank_libs)
+final-bank: final-bank-gds final-bank-views $(FINAL_BANK)/reports/frozen_final.txt
+
+.PHONY: final-bank final-bank-synth final-bank-gds final-bank-views $(addprefix final-bank-,$(final_bank_stages))
