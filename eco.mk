@@ -62,8 +62,13 @@ final-bench: final-cases final-rtl
 # FINAL REVISION BANK
 # The final bank is built in its own folder from the base bank's frozen
 # floorplan and grid, with the base stage scripts pointed at that folder.
+# Its back end reads the settings of flow/gemv_bank_final, which add the SLVT
+# flavour to the base bank's. The run script names the build folder after
+# its level, so that level reaches OpenROAD alone.
 FINAL_BANK := $(FINAL)/gemv_bank
 BASE_BANK := $(BUILD)/gemv_bank
+FINAL_OPENROAD = env LEVEL=gemv_bank_final $(OPENROAD)
+final_settings := flow/kit.tcl flow/gemv_bank/settings.tcl flow/gemv_bank_final/settings.tcl
 $(FINAL_BANK)/%: THREADS = 4
 # The file list exists only once final-rtl has run, so it is read in the recipes.
 final_rtl_files = $(call design_files,$(FINAL)/gemv_bank.json)
@@ -106,18 +111,18 @@ final_previous_final := ports.odb
 final_script = $(firstword $(wildcard eco/gemv_bank/$(1).tcl) $(call stage_script,gemv_bank,$(1)))
 final_inputs_pdn := $(FINAL_BANK)/base_floorplan.def $(FINAL_BANK)/base_floorplan.core flow/open.tcl
 final_place_inputs := flow/open.tcl
-final_backend_inputs := $(call backend_inputs,gemv_bank)
+final_backend_inputs := $(call backend_inputs,gemv_bank) $(final_settings) flow/gemv_bank_final/backend.tcl
 $(foreach stage,tapcell scan gplace stitch place,$(eval final_inputs_$(stage) := $(final_place_inputs) $(stage_inputs_$(stage))))
 $(foreach stage,cts repair route_global droute eco ports final,$(eval final_inputs_$(stage) := $(final_backend_inputs) $(stage_extra_$(stage))))
 
 # $(1) stage
 define final_bank_rules
 $(FINAL_BANK)/$(1).sha: FORCE | $(FINAL_BANK)/$(final_previous_$(1))
-	@$(STAMP) $$@ $(FINAL_BANK)/$(final_previous_$(1)) $(call final_script,$(1)) $(call common_inputs,gemv_bank) \
+	@$(STAMP) $$@ $(FINAL_BANK)/$(final_previous_$(1)) $(call final_script,$(1)) $(final_settings) \
 	  $(call sdc,gemv_bank) $(final_inputs_$(1))
 
 $(FINAL_BANK)/$(1).odb: $(FINAL_BANK)/$(1).sha | $(FINAL_BANK)/$(final_previous_$(1))
-	@SDC_FILE=$(call sdc,gemv_bank) BUILD=$(FINAL) $(RUN) gemv_bank $(1) $$(OPENROAD) $(call final_script,$(1))
+	@SDC_FILE=$(call sdc,gemv_bank) BUILD=$(FINAL) $(RUN) gemv_bank $(1) $$(FINAL_OPENROAD) $(call final_script,$(1))
 endef
 $(foreach stage,$(final_bank_stages),$(eval $(call final_bank_rules,$(stage))))
 $(FINAL_BANK)/pdn.sha: | $(FINAL_BANK)/base_floorplan.def
@@ -141,7 +146,7 @@ $(FINAL_BANK)/views.sha: FORCE | $(FINAL_BANK)/final.odb
 
 $(final_bank_libs) $(FINAL_BANK)/gemv_bank.lef &: $(FINAL_BANK)/views.sha | $(FINAL_BANK)/final.odb
 	@for corner in $(view_corners); do \
-	  CORNERS=$$corner SDC_FILE=$(call sdc,gemv_bank) BUILD=$(FINAL) $(RUN) gemv_bank views_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	  CORNERS=$$corner SDC_FILE=$(call sdc,gemv_bank) BUILD=$(FINAL) $(RUN) gemv_bank views_$$corner $(FINAL_OPENROAD) flow/views.tcl || exit 1; \
 	done
 
 # TARGETS

@@ -1,0 +1,1 @@
+source flow/gemv_bank/backend.tcl
