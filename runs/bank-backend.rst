@@ -288,3 +288,79 @@ first attempt of this run was stopped after its electrical check, which
 failed only on the pending row for port_buffers that the stage had made
 stale; the row was removed (commit 083f154) and the run started again.
 bank-backend-10 is the bank of record from here.
+
+Final revision
+==============
+
+The final revision's bank must close in the base bank's outline with every
+pin in place. ``make final-bank`` builds it in ``build/final/gemv_bank``:
+synthesis of the patched RTL with the flow's synthesis script and the base
+bank's settings, then the stages of the base bank from the grid on, each
+with its content stamp.
+
+The frozen floorplan is carried over from the base bank's grid checkpoint
+(``build/gemv_bank/pdn.odb``, from bank-backend-7). A session writes it as
+DEF with the ten macros and the two supply nets alone, and the final
+revision's pdn stage reads that DEF onto the new netlist with
+``read_def -floorplan_initialize``. Die, rows, tracks, pins, macro places
+and the supply wires thus come from the base, and the core area, which DEF
+does not carry, is copied beside it. The reader leaves the macros FIRM, so
+they are locked again. The DEF reader skips a net that the netlist lacks,
+so the stage makes the supply nets and their pins first.
+
+A check compares the pdn and final checkpoints with the base after each
+build:
+
+==========  ========================================================  ===========
+item        compared with                                             pdn stage
+==========  ========================================================  ===========
+pins        the bank's frozen pin file (outline and 744 pin shapes)   equal
+core        the base grid checkpoint's core area                      equal
+macros      name, master, orientation, place and status (10)          equal
+rows        site, origin, orientation and length (788)                equal
+tracks      every track pattern (32)                                  equal
+grid        every supply wire and via of VDD and VSS (52,927)         equal
+==========  ========================================================  ===========
+
+final-bank-1
+------------
+
+final-bank-1 ran commit 055955a on 4 threads up to the repair stage.
+Synthesis gave the 41,489 cells of final-synth-1 (11,336 um2 with the
+SRAMs). Placement repair stopped far short of the clock::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    place        WNS -208.5 TNS -132935.2
+
+==========  =========  ==========  =======  =========  ===============
+stage       SS WNS     SS TNS      SS hold  FF hold    utilization
+==========  =========  ==========  =======  =========  ===============
+gplace      -276.0     -179,156    n/a      n/a        n/a
+place       -208.5     -132,935    n/a      n/a        55%
+cts         -265.3     -162,993    -74.6    -54.6      55%
+==========  =========  ==========  =======  =========  ===============
+
+Utilization here is the placer's design area with the SRAMs (12,479 um2
+after placement, against 10,610 um2 for the base bank). The tree's
+insertion was 300.1 ps from the pin (budget 285) with 71.2 ps of skew.
+The run was stopped in the repair stage, because no repair after the tree
+could recover 265 ps.
+
+The 1,179 failing endpoints after placement are not in one path. They are
+in the lane's holding registers and running sums (-208.5 ps), the FP
+step's adder, multiplier and accumulator (-181.1 ps), ``part_data``
+(-153.0 ps), and also in the row accumulators (-189.4 ps), whose RTL the
+final revision does not change. In the base bank the same row path met
+with 63.5 ps to spare after routing. In the final netlist synthesis built
+its 18-bit carry-propagate adder as a ripple of eight MAJx2 cells, where
+the base netlist has a short carry tree. Synthesis reports 886.2 ps
+against its 888.8 ps target for both revisions, without wires, clock to
+output or setup. The final revision simply has far more paths at that
+depth, and the placement repair, which can only size and swap to LVT,
+ended on all of them at once.
+
+A repair trial on final-bank-1's placement with the SLVT cells loaded
+went from -208.5 to -46.9 ps (TNS -2,094 ps) and made 3,378 of 47,736
+cells SLVT (7%), within the specification's 32%. The final bank's settings
+(flow/gemv_bank_final) therefore add the SLVT flavour to the base bank's
+for every stage after synthesis, which keeps the base bank's flavours.
