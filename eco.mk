@@ -114,6 +114,7 @@ final_place_inputs := flow/open.tcl
 final_backend_inputs := $(call backend_inputs,gemv_bank) $(final_settings) flow/gemv_bank_final/backend.tcl
 $(foreach stage,tapcell scan gplace stitch place,$(eval final_inputs_$(stage) := $(final_place_inputs) $(stage_inputs_$(stage))))
 $(foreach stage,cts repair route_global droute eco ports final,$(eval final_inputs_$(stage) := $(final_backend_inputs) $(stage_extra_$(stage))))
+final_inputs_cts += flow/cts.tcl
 
 # $(1) stage
 define final_bank_rules
@@ -156,4 +157,12 @@ final-bank-gds: $(FINAL_BANK)/final.gds
 final-bank-views: $(final_bank_libs)
 final-bank: final-bank-gds final-bank-views $(FINAL_BANK)/reports/frozen_final.txt
 
-.PHONY: final-bank final-bank-synth final-bank-gds final-bank-views $(addprefix final-bank-,$(final_bank_stages))
+# SIGN-OFF OF THE FINAL BANK
+# The base bank's routed database is the start of the frozen check. It is
+# read from the base build unless BASE_ROUTED names another folder.
+BASE_ROUTED ?= $(BUILD)/gemv_bank
+final-bank-signoff: final-bank final-cases
+	$(ECO_PYTHON) eco/final_design.py $(FINAL)
+	signoff run signoff/gemv_bank_final.toml -D base_bank=$(BASE_ROUTED) --out $(BUILD)/signoff_final -j 4
+
+.PHONY: final-bank-signoff final-bank final-bank-synth final-bank-gds final-bank-views $(addprefix final-bank-,$(final_bank_stages))

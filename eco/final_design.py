@@ -13,3 +13,14 @@ design["bench"]["data"] = [str(final / "tests" / "cases")]
 design["model"] = str(final / "model" / "gemv_model.py")
 
 (final / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+
+# The bank is tested where it stands in the top's bench, so its description
+# takes the same bench, cases and model.
+bank = json.loads(Path("designs/gemv_bank.json").read_text())
+bank["files"] = [str(path) for part in ("common", "bank")
+                 for path in sorted((final / "rtl" / part).glob("*.sv"))]
+bank["bench"]["files"] = [name for name in design["files"] if "/rtl/top/" in name] + design["bench"]["files"]
+bank["bench"]["data"] = design["bench"]["data"]
+bank["model"] = design["model"]
+(final / "designs").mkdir(exist_ok=True)
+(final / "designs" / "gemv_bank.json").write_text(json.dumps(bank, indent=2) + "\n")

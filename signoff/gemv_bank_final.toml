@@ -1,6 +1,6 @@
 include = "signoff/gemv_bank.limits.toml"
 name = "gemv_bank_final"
-design = "build/final/gemv_bank.json"
+design = "build/final/designs/gemv_bank.json"
 
 # The routed base bank is read from its own build folder, which a run may
 # name with -D base_bank=FOLDER.

@@ -1,1 +1,17 @@
 source flow/gemv_bank/backend.tcl
+
+# HOLD REPAIR
+# The kit's *xp* ban also bars the HB delay cells. final-bank-2 needed more
+# than 10,023 two-stage buffers for 2,000 hold endpoints, most of them the
+# fill holding registers behind their input ports, and stopped at the
+# repair's buffer limit (RSZ-0060). The ban is narrowed here so that hold
+# repair can use HB1xp67 to HB4xp67.
+set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells {*xp*_ASAP7*}]
+lappend dont_use_cells A*xp*_ASAP7* FILLER*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+
+# EARLY LAUNCH
+# Registers that start failing paths take their clock from up to this many
+# buffers higher in the tree, as long as their own inputs keep the reserve.
+set early_launch_levels 2
+set early_launch_reserve 60.0
