@@ -364,3 +364,77 @@ went from -208.5 to -46.9 ps (TNS -2,094 ps) and made 3,378 of 47,736
 cells SLVT (7%), within the specification's 32%. The final bank's settings
 (flow/gemv_bank_final) therefore add the SLVT flavour to the base bank's
 for every stage after synthesis, which keeps the base bank's flavours.
+
+final-bank-2
+------------
+
+final-bank-2 ran commit ad8ee98 from the pdn stage on, with SLVT offered
+to every repair. Placement repair went from -267.1 to -76.6 ps and left 280
+endpoints, and the repair after the tree stopped with an error::
+
+    repair       -83.8 ps after setup repair, 783 endpoints
+    [INFO RSZ-0032] Inserted 10023 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+==========  =========  ==========  =======  =========  ===============
+stage       SS WNS     SS TNS      SS hold  FF hold    utilization
+==========  =========  ==========  =======  =========  ===============
+gplace      -253.1     -140,172    n/a      n/a        n/a
+place       -76.6      -7,254      n/a      n/a        55%
+cts         -109.5     -19,816     -72.4    -53.0      55%
+repair      -83.8      -10,367     n/a      n/a        stopped
+==========  =========  ==========  =======  =========  ===============
+
+The tree's insertion was 304.5 ps from the pin (budget 285), skew 70.2 ps.
+
+Hold. After the tree, 1,208 data inputs and 740 scan inputs missed hold at
+FF. The data inputs are mostly the fill holding registers behind their
+input ports (512 in ``scale_hold``, which the final revision widens to 32
+bits, and 512 in ``weight_hold``, up to -40 ps at FF) and the SRAM inputs.
+The kit's ban on ``*xp*`` cells also bars the HB delay cells, so the
+repair strung two-stage buffers of about 15 ps each and used up its limit
+of 20% of the instances with the worst endpoint still 4 ps short of the
+20 ps margin. The final bank's back-end settings now free HB1xp67 to
+HB4xp67 for the repairs after the tree.
+
+Setup. The 1,060 failing endpoints after the tree start at only 37
+registers. The lane's step select (``u_lane.lane_step[0]``) alone starts
+248 of them while its own input has 516 ps of slack, and the next largest
+groups start at a lane operand register (72, 404 ps of slack), the FP
+step's window sign (43, 721 ps) and a row's accumulate flag (27, 551 ps).
+After placement repair the step select reaches the lane's multiplexers
+through 212 ps of buffer tree and five repair buffers in a row. The final
+bank's clock tree stage therefore moves the clock pin of each register
+that starts a failing path up to two buffers higher in the tree, as long as
+its own inputs keep 60 ps of slack, before the repair stage.
+
+final-bank-3
+------------
+
+final-bank-3 ran commit c32ac49 from the clock tree on, on final-bank-2's
+placement. The early launch moved 28 of the 36 launching registers, each
+about 90 ps earlier onto the first-level nets of the register tree
+(``clknet_1_0_0_clk_regs`` and ``clknet_1_1_0_clk_regs``). Setup repair
+after the tree then reached -20.6 ps, and hold repair finished within the
+buffer limit. Global routing ended with no overflow::
+
+    Total          2151706        606674           28.20%             0 /  0 /  0
+    route_global slow     WNS -63.2 TNS -5577.4 hold 1.4
+    route_global fast     WNS 106.1 TNS 0.0 hold -37.1
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+cts             -83.1      -11,315     -94.7    -73.6      n/a          55%
+repair          -20.6      -580        -1.1     -35.1      n/a          58%
+route_global    -63.2      -5,577      +1.4     -37.1      0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+The taps on the first-level nets loaded them, so every other sink came
+about 33 ps later: insertion rose from 304.5 to 336.5 ps from the pin and
+the skew to 163.6 ps. The worst setup path after global route runs from
+the ``fill_scale`` port to ``u_fill.fill_wready`` (-63.2 ps), through an
+HB4xp67 that hold repair had added (123.7 ps at SS). The next are the
+lane's running sums from the handoff registers (-59.7 ps). The run was
+not taken to detailed routing. HB3xp67 and HB4xp67 are barred again in the
+next run.
