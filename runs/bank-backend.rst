@@ -438,3 +438,30 @@ HB4xp67 that hold repair had added (123.7 ps at SS). The next are the
 lane's running sums from the handoff registers (-59.7 ps). The run was
 not taken to detailed routing. HB3xp67 and HB4xp67 are barred again in the
 next run.
+
+final-bank-4
+------------
+
+final-bank-4 ran commit c1bb225 from the clock tree on, on final-bank-2's
+placement, with HB3xp67 and HB4xp67 barred again. The fill port path
+closed, and global routing again ended with no overflow::
+
+    route_global slow     WNS -55.8 TNS -2894.5 hold 34.4
+    route_global fast     WNS 109.1 TNS 0.0 hold -23.7
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+cts             -83.1      -11,315     -94.7    -73.6      n/a          55%
+repair          -29.5      -640        +24.9    -20.5      n/a          57%
+route_global    -55.8      -2,895      +34.4    -23.7      0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+Global routing reads the lane about 30 ps worse than the placement estimate
+(-63.4 ps before its own repair), and all five worst paths now start at a
+handoff register (``u_lane.handoff[2][4]``, -55.8 ps into the running
+sums), which was not among the early launch registers because its paths
+still met at the tree stage. Hold at FF misses by 23.7 ps on the scan input
+of an FP step register and on port inputs, where the repair would break
+setup. Insertion was 346.2 ps from the pin and skew 174.5 ps. The run was
+not taken to detailed routing.

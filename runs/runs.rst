@@ -50,6 +50,11 @@ top-function-5                                  0bb1d50                         
 final-bench-1                                   65f7b05, with rtl/ copied to build/final/rtl      RTL
 final-synth-1                                   d6953c4 (eco/rtl.patch, make final-rtl)           final RTL, the flow's synthesis script run by
                                                                                                   hand
+final-bank-1                                    055955a                                           final RTL (make final-rtl), on the base bank's
+                                                                                                  grid checkpoint (bank-backend-7)
+final-bank-2                                    ad8ee98                                           final RTL, on the base bank's grid checkpoint
+final-bank-3                                    c32ac49 (clock tree stage on)                     final-bank-2's placement
+final-bank-4                                    c1bb225 (clock tree stage on)                     final-bank-2's placement
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
