@@ -4,12 +4,10 @@ source flow/cts.tcl
 # The tree builder gives every register the same arrival. In the final
 # bank a few registers, such as the lane's step select, start hundreds of
 # failing paths while their own inputs have hundreds of ps to spare, so
-# their clock pins move up the tree past their leaf buffers. Paths within
-# the window count as failing, because the placement estimate here reads
-# the lane's paths about that much better than global routing does.
+# their clock pins move up the tree past their leaf buffers.
 estimate_parasitics -placement
 set launch_insts {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $early_launch_window] {
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
   set start [get_property $path startpoint]
   if {[get_property $start is_port]} {
     continue

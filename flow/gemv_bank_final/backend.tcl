@@ -18,4 +18,3 @@ lappend dont_use_cells A*xp*_ASAP7* FILLER*xp*_ASAP7* HAxp*_ASAP7* HB3xp*_ASAP7*
 # buffers higher in the tree, as long as their own inputs keep the reserve.
 set early_launch_levels 2
 set early_launch_reserve 60.0
-set early_launch_window 40.0
