@@ -465,3 +465,67 @@ still met at the tree stage. Hold at FF misses by 23.7 ps on the scan input
 of an FP step register and on port inputs, where the repair would break
 setup. Insertion was 346.2 ps from the pin and skew 174.5 ps. The run was
 not taken to detailed routing.
+
+final-bank-5
+------------
+
+final-bank-5 ran commit 5c35d31 from the clock tree on, where the early
+launch also took registers whose paths were within 40 ps of failing. It
+moved 37 of 47 registers, and the repair after the tree reached -36.8 ps
+with hold at FF -11.5 ps. Global routing then gave the taps on the
+first-level clock nets long wires::
+
+    route_global slow     WNS -159.1 TNS -25027.9 hold 23.0
+    route_global slow     clock arrival 181.3 to 484.3 ps, spread 303.0 ps
+
+The window was taken out again (commit ebf611c). make then rebuilt
+final-bank-4's tree, repair and global route from those scripts (the
+databases had been copied back with new times), and all three databases
+are identical to final-bank-4's, byte for byte.
+
+State of the final bank
+-----------------------
+
+final-bank-4 is the best final bank so far, at global route:
+
+==============================  =============================  ====================
+figure                          final-bank-4 (route_global)    target
+==============================  =============================  ====================
+setup, SS                       -55.8 ps (TNS -2,895 ps)       at least 0
+hold, FF                        -23.7 ps                       at least 0
+global-route overflow           0                              0
+utilization (design area)       58% (13,105 um2 with SRAMs)
+cells (placed, no fill or tap)  55,613                         planned 50,000
+SLVT share                      10.0% (5,537 cells)            at most 32%
+clock insertion from the pin    346.2 ps                       at most 285 ps
+clock skew                      174.5 ps
+frozen floorplan                pins, core, macros, rows,      equal to the base
+                                tracks and grid equal
+==============================  =============================  ====================
+
+No final bank was taken to detailed routing, because none came near the
+clock at global route. The flow's own figures are estimates on the SRAMs'
+typical views, and none of them has been through the sign-off command.
+
+The cause is the depth of the final RTL at 888.8 ps. Synthesis maps it to
+886 ps without wires, clock to output or setup, as it did the base, but
+the final netlist has about a thousand endpoints at that depth instead of
+a few, in the lane's carry-save multiply-adds, the FP step's stages and
+the row adders. SLVT cells and an earlier clock for the 28 registers that
+start most failing paths took placement from -208.5 to the figures above,
+at the cost of the clock insertion and skew. The early launch by direct
+taps on the first-level clock nets cannot go further, as final-bank-5
+showed. What remains open:
+
+* The lane's step select and handoff registers feed both lanes' operand
+  multiplexers, about 200 loads each. Duplicated select registers in the
+  RTL, or a register after the multiplexers, would take the select tree
+  out of the multiply-add's cycle.
+* The FP step's stages are tight one after another (round_normal,
+  total_magnitude and sum_s1_top miss on their own inputs too), so no
+  clock skew helps there. It needs another stage or a shorter stage in
+  the RTL, or synthesis with a tighter delay target, which would differ
+  from the base bank's settings.
+* An early clock for the launching registers should come from a buffer of
+  its own near the root, not from taps on the trunk, so that the
+  insertion stays within the 285 ps that the top is balanced to.

@@ -55,6 +55,8 @@ final-bank-1                                    055955a                         
 final-bank-2                                    ad8ee98                                           final RTL, on the base bank's grid checkpoint
 final-bank-3                                    c32ac49 (clock tree stage on)                     final-bank-2's placement
 final-bank-4                                    c1bb225 (clock tree stage on)                     final-bank-2's placement
+final-bank-5                                    5c35d31 (clock tree stage on)                     final-bank-2's placement
+final-bank-4, rebuilt                           ebf611c (clock tree stage on)                     final-bank-2's placement
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -133,6 +135,13 @@ top-backend-16     gemv_top   reroute     n/a       n/a           n/a     0     
 top-backend-17     gemv_top   reroute     n/a       n/a           n/a     0         377    n/a
 final-synth-1      gemv_bank  synthesis   n/a       n/a           n/a     n/a       n/a    11,336 (41,489
                                                                                            cells)
+final-bank-1       gemv_bank  place       -208.5    -132,935      n/a     n/a       n/a    12,479
+final-bank-1       gemv_bank  cts         -265.3    -162,993      -54.6   n/a       n/a    12,550
+final-bank-2       gemv_bank  place       -76.6     -7,254        n/a     n/a       n/a    12,441
+final-bank-2       gemv_bank  cts         -109.5    -19,816       -53.0   n/a       n/a    12,509
+final-bank-3       gemv_bank  groute      -63.2     -5,577        -37.1   0         n/a    13,173
+final-bank-4       gemv_bank  groute      -55.8     -2,895        -23.7   0         n/a    13,105
+final-bank-5       gemv_bank  groute      -159.1    -25,028       -20.4   0         n/a    13,207
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
