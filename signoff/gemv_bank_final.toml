@@ -3,13 +3,15 @@ name = "gemv_bank_final"
 design = "build/final/designs/gemv_bank.json"
 
 # The routed base bank is read from its own build folder, which a run may
-# name with -D base_bank=FOLDER.
+# name with -D base_bank=FOLDER. -D stage=NAME judges another checkpoint of
+# the final bank, for example the frozen items after global route.
 [vars]
 base_bank = "build/gemv_bank"
+stage = "final"
 
 [files]
 synth = "build/final/gemv_bank/synth.v"
-odb = "build/final/gemv_bank/final.odb"
+odb = "build/final/gemv_bank/$stage.odb"
 gds = "build/final/gemv_bank/final.gds"
 
 [[mode]]
@@ -55,14 +57,18 @@ start = "$base_bank/final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the top is integrated on the base bank's abstract, so the final revision must close in its outline with every pin on its layer and rectangle; the cells inside are synthesized and placed anew from the final RTL"
 
-# The final netlist comes from a new synthesis, so almost every cell and net
-# of the base bank is replaced. The bounds are the final synthesis (41,489
-# cells) at the base bank's growth of 1.29 from synthesis to routing, with
-# 10% to spare, and one net for each such cell.
+# The final netlist comes from a new synthesis, so a cell keeps its base
+# name only by chance and nearly every cell counts as added. The bound is
+# the final synthesis (41,489 cells) at the base bank's growth of 1.29 from
+# synthesis to routing, with 10% to spare. final-bank-4 had 34,345 after
+# global route.
 [[goal]]
 figure = "cells_added"
 max = 59000
 
+# Every signal net is routed anew inside the frozen grid, so the bound is one
+# net for each cell of the bound above. final-bank-4 had 41,564 after global
+# route.
 [[goal]]
 figure = "nets_rerouted"
 max = 59000
