@@ -1000,7 +1000,12 @@ count missed mainly flops. The FP step needs about 670 of them for its
 seven stages where we counted 150, and the fill's scale holding register
 adds 192. With the SRAMs' outline area of 6,320 um2 the starting
 utilization is 50.5%, inside the 60% limit above with about 2,250 um2 of
-cells to spare. The final revision has not been placed.
+cells to spare.
+
+The first placements of the final bank in the frozen outline (final-bank-2
+to -4) came to 55% utilization by the placer's count with the SRAMs, and
+to 58% after the tree and its repairs, with no global-route overflow. They
+did not meet the clock, which the bank back-end runs record.
 
 Verification
 ~~~~~~~~~~~~

@@ -483,6 +483,33 @@ final-bank-4's tree, repair and global route from those scripts (the
 databases had been copied back with new times), and all three databases
 are identical to final-bank-4's, byte for byte.
 
+Sign-off configuration
+----------------------
+
+The final bank has a sign-off configuration of its own on the base bank's
+locked limits. Its design description is written by the final bench's
+generator, with the bank's patched RTL and the final bench, cases and
+model. Its ``[frozen]`` table starts from the routed base bank
+(bank-backend-10's final database) and keeps pins, pin order and outline,
+and its goals bound the cells added and the nets rerouted.
+``make final-bank-signoff`` runs it whole once the final bank is built.
+Two partial runs were made, both with the base bank's routed database read
+from its own build folder:
+
+================  ===========================================  ==========================
+run               what                                         result
+================  ===========================================  ==========================
+final-signoff-1   ``--early`` on final-bank-2's placement      PARTIAL, 5 passed (lock,
+                                                               placement taps,
+                                                               exceptions, constrained,
+                                                               sdc), 23,172 endpoints
+final-signoff-2   ``--only frozen`` on final-bank-4's global   PARTIAL, frozen passes:
+                  route (``-D stage=route_global``)            0 changes to pins, pin
+                                                               order and outline; 34,345
+                                                               cells added, 41,564 nets
+                                                               rerouted
+================  ===========================================  ==========================
+
 State of the final bank
 -----------------------
 

@@ -57,6 +57,8 @@ final-bank-3                                    c32ac49 (clock tree stage on)   
 final-bank-4                                    c1bb225 (clock tree stage on)                     final-bank-2's placement
 final-bank-5                                    5c35d31 (clock tree stage on)                     final-bank-2's placement
 final-bank-4, rebuilt                           ebf611c (clock tree stage on)                     final-bank-2's placement
+final-signoff-1                                 configuration ebf611c (--early)                   final-bank-2's placement
+final-signoff-2                                 configuration 5d97104 (--only frozen)             final-bank-4's global route
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
