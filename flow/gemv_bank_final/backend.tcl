@@ -18,3 +18,5 @@ lappend dont_use_cells A*xp*_ASAP7* FILLER*xp*_ASAP7* HAxp*_ASAP7* HB3xp*_ASAP7*
 # buffers higher in the tree, as long as their own inputs keep the reserve.
 set early_launch_levels 2
 set early_launch_reserve 60.0
+set early_launch_window 40.0
+set early_launch_buffer BUFx8_ASAP7_75t_L
