@@ -483,6 +483,32 @@ final-bank-4's tree, repair and global route from those scripts (the
 databases had been copied back with new times), and all three databases
 are identical to final-bank-4's, byte for byte.
 
+final-bank-6
+------------
+
+final-bank-6 ran commit 89e8789 from the clock tree on, on final-bank-2's
+placement. The early launch registers under one branch buffer now hang on
+a BUFx8 of their own, placed at their centre and fed from the first-level
+clock net, so that the trunk takes one load per branch and not a wire to
+every register, and paths within 40 ps of failing count again. It moved 37
+registers onto 8 buffers::
+
+    route_global slow     WNS -62.2 TNS -3443.6 hold 22.4
+    route_global fast     WNS 108.4 TNS 0.0 hold -11.7
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+cts             -74.9      -9,870      -77.7    -57.9      n/a          55%
+repair          -36.8      -1,945      +20.7    -3.9       n/a          58%
+route_global    -62.2      -3,444      +22.4    -11.7      0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+Insertion was 326.3 ps from the pin and skew 121.2 ps (final-bank-4:
+346.2 and 174.5 ps). The new buffer costs the moved registers part of
+their gain, and the five worst paths start at the lane's step select again
+(-62.2 ps into the holding registers). The build folder holds this run.
+
 Sign-off configuration
 ----------------------
 
@@ -513,46 +539,49 @@ final-signoff-2   ``--only frozen`` on final-bank-4's global   PARTIAL, frozen p
 State of the final bank
 -----------------------
 
-final-bank-4 is the best final bank so far, at global route:
+No final bank came near the clock at global route, so none was taken to
+detailed routing:
 
-==============================  =============================  ====================
-figure                          final-bank-4 (route_global)    target
-==============================  =============================  ====================
-setup, SS                       -55.8 ps (TNS -2,895 ps)       at least 0
-hold, FF                        -23.7 ps                       at least 0
-global-route overflow           0                              0
-utilization (design area)       58% (13,105 um2 with SRAMs)
-cells (placed, no fill or tap)  55,613                         planned 50,000
-SLVT share                      10.0% (5,537 cells)            at most 32%
-clock insertion from the pin    346.2 ps                       at most 285 ps
-clock skew                      174.5 ps
-frozen floorplan                pins, core, macros, rows,      equal to the base
-                                tracks and grid equal
-==============================  =============================  ====================
+==============================  ======================  ======================  ====================
+figure after global route       final-bank-4            final-bank-6            target
+==============================  ======================  ======================  ====================
+setup, SS                       -55.8 ps (TNS -2,895)   -62.2 ps (TNS -3,444)   at least 0
+hold, FF                        -23.7 ps                -11.7 ps                at least 0
+global-route overflow           0                       0                       0
+utilization (design area)       58% (13,105 um2)        58% (13,090 um2)
+cells (no fill or tap)          55,613                  55,348                  planned 50,000
+SLVT share                      10.0%                   11.1%                   at most 32%
+clock insertion from the pin    346.2 ps                326.3 ps                at most 285 ps
+clock skew                      174.5 ps                121.2 ps
+frozen floorplan                equal to the base       equal to the base       equal to the base
+==============================  ======================  ======================  ====================
 
-No final bank was taken to detailed routing, because none came near the
-clock at global route. The flow's own figures are estimates on the SRAMs'
-typical views, and none of them has been through the sign-off command.
+Utilization is the placer's design area with the SRAMs, and the frozen
+floorplan row is the frozen check on the global-route database (pins,
+core, macros, rows, tracks and grid). The flow's figures are estimates on
+the SRAMs' typical views.
 
 The cause is the depth of the final RTL at 888.8 ps. Synthesis maps it to
 886 ps without wires, clock to output or setup, as it did the base, but
 the final netlist has about a thousand endpoints at that depth instead of
 a few, in the lane's carry-save multiply-adds, the FP step's stages and
-the row adders. SLVT cells and an earlier clock for the 28 registers that
-start most failing paths took placement from -208.5 to the figures above,
-at the cost of the clock insertion and skew. The early launch by direct
-taps on the first-level clock nets cannot go further, as final-bank-5
-showed. What remains open:
+the row adders. SLVT cells and an earlier clock for the registers that
+start most failing paths took placement from -208.5 ps to the figures
+above. What remains open:
 
-* The lane's step select and handoff registers feed both lanes' operand
-  multiplexers, about 200 loads each. Duplicated select registers in the
-  RTL, or a register after the multiplexers, would take the select tree
-  out of the multiply-add's cycle.
-* The FP step's stages are tight one after another (round_normal,
-  total_magnitude and sum_s1_top miss on their own inputs too), so no
-  clock skew helps there. It needs another stage or a shorter stage in
+* The lane's step select (``u_lane.lane_step[0]``) and the handoff
+  registers feed both lanes' operand multiplexers, about 200 loads each,
+  and start the worst paths in every run. Duplicated select registers in
+  the RTL, or a register after the multiplexers, would take the select
+  tree out of the multiply-add's cycle.
+* The FP step's stages are tight one after another (``round_normal``,
+  ``total_magnitude`` and ``sum_s1_top`` miss on their own inputs too), so
+  no clock skew helps there. It needs another stage or a shorter stage in
   the RTL, or synthesis with a tighter delay target, which would differ
   from the base bank's settings.
-* An early clock for the launching registers should come from a buffer of
-  its own near the root, not from taps on the trunk, so that the
-  insertion stays within the 285 ps that the top is balanced to.
+* The clock insertion (326.3 ps at best) is over the 285 ps that the top
+  is balanced to, already 304.5 ps before any early launch, because the
+  final bank has 5,416 flops against about 3,100.
+* Detailed routing, the eco and ports stages, the final database, GDS,
+  views and the whole sign-off run are built by ``make final-bank`` and
+  ``make final-bank-signoff`` and have not been run for the final bank.

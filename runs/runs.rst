@@ -59,6 +59,7 @@ final-bank-5                                    5c35d31 (clock tree stage on)   
 final-bank-4, rebuilt                           ebf611c (clock tree stage on)                     final-bank-2's placement
 final-signoff-1                                 configuration ebf611c (--early)                   final-bank-2's placement
 final-signoff-2                                 configuration 5d97104 (--only frozen)             final-bank-4's global route
+final-bank-6                                    89e8789 (clock tree stage on)                     final-bank-2's placement
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -144,6 +145,7 @@ final-bank-2       gemv_bank  cts         -109.5    -19,816       -53.0   n/a   
 final-bank-3       gemv_bank  groute      -63.2     -5,577        -37.1   0         n/a    13,173
 final-bank-4       gemv_bank  groute      -55.8     -2,895        -23.7   0         n/a    13,105
 final-bank-5       gemv_bank  groute      -159.1    -25,028       -20.4   0         n/a    13,207
+final-bank-6       gemv_bank  groute      -62.2     -3,444        -11.7   0         n/a    13,090
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:

@@ -126,6 +126,11 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   and `make top` the top on those views. Stages restart from the last
   checkpoint whose inputs' content is unchanged; `BUILD=dir` puts the results
   elsewhere.
+- `make final-bank` builds the final revision's bank in `build/final/gemv_bank`
+  from the final RTL and the base bank's frozen floorplan and grid, through
+  the base bank's stages to GDS and views, and checks the frozen outline,
+  pins, macros, rows and grid against the base. `make final-bank-signoff`
+  then runs its own sign-off configuration, `signoff/gemv_bank_final.toml`.
 - `make signoff` rebuilds both levels to GDS and runs `signoff` at each, then
   the own checks: flat timing and flat clock over both levels, stage slack,
   outline and frozen bank pins, SLVT share, four-state and scan shift.
@@ -148,6 +153,16 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 | top IR stand-in (`check-top-ir`) | top-backend-15 with each bank at 78.4 mW | fail: 1.81% VDD, 1.80% VSS (1.4%), pessimistic because each bank's current enters at one node |
 
 ## Open items
+
+- The final revision's bank does not meet the clock in the frozen outline.
+  Its runs reached global route with no overflow at 58% utilization, at
+  best -55.8 ps of setup at SS (final-bank-4) or -11.7 ps of hold at FF
+  (final-bank-6, -62.2 ps of setup), with 10 to 11% SLVT cells and a clock
+  insertion of 326 to 346 ps against the 285 ps that the top is balanced
+  to. Their pins, outline, macros, rows and grid equal the base bank's. The
+  cause is the depth of the final RTL's lane and FP step at 888.8 ps (see
+  the bank back-end record, section Final revision), and no final bank has
+  been routed in detail.
 
 - The top of record, top-backend-15, stands on bank-backend-7's views, so
   the top's levels check stays open: the bank under it is not the bank that
