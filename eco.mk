@@ -93,7 +93,9 @@ $(FINAL_BANK)/base_floorplan.def: $(FINAL_BANK)/base_floorplan.sha
 	@BASE_DB=$(BASE_BANK)/pdn.odb BUILD=$(FINAL) $(RUN) gemv_bank base_floorplan $(OPENROAD) eco/gemv_bank/base_floorplan.tcl
 
 # STAGES
-# Every stage but pdn runs the base bank's own script on the final folder.
+# The stages run the base bank's own scripts on the final folder, except pdn,
+# which reads the frozen floorplan, and cts, which runs the base tree and
+# then clocks the registers that start failing paths earlier.
 final_bank_stages := pdn tapcell scan gplace stitch place cts repair route_global droute eco ports final
 final_previous_pdn := synth.v
 final_previous_tapcell := pdn.odb
