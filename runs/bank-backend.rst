@@ -288,3 +288,300 @@ first attempt of this run was stopped after its electrical check, which
 failed only on the pending row for port_buffers that the stage had made
 stale; the row was removed (commit 083f154) and the run started again.
 bank-backend-10 is the bank of record from here.
+
+Final revision
+==============
+
+The final revision's bank must close in the base bank's outline with every
+pin in place. ``make final-bank`` builds it in ``build/final/gemv_bank``:
+synthesis of the patched RTL with the flow's synthesis script and the base
+bank's settings, then the stages of the base bank from the grid on, each
+with its content stamp.
+
+The frozen floorplan is carried over from the base bank's grid checkpoint
+(``build/gemv_bank/pdn.odb``, from bank-backend-7). A session writes it as
+DEF with the ten macros and the two supply nets alone, and the final
+revision's pdn stage reads that DEF onto the new netlist with
+``read_def -floorplan_initialize``. Die, rows, tracks, pins, macro places
+and the supply wires thus come from the base, and the core area, which DEF
+does not carry, is copied beside it. The reader leaves the macros FIRM, so
+they are locked again. The DEF reader skips a net that the netlist lacks,
+so the stage makes the supply nets and their pins first.
+
+A check compares the pdn and final checkpoints with the base after each
+build:
+
+==========  ========================================================  ===========
+item        compared with                                             pdn stage
+==========  ========================================================  ===========
+pins        the bank's frozen pin file (outline and 744 pin shapes)   equal
+core        the base grid checkpoint's core area                      equal
+macros      name, master, orientation, place and status (10)          equal
+rows        site, origin, orientation and length (788)                equal
+tracks      every track pattern (32)                                  equal
+grid        every supply wire and via of VDD and VSS (52,927)         equal
+==========  ========================================================  ===========
+
+final-bank-1
+------------
+
+final-bank-1 ran commit 055955a on 4 threads up to the repair stage.
+Synthesis gave the 41,489 cells of final-synth-1 (11,336 um2 with the
+SRAMs). Placement repair stopped far short of the clock::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    place        WNS -208.5 TNS -132935.2
+
+==========  =========  ==========  =======  =========  ===============
+stage       SS WNS     SS TNS      SS hold  FF hold    utilization
+==========  =========  ==========  =======  =========  ===============
+gplace      -276.0     -179,156    n/a      n/a        n/a
+place       -208.5     -132,935    n/a      n/a        55%
+cts         -265.3     -162,993    -74.6    -54.6      55%
+==========  =========  ==========  =======  =========  ===============
+
+Utilization here is the placer's design area with the SRAMs (12,479 um2
+after placement, against 10,610 um2 for the base bank). The tree's
+insertion was 300.1 ps from the pin (budget 285) with 71.2 ps of skew.
+The run was stopped in the repair stage, because no repair after the tree
+could recover 265 ps.
+
+The 1,179 failing endpoints after placement are not in one path. They are
+in the lane's holding registers and running sums (-208.5 ps), the FP
+step's adder, multiplier and accumulator (-181.1 ps), ``part_data``
+(-153.0 ps), and also in the row accumulators (-189.4 ps), whose RTL the
+final revision does not change. In the base bank the same row path met
+with 63.5 ps to spare after routing. In the final netlist synthesis built
+its 18-bit carry-propagate adder as a ripple of eight MAJx2 cells, where
+the base netlist has a short carry tree. Synthesis reports 886.2 ps
+against its 888.8 ps target for both revisions, without wires, clock to
+output or setup. The final revision simply has far more paths at that
+depth, and the placement repair, which can only size and swap to LVT,
+ended on all of them at once.
+
+A repair trial on final-bank-1's placement with the SLVT cells loaded
+went from -208.5 to -46.9 ps (TNS -2,094 ps) and made 3,378 of 47,736
+cells SLVT (7%), within the specification's 32%. The final bank's settings
+(flow/gemv_bank_final) therefore add the SLVT flavour to the base bank's
+for every stage after synthesis, which keeps the base bank's flavours.
+
+final-bank-2
+------------
+
+final-bank-2 ran commit ad8ee98 from the pdn stage on, with SLVT offered
+to every repair. Placement repair went from -267.1 to -76.6 ps and left 280
+endpoints, and the repair after the tree stopped with an error::
+
+    repair       -83.8 ps after setup repair, 783 endpoints
+    [INFO RSZ-0032] Inserted 10023 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+==========  =========  ==========  =======  =========  ===============
+stage       SS WNS     SS TNS      SS hold  FF hold    utilization
+==========  =========  ==========  =======  =========  ===============
+gplace      -253.1     -140,172    n/a      n/a        n/a
+place       -76.6      -7,254      n/a      n/a        55%
+cts         -109.5     -19,816     -72.4    -53.0      55%
+repair      -83.8      -10,367     n/a      n/a        stopped
+==========  =========  ==========  =======  =========  ===============
+
+The tree's insertion was 304.5 ps from the pin (budget 285), skew 70.2 ps.
+
+Hold. After the tree, 1,208 data inputs and 740 scan inputs missed hold at
+FF. The data inputs are mostly the fill holding registers behind their
+input ports (512 in ``scale_hold``, which the final revision widens to 32
+bits, and 512 in ``weight_hold``, up to -40 ps at FF) and the SRAM inputs.
+The kit's ban on ``*xp*`` cells also bars the HB delay cells, so the
+repair strung two-stage buffers of about 15 ps each and used up its limit
+of 20% of the instances with the worst endpoint still 4 ps short of the
+20 ps margin. The final bank's back-end settings now free HB1xp67 to
+HB4xp67 for the repairs after the tree.
+
+Setup. The 1,060 failing endpoints after the tree start at only 37
+registers. The lane's step select (``u_lane.lane_step[0]``) alone starts
+248 of them while its own input has 516 ps of slack, and the next largest
+groups start at a lane operand register (72, 404 ps of slack), the FP
+step's window sign (43, 721 ps) and a row's accumulate flag (27, 551 ps).
+After placement repair the step select reaches the lane's multiplexers
+through 212 ps of buffer tree and five repair buffers in a row. The final
+bank's clock tree stage therefore moves the clock pin of each register
+that starts a failing path up to two buffers higher in the tree, as long as
+its own inputs keep 60 ps of slack, before the repair stage.
+
+final-bank-3
+------------
+
+final-bank-3 ran commit c32ac49 from the clock tree on, on final-bank-2's
+placement. The early launch moved 28 of the 36 launching registers, each
+about 90 ps earlier onto the first-level nets of the register tree
+(``clknet_1_0_0_clk_regs`` and ``clknet_1_1_0_clk_regs``). Setup repair
+after the tree then reached -20.6 ps, and hold repair finished within the
+buffer limit. Global routing ended with no overflow::
+
+    Total          2151706        606674           28.20%             0 /  0 /  0
+    route_global slow     WNS -63.2 TNS -5577.4 hold 1.4
+    route_global fast     WNS 106.1 TNS 0.0 hold -37.1
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+cts             -83.1      -11,315     -94.7    -73.6      n/a          55%
+repair          -20.6      -580        -1.1     -35.1      n/a          58%
+route_global    -63.2      -5,577      +1.4     -37.1      0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+The taps on the first-level nets loaded them, so every other sink came
+about 33 ps later: insertion rose from 304.5 to 336.5 ps from the pin and
+the skew to 163.6 ps. The worst setup path after global route runs from
+the ``fill_scale`` port to ``u_fill.fill_wready`` (-63.2 ps), through an
+HB4xp67 that hold repair had added (123.7 ps at SS). The next are the
+lane's running sums from the handoff registers (-59.7 ps). The run was
+not taken to detailed routing. HB3xp67 and HB4xp67 are barred again in the
+next run.
+
+final-bank-4
+------------
+
+final-bank-4 ran commit c1bb225 from the clock tree on, on final-bank-2's
+placement, with HB3xp67 and HB4xp67 barred again. The fill port path
+closed, and global routing again ended with no overflow::
+
+    route_global slow     WNS -55.8 TNS -2894.5 hold 34.4
+    route_global fast     WNS 109.1 TNS 0.0 hold -23.7
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+cts             -83.1      -11,315     -94.7    -73.6      n/a          55%
+repair          -29.5      -640        +24.9    -20.5      n/a          57%
+route_global    -55.8      -2,895      +34.4    -23.7      0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+Global routing reads the lane about 30 ps worse than the placement estimate
+(-63.4 ps before its own repair), and all five worst paths now start at a
+handoff register (``u_lane.handoff[2][4]``, -55.8 ps into the running
+sums), which was not among the early launch registers because its paths
+still met at the tree stage. Hold at FF misses by 23.7 ps on the scan input
+of an FP step register and on port inputs, where the repair would break
+setup. Insertion was 346.2 ps from the pin and skew 174.5 ps. The run was
+not taken to detailed routing.
+
+final-bank-5
+------------
+
+final-bank-5 ran commit 5c35d31 from the clock tree on, where the early
+launch also took registers whose paths were within 40 ps of failing. It
+moved 37 of 47 registers, and the repair after the tree reached -36.8 ps
+with hold at FF -11.5 ps. Global routing then gave the taps on the
+first-level clock nets long wires::
+
+    route_global slow     WNS -159.1 TNS -25027.9 hold 23.0
+    route_global slow     clock arrival 181.3 to 484.3 ps, spread 303.0 ps
+
+The window was taken out again (commit ebf611c). make then rebuilt
+final-bank-4's tree, repair and global route from those scripts (the
+databases had been copied back with new times), and all three databases
+are identical to final-bank-4's, byte for byte.
+
+final-bank-6
+------------
+
+final-bank-6 ran commit 89e8789 from the clock tree on, on final-bank-2's
+placement. The early launch registers under one branch buffer now hang on
+a BUFx8 of their own, placed at their centre and fed from the first-level
+clock net, so that the trunk takes one load per branch and not a wire to
+every register, and paths within 40 ps of failing count again. It moved 37
+registers onto 8 buffers::
+
+    route_global slow     WNS -62.2 TNS -3443.6 hold 22.4
+    route_global fast     WNS 108.4 TNS 0.0 hold -11.7
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+cts             -74.9      -9,870      -77.7    -57.9      n/a          55%
+repair          -36.8      -1,945      +20.7    -3.9       n/a          58%
+route_global    -62.2      -3,444      +22.4    -11.7      0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+Insertion was 326.3 ps from the pin and skew 121.2 ps (final-bank-4:
+346.2 and 174.5 ps). The new buffer costs the moved registers part of
+their gain, and the five worst paths start at the lane's step select again
+(-62.2 ps into the holding registers). The build folder holds this run.
+
+Sign-off configuration
+----------------------
+
+The final bank has a sign-off configuration of its own on the base bank's
+locked limits. Its design description is written by the final bench's
+generator, with the bank's patched RTL and the final bench, cases and
+model. Its ``[frozen]`` table starts from the routed base bank
+(bank-backend-10's final database) and keeps pins, pin order and outline,
+and its goals bound the cells added and the nets rerouted.
+``make final-bank-signoff`` runs it whole once the final bank is built.
+Two partial runs were made, both with the base bank's routed database read
+from its own build folder:
+
+================  ===========================================  ==========================
+run               what                                         result
+================  ===========================================  ==========================
+final-signoff-1   ``--early`` on final-bank-2's placement      PARTIAL, 5 passed (lock,
+                                                               placement taps,
+                                                               exceptions, constrained,
+                                                               sdc), 23,172 endpoints
+final-signoff-2   ``--only frozen`` on final-bank-4's global   PARTIAL, frozen passes:
+                  route (``-D stage=route_global``)            0 changes to pins, pin
+                                                               order and outline; 34,345
+                                                               cells added, 41,564 nets
+                                                               rerouted
+================  ===========================================  ==========================
+
+State of the final bank
+-----------------------
+
+No final bank came near the clock at global route, so none was taken to
+detailed routing:
+
+==============================  ======================  ======================  ====================
+figure after global route       final-bank-4            final-bank-6            target
+==============================  ======================  ======================  ====================
+setup, SS                       -55.8 ps (TNS -2,895)   -62.2 ps (TNS -3,444)   at least 0
+hold, FF                        -23.7 ps                -11.7 ps                at least 0
+global-route overflow           0                       0                       0
+utilization (design area)       58% (13,105 um2)        58% (13,090 um2)
+cells (no fill or tap)          55,613                  55,348                  planned 50,000
+SLVT share                      10.0%                   11.1%                   at most 32%
+clock insertion from the pin    346.2 ps                326.3 ps                at most 285 ps
+clock skew                      174.5 ps                121.2 ps
+frozen floorplan                equal to the base       equal to the base       equal to the base
+==============================  ======================  ======================  ====================
+
+Utilization is the placer's design area with the SRAMs, and the frozen
+floorplan row is the frozen check on the global-route database (pins,
+core, macros, rows, tracks and grid). The flow's figures are estimates on
+the SRAMs' typical views.
+
+The cause is the depth of the final RTL at 888.8 ps. Synthesis maps it to
+886 ps without wires, clock to output or setup, as it did the base, but
+the final netlist has about a thousand endpoints at that depth instead of
+a few, in the lane's carry-save multiply-adds, the FP step's stages and
+the row adders. SLVT cells and an earlier clock for the registers that
+start most failing paths took placement from -208.5 ps to the figures
+above. What remains open:
+
+* The lane's step select (``u_lane.lane_step[0]``) and the handoff
+  registers feed both lanes' operand multiplexers, about 200 loads each,
+  and start the worst paths in every run. Duplicated select registers in
+  the RTL, or a register after the multiplexers, would take the select
+  tree out of the multiply-add's cycle.
+* The FP step's stages are tight one after another (``round_normal``,
+  ``total_magnitude`` and ``sum_s1_top`` miss on their own inputs too), so
+  no clock skew helps there. It needs another stage or a shorter stage in
+  the RTL, or synthesis with a tighter delay target, which would differ
+  from the base bank's settings.
+* The clock insertion (326.3 ps at best) is over the 285 ps that the top
+  is balanced to, already 304.5 ps before any early launch, because the
+  final bank has 5,416 flops against about 3,100.
+* Detailed routing, the eco and ports stages, the final database, GDS,
+  views and the whole sign-off run are built by ``make final-bank`` and
+  ``make final-bank-signoff`` and have not been run for the final bank.

@@ -60,6 +60,16 @@ final-bench-1                                   65f7b05, with rtl/ copied to bui
 final-synth-1                                   d6953c4 (eco/rtl.patch, make final-rtl)           final RTL, the flow's synthesis script run by
                                                                                                   hand
 final-bench-2                                   94bdc25 (make final-bench, eco/rtl.patch)         final RTL
+final-bank-1                                    055955a                                           final RTL (make final-rtl), on the base bank's
+                                                                                                  grid checkpoint (bank-backend-7)
+final-bank-2                                    ad8ee98                                           final RTL, on the base bank's grid checkpoint
+final-bank-3                                    c32ac49 (clock tree stage on)                     final-bank-2's placement
+final-bank-4                                    c1bb225 (clock tree stage on)                     final-bank-2's placement
+final-bank-5                                    5c35d31 (clock tree stage on)                     final-bank-2's placement
+final-bank-4, rebuilt                           ebf611c (clock tree stage on)                     final-bank-2's placement
+final-signoff-1                                 configuration ebf611c (--early)                   final-bank-2's placement
+final-signoff-2                                 configuration 5d97104 (--only frozen)             final-bank-4's global route
+final-bank-6                                    89e8789 (clock tree stage on)                     final-bank-2's placement
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -138,6 +148,14 @@ top-backend-16     gemv_top   reroute     n/a       n/a           n/a     0     
 top-backend-17     gemv_top   reroute     n/a       n/a           n/a     0         377    n/a
 final-synth-1      gemv_bank  synthesis   n/a       n/a           n/a     n/a       n/a    11,336 (41,489
                                                                                            cells)
+final-bank-1       gemv_bank  place       -208.5    -132,935      n/a     n/a       n/a    12,479
+final-bank-1       gemv_bank  cts         -265.3    -162,993      -54.6   n/a       n/a    12,550
+final-bank-2       gemv_bank  place       -76.6     -7,254        n/a     n/a       n/a    12,441
+final-bank-2       gemv_bank  cts         -109.5    -19,816       -53.0   n/a       n/a    12,509
+final-bank-3       gemv_bank  groute      -63.2     -5,577        -37.1   0         n/a    13,173
+final-bank-4       gemv_bank  groute      -55.8     -2,895        -23.7   0         n/a    13,105
+final-bank-5       gemv_bank  groute      -159.1    -25,028       -20.4   0         n/a    13,207
+final-bank-6       gemv_bank  groute      -62.2     -3,444        -11.7   0         n/a    13,090
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:

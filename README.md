@@ -129,6 +129,11 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   and `make top` the top on those views. Stages restart from the last
   checkpoint whose inputs' content is unchanged; `BUILD=dir` puts the results
   elsewhere.
+- `make final-bank` builds the final revision's bank in `build/final/gemv_bank`
+  from the final RTL and the base bank's frozen floorplan and grid, through
+  the base bank's stages to GDS and views, and checks the frozen outline,
+  pins, macros, rows and grid against the base. `make final-bank-signoff`
+  then runs its own sign-off configuration, `signoff/gemv_bank_final.toml`.
 - `make signoff` rebuilds both levels to GDS and runs `signoff` at each, then
   the own checks: flat timing and flat clock over both levels, stage slack,
   outline and frozen bank pins, SLVT share, four-state and scan shift.
@@ -181,10 +186,17 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   (RSZ-0074, signal 11), and the trim and swap stages stand in with
   threshold swaps, which cannot add a repeater. None of them has been
   retired yet.
-- The final revision's bank has not been placed in the frozen outline, the
-  top has not been closed on it, and its sign-off configurations with the
-  frozen table are not written. Its coverage, mutants and gate-level
-  simulation have not run.
+- The final revision's bank does not meet the clock in the frozen outline.
+  Its runs reached global route with no overflow at 58% utilization, at
+  best -55.8 ps of setup at SS (final-bank-4) or -11.7 ps of hold at FF
+  (final-bank-6, -62.2 ps of setup), with 10 to 11% SLVT cells and a clock
+  insertion of 326 to 346 ps against the 285 ps that the top is balanced
+  to. Their pins, outline, macros, rows and grid equal the base bank's
+  (final-signoff-2, frozen check). The cause is the depth of the final RTL's
+  lane and FP step at 888.8 ps (see the bank back-end record, section Final
+  revision); the fix belongs in the final RTL patch. No final bank has been
+  routed in detail, the top has not been closed on it, and the final
+  revision's coverage, mutants and gate-level simulation have not run.
 - The three surviving mutants (top-function-5) change terms that no port of
   their level can reach: `running` in `projection_end && running`,
   `fill_wready` in bank 3's `take_weight` (proved for the fill router with
