@@ -26,8 +26,14 @@ vt_swap_hold 5.0 5.0 5
 # (top-signoff-10: fill_bank[0] at -25.0 ps, here -4.6 ps), on paths that
 # three rounds of hold repair filled with delay buffers. Those paths swap
 # towards SLVT up to a target of 30 ps.
-set port_captures [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]
-vt_swap_setup 30.0 5.0 40 $port_captures
+set port_captures {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes slow \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 30.0] {
+  lappend port_captures [get_property $path endpoint]
+}
+if {[llength $port_captures] > 0} {
+  vt_swap_setup 30.0 5.0 40 $port_captures
+}
 puts "swap         [llength $vt_swapped] cells swapped"
 foreach swap $vt_swapped {
   puts "swap         $swap"
