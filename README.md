@@ -28,22 +28,33 @@ corrected limits (top-signoff-9: 45.8 mW at TT, IR 1.07% on VDD and 0.95%
 on VSS against 1.4%), so levels is the one check left open: the bank under
 top-backend-15 is not the bank that passed.
 
-The top on the signed-off bank's views is being rebuilt from synthesis with
+The top on the signed-off bank's views was rebuilt from synthesis with
 three changes: one copy of the last step stage per bank, placed above its
 step pins; the leaf clock trees without the tree builder's spacing rule,
 which covered the result FIFO's 32 gated roots where every earlier top
 stalled in detailed route; and double spacing on the hand-built trunk
 alone. A region for the result FIFO in the west column was tried first and
-overflowed the global route at its edge (top-backend-18 and -19). The state
-of that rebuild, top-backend-21, is given under Open items.
+overflowed the global route at its edge (top-backend-18 and -19). The
+rebuilt top, top-backend-21, routes without a fallback in every stage
+(detailed route 0 markers in 16 minutes, the reroute stage's incremental
+route 0 markers in four passes). Its full run, top-signoff-10, ends FAIL:
+setup on five input ports (-25.0 ps, fill_bank[0]), hold on one scan input
+(-5.7 ps at FF), one pin over the slew limit and the port registers' clock
+skew (73.0 ps against 44.4 ps, the fill bus registers late) miss, and every
+other check passes, levels included. A last ECO in the swap stage
+(top-backend-22) closed setup and hold at the sign-off command
+(top-signoff-11, slack 42 of 42); the slew pin and the port skew stay open
+(see Open items).
 
 The final drop (32-code groups with super-block scales) is written as
 patches in `eco/`: its reference model (`make final-model`), its RTL
 (`make final-rtl`, 41,489 cells in the bank at its first synthesis,
 final-synth-1) and its testbench (`make final-bench`), which passes all ten
 runs on the final RTL (final-bench-2: 4,397 cycles, 256 and 227.2 codes per
-cycle, latency 22) and fails all ten on the base RTL (final-bench-1). The
-final revision has no layout yet and is not signed off.
+cycle, latency 22) and fails all ten on the base RTL (final-bench-1). Its
+bank is placed in the base bank's frozen floorplan and grid (`make
+final-bank`) but misses the clock at global route (-55.8 ps at best,
+final-bank-4), so the final revision is not routed and not signed off.
 
 ![gemv_top after routing](runs/gemv_top_final.png)
 
@@ -69,7 +80,7 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.5 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | top-backend-15: setup +5.4 ps at SS, hold +3.6 ps at FF, both modes; flat over both levels setup -1.6 ps at SS on 1 endpoint (u_steps.step_addr[27] into bank 3), hold met. top-backend-14: setup -20.4 ps at SS (9 endpoints), flat -38.4 ps | top-signoff-7 and -8, flat timing on top-backend-15; top-signoff-6 | met at the top, flat missed by 1.6 ps |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-21 on bank-backend-10: setup -25.0 ps at SS on 5 input ports, hold -5.7 ps at FF on 1 scan input (top-signoff-10), both met after the swap stage's ECO (top-backend-22, top-signoff-11); top-backend-15: setup +5.4 ps at SS, hold +3.6 ps at FF, both modes; flat over both levels setup -1.6 ps at SS on 1 endpoint (u_steps.step_addr[27] into bank 3), hold met. top-backend-14: setup -20.4 ps at SS (9 endpoints), flat -38.4 ps | top-signoff-7 and -8, flat timing on top-backend-15; top-signoff-6 | met at the top, flat missed by 1.6 ps |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-10, bank-signoff-4 | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-15: 247.9 to 275.7 ps to the bank pins, 521.1 ps to the latest sink, 235.3 to 235.6 ps inside the banks | flat clock on bank-backend-7 with top-backend-15 | met |
 | clock skew | at most 100 ps over both levels | flat 90.6 ps over every clk register and SRAM pin on top-backend-15; bank alone 35.6 ps | flat clock on top-backend-15, bank-signoff-4 | met |
@@ -164,23 +175,29 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Open items
 
-- The top on bank-backend-10's views has not reached sign-off, so levels
-  stays open at the top. top-backend-21 (commit `a954603`) was in detailed
-  route when this revision was written: global route with 0 overflow,
-  -13.7 ps of setup at SS and +7.5 ps of hold at FF before it. top-backend-20,
-  the same run with a double-width trunk, stopped with 39 Rect Only markers,
-  every one on a trunk net.
+- The top on bank-backend-10's views is not signed off. top-signoff-10 on
+  top-backend-21 fails slack, electrical and clocks, and passes levels. The
+  swap stage's last ECO (top-backend-22) closes slack at the sign-off
+  command (top-signoff-11), and its repeaters for wires over 120 um
+  (top-backend-23, commit `3d0aff8`) were still running when this revision
+  was written. Two causes stay: the eco stage's clock balance leaves the
+  fill bus registers 73 ps after the port registers' mean (44.4 ps allowed),
+  and one 135 um fill wire reads 0.355 ns of slew at sign-off (0.32 ns
+  allowed) but under the limit in the flow, so the flow's repair never
+  sees it. The flow's port budgets read about 20 ps looser than the sign-off
+  command's on the input ports.
+- Flat timing on top-backend-21 fails at SS by 33.8 ps on a fill path into
+  bank 3 (u_fill.weight_beats[3]), which the top's own run reads on the
+  bank's Liberty view with slack, and at FF by 5.7 ps on the scan input that
+  top-backend-22 fixes. The step path of top-backend-15 (-1.6 ps) now
+  passes with one step register per bank. Flat clock meets insertion
+  (541.9 ps) and the bank pins (218.0 to 268.2 ps) but not the skew
+  (141.0 ps against 100).
 - The result FIFO stays in the strip's west end. In a region of the west
   column south of the activation SRAMs its global route overflowed by 3,571
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
   286 after three iterations, with the tree's route unfinished after 13
   minutes (top-backend-19).
-- The flat timing check misses one endpoint by 1.6 ps at SS on
-  top-backend-15 (u_steps.step_addr[27] to bank 3's step_saddr_q[3]). The
-  path crossed 450 um from one merged register, reaching the bank pin with
-  a 287 ps edge, behind which the bank's seven input hold buffers took
-  250 ps. Each bank now has its own register beside its pins; the check has
-  not yet run on a top that has them.
 - The top's routed flow still has six stages after detailed route (eco,
   reroute, retouch, trim, swap, final). The retouch stage repairs no setup
   (RSZ-0074, signal 11), and the trim and swap stages stand in with
