@@ -68,10 +68,19 @@ $(BUILD)/%/route_global_congestion.png: $(BUILD)/%/route_global.odb scripts/cong
 # GDS
 # KLayout streams the final DEF with the cells' layouts, and the top with the
 # bank's own GDS.
-$(BUILD)/gemv_bank/final.gds: $(BUILD)/gemv_bank/final.odb scripts/stream_gds.sh
+# The stream writes the date into the GDS, so it runs only when its inputs'
+# content changes: a bank GDS streamed again is one that its sign-off run has
+# not judged.
+$(BUILD)/gemv_bank/gds.sha: FORCE | $(BUILD)/gemv_bank/final.odb
+	@$(STAMP) $@ $(BUILD)/gemv_bank/final.odb scripts/stream_gds.sh
+
+$(BUILD)/gemv_bank/final.gds: $(BUILD)/gemv_bank/gds.sha | $(BUILD)/gemv_bank/final.odb
 	@$(RUN) gemv_bank gds scripts/stream_gds.sh gemv_bank gemv_bank
 
-$(BUILD)/gemv_top/final.gds: $(BUILD)/gemv_top/final.odb $(BUILD)/gemv_bank/final.gds scripts/stream_gds.sh
+$(BUILD)/gemv_top/gds.sha: FORCE | $(BUILD)/gemv_top/final.odb $(BUILD)/gemv_bank/final.gds
+	@$(STAMP) $@ $(BUILD)/gemv_top/final.odb $(BUILD)/gemv_bank/final.gds scripts/stream_gds.sh
+
+$(BUILD)/gemv_top/final.gds: $(BUILD)/gemv_top/gds.sha | $(BUILD)/gemv_top/final.odb $(BUILD)/gemv_bank/final.gds
 	@$(RUN) gemv_top gds scripts/stream_gds.sh gemv_top gemv_top gemv_bank
 
 # BANK VIEWS
