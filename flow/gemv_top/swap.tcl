@@ -40,11 +40,10 @@ foreach swap $vt_swapped {
 }
 
 # LAST SLEW AND SCAN HOLD
-# A 135 um wire to two banks' fill pins read 0.355 ns of slew at sign-off
-# and under the limit here, so wires over 120 um get a repeater. A scan
-# input next to its chain's previous flop needs a delay cell, which no swap
-# gives. Every other cell is locked, so that only the new cells move and
-# only their nets are routed again.
+# A long wire to two banks' fill pins (0.355 ns at sign-off) needs a
+# repeater, and a scan input next to its chain's previous flop needs a delay
+# cell, which no swap gives. Every other cell is locked, so that only the
+# new cells move and only their nets are routed again.
 source flow/eco_procs.tcl
 set scan_hold_buffer HB1xp67_ASAP7_75t_L
 set locked {}
@@ -56,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin 10 -max_wire_length 120
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
 set scan_holds 0
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
   set pin [get_property $path endpoint]
