@@ -178,9 +178,9 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 - The top on bank-backend-10's views is not signed off. top-signoff-10 on
   top-backend-21 fails slack, electrical and clocks, and passes levels. The
   swap stage's last ECO (top-backend-22) closes slack at the sign-off
-  command (top-signoff-11), and its repeaters for wires over 120 um
-  (top-backend-23, commit `3d0aff8`) were still running when this revision
-  was written. Two causes stay: the eco stage's clock balance leaves the
+  command (top-signoff-11). Repeaters for every wire over 120 um
+  (top-backend-23) put 1,260 buffers into 1,248 nets and were stopped in
+  their global route. Two causes stay: the eco stage's clock balance leaves the
   fill bus registers 73 ps after the port registers' mean (44.4 ps allowed),
   and one 135 um fill wire reads 0.355 ns of slew at sign-off (0.32 ns
   allowed) but under the limit in the flow, so the flow's repair never
