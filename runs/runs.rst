@@ -56,6 +56,15 @@ top-backend-20                                  667e1b6                         
 top-backend-21                                  a954603                                           top-backend-20's placement, on bank-backend-10's
                                                                                                   views
 top-signoff-9                                   configuration c402e23, --only power,ir            top-backend-15
+top-backend-22                                  3c91cb0 (swap and final stages)                   top-backend-21's trim database
+top-backend-23                                  3d0aff8 (swap stage, stopped)                     top-backend-21's trim database
+top-signoff-10                                  configuration a954603 without the levels row,     top-backend-21
+                                                --record
+top-signoff-11                                  configuration 3c91cb0, --only                     top-backend-22
+                                                slack,electrical,clocks
+top-signoff-12                                  configuration 3d0aff8 without the levels row,     top-backend-22
+                                                --record
+bank-signoff-5                                  configuration a954603, --record                   bank-backend-10 (its GDS streamed again)
 final-bench-1                                   65f7b05, with rtl/ copied to build/final/rtl      RTL
 final-synth-1                                   d6953c4 (eco/rtl.patch, make final-rtl)           final RTL, the flow's synthesis script run by
                                                                                                   hand

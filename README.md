@@ -82,14 +82,14 @@ typical-only views, so every path through an SRAM is an estimate.
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.5 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-4 | met |
 | core clock, top | 888.8 ps at SS, hold at FF | top-backend-21 on bank-backend-10: setup -25.0 ps at SS on 5 input ports, hold -5.7 ps at FF on 1 scan input (top-signoff-10), both met after the swap stage's ECO (top-backend-22, top-signoff-11); top-backend-15: setup +5.4 ps at SS, hold +3.6 ps at FF, both modes; flat over both levels setup -1.6 ps at SS on 1 endpoint (u_steps.step_addr[27] into bank 3), hold met. top-backend-14: setup -20.4 ps at SS (9 endpoints), flat -38.4 ps | top-signoff-7 and -8, flat timing on top-backend-15; top-signoff-6 | met at the top, flat missed by 1.6 ps |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-10, bank-signoff-4 | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-15: 247.9 to 275.7 ps to the bank pins, 521.1 ps to the latest sink, 235.3 to 235.6 ps inside the banks | flat clock on bank-backend-7 with top-backend-15 | met |
-| clock skew | at most 100 ps over both levels | flat 90.6 ps over every clk register and SRAM pin on top-backend-15; bank alone 35.6 ps | flat clock on top-backend-15, bank-signoff-4 | met |
-| clock slew | at most 60 ps at TT | bank 48.9 ps; top 47.4 ps, no pin over (top-backend-14: 85.1 ps on 11 fill bus pins) | bank-signoff-4, top-signoff-7 and -8 | met |
-| data slew | at most 0.32 ns at SS | bank 0.269 ns; top 0.2999 ns (top-backend-14: 0.3317 ns on 3 pins) | bank-signoff-4, top-signoff-7 and -8 | met |
-| SLVT share | at most 32% of cells | bank 0.0%, top 10.0% (1.9% with the banks) | slvt check on bank-backend-10 and top-backend-15 | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top 1.07% (VDD) and 0.95% (VSS) | bank-signoff-4, top-signoff-9 on top-backend-15 | met |
-| power | reported | bank 78.4 mW, top level 45.8 mW with each bank counted by its own run, at TT on the workload | bank-signoff-4, top-signoff-9 | recorded (estimate: SRAM power from the limits) |
-| DRC, LVS | clean | bank 0 and pass; top 0 and pass | bank-signoff-4, top-signoff-8 | met |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-21 with bank-backend-10: 218.0 to 268.2 ps to the bank pins, 541.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-15 with bank-backend-7: 247.9 to 275.7 and 521.1 ps) | flat clock on top-backend-21 and top-backend-15 | met |
+| clock skew | at most 100 ps over both levels | flat 141.0 ps on top-backend-21 (the fill bus registers late), 90.6 ps on top-backend-15; port registers 73.0 ps against 44.4 ps on top-backend-21 and -22 (27.3 ps on -15); bank alone 35.6 ps | flat clock on top-backend-21 and -15, top-signoff-10 and -12, bank-signoff-4 | missed on the top on bank-backend-10 |
+| clock slew | at most 60 ps at TT | bank 48.9 ps; top 53.0 ps on top-backend-21, 47.4 ps on -15 | bank-signoff-4, top-signoff-10 and -8 | met |
+| data slew | at most 0.32 ns at SS | bank 0.269 ns; top 0.355 ns on one pin of top-backend-21 and -22 (wire15311/A), 0.2999 ns on -15 | bank-signoff-4, top-signoff-10, -12 and -8 | missed by one pin on the top on bank-backend-10 |
+| SLVT share | at most 32% of cells | bank 0.0%, top 11.6% (2.2% with the banks) on top-backend-21, 10.0% on -15 | slvt check on bank-backend-10 with top-backend-21 and -15 | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top 1.07% (VDD) and 0.95% (VSS) on top-backend-15 and -21 | bank-signoff-4 and -5, top-signoff-9 and -10 | met |
+| power | reported | bank 78.4 mW, top level 46.9 mW on top-backend-21 (45.8 mW on -15) with each bank counted by its own run, at TT on the workload | bank-signoff-4, top-signoff-10 and -9 | recorded (estimate: SRAM power from the limits) |
+| DRC, LVS | clean | bank 0 and pass; top 0 and pass on top-backend-21 and -15 | bank-signoff-5, top-signoff-10 and -8 | met |
 | latency | at most 23 cycles | 21 | top-function-4, top-signoff-8 | met |
 | resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-8 | met in RTL |
 | streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-8 | met in RTL |
@@ -98,9 +98,9 @@ typical-only views, so every path through an SRAM is an estimate.
 | mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20); the three survivors are redundant terms that no port of their level reaches | top-function-5 (commit `0bb1d50`); both passed in top-signoff-8 and bank-signoff-4 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-10, bank-signoff-4 | met, frozen |
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-8 | met |
-| north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7 and -13); congestion map of top-backend-13 in `runs/` | top-backend-13 | met at global route |
+| north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7, -13, -20 and -21); congestion map of top-backend-20 in `runs/` | top-backend-20 and -21 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,412 placed and routed | bank-signoff-4 | recorded |
-| cells, top | about 14,000 | 21,857 synthesized, 37,702 placed and routed without fill | top-backend-15 | recorded |
+| cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,717 placed and routed without fill | top-backend-21, top-signoff-10 | recorded |
 
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
@@ -163,15 +163,14 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 | check | run on | result |
 |---|---|---|
-| scan shift (`check-scan`) | bank-backend-7's placed bank; top-backend-13's placed top with bank-backend-7 (top-backend-14 and -15 share that placement; bank-backend-10 that of bank-backend-7) | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,807 bits, 9 chains, 16,120 of 16,120 scan flops on chains) |
+| scan shift (`check-scan`) | bank-backend-7's placed bank; top-backend-13's placed top with bank-backend-7 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,807 bits, 9 chains, 16,120 of 16,120 scan flops on chains); not run on top-backend-21 |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
-| SLVT share (`check-slvt`) | bank-backend-10, top-backend-15 final | pass, bank 0.0%, top 10.0% (1.9% with the banks) |
-| outline (`check-outline`) | bank-backend-10; bank-backend-7 with top-backend-15 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
-| stage slack (`check-stage-slack`) | bank-backend-10; bank-backend-7 with top-backend-15 final | pass at both levels: bank worst group +2.4 ps (weight SRAM write data), top worst +5.4 ps (u_reduce.u_scale.sum_q) |
-| stage slack (`check-stage-slack`) | bank-backend-7, top-backend-14 final | bank pass; top fail, 3 of 192 groups: u_reduce.u_scale.sum_q -20.4 ps, exponent_q -18.2 ps, carry_q -0.9 ps |
-| flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-15, both modes at SS, TT and FF | fail in 1 of 6 views: setup -1.6 ps (func SS, 1 endpoint), u_steps.step_addr[27] into bank 3; hold passes in every view (worst +3.6 ps, FF) |
-| flat timing (`check-flat-timing`) | bank-backend-7 and top-backend-14, both modes at SS, TT and FF | fail in 1 of 6 views: setup -38.4 ps (func SS), u_steps.step_addr[29] into bank 3; hold passes in every view (worst +3.5 ps, func FF) |
-| flat clock (`check-flat-clock`) | bank-backend-7 and top-backend-15 | pass: insertion 521.1 ps (595), bank pins 247.9 to 275.7 ps (280), bank trees 235.3 to 235.6 ps (285), spread 90.6 ps (100) |
+| SLVT share (`check-slvt`) | bank-backend-10, top-backend-21 final | pass, bank 0.0%, top 11.6% (2.2% with the banks) |
+| outline (`check-outline`) | bank-backend-10 with top-backend-21 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
+| stage slack (`check-stage-slack`) | bank-backend-10 with top-backend-21 final | bank pass (worst group +2.4 ps); top fail in 1 of 192 groups, u_fill.bus_bank -4.6 ps (an input-port path that top-backend-22 swaps) |
+| flat timing (`check-flat-timing`) | bank-backend-10 and top-backend-21, both modes at SS, TT and FF | fail in 3 of 6 views: setup -33.8 ps at SS (u_fill.weight_beats[3] into bank 3), hold -5.7 ps at FF (one scan input) |
+| flat clock (`check-flat-clock`) | bank-backend-10 and top-backend-21 | insertion 541.9 ps (595), bank pins 218.0 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 141.0 ps (100) fails |
+| flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
 
 ## Open items
 
