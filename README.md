@@ -40,8 +40,10 @@ rebuilt top, top-backend-21, routes without a fallback in every stage
 route 0 markers in four passes). Its full run, top-signoff-10, ends FAIL:
 setup on five input ports (-25.0 ps, fill_bank[0]), hold on one scan input
 (-5.7 ps at FF), one pin over the slew limit and the port registers' clock
-skew (73.0 ps against 44.4 ps, the fill bus registers late) miss, and every
-other check passes, levels included. A last ECO in the swap stage
+skew (73.0 ps against 44.4 ps, the fill bus registers late) miss, and levels
+failed because the bank's GDS had been streamed again after its own run
+(bank-signoff-5 then passed on it, and the streams now run on content
+stamps). DRC, LVS, power, IR and every other check pass. A last ECO in the swap stage
 (top-backend-22) closed setup and hold at the sign-off command
 (top-signoff-11, slack 42 of 42); the slew pin and the port skew stay open
 (see Open items).
@@ -175,7 +177,8 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 ## Open items
 
 - The top on bank-backend-10's views is not signed off. top-signoff-10 on
-  top-backend-21 fails slack, electrical and clocks, and passes levels. The
+  top-backend-21 fails slack, electrical, clocks and levels (a re-streamed
+  bank GDS). The
   swap stage's last ECO (top-backend-22) closes slack at the sign-off
   command (top-signoff-11). Repeaters for every wire over 120 um
   (top-backend-23) put 1,260 buffers into 1,248 nets and were stopped in
