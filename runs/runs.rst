@@ -223,6 +223,13 @@ top-signoff-8      every check on top-backend-15 (top), --record    OPEN, 26 pas
                                                                     under it)
 top-signoff-9      power and IR on top-backend-15 (top), with the   PASS both: 45.8 mW at TT (workload), IR
                    corrected limits                                 1.07% VDD and 0.95% VSS against 1.4%
+top-signoff-10     every check on top-backend-21 (top), --record    FAIL, 25 pass (DRC, LVS, power, IR);
+                                                                    slack, electrical (one slew pin), clocks
+                                                                    (port skew 73.0 ps) and levels fail
+top-signoff-11     slack, electrical, clocks on top-backend-22      slack passes (42 of 42); electrical
+                                                                    and clocks fail as in top-signoff-10
+bank-signoff-5     every check on bank-backend-10 (bank) with       PASS, 28 pass, on the GDS that make
+                   --record                                         streamed again
 top-function-5     lock, design, bench, coverage, mutants (both)    all pass; bench figures unchanged,
                                                                     mutants 30/30 and 18/20 (top), 30/30
                                                                     and 19/20 (bank); the three survivors
