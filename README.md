@@ -9,7 +9,7 @@ of K, and the top `gemv_top` holds the activation buffer, the fill router,
 the sequencer and the reduction. The design is at full size: four banks of
 ten SRAMs each and four activation SRAMs, 44 in all.
 
-![gemv_bank after routing](runs/gemv_bank_final.png)
+![gemv_bank after routing (bank-backend-10)](runs/gemv_bank_final.png)
 
 The design is **not signed off** as a whole: the bank is, the top is not.
 The RTL was frozen at commit `7468619` and changed once since, in the fill
@@ -58,7 +58,7 @@ bank is placed in the base bank's frozen floorplan and grid (`make
 final-bank`) but misses the clock at global route (-55.8 ps at best,
 final-bank-4), so the final revision is not routed and not signed off.
 
-![gemv_top after routing](runs/gemv_top_final.png)
+![gemv_top after routing (top-backend-22)](runs/gemv_top_final.png)
 
 ## Targets and results
 
