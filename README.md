@@ -169,7 +169,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
 | SLVT share (`check-slvt`) | bank-backend-10, top-backend-21 final | pass, bank 0.0%, top 11.6% (2.2% with the banks) |
 | outline (`check-outline`) | bank-backend-10 with top-backend-21 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
-| stage slack (`check-stage-slack`) | bank-backend-10 with top-backend-21 final | bank pass (worst group +2.4 ps); top fail in 1 of 192 groups, u_fill.bus_bank -4.6 ps (an input-port path that top-backend-22 swaps) |
+| stage slack (`check-stage-slack`) | bank-backend-10 with top-backend-22 final (and -21) | pass at both levels on top-backend-22 (bank worst group +2.4 ps); on top-backend-21 the top failed in 1 of 192 groups, u_fill.bus_bank -4.6 ps |
 | flat timing (`check-flat-timing`) | bank-backend-10 and top-backend-21, both modes at SS, TT and FF | fail in 3 of 6 views: setup -33.8 ps at SS (u_fill.weight_beats[3] into bank 3), hold -5.7 ps at FF (one scan input) |
 | flat clock (`check-flat-clock`) | bank-backend-10 and top-backend-21 | insertion 541.9 ps (595), bank pins 218.0 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 141.0 ps (100) fails |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
