@@ -170,7 +170,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 | SLVT share (`check-slvt`) | bank-backend-10, top-backend-21 final | pass, bank 0.0%, top 11.6% (2.2% with the banks) |
 | outline (`check-outline`) | bank-backend-10 with top-backend-21 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
 | stage slack (`check-stage-slack`) | bank-backend-10 with top-backend-22 final (and -21) | pass at both levels on top-backend-22 (bank worst group +2.4 ps); on top-backend-21 the top failed in 1 of 192 groups, u_fill.bus_bank -4.6 ps |
-| flat timing (`check-flat-timing`) | bank-backend-10 and top-backend-21, both modes at SS, TT and FF | fail in 3 of 6 views: setup -33.8 ps at SS (u_fill.weight_beats[3] into bank 3), hold -5.7 ps at FF (one scan input) |
+| flat timing (`check-flat-timing`) | bank-backend-10 and top-backend-22, both modes at SS, TT and FF | fail in 2 of 6 views: setup -33.7 ps at SS (u_fill.weight_beats[3] into bank 3), hold -0.4 ps at FF (act_tuser into u_act.token_scale); top-backend-21 read -33.8 ps and -5.7 ps (one scan input) |
 | flat clock (`check-flat-clock`) | bank-backend-10 and top-backend-21 | insertion 541.9 ps (595), bank pins 218.0 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 141.0 ps (100) fails |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
 
@@ -188,10 +188,11 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   allowed) but under the limit in the flow, so the flow's repair never
   sees it. The flow's port budgets read about 20 ps looser than the sign-off
   command's on the input ports.
-- Flat timing on top-backend-21 fails at SS by 33.8 ps on a fill path into
+- Flat timing on top-backend-22 fails at SS by 33.7 ps on a fill path into
   bank 3 (u_fill.weight_beats[3]), which the top's own run reads on the
-  bank's Liberty view with slack, and at FF by 5.7 ps on the scan input that
-  top-backend-22 fixes. The step path of top-backend-15 (-1.6 ps) now
+  bank's Liberty view with slack, and at FF by 0.4 ps on an activation
+  input (act_tuser into u_act.token_scale). The scan input that missed by
+  5.7 ps on top-backend-21 passes. The step path of top-backend-15 (-1.6 ps) now
   passes with one step register per bank. Flat clock meets insertion
   (541.9 ps) and the bank pins (218.0 to 268.2 ps) but not the skew
   (141.0 ps against 100).
