@@ -171,7 +171,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 | outline (`check-outline`) | bank-backend-10 with top-backend-21 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
 | stage slack (`check-stage-slack`) | bank-backend-10 with top-backend-22 final (and -21) | pass at both levels on top-backend-22 (bank worst group +2.4 ps); on top-backend-21 the top failed in 1 of 192 groups, u_fill.bus_bank -4.6 ps |
 | flat timing (`check-flat-timing`) | bank-backend-10 and top-backend-22, both modes at SS, TT and FF | fail in 2 of 6 views: setup -33.7 ps at SS (u_fill.weight_beats[3] into bank 3), hold -0.4 ps at FF (act_tuser into u_act.token_scale); top-backend-21 read -33.8 ps and -5.7 ps (one scan input) |
-| flat clock (`check-flat-clock`) | bank-backend-10 and top-backend-21 | insertion 541.9 ps (595), bank pins 218.0 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 141.0 ps (100) fails |
+| flat clock (`check-flat-clock`) | bank-backend-10 and top-backend-22 (and -21) | insertion 541.9 ps (595), bank pins 218.1 to 268.1 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 140.9 ps (100) fails (141.0 ps on -21) |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
 
 ## Open items
