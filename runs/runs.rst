@@ -228,6 +228,10 @@ top-signoff-10     every check on top-backend-21 (top), --record    FAIL, 25 pas
                                                                     (port skew 73.0 ps) and levels fail
 top-signoff-11     slack, electrical, clocks on top-backend-22      slack passes (42 of 42); electrical
                                                                     and clocks fail as in top-signoff-10
+top-signoff-12     every check on top-backend-22 (top), --record    FAIL, 26 pass (slack: setup +5.2 ps,
+                                                                    hold +1.5 ps; DRC, LVS, power, IR);
+                                                                    clocks (port skew 73.0 ps), electrical
+                                                                    (one slew pin) and levels fail
 bank-signoff-5     every check on bank-backend-10 (bank) with       PASS, 28 pass, on the GDS that make
                    --record                                         streamed again
 top-function-5     lock, design, bench, coverage, mutants (both)    all pass; bench figures unchanged,

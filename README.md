@@ -44,9 +44,10 @@ skew (73.0 ps against 44.4 ps, the fill bus registers late) miss, and levels
 failed because the bank's GDS had been streamed again after its own run
 (bank-signoff-5 then passed on it, and the streams now run on content
 stamps). DRC, LVS, power, IR and every other check pass. A last ECO in the swap stage
-(top-backend-22) closed setup and hold at the sign-off command
-(top-signoff-11, slack 42 of 42); the slew pin and the port skew stay open
-(see Open items).
+(top-backend-22) closed setup and hold at the sign-off command. Its full
+run, top-signoff-12, ends FAIL with 26 checks passing (setup +5.2 ps at SS,
+hold +1.5 ps at FF, DRC, LVS, power, IR): the port skew, the slew pin and
+levels stay open (see Open items).
 
 The final drop (32-code groups with super-block scales) is written as
 patches in `eco/`: its reference model (`make final-model`), its RTL
@@ -64,8 +65,8 @@ final-bank-4), so the final revision is not routed and not signed off.
 
 Figures name the run that made them. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
-sign-off run of each level recorded with `--record` (bank-signoff-4 and
-top-signoff-8). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+sign-off run of each level recorded with `--record` (bank-signoff-5 and
+top-signoff-12). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
 (RTL of commit `7468619`); bank-backend-10 ran the ports and final stages
 of commit `7ac789f` from bank-backend-7's eco database, and bank-signoff-4
 the configuration of commit `083f154`. top-backend-13 and top-signoff-4
@@ -82,7 +83,7 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.5 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | top-backend-21 on bank-backend-10: setup -25.0 ps at SS on 5 input ports, hold -5.7 ps at FF on 1 scan input (top-signoff-10), both met after the swap stage's ECO (top-backend-22, top-signoff-11); top-backend-15: setup +5.4 ps at SS, hold +3.6 ps at FF, both modes; flat over both levels setup -1.6 ps at SS on 1 endpoint (u_steps.step_addr[27] into bank 3), hold met. top-backend-14: setup -20.4 ps at SS (9 endpoints), flat -38.4 ps | top-signoff-7 and -8, flat timing on top-backend-15; top-signoff-6 | met at the top, flat missed by 1.6 ps |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-22 on bank-backend-10: setup +5.2 ps at SS, hold +1.5 ps at FF, both modes (top-signoff-12); top-backend-21 before the swap stage's ECO: setup -25.0 ps on 5 input ports, hold -5.7 ps on 1 scan input (top-signoff-10); top-backend-15: setup +5.4 ps at SS, hold +3.6 ps at FF, both modes; flat over both levels setup -1.6 ps at SS on 1 endpoint (u_steps.step_addr[27] into bank 3), hold met. top-backend-14: setup -20.4 ps at SS (9 endpoints), flat -38.4 ps | top-signoff-7 and -8, flat timing on top-backend-15; top-signoff-6 | met at the top, flat missed by 1.6 ps |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-10, bank-signoff-4 | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-21 with bank-backend-10: 218.0 to 268.2 ps to the bank pins, 541.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-15 with bank-backend-7: 247.9 to 275.7 and 521.1 ps) | flat clock on top-backend-21 and top-backend-15 | met |
 | clock skew | at most 100 ps over both levels | flat 141.0 ps on top-backend-21 (the fill bus registers late), 90.6 ps on top-backend-15; port registers 73.0 ps against 44.4 ps on top-backend-21 and -22 (27.3 ps on -15); bank alone 35.6 ps | flat clock on top-backend-21 and -15, top-signoff-10 and -12, bank-signoff-4 | missed on the top on bank-backend-10 |
@@ -176,9 +177,11 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Open items
 
-- The top on bank-backend-10's views is not signed off. top-signoff-10 on
-  top-backend-21 fails slack, electrical, clocks and levels (a re-streamed
-  bank GDS). The
+- The top on bank-backend-10's views is not signed off. top-signoff-12 on
+  top-backend-22 fails clocks, electrical and levels (the top's GDS carries
+  a bank stream that no bank run judged, because make streamed the bank
+  twice on file dates; the streams now run on content stamps), and
+  top-signoff-10 on top-backend-21 also failed slack. The
   swap stage's last ECO (top-backend-22) closes slack at the sign-off
   command (top-signoff-11). Repeaters for every wire over 120 um
   (top-backend-23) put 1,260 buffers into 1,248 nets and were stopped in
