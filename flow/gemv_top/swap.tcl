@@ -404,12 +404,9 @@ foreach entry $far_loads {
   insert_buffer -buffer_cell $wire_repeater -load_pins [get_pins $names] \
     -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
     -buffer_name swap_repeater_$repeaters -net_name swap_repeater_${repeaters}_net
-  set inst [$block findInst swap_repeater_$repeaters]
-  if {$inst eq "NULL"} {
-    error "insert_buffer made no swap_repeater_$repeaters"
-  }
+  set inst [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
   lassign [$inst getLocation] placed_x placed_y
-  puts [format "swap         swap_repeater_%d placed at (%.1f, %.1f) um" $repeaters \
+  puts [format "swap         %s placed at (%.1f, %.1f) um" [$inst getName] \
     [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y]]
   incr repeaters
 }
