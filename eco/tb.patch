@@ -82,7 +82,7 @@
    localparam int FILL_TO_READ_S = 24;
    localparam int LATENCY_MAX = 23;
 -  localparam int LATENCY_DESIGN = 21;
-+  localparam int LATENCY_DESIGN = 22;
++  localparam int LATENCY_DESIGN = 23;
    localparam int CORE_RESET_CLK = 40;
    localparam int CORE_RESET_PCLK = 5;
    localparam int APB_RESET_PCLK = 5;
