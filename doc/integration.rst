@@ -378,11 +378,11 @@ super-block                     none                         256 codes, BF16 d a
 scale words per row             one per 64 codes             four per super-block, in
                                                              the same SRAMs
 K                               multiple of 256, up to 4096  multiple of 1024, up to 4096
-latency                         21 cycles (top-function-4)   22 cycles (final-bench-2)
+latency                         21 cycles (top-function-4)   23 cycles (final-bench-3)
 codes per cycle                 256 resident, 227.2          256 resident, 227.2
                                 streamed (top-function-4)    streamed (final-bench-2)
-bank cells after synthesis      31,216 (bank-synth-1)        41,489 (final-synth-1)
-starting utilization            44.0%                        50.5% (final-synth-1)
+bank cells after synthesis      31,216 (bank-synth-1)        44,854 (final-synth-2)
+starting utilization            44.0%                        52.2% (final-synth-2)
 ports, registers, fill beats    as in the interface          unchanged
 bank outline and pins           109.0 x 215.0 um, frozen     unchanged
 layout and views                bank-backend-10,             not built

@@ -238,7 +238,7 @@ Timing that the testbench measures
   read to the edge at which its first result beat is first valid on
   ``res_`` (the edge after which ``res_tvalid`` is high), with
   ``res_tready`` high. It is at most 23 cycles (21 in the
-  base revision, 22 in the final revision).
+  base revision, 23 in the final revision).
 * When the engine waits for a half-load, its first weight read comes
   exactly FILL_TO_READ_W cycles after the edge that took the half-load's
   last beat if that beat was a weight beat and the half-load's last scale

@@ -287,7 +287,8 @@ Pipeline and latency
 
 The NPU scheduler assumes at most 23 cycles from a tile's last weight read
 to its first result beat, with ``res_tready`` high. We plan 21 cycles in the
-base revision and 22 in the final one. The tables below are the budget that
+base revision and 23 in the final one, which leaves the final revision no
+spare cycle. The tables below are the budget that
 the RTL follows, counted in clock edges from the edge of the tile's last
 weight read (edge 0). A stage that needs more time must take its cycle from
 another stage.
@@ -309,18 +310,20 @@ edge  base                                    final
       group activation sum from entry 15 of
       both tables
 4     correction lane at the north end,       two lanes, ``sc x dot`` and
-      ``acc - zp x asum``                     ``m x asum`` into S1 and S2,
-                                              rows 0 and 1 (the other pairs
-                                              on edges 5 to 7)
-5     integer to FP32                         S1 and S2 of row 0 from its
-                                              holding registers, normalized
-                                              without rounding
-6, 7  times the BF16 scale                    ``d x S1`` and ``dmin x S2`` in
-                                              parallel, exact
+      ``acc - zp x asum``                     ``m x asum`` in carry-save
+                                              form, rows 0 and 1 (the other
+                                              pairs on edges 5 to 7)
+5     integer to FP32                         S1 and S2 of rows 0 and 1 into
+                                              the running sums and holding
+                                              registers
+6, 7  times the BF16 scale                    S1 and S2 of row 0 normalized
+                                              without rounding (edge 6), then
+                                              ``d x S1`` and ``dmin x S2`` in
+                                              parallel, exact (edges 7, 8)
 8, 9  FP32 accumulate per row                 ``A + d x S1 - dmin x S2``
                                               with one rounding, over edges
-                                              8 to 10
-10    row 0 partial in the ``part_data``      edge 11
+                                              9 to 11
+10    row 0 partial in the ``part_data``      edge 12
       register
 ====  ======================================  ================================
 
@@ -354,8 +357,8 @@ edge (base)        stage
 21                 output register, first ``res_`` beat valid
 =================  =============================================================
 
-In the final revision each top edge is one later and the first beat is
-valid after edge 22. The pairing costs an edge because row 1 leaves the bank
+In the final revision each top edge is two later and the first beat is
+valid after edge 23. The pairing costs an edge because row 1 leaves the bank
 one cycle after row 0.
 
 Throughput
@@ -377,7 +380,7 @@ figure                          plan                goal
 ==============================  ==================  ============
 bench_codes_per_cycle           256                 at least 256
 bench_stream_codes_per_cycle    227.2               at least 227.0
-bench_max_latency_cycles        21 (final 22)       at most 23
+bench_max_latency_cycles        21 (final 23)       at most 23
 ==============================  ==================  ============
 
 A half-load holds 65,536 codes, 16 rows at K = 4096, so a 4096 x 4096
@@ -831,8 +834,10 @@ edges               event
 4j + 6              32-code group j closes in the row accumulators
 4j + 7 to 4j + 10   the two lanes take rows 0 and 1, 2 and 3, 4 and 5, then
                     6 and 7 of group j
-35 to 38            group 7, whose sums go to the holding registers
-36 + r              the FP step takes row r
+4j + 8 to 4j + 11   the running sums take the lanes' products of group j
+35 to 38            the lanes take group 7, whose sums go to the holding
+                    registers at edges 36 to 39
+37 + r              the FP step takes row r
 ==================  ========================================================
 
 A row's (sc, m) pair must be registered by the edge before its lane takes
@@ -856,15 +861,15 @@ word          last use                            replaced at edge
 1             lanes of group 2, edge 18           33 + r
 2             lanes of group 5, edge 30           41 + r
 3             lanes of group 7, edge 38           49 + r
-0             FP step of row 7, edge 45           57 + r
+0             FP step of row 7, edge 46           57 + r
 ============  ==================================  ==================
 
 Handover to the FP step
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The FP step takes one row per cycle, rows 0 to 7 at edges 36 to 43. The
-lanes start the next super-block's group 0 at edge 39 and write the sums of
-rows 6 and 7 at edge 42, so the sums of row 7 would be replaced one edge
+The FP step takes one row per cycle, rows 0 to 7 at edges 37 to 44. The
+lanes start the next super-block's group 0 at edge 39 and the sums of rows
+6 and 7 are written at edge 43, so the sums of row 7 would be replaced one edge
 before the FP step reads them. This would happen on every pair of
 back-to-back super-blocks.
 
@@ -881,6 +886,7 @@ the FP step by a cycle cannot break the handover.
 register                                      bits         flops
 ============================================  ===========  =====
 (sc, m) words 1 to 3, per row                 8 x 96       768
+carry-save products of both lanes             2 x 96       192
 {dmin, d} word, per row                       8 x 32       256
 S1 and S2, per row                            8 x 48       384
 holding registers for S1 and S2, per row      8 x 48       384
@@ -893,9 +899,11 @@ Release and latency
 The last scale read of a half is the release step's own read, at edge 0,
 earlier than in the base revision. The bank keeps the base revision's
 release timing, so that ``status_full`` falls at the same edge and the top
-sees no change. Row 0's partial is in the ``part_data`` register at edge 11
-of the pipeline table, one edge later than in the base revision, which
-gives 22 cycles against the 23 that the scheduler assumes.
+sees no change. Row 0's partial is in the ``part_data`` register at edge 12
+of the pipeline table, two edges later than in the base revision, which
+gives 23 cycles, the most that the scheduler assumes. One edge goes to the
+FP step and one to the register between each lane's products and its
+running sums (see Final bank RTL).
 
 Final bank RTL
 ~~~~~~~~~~~~~~
@@ -906,9 +914,20 @@ The RTL settles these points that the sections above leave open.
   turn by one slot with every lane cycle. A group turns them once, so the
   lanes always take the head slot and need no row select. The slots hold
   the 8 x 48 flops of the register table above.
-* Each lane forms ``S1 + sc x dot`` and ``S2 + m x asum`` as six partial
-  products and the running sum in a carry-save tree, with one
-  carry-propagate adder.
+* Each lane reduces the six partial products of ``sc x dot`` and of
+  ``m x asum`` to a carry-save pair, which is registered. In the next cycle
+  one full-adder level and one carry-propagate adder add the pair to the
+  running sum, so that the running sum's one-cycle loop holds only these.
+  In one cycle the select of the first lane cycle, the six products, the
+  adder and the running sum missed the clock by 56 to 62 ps after global
+  routing (final-bank-4 and -6).
+* Registers that select many bits have one copy for each group of loads,
+  kept apart in synthesis, which otherwise merges equal registers: the
+  first lane cycle's row select (one per lane and one for the activation
+  sum), the FP step's row select (one-hot, for S1, S2 and the scale words),
+  the sign of each window term and the sign of the sum. The row
+  accumulators' loop control is kept per row in the same way, as the base
+  RTL intends.
 * The word registers, the holding registers and the running sums are
   loaded through clock gates, 32, 4 and 1 of them, because each is written
   in a few cycles out of many. The bank then has 39 clock gates.
@@ -927,16 +946,19 @@ follows, for row r of a super-block whose last weight read is at edge 0.
 ====  ==================================================================
 edge  registered result
 ====  ==================================================================
-5+r   magnitudes and leading-bit positions of S1 and S2, from the row's
-      holding registers, and the row's {dmin, d} word
-6+r   S1 and S2 normalized, and both products in carry-save form
-7+r   ``d x S1`` and ``dmin x S2`` with the exponents of their leading
+6+r   magnitudes of S1 and S2 from the row's holding registers, and the
+      shifts that normalize them from a tree of their leading bits, and
+      the row's {dmin, d} word
+7+r   S1 and S2 normalized, both products in carry-save form, and the
+      exponents for both places of each product's leading bit (0 for a
+      zero product or a scale with exponent field 0)
+8+r   ``d x S1`` and ``dmin x S2`` with the exponents of their leading
       bits, and the row's A (+0 at a tile's first super-block)
-8+r   the largest leading bit and the three operands aligned to its window
-9+r   the exact sum's magnitude and sign, from the sum and its negation
-      formed side by side
-10+r  the magnitude normalized and the result's exponent
-11+r  the rounded sum in ``part_data`` and in the row's A
+9+r   the largest leading bit and the three operands aligned to its window
+10+r  the exact sum and its negation, formed side by side, and the sign
+11+r  the magnitude selected by the sign and normalized, the result's
+      exponent and the next one
+12+r  the rounded sum in ``part_data`` and in the row's A
 ====  ==================================================================
 
 Area
@@ -1018,7 +1040,7 @@ writes the final-format cases, and ``make final-bench`` runs the bench's ten
 runs on the final RTL under the sign-off command, with the same simulator
 build as the base bench. The bench prints the same FIGURE lines: cycles,
 codes_per_cycle and stream_codes_per_cycle from the workload run, and
-latency_cycles, which must be 22 for every half-load that the engine waited
+latency_cycles, which must be 23 for every half-load that the engine waited
 for.
 
 ============  ================================================================
