@@ -16,7 +16,10 @@ lappend dont_use_cells A*xp*_ASAP7* FILLER*xp*_ASAP7* HAxp*_ASAP7* HB3xp*_ASAP7*
 # EARLY LAUNCH
 # Registers that start failing paths take their clock from up to this many
 # buffers higher in the tree, as long as their own inputs keep the reserve.
-set early_launch_levels 2
+# No register moves since the lanes and the FP step have their own select
+# copies. In final-bank-7 the move still took 29 registers and left the tree
+# worse: WNS -31.1 ps before it and -39.5 ps after, skew 63.4 and 110.1 ps.
+set early_launch_levels 0
 set early_launch_reserve 60.0
 set early_launch_window 40.0
 set early_launch_buffer BUFx8_ASAP7_75t_L
