@@ -1090,8 +1090,11 @@ first lines of workload and halfload were::
 
 On the final RTL of ``eco/rtl.patch`` (final-bench-2, commit 94bdc25) every
 run passes: 14 of 14 bench items, 4,397 cycles for the workload, 256 codes
-per cycle resident and 227.2 streamed, and a latency of 22 cycles. Coverage,
-mutants and gate-level simulation have not been run on the final revision.
+per cycle resident and 227.2 streamed, and a latency of 22 cycles. With
+the lane's product register the bench expects 23 cycles, and every run
+passes again with the same figures and a latency of 23 (final-bench-3,
+commit 7da2319). Coverage, mutants and gate-level simulation have not been
+run on the final revision.
 
 The same bench with base-format cases of the same shapes and a latency of 21
 passed all ten runs on the base RTL, so the bench's own sequences hold at

@@ -509,6 +509,86 @@ Insertion was 326.3 ps from the pin and skew 121.2 ps (final-bank-4:
 their gain, and the five worst paths start at the lane's step select again
 (-62.2 ps into the holding registers). The build folder holds this run.
 
+final-bank-7
+------------
+
+final-bank-7 ran commit 7da2319 in a build folder of its own on 4 threads,
+from synthesis to global route, on a grid checkpoint of the base bank built
+again from the floorplan and pdn stages of the same commit (the frozen check
+passes on it). The final RTL now registers each lane's products in
+carry-save form, so the running sums' loop holds one full-adder level and
+the adder, and the select registers that fed 50 to 200 bits have one copy
+per group of loads (plan, section Final bank RTL). The FP step selects its
+row one-hot, finds leading bits by a tree, shifts by registered amounts and
+zeroes a product at its source. The rows' loop control, which synthesis had
+merged into one register for all eight rows, is kept per row. The latency
+grows to 23 cycles (final-bench-3). Synthesis gave 44,854 cells, 5,724 flops
+and 39 clock gates, 11,740 um2 with the SRAMs (final-synth-2).
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+gplace          -49.4      -669        n/a      n/a        n/a          n/a
+place           0.0        0           n/a      n/a        n/a          55%
+cts             -39.5      -1,915      -82.3    -65.6      n/a          55%
+repair          -15.7      -113        +28.5    +2.4       n/a          58%
+route_global    -11.2      -43         +36.2    -1.9       0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+Before repair the placement reads -49.4 ps against -253.1 ps on
+final-bank-2's netlist, and placement repair closes it. The tree's
+insertion was 298.3 ps from the pin with 63.4 ps of skew. The early launch
+still moved 29 registers (rows' loop control, the augend, weight word
+bits), which took the insertion to 312.4 ps and the skew to 110.1 ps and
+made WNS worse (-31.1 ps before it, -39.5 ps after). After global route the
+insertion was 316.2 ps and the skew 109.6 ps.
+
+Every path that fails after global route starts at an input port::
+
+    route_global slow     WNS -11.2 TNS -42.6 hold 36.2
+    route_global fast     WNS 112.1 TNS 0.0 hold -1.9
+    fill_data[485] -> u_fill.weight_hold[485]     -11.2
+    fill_data[485] -> u_fill.scale_hold[15][5]     -8.3
+    act_data[29]   -> u_tables.act_word[29]        -6.1
+
+The fill path carries two HB2xp67 that hold repair put in for FF (141 ps
+at SS), and the capture register's clock comes 50 ps before the mean
+arrival that the port budgets start from. The final fill also loads each
+fill data bit with a scale holding bit, since it keeps all 32 bits of a
+scale word. Inside the bank the least slack after global route was +4.6 ps
+at the row accumulators and +15.6 ps at the running sums (a session of our
+own on this database, routed again). Hold at FF misses by 1.9 ps on a scan
+input.
+
+final-bank-8
+------------
+
+final-bank-8 ran commit 2430816 from the clock tree on, on final-bank-7's
+placement, with the early launch off (``early_launch_levels`` 0 in the
+final bank's settings), since no register starts hundreds of failing paths
+any more::
+
+    early launch: 0 of 37 launching registers moved, on 0 buffers
+    route_global slow     WNS -9.4 TNS -61.7 hold 29.2
+    route_global fast     WNS 111.4 TNS 0.0 hold 1.0
+
+==============  =========  ==========  =======  =========  ===========  ===========
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow     utilization
+==============  =========  ==========  =======  =========  ===========  ===========
+cts             -31.1      -2,641      -78.1    -55.9      n/a          55%
+repair          -16.5      -109        +27.0    +2.9       n/a          58%
+route_global    -9.4       -62         +29.2    +1.0       0            58%
+==============  =========  ==========  =======  =========  ===========  ===========
+
+Insertion after global route was 318.1 ps from the pin (277.1 to 354.1 ps
+at the sinks, 298.3 ps after the tree) and the skew 77.0 ps. Hold is
+repaired at both corners. The five worst setup paths are again input ports
+into the fill's holding registers and beat counts (``fill_data[40]`` into
+``u_fill.scale_hold[1][8]`` -9.4 ps, ``fill_sbeats[1]`` -6.2 ps). Routed
+again in a session of our own, the database also shows the lane's
+``sum_first[0]`` into a holding register at -3.5 ps, the only internal
+path below zero. The run was not taken to detailed routing.
+
 Sign-off configuration
 ----------------------
 
@@ -539,49 +619,50 @@ final-signoff-2   ``--only frozen`` on final-bank-4's global   PARTIAL, frozen p
 State of the final bank
 -----------------------
 
-No final bank came near the clock at global route, so none was taken to
-detailed routing:
+No final bank met the clock at global route, so none was taken to
+detailed routing. final-bank-8 misses on input ports alone, by 9.4 ps:
 
-==============================  ======================  ======================  ====================
-figure after global route       final-bank-4            final-bank-6            target
-==============================  ======================  ======================  ====================
-setup, SS                       -55.8 ps (TNS -2,895)   -62.2 ps (TNS -3,444)   at least 0
-hold, FF                        -23.7 ps                -11.7 ps                at least 0
-global-route overflow           0                       0                       0
-utilization (design area)       58% (13,105 um2)        58% (13,090 um2)
-cells (no fill or tap)          55,613                  55,348                  planned 50,000
-SLVT share                      10.0%                   11.1%                   at most 32%
-clock insertion from the pin    346.2 ps                326.3 ps                at most 285 ps
-clock skew                      174.5 ps                121.2 ps
-frozen floorplan                equal to the base       equal to the base       equal to the base
-==============================  ======================  ======================  ====================
+==============================  ======================  ======================  ======================  ====================
+figure after global route       final-bank-4            final-bank-6            final-bank-8            target
+==============================  ======================  ======================  ======================  ====================
+setup, SS                       -55.8 ps (TNS -2,895)   -62.2 ps (TNS -3,444)   -9.4 ps (TNS -62),      at least 0
+                                                                                input ports
+hold, FF                        -23.7 ps                -11.7 ps                +1.0 ps                 at least 0
+global-route overflow           0                       0                       0                       0
+utilization (design area)       58% (13,105 um2)        58% (13,090 um2)        58% (13,105 um2)
+cells (no fill or tap)          55,613                  55,348                  not counted             planned 50,000
+SLVT share                      10.0%                   11.1%                   not counted             at most 32%
+clock insertion from the pin    346.2 ps                326.3 ps                318.1 ps                at most 285 ps
+clock skew                      174.5 ps                121.2 ps                77.0 ps
+frozen floorplan                equal to the base       equal to the base       pdn stage equal         equal to the base
+==============================  ======================  ======================  ======================  ====================
 
 Utilization is the placer's design area with the SRAMs, and the frozen
 floorplan row is the frozen check on the global-route database (pins,
 core, macros, rows, tracks and grid). The flow's figures are estimates on
 the SRAMs' typical views.
 
-The cause is the depth of the final RTL at 888.8 ps. Synthesis maps it to
-886 ps without wires, clock to output or setup, as it did the base, but
-the final netlist has about a thousand endpoints at that depth instead of
-a few, in the lane's carry-save multiply-adds, the FP step's stages and
-the row adders. SLVT cells and an earlier clock for the registers that
-start most failing paths took placement from -208.5 ps to the figures
-above. What remains open:
+Up to final-bank-6 the cause was the depth of the final RTL at 888.8 ps.
+Synthesis maps every revision to 886 ps without wires, clock to output or
+setup, but the first final netlist had about a thousand endpoints at that
+depth instead of a few, in the lane's multiply-adds, the FP step's stages
+and the row adders, and a few select registers drove hundreds of them.
+SLVT cells and an earlier clock for those registers took placement from
+-208.5 ps to -76.6 ps. The RTL of commits c781b4c and 7da2319 takes it to
+0.0 ps (final-bank-7), and the earlier clock is no longer used. What
+remains open:
 
-* The lane's step select (``u_lane.lane_step[0]``) and the handoff
-  registers feed both lanes' operand multiplexers, about 200 loads each,
-  and start the worst paths in every run. Duplicated select registers in
-  the RTL, or a register after the multiplexers, would take the select
-  tree out of the multiply-add's cycle.
-* The FP step's stages are tight one after another (``round_normal``,
-  ``total_magnitude`` and ``sum_s1_top`` miss on their own inputs too), so
-  no clock skew helps there. It needs another stage or a shorter stage in
-  the RTL, or synthesis with a tighter delay target, which would differ
-  from the base bank's settings.
-* The clock insertion (326.3 ps at best) is over the 285 ps that the top
-  is balanced to, already 304.5 ps before any early launch, because the
-  final bank has 5,416 flops against about 3,100.
+* The lane and the FP step met after global route in final-bank-8, the
+  lane at the cost of the spare latency cycle (23 cycles). The lane's
+  ``sum_first`` copies each drive 48 base bits and read -3.5 ps on a fresh
+  global route, so one copy per sum would be the next step.
+* Input ports still miss setup by up to 9.4 ps at SS (final-bank-8). Hold
+  repair puts HB2xp67 cells on the fill inputs for FF, the fill's capture
+  registers are clocked before the mean arrival that the port budgets start
+  from, and each fill data bit now also loads a scale holding bit.
+* The clock insertion (318.1 ps in final-bank-8, 298.3 ps after the tree)
+  is over the 285 ps that the top is balanced to, because the final bank
+  has 5,724 flops against about 3,100.
 * Detailed routing, the eco and ports stages, the final database, GDS,
   views and the whole sign-off run are built by ``make final-bank`` and
   ``make final-bank-signoff`` and have not been run for the final bank.

@@ -79,6 +79,11 @@ final-bank-4, rebuilt                           ebf611c (clock tree stage on)   
 final-signoff-1                                 configuration ebf611c (--early)                   final-bank-2's placement
 final-signoff-2                                 configuration 5d97104 (--only frozen)             final-bank-4's global route
 final-bank-6                                    89e8789 (clock tree stage on)                     final-bank-2's placement
+final-bench-3                                   7da2319 (make final-bench)                        final RTL
+final-synth-2                                   7da2319 (make final-bank-synth)                   final RTL
+final-bank-7                                    7da2319                                           final RTL, on a base grid checkpoint built from
+                                                                                                  the same commit in the run's own folder
+final-bank-8                                    2430816 (clock tree stage on)                     final-bank-7's placement
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -165,6 +170,12 @@ final-bank-3       gemv_bank  groute      -63.2     -5,577        -37.1   0     
 final-bank-4       gemv_bank  groute      -55.8     -2,895        -23.7   0         n/a    13,105
 final-bank-5       gemv_bank  groute      -159.1    -25,028       -20.4   0         n/a    13,207
 final-bank-6       gemv_bank  groute      -62.2     -3,444        -11.7   0         n/a    13,090
+final-synth-2      gemv_bank  synthesis   n/a       n/a           n/a     n/a       n/a    11,740 (44,854
+                                                                                           cells)
+final-bank-7       gemv_bank  place       0.0       0             n/a     n/a       n/a    12,519
+final-bank-7       gemv_bank  groute      -11.2     -43           -1.9    0         n/a    13,111
+final-bank-8       gemv_bank  cts         -31.1     -2,641        -55.9   n/a       n/a    12,590
+final-bank-8       gemv_bank  groute      -9.4      -62           +1.0    0         n/a    13,105
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -245,6 +256,9 @@ final-bench-1      design, bench: the final bench on the base RTL   FAIL as it m
 final-bench-2      design, bench: the final bench on the final RTL  PASS, 14 of 14 bench items; 4,397
                    (make final-bench)                               cycles, 256 and 227.2 codes per cycle,
                                                                     latency 22
+final-bench-3      design, bench: the final bench on the final RTL  PASS, 14 of 14 bench items; 4,397
+                   with the lane's product register                 cycles, 256 and 227.2 codes per cycle,
+                   (make final-bench)                               latency 23
 =================  ===============================================  ==========================================
 
 Records of the runs that decided something:

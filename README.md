@@ -51,13 +51,15 @@ levels stay open (see Open items).
 
 The final drop (32-code groups with super-block scales) is written as
 patches in `eco/`: its reference model (`make final-model`), its RTL
-(`make final-rtl`, 41,489 cells in the bank at its first synthesis,
-final-synth-1) and its testbench (`make final-bench`), which passes all ten
-runs on the final RTL (final-bench-2: 4,397 cycles, 256 and 227.2 codes per
-cycle, latency 22) and fails all ten on the base RTL (final-bench-1). Its
-bank is placed in the base bank's frozen floorplan and grid (`make
-final-bank`) but misses the clock at global route (-55.8 ps at best,
-final-bank-4), so the final revision is not routed and not signed off.
+(`make final-rtl`, 44,854 cells in the bank, final-synth-2) and its
+testbench (`make final-bench`), which passes all ten runs on the final RTL
+(final-bench-3: 4,397 cycles, 256 and 227.2 codes per cycle, latency 23,
+the most that the scheduler allows) and fails all ten on the base RTL
+(final-bench-1). Its bank is placed in the base bank's frozen floorplan and
+grid (`make final-bank`). At global route it misses the clock by 9.4 ps at
+SS on input ports alone, with hold met at FF (final-bank-8, against
+-55.8 ps at best before the lane and FP step were pipelined again), so the
+final revision is not routed and not signed off.
 
 ![gemv_top after routing (top-backend-22)](runs/gemv_top_final.png)
 
@@ -209,17 +211,16 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   (RSZ-0074, signal 11), and the trim and swap stages stand in with
   threshold swaps, which cannot add a repeater. None of them has been
   retired yet.
-- The final revision's bank does not meet the clock in the frozen outline.
-  Its runs reached global route with no overflow at 58% utilization, at
-  best -55.8 ps of setup at SS (final-bank-4) or -11.7 ps of hold at FF
-  (final-bank-6, -62.2 ps of setup), with 10 to 11% SLVT cells and a clock
-  insertion of 326 to 346 ps against the 285 ps that the top is balanced
-  to. Their pins, outline, macros, rows and grid equal the base bank's
-  (final-signoff-2, frozen check). The cause is the depth of the final RTL's
-  lane and FP step at 888.8 ps (see the bank back-end record, section Final
-  revision); the fix belongs in the final RTL patch. No final bank has been
-  routed in detail, the top has not been closed on it, and the final
-  revision's coverage, mutants and gate-level simulation have not run.
+- The final revision's bank does not yet meet the clock in the frozen
+  outline. final-bank-8 reaches global route with no overflow at 58%
+  utilization, -9.4 ps of setup at SS on fill and step input ports and
+  +1.0 ps of hold at FF, with a clock insertion of 318.1 ps against the
+  285 ps that the top is balanced to and 77.0 ps of skew. The lane and FP
+  step, which missed by up to 62.2 ps before (final-bank-6), now take a
+  cycle more, which makes the latency 23 cycles (see the bank back-end
+  record, section Final revision). No final bank has been routed in
+  detail, the top has not been closed on it, and the final revision's
+  coverage, mutants and gate-level simulation have not run.
 - The three surviving mutants (top-function-5) change terms that no port of
   their level can reach: `running` in `projection_end && running`,
   `fill_wready` in bank 3's `take_weight` (proved for the fill router with
