@@ -358,9 +358,11 @@ foreach swap $vt_swapped {
 # LAST SLEW AND SCAN HOLD
 # repair_design here left wire15311/A at 0.355 ns (top-signoff-12, limit
 # 0.32 ns), 135 um from its driver on a wire to three banks' fill pins,
-# although this extraction reads the same slew there. Load pins over wire_slew_limit on the extracted
-# wires take a repeater halfway from their driver. A scan input that misses
-# hold at FF next to its chain's previous flop takes a delay cell.
+# although this extraction reads the same slew. Load pins over
+# wire_slew_limit take a repeater halfway from their driver, made in odb,
+# since insert_buffer's search for a free name hung at the 60th repeater in
+# top-backend-24. A scan input that misses hold at FF next to its chain's
+# previous flop takes a delay cell.
 set wire_slew_limit 270.0
 set wire_repeater BUFx12f_ASAP7_75t_L
 set scan_hold_buffer HB1xp67_ASAP7_75t_L
@@ -396,18 +398,21 @@ foreach entry $far_loads {
   lassign [$driver getAvgXY] found driver_x driver_y
   set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
-  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0}]
-  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0}]
-  set names [lmap iterm $pins {$iterm getName /}]
-  puts [format "swap         repeater %d for %s at (%.1f, %.1f) um" $repeaters [join $names ", "] \
-    [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
-  insert_buffer -buffer_cell $wire_repeater -load_pins [get_pins $names] \
-    -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-    -buffer_name swap_repeater_$repeaters -net_name swap_repeater_${repeaters}_net
-  set inst [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
-  lassign [$inst getLocation] placed_x placed_y
-  puts [format "swap         %s placed at (%.1f, %.1f) um" [$inst getName] \
-    [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y]]
+  set x [expr {round(($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
+  set y [expr {round(($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
+  set name swap_repeater_$repeaters
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $wire_repeater] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect [$driver getNet]
+  [$inst findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "swap         %s at (%.1f, %.1f) um for %s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [join [lmap iterm $pins {$iterm getName /}] ", "]]
   incr repeaters
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
