@@ -1,3 +1,3 @@
-# The top's last routed database is its swap stage's.
-set final_input swap
+# The top's last routed database is its wires stage's.
+set final_input wires
 source flow/final.tcl

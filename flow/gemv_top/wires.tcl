@@ -1,0 +1,121 @@
+source flow/corners.tcl
+source scripts/clock_report.tcl
+set ::clock_tree_built 1
+read_checkpoint tune
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/tune.spef
+}
+report_corner_timing wires_routed
+source flow/vt_swap.tcl
+source flow/eco_procs.tcl
+source $clock_balance_script
+source flow/gemv_top/port_clock.tcl
+
+# THRESHOLD SWAPS ON THE LAST WIRES
+# Same targets as the trim stage, on the extraction after the clock rounds.
+# Hold misses at FF take slower twins.
+set vt_tried [dict create]
+set vt_swapped {}
+set block_inputs [get_pins -of_objects [get_cells -filter "ref_name==gemv_bank"] -filter "direction==input"]
+vt_swap_slew 300.0 5.0
+vt_swap_setup 5.0 5.0 40
+vt_swap_setup 75.0 5.0 40 $block_inputs
+vt_swap_hold 5.0 5.0 5
+
+# INPUT PORTS
+# Sign-off reads the input ports' budgets about 20 ps tighter than this SDC
+# (top-signoff-10: fill_bank[0] at -25.0 ps, here -4.6 ps), on paths that
+# three rounds of hold repair filled with delay buffers. Those paths swap
+# towards SLVT up to a target of 30 ps.
+set port_captures {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes slow \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 30.0] {
+  lappend port_captures [get_property $path endpoint]
+}
+if {[llength $port_captures] > 0} {
+  vt_swap_setup 30.0 5.0 40 $port_captures
+}
+puts "wires        [llength $vt_swapped] cells swapped"
+foreach swap $vt_swapped {
+  puts "wires        $swap"
+}
+
+# LAST SLEW AND SCAN HOLD
+# repair_design here left wire15311/A at 0.355 ns (top-signoff-12, limit
+# 0.32 ns), 135 um from its driver on a wire to three banks' fill pins,
+# although this extraction reads the same slew. Load pins over
+# wire_slew_limit take a repeater halfway from their driver, made in odb,
+# since insert_buffer's search for a free name hung at the 60th repeater in
+# top-backend-24. A scan input that misses hold at FF next to its chain's
+# previous flop takes a delay cell.
+set wire_slew_limit 270.0
+set wire_repeater BUFx12f_ASAP7_75t_L
+set scan_hold_buffer HB1xp67_ASAP7_75t_L
+set far_loads {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$iterm getName /]]
+    if {$pin ne "" && [get_property $pin slew_max] > $wire_slew_limit} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] > 0} {
+    lappend far_loads [list $driver $pins]
+  }
+}
+set locked [eco_lock]
+set pins_before [net_pins]
+global_route -start_incremental
+set repeaters 0
+foreach entry $far_loads {
+  lassign $entry driver pins
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+  set x [expr {round(($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
+  set y [expr {round(($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
+  set name swap_repeater_$repeaters
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $wire_repeater] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect [$driver getNet]
+  [$inst findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "swap         %s at (%.1f, %.1f) um for %s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [join [lmap iterm $pins {$iterm getName /}] ", "]]
+  incr repeaters
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
+set scan_holds 0
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    insert_buffer -buffer_cell $scan_hold_buffer -load_pins $pin -buffer_name swap_scan_hold_$scan_holds \
+      -net_name swap_scan_hold_${scan_holds}_net
+    incr scan_holds
+  }
+}
+puts "wires        $repeaters wire repeaters, $scan_holds scan hold cells"
+eco_route_touched $locked $pins_before wires
+
+# The database is written before extraction, which drops the router's patches.
+write_checkpoint wires
+read_extracted wires
+report_corner_timing wires
+report_clock_tree wires
