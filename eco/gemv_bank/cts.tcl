@@ -1,5 +1,154 @@
 source flow/cts.tcl
 
+# LATENCY PADDING
+# The tree builder pads the register tree and the gates' tree with delay
+# buffers to meet its own estimate of the gated subtrees, which the base
+# script then flattens and delays on their own. In final-bank-8 the 18 pads
+# put 83 ps before the register tree's root and up to 60 ps before the gates,
+# so they are taken out here. The pad on the clk pin's net stays, because the
+# pin's net would otherwise run 107 um to the root.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]] || ![is_buffer $inst]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq $clock_port_net} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "took out $removed latency pads"
+
+# SRAM CLOCK PINS
+# A copy of a leaf starts at its leaf, up to 65 um from the macro's clock
+# pin, which put that pin 53 ps after the copy's output. The copies now stand
+# beside their pins and take their size again.
+foreach entry $sram_copies {
+  set copy [lindex $entry 0]
+  foreach iterm [input_loads [[$copy findITerm Y] getNet]] {
+    lassign [$iterm getAvgXY] found x y
+    $copy setLocation $x $y
+  }
+}
+detailed_placement
+set best [dict create]
+foreach master_name $sram_clock_buffers {
+  foreach entry $sram_copies {
+    [lindex $entry 0] swapMaster [[ord::get_db] findMaster $master_name]
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_copies {
+    lassign $entry copy leaf
+    set error [expr {abs([mean_arrival [[$copy findITerm Y] getNet]] - [mean_arrival [[$leaf findITerm Y] getNet]])}]
+    if {![dict exists $best [$copy getName]] || $error < [lindex [dict get $best [$copy getName]] 1]} {
+      dict set best [$copy getName] [list $master_name $error]
+    }
+  }
+}
+foreach entry $sram_copies {
+  set copy [lindex $entry 0]
+  lassign [dict get $best [$copy getName]] master_name error
+  $copy swapMaster [[ord::get_db] findMaster $master_name]
+  puts "[$copy getName] $master_name beside its pin, [format %.1f $error] ps from its leaf"
+}
+detailed_placement
+
+# GATE TAPS
+# Without the pads the gates' flops no longer meet the free flops with the
+# delay cell alone. Each gate's delay cell may take its clock from up to
+# gate_tap_levels buffers higher in the gates' tree, and the tap and cell
+# that bring its flops closest to the free flops' mean plus the offset win,
+# with its latest flop no later than the latest free flop.
+estimate_parasitics -placement
+set free_arrivals {}
+foreach leaf $leaf_buffers {
+  set free_arrivals [concat $free_arrivals [arrivals [input_loads [[$leaf findITerm Y] getNet]]]]
+}
+set free_mean [mean $free_arrivals]
+set free_latest [tcl::mathfunc::max {*}$free_arrivals]
+
+set taps [dict create]
+foreach entry $gate_delays {
+  lassign $entry gate delay_buffer
+  set net [[$delay_buffer findITerm A] getNet]
+  set nets [list $net]
+  for {set level 0} {$level < $gate_tap_levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq $clock_port_net} {
+      break
+    }
+    lappend nets $net
+  }
+  dict set taps [$gate getName] $nets
+}
+
+proc connect_taps {level} {
+  global gate_delays taps
+  foreach entry $gate_delays {
+    lassign $entry gate delay_buffer
+    set nets [dict get $taps [$gate getName]]
+    set net [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
+    set input [$delay_buffer findITerm A]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+  }
+}
+
+set best [dict create]
+set fastest [dict create]
+for {set level 0} {$level <= $gate_tap_levels} {incr level} {
+  connect_taps $level
+  foreach master_name $gate_delay_buffers {
+    foreach entry $gate_delays {
+      [lindex $entry 1] swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    estimate_parasitics -placement
+    foreach entry $gate_delays {
+      lassign $entry gate delay_buffer gated_sinks
+      set name [$gate getName]
+      if {$level >= [llength [dict get $taps $name]]} {
+        continue
+      }
+      set gated [arrivals $gated_sinks]
+      set error [expr {abs([mean $gated] - $free_mean - $gate_offset)}]
+      set latest [tcl::mathfunc::max {*}$gated]
+      set choice [list $level $master_name $error [mean $gated] $latest]
+      if {$latest <= $free_latest && (![dict exists $best $name] || $error < [lindex [dict get $best $name] 2])} {
+        dict set best $name $choice
+      }
+      if {![dict exists $fastest $name] || $latest < [lindex [dict get $fastest $name] 4]} {
+        dict set fastest $name $choice
+      }
+    }
+  }
+}
+foreach entry $gate_delays {
+  lassign $entry gate delay_buffer
+  set name [$gate getName]
+  set choice [expr {[dict exists $best $name] ? [dict get $best $name] : [dict get $fastest $name]}]
+  lassign $choice level master_name error arrival latest
+  set input [$delay_buffer findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $taps $name] $level]
+  $delay_buffer swapMaster [[ord::get_db] findMaster $master_name]
+  puts "$name: $level levels up with $master_name, flops at [format %.1f $arrival] to [format %.1f $latest] ps, free flops at [format %.1f $free_mean] to [format %.1f $free_latest] ps"
+}
+detailed_placement
+
 # EARLY LAUNCH
 # The tree builder gives every register the same arrival. In the final
 # bank a few registers, such as the lane's step select, start hundreds of

@@ -13,6 +13,11 @@ set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells {*xp*_ASAP7
 lappend dont_use_cells A*xp*_ASAP7* FILLER*xp*_ASAP7* HAxp*_ASAP7* HB3xp*_ASAP7* HB4xp*_ASAP7* \
   INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
 
+# GATE TAPS
+# A gate's delay cell may take its clock from this many buffers higher in the
+# gates' tree, once the tree builder's latency pads are out.
+set gate_tap_levels 2
+
 # EARLY LAUNCH
 # Registers that start failing paths take their clock from up to this many
 # buffers higher in the tree, as long as their own inputs keep the reserve.
