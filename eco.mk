@@ -94,8 +94,9 @@ $(FINAL_BANK)/base_floorplan.def: $(FINAL_BANK)/base_floorplan.sha
 
 # STAGES
 # The stages run the base bank's own scripts on the final folder, except pdn,
-# which reads the frozen floorplan, and cts, which runs the base tree and
-# then clocks the registers that start failing paths earlier.
+# which reads the frozen floorplan, cts, which runs the base tree and then
+# takes out its latency pads and sets the gates' taps again, and repair and
+# route_global, which also trim the hold cells on input ports.
 final_bank_stages := pdn tapcell scan gplace stitch place cts repair route_global droute eco ports final
 final_previous_pdn := synth.v
 final_previous_tapcell := pdn.odb
@@ -117,6 +118,8 @@ final_backend_inputs := $(call backend_inputs,gemv_bank) $(final_settings) flow/
 $(foreach stage,tapcell scan gplace stitch place,$(eval final_inputs_$(stage) := $(final_place_inputs) $(stage_inputs_$(stage))))
 $(foreach stage,cts repair route_global droute eco ports final,$(eval final_inputs_$(stage) := $(final_backend_inputs) $(stage_extra_$(stage))))
 final_inputs_cts += flow/cts.tcl
+final_inputs_repair += eco/gemv_bank/port_hold.tcl
+final_inputs_route_global += eco/gemv_bank/port_hold.tcl
 
 # $(1) stage
 define final_bank_rules

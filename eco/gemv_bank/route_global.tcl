@@ -1,0 +1,64 @@
+source flow/corners.tcl
+source scripts/clock_report.tcl
+set ::clock_tree_built 1
+source eco/gemv_bank/port_hold.tcl
+read_checkpoint repair
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc route_and_count_overflow {args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set messages [utl::teeStringEnd]
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+    error "no congestion report from global_route"
+  }
+  return $overflow
+}
+set overflow [route_and_count_overflow -allow_congestion -congestion_iterations 50 \
+  -congestion_report_file $out_dir/reports/route_global.congestion.rpt -verbose]
+if {$overflow > 0} {
+  write_checkpoint route_global_failed
+  error "global route left $overflow overflow, see reports/route_global.congestion.rpt"
+}
+
+# REPAIR ON ROUTED PARASITICS
+# Moved and new cells are routed again incrementally.
+estimate_parasitics -global_routing
+report_corner_timing route_global_routed
+global_route -start_incremental
+# A level may balance its clock tree again on these routes before the repair.
+if {[info exists clock_balance_script]} {
+  source $clock_balance_script
+  balance_clock_tree route_global
+}
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+trim_port_hold_cells
+global_connect
+detailed_placement
+check_placement -verbose
+# Without -allow_congestion the router stops on any overflow that remains.
+global_route -end_incremental -congestion_report_file $out_dir/reports/route_global.incremental.rpt
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check must come out
+# clean without diodes, and ASAP7 has no diode cell to repair with.
+utl::teeStringBegin
+check_antennas -report_file $out_dir/reports/route_global.antenna.txt
+set messages [utl::teeStringEnd]
+if {![regexp {Found 0 pin violations} $messages] && ![regexp {No antenna rules} $messages]} {
+  error "check_antennas is not clean, see reports/route_global.antenna.txt"
+}
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corner_timing route_global
+report_clock_tree route_global
+check_constraints route_global
+report_design_area
+write_checkpoint route_global
