@@ -589,6 +589,124 @@ again in a session of our own, the database also shows the lane's
 ``sum_first[0]`` into a holding register at -3.5 ps, the only internal
 path below zero. The run was not taken to detailed routing.
 
+final-bank-9
+------------
+
+final-bank-9 ran commit 4a60050 from the clock tree on, on final-bank-7's
+placement, on 4 threads. It goes after the 35 ps of insertion over the
+budget and after the input ports.
+
+Tree. The tree stage of final-bank-8 already put the latest sink 298.3 ps
+from the pin, and its log shows where most of it came from::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 39 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 2895 sinks.
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 18 delay buffers
+
+The tree builder clocks the 39 gates from a tree of their own and pads it
+and the register tree until both meet its estimate of each gated subtree.
+The base bank has two gates and got one pad. In the final bank the estimate
+still counted a branch level under the 32 scale word gates and the four
+holding register gates, so three BUFx12f pads (83 ps at SS) stood between
+the clk pin and the register tree's root, and chains of up to three pads
+(50 to 60 ps) before the gates. The base script then flattens the compact
+gated subtrees and sets each gate with a delay cell of its own, so the pads
+balanced subtrees that were no longer there. The latest sink itself was
+scale SRAM 0's clock pin (334.0 ps): its copy of a leaf buffer starts at
+the leaf, 65 um from the pin, and the pin read 53 ps after the copy's
+output.
+
+The final bank's tree stage now runs the base script and then:
+
+* takes out every pad except the one on the clk pin's net, which carries
+  the clock 87 um south to the register tree's root (17 of 18),
+* places each SRAM clock copy beside its pin and sizes it again,
+* lets each gate's delay cell take its clock up to two buffers higher in
+  the gates' tree (``gate_tap_levels``), where the tap and cell that bring
+  the gate's flops closest to the free flops' mean plus 20 ps win, as in
+  the base script. The two fill gates and the running sums' gate moved one
+  level up. The 32 scale word gates keep their taps with the slowest cell
+  (HB2xp67) and still come 10 to 15 ps before the free flops' mean.
+
+Ports. At the tree stage, before any repair, ``fill_data[40]`` had
++138.2 ps of setup at SS and -14.8 ps of hold at FF (-18.2 ps at SS). Hold
+repair works to a 20 ps margin and put two HB2xp67 on the port, each about
+30 ps at FF but 55 to 90 ps at SS, so after final-bank-8's global route the path
+kept +43.3 ps of hold at FF and missed setup by 9.4 ps, and 137 input ports
+had less than 20 ps of setup with more than 30 ps of hold at FF. After hold repair
+the final bank's repair stage now makes each HB2xp67 on an input port's
+path that is short of the 20 ps setup margin an HB1xp67, where every
+endpoint behind it keeps the 20 ps hold margin at both corners. In a
+session of our own on final-bank-8's repair database this took WNS from
+-16.5 to +0.5 ps with hold unchanged. In final-bank-9::
+
+    port hold cells: 90 HB2xp67 made HB1xp67, 13 kept
+    repair       slow     WNS 0.8 TNS 0.0 hold 23.6
+    repair       fast     WNS 117.8 TNS 0.0 hold 4.7
+
+Global route then read the fill inputs short again, because its own hold
+repair puts HB2xp67 cells back where the routed wires take a port below
+the margin::
+
+    route_global slow     WNS -14.8 TNS -50.1 hold 24.5
+    fill_data[150] -> u_fill.scale_hold[4][22]    -14.8
+                      (HB2xp67 62.9, 61.1 and 68.8 ps, the first from
+                      the global route's repair)
+
+==============  =========  ==========  =======  =========  =========  ==========  =====
+stage           SS WNS     SS TNS      SS hold  FF hold    overflow   insertion   skew
+==============  =========  ==========  =======  =========  =========  ==========  =====
+cts, fb-8       -31.1      -2,641      -78.1    -55.9      n/a        298.3       63.4
+cts             -38.8      -2,490      -74.8    -54.0      n/a        256.7       48.6
+repair, fb-8    -16.5      -109        +27.0    +2.9       n/a        298.3       63.4
+repair          +0.8       0           +23.6    +4.7       n/a        256.7       48.6
+groute, fb-8    -9.4       -62         +29.2    +1.0       0          318.1       77.0
+groute          -14.8      -50         +24.5    +6.4       0          276.0       62.6
+==============  =========  ==========  =======  =========  =========  ==========  =====
+
+Insertion is from the clk pin to the latest register or SRAM clock pin and
+skew is over the same pins, both in ps at SS on the stage's wires (fb-8 is
+final-bank-8). Utilization stays at 55% after the tree and 58% after
+repair and global route (13,101 um2).
+
+final-bank-10
+-------------
+
+final-bank-10 ran commit 0602342 from final-bank-9's repair stage, which
+make ran again with the same figures because its trim had moved into a file
+of its own (``eco/gemv_bank/port_hold.tcl``). The final bank now has a
+global-route stage of its own, the base stage with the trim after its hold
+repair::
+
+    port hold cells: 35 HB2xp67 made HB1xp67, 22 kept
+    route_global slow     WNS 1.2 TNS 0.0 hold 24.5
+    route_global fast     WNS 115.0 TNS 0.0 hold 7.4
+    route_global late arrival at the clk pin 36.2 ps, at the sinks 249.7 to
+      312.2 ps, insertion from the pin 276.0 ps (budget 285.0), skew 62.6 ps
+
+The worst setup paths after global route are inside the bank or on ports
+without hold cells: the lane's ``sum_first[1]`` into
+``u_lane.g_hold[3].s1_pair[0][50]`` (+1.2 ps), ``scan_in[1]`` into
+``u_lane.part_data[27]`` (+2.1 ps) and ``act_data[2]`` into
+``u_tables.act_word[2]`` (+2.6 ps). The latest clock pins are now the
+lane's holding registers. Each holding gate's 96 flops hang on one BUFx16f
+over 93 um, which the base script's flattening allows (span up to twice
+the 50 um cluster diameter), and they spread from 253.6 to 312.2 ps. The
+free flops reach 249.8 to 297.1 ps (mean 276.7 ps), the fill's holding
+registers 267.4 to 285.7 ps and the SRAMs 274.5 to 301.6 ps.
+
+Detailed route then ran on 4 threads for 75 minutes and was stopped,
+because it no longer converged. Its passes left 13,408, 2,105, 1,760, 72,
+17 and 17 violations, and the seventh pass had done 10% after five minutes.
+The router writes its marker report every ten passes and at its end, so
+where the 17 markers lie was not seen, and no detailed-route database was
+written. The eco, ports and final stages, GDS, views, the frozen check on
+the final database and the sign-off run were not reached. The frozen check
+on the global-route database passes (pins, core, 10 macros, 788 rows, 32
+tracks and 52,927 supply shapes equal to the base). The global route has
+53,729 cells without taps, of which 1.5% are SLVT.
+
 Sign-off configuration
 ----------------------
 
@@ -619,22 +737,24 @@ final-signoff-2   ``--only frozen`` on final-bank-4's global   PARTIAL, frozen p
 State of the final bank
 -----------------------
 
-No final bank met the clock at global route, so none was taken to
-detailed routing. final-bank-8 misses on input ports alone, by 9.4 ps:
+final-bank-10 is the first final bank to meet the clock at global route,
+with the insertion inside its budget. It has not been routed in detail:
 
 ==============================  ======================  ======================  ======================  ====================
-figure after global route       final-bank-4            final-bank-6            final-bank-8            target
+figure after global route       final-bank-6            final-bank-8            final-bank-10           target
 ==============================  ======================  ======================  ======================  ====================
-setup, SS                       -55.8 ps (TNS -2,895)   -62.2 ps (TNS -3,444)   -9.4 ps (TNS -62),      at least 0
-                                                                                input ports
-hold, FF                        -23.7 ps                -11.7 ps                +1.0 ps                 at least 0
+setup, SS                       -62.2 ps (TNS -3,444)   -9.4 ps (TNS -62),      +1.2 ps (TNS 0)         at least 0
+                                                        input ports
+hold, FF                        -11.7 ps                +1.0 ps                 +7.4 ps                 at least 0
 global-route overflow           0                       0                       0                       0
-utilization (design area)       58% (13,105 um2)        58% (13,090 um2)        58% (13,105 um2)
-cells (no fill or tap)          55,613                  55,348                  not counted             planned 50,000
-SLVT share                      10.0%                   11.1%                   not counted             at most 32%
-clock insertion from the pin    346.2 ps                326.3 ps                318.1 ps                at most 285 ps
-clock skew                      174.5 ps                121.2 ps                77.0 ps
-frozen floorplan                equal to the base       equal to the base       pdn stage equal         equal to the base
+utilization (design area)       58% (13,090 um2)        58% (13,105 um2)        58% (13,101 um2)
+cells (no fill or tap)          55,348                  not counted             53,729                  planned 50,000
+SLVT share                      11.1%                   not counted             1.5%                    at most 32%
+clock insertion from the pin    326.3 ps                318.1 ps                276.0 ps                at most 285 ps
+clock skew                      121.2 ps                77.0 ps                 62.6 ps
+frozen floorplan                equal to the base       pdn stage equal         equal to the base       equal to the base
+detailed route                  not run                 not run                 stopped at 17           0
+                                                                                violations
 ==============================  ======================  ======================  ======================  ====================
 
 Utilization is the placer's design area with the SRAMs, and the frozen
@@ -652,17 +772,16 @@ SLVT cells and an earlier clock for those registers took placement from
 0.0 ps (final-bank-7), and the earlier clock is no longer used. What
 remains open:
 
-* The lane and the FP step met after global route in final-bank-8, the
-  lane at the cost of the spare latency cycle (23 cycles). The lane's
-  ``sum_first`` copies each drive 48 base bits and read -3.5 ps on a fresh
-  global route, so one copy per sum would be the next step.
-* Input ports still miss setup by up to 9.4 ps at SS (final-bank-8). Hold
-  repair puts HB2xp67 cells on the fill inputs for FF, the fill's capture
-  registers are clocked before the mean arrival that the port budgets start
-  from, and each fill data bit now also loads a scale holding bit.
-* The clock insertion (318.1 ps in final-bank-8, 298.3 ps after the tree)
-  is over the 285 ps that the top is balanced to, because the final bank
-  has 5,724 flops against about 3,100.
-* Detailed routing, the eco and ports stages, the final database, GDS,
-  views and the whole sign-off run are built by ``make final-bank`` and
-  ``make final-bank-signoff`` and have not been run for the final bank.
+* The lane and the FP step met after global route in final-bank-8 and
+  final-bank-10, the lane at the cost of the spare latency cycle (23
+  cycles). The lane's ``sum_first[1]`` into a holding register is the worst
+  path after final-bank-10's global route, at +1.2 ps.
+* The insertion (276.0 ps after final-bank-10's global route) has 9 ps to
+  spare. The latest pins are the lane's holding registers, whose 96 flops
+  per gate hang on one BUFx16f over 93 um and spread by 58 ps. Two roots per
+  gate, each at the centre of its half, would be the next step for both
+  insertion and skew.
+* Detailed route stopped at 17 violations in final-bank-10 without a marker
+  report. The eco, ports and final stages, GDS, views, the frozen check on
+  the final database and the sign-off run (``make final-bank`` and
+  ``make final-bank-signoff``) have not run for the final bank.

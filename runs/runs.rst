@@ -84,6 +84,8 @@ final-synth-2                                   7da2319 (make final-bank-synth) 
 final-bank-7                                    7da2319                                           final RTL, on a base grid checkpoint built from
                                                                                                   the same commit in the run's own folder
 final-bank-8                                    2430816 (clock tree stage on)                     final-bank-7's placement
+final-bank-9                                    4a60050 (clock tree stage on)                     final-bank-7's placement
+final-bank-10                                   0602342 (repair stage on)                         final-bank-9's tree
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -102,6 +104,8 @@ stopped, top-backend-16's the count at which both its incremental route
 and its full reroute stalled, and top-backend-17's the count when it was
 stopped. top-backend-13's final
 row is its reroute stage's database, which the final stage only fills.
+final-bank-10's droute row is the router's count after its sixth pass,
+when the run was stopped.
 
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC    area (um2)
@@ -176,6 +180,10 @@ final-bank-7       gemv_bank  place       0.0       0             n/a     n/a   
 final-bank-7       gemv_bank  groute      -11.2     -43           -1.9    0         n/a    13,111
 final-bank-8       gemv_bank  cts         -31.1     -2,641        -55.9   n/a       n/a    12,590
 final-bank-8       gemv_bank  groute      -9.4      -62           +1.0    0         n/a    13,105
+final-bank-9       gemv_bank  cts         -38.8     -2,490        -54.0   n/a       n/a    12,590
+final-bank-9       gemv_bank  groute      -14.8     -50           +6.4    0         n/a    13,101
+final-bank-10      gemv_bank  groute      +1.2      0             +7.4    0         n/a    13,101
+final-bank-10      gemv_bank  droute      n/a       n/a           n/a     0         17     n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:

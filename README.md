@@ -56,10 +56,13 @@ testbench (`make final-bench`), which passes all ten runs on the final RTL
 (final-bench-3: 4,397 cycles, 256 and 227.2 codes per cycle, latency 23,
 the most that the scheduler allows) and fails all ten on the base RTL
 (final-bench-1). Its bank is placed in the base bank's frozen floorplan and
-grid (`make final-bank`). At global route it misses the clock by 9.4 ps at
-SS on input ports alone, with hold met at FF (final-bank-8, against
--55.8 ps at best before the lane and FP step were pipelined again), so the
-final revision is not routed and not signed off.
+grid (`make final-bank`). At global route it meets the clock with
++1.2 ps of setup at SS and +7.4 ps of hold at FF, no overflow, a clock
+insertion of 276.0 ps from its pin (285 ps budget) and 62.6 ps of skew
+(final-bank-10, against -9.4 ps on input ports and 318.1 ps in
+final-bank-8). Its detailed route was stopped at 17
+violations after six passes, so the final revision is not routed and not
+signed off.
 
 ![gemv_top after routing (top-backend-22)](runs/gemv_top_final.png)
 
@@ -211,15 +214,18 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   (RSZ-0074, signal 11), and the trim and swap stages stand in with
   threshold swaps, which cannot add a repeater. None of them has been
   retired yet.
-- The final revision's bank does not yet meet the clock in the frozen
-  outline. final-bank-8 reaches global route with no overflow at 58%
-  utilization, -9.4 ps of setup at SS on fill and step input ports and
-  +1.0 ps of hold at FF, with a clock insertion of 318.1 ps against the
-  285 ps that the top is balanced to and 77.0 ps of skew. The lane and FP
-  step, which missed by up to 62.2 ps before (final-bank-6), now take a
-  cycle more, which makes the latency 23 cycles (see the bank back-end
-  record, section Final revision). No final bank has been routed in
-  detail, the top has not been closed on it, and the final revision's
+- The final revision's bank is not routed. final-bank-10 meets the clock
+  at global route in the frozen outline (+1.2 ps of setup at SS, +7.4 ps
+  of hold at FF, no overflow, 58% utilization, frozen check passing), with
+  a clock insertion of 276.0 ps against the 285 ps that the top is balanced
+  to and 62.6 ps of skew. The tree builder's latency pads are taken out, the
+  gates take their taps again, and hold cells on input ports that are short
+  of setup are made smaller where hold keeps its margin (see the bank
+  back-end record, sections final-bank-9 and final-bank-10). Its detailed
+  route went from 13,408 to 17 violations in six passes, stayed there and
+  was stopped after 75 minutes, before the router wrote its markers. The
+  eco, ports and final stages, GDS, views and the sign-off run have not run,
+  the top has not been closed on the final bank, and the final revision's
   coverage, mutants and gate-level simulation have not run.
 - The three surviving mutants (top-function-5) change terms that no port of
   their level can reach: `running` in `projection_end && running`,
