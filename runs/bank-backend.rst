@@ -289,6 +289,24 @@ failed only on the pending row for port_buffers that the stage had made
 stale; the row was removed (commit 083f154) and the run started again.
 bank-backend-10 is the bank of record from here.
 
+The bank from a clean checkout (bank-backend-11)
+------------------------------------------------
+
+bank-backend-11 is ``make bank`` on a fresh clone of commit 6e65a55 with an
+empty build folder, at the pinned 8 threads. Every stage ran from synthesis
+in 54 minutes (detailed route 1,182 s, ports 763 s). The placement, the
+final database and the three timing views are byte for byte those of
+bank-backend-10, so the piecewise build of record is now reproduced by make.
+Only the GDS differs, since the stream writes its date.
+
+bank-signoff-6 ran the whole sign-off on it (``-j 3``)::
+
+    SIGNOFF PASS gemv_bank: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+with setup +1.5 ps at SS, hold +14.3 ps at FF and power 78.4 mW, the
+figures of bank-signoff-4 and -5.
+
 Final revision
 ==============
 

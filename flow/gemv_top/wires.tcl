@@ -44,14 +44,21 @@ foreach swap $vt_swapped {
 # LAST SLEW AND SCAN HOLD
 # repair_design here left wire15311/A at 0.355 ns (top-signoff-12, limit
 # 0.32 ns), 135 um from its driver on a wire to three banks' fill pins,
-# although this extraction reads the same slew. Load pins over
-# wire_slew_limit take a repeater halfway from their driver, made in odb,
-# since insert_buffer's search for a free name hung at the 60th repeater in
-# top-backend-24. A scan input that misses hold at FF next to its chain's
+# although this extraction reads the same slew. Load pins still over
+# wire_slew_limit after the repair take a repeater halfway from their
+# driver, made in odb, since insert_buffer's search for a free name hung at
+# the 60th repeater in top-backend-24. The banks' pins have no slew limit in
+# their views and are left out: 390 nets had pins over 270 ps, most of them
+# bank fill pins, and their repeaters stalled the incremental global route
+# in the strip. A scan input that misses hold at FF next to its chain's
 # previous flop takes a delay cell.
-set wire_slew_limit 270.0
+set wire_slew_limit 300.0
 set wire_repeater BUFx12f_ASAP7_75t_L
 set scan_hold_buffer HB1xp67_ASAP7_75t_L
+set locked [eco_lock]
+set pins_before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
 set far_loads {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -66,6 +73,9 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal]} {
       continue
     }
+    if {[lsearch -exact $block_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+      continue
+    }
     set pin [get_pins -quiet [$iterm getName /]]
     if {$pin ne "" && [get_property $pin slew_max] > $wire_slew_limit} {
       lappend pins $iterm
@@ -75,9 +85,6 @@ foreach net [$block getNets] {
     lappend far_loads [list $driver $pins]
   }
 }
-set locked [eco_lock]
-set pins_before [net_pins]
-global_route -start_incremental
 set repeaters 0
 foreach entry $far_loads {
   lassign $entry driver pins
@@ -101,7 +108,6 @@ foreach entry $far_loads {
     [join [lmap iterm $pins {$iterm getName /}] ", "]]
   incr repeaters
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin 10
 set scan_holds 0
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
   set pin [get_property $path endpoint]
