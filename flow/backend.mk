@@ -7,11 +7,11 @@
 # (reroute), then takes a late bank pin's delay cell off and repairs hold
 # (retouch), then swaps cells to SLVT on failing paths and splits slow clock
 # leaves (trim), balances the port registers' clocks in two rounds (swap,
-# tune), and swaps once more and repeats long wires on the last wires
-# (wires). The bank
+# tune), swaps once more on the last wires (wires), and repeats long
+# wires and delays late scan inputs (repeat). The bank
 # buffers its scan outputs on the routed database (ports).
 backend_stages_gemv_bank := cts repair route_global droute eco ports final
-backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap tune wires final
+backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap tune wires repeat final
 previous_cts := place.odb
 previous_repair := cts.odb
 previous_route_global := repair.odb
@@ -24,7 +24,8 @@ previous_trim := retouch.odb
 previous_swap := trim.odb
 previous_tune := swap.odb
 previous_wires := tune.odb
-previous_final_gemv_top := wires.odb
+previous_repeat := wires.odb
+previous_final_gemv_top := repeat.odb
 previous_ports := eco.odb
 previous_final_gemv_bank := ports.odb
 backend_previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
@@ -42,6 +43,7 @@ stage_extra_trim := flow/eco_procs.tcl flow/vt_swap.tcl
 stage_extra_swap := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_tune := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_wires := flow/eco_procs.tcl flow/vt_swap.tcl flow/gemv_top/port_clock.tcl
+stage_extra_repeat := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_ports := flow/eco_procs.tcl
 stage_extra_final := flow/final.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \

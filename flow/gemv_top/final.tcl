@@ -1,3 +1,3 @@
-# The top's last routed database is its wires stage's.
-set final_input wires
+# The top's last routed database is its repeat stage's.
+set final_input repeat
 source flow/final.tcl

@@ -41,87 +41,10 @@ foreach swap $vt_swapped {
   puts "wires        $swap"
 }
 
-# LAST SLEW AND SCAN HOLD
-# repair_design here left wire15311/A at 0.355 ns (top-signoff-12, limit
-# 0.32 ns), 135 um from its driver on a wire to three banks' fill pins,
-# although this extraction reads the same slew. Load pins still over
-# wire_slew_limit after the repair take a repeater halfway from their
-# driver, made in odb, since insert_buffer's search for a free name hung at
-# the 60th repeater in top-backend-24. The banks' pins have no slew limit in
-# their views and are left out: 390 nets had pins over 270 ps, most of them
-# bank fill pins, and their repeaters stalled the incremental global route
-# in the strip. A scan input that misses hold at FF next to its chain's
-# previous flop takes a delay cell.
-set wire_slew_limit 300.0
-set wire_repeater BUFx12f_ASAP7_75t_L
-set scan_hold_buffer HB1xp67_ASAP7_75t_L
-set locked [eco_lock]
-set pins_before [net_pins]
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin 10
-set far_loads {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[lsearch -exact $block_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
-      continue
-    }
-    set pin [get_pins -quiet [$iterm getName /]]
-    if {$pin ne "" && [get_property $pin slew_max] > $wire_slew_limit} {
-      lappend pins $iterm
-    }
-  }
-  if {[llength $pins] > 0} {
-    lappend far_loads [list $driver $pins]
-  }
-}
-set repeaters 0
-foreach entry $far_loads {
-  lassign $entry driver pins
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
-  set x [expr {round(($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
-  set y [expr {round(($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
-  set name swap_repeater_$repeaters
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $wire_repeater] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm A] connect [$driver getNet]
-  [$inst findITerm Y] connect $output
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  puts [format "swap         %s at (%.1f, %.1f) um for %s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    [join [lmap iterm $pins {$iterm getName /}] ", "]]
-  incr repeaters
-}
-set scan_holds 0
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin lib_pin_name] eq "SI"} {
-    insert_buffer -buffer_cell $scan_hold_buffer -load_pins $pin -buffer_name swap_scan_hold_$scan_holds \
-      -net_name swap_scan_hold_${scan_holds}_net
-    incr scan_holds
-  }
-}
-puts "wires        $repeaters wire repeaters, $scan_holds scan hold cells"
-eco_route_touched $locked $pins_before wires
-
-# The database is written before extraction, which drops the router's patches.
+# The threshold swaps keep every wire, so the next stage reads this
+# extraction again. The last ECO runs in a session of its own: after the
+# swaps, its route stopped twice with DRT-0297 on instances that the
+# database holds (top-backend-24).
 write_checkpoint wires
-read_extracted wires
+file copy -force $out_dir/tune.spef $out_dir/wires.spef
 report_corner_timing wires
-report_clock_tree wires

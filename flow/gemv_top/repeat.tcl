@@ -1,0 +1,109 @@
+source flow/corners.tcl
+source scripts/clock_report.tcl
+set ::clock_tree_built 1
+read_checkpoint wires
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/wires.spef
+}
+report_corner_timing repeat_routed
+source flow/eco_procs.tcl
+source $clock_balance_script
+source flow/gemv_top/port_clock.tcl
+
+# LAST SLEW AND SCAN HOLD
+# repair_design here left wire15311/A at 0.355 ns (top-signoff-12, limit
+# 0.32 ns), 135 um from its driver on a wire to three banks' fill pins,
+# although this extraction reads the same slew. Load pins still over
+# wire_slew_limit after the repair take a repeater halfway from their
+# driver, made in odb like the scan hold cells, since insert_buffer's search for a
+# free name hung at the 60th repeater in top-backend-24. The banks' pins have no slew limit in
+# their views and are left out: 390 nets had pins over 270 ps, most of them
+# bank fill pins, and their repeaters stalled the incremental global route
+# in the strip. A scan input that misses hold at FF next to its chain's
+# previous flop takes a delay cell.
+set wire_slew_limit 300.0
+set wire_repeater BUFx12f_ASAP7_75t_L
+set scan_hold_buffer HB1xp67_ASAP7_75t_L
+set locked [eco_lock]
+set pins_before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
+set far_loads {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[lsearch -exact $block_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+      continue
+    }
+    set pin [get_pins -quiet [$iterm getName /]]
+    if {$pin ne "" && [get_property $pin slew_max] > $wire_slew_limit} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] > 0} {
+    lappend far_loads [list $driver $pins]
+  }
+}
+set repeaters 0
+foreach entry $far_loads {
+  lassign $entry driver pins
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+  set x [expr {round(($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
+  set y [expr {round(($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
+  set name swap_repeater_$repeaters
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $wire_repeater] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect [$driver getNet]
+  [$inst findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "swap         %s at (%.1f, %.1f) um for %s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [join [lmap iterm $pins {$iterm getName /}] ", "]]
+  incr repeaters
+}
+set scan_holds 0
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set name swap_scan_hold_$scan_holds
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_hold_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect [$iterm getNet]
+  [$inst findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  lassign [[$iterm getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr scan_holds
+}
+puts "repeat       $repeaters wire repeaters, $scan_holds scan hold cells"
+eco_route_touched $locked $pins_before repeat
+
+# The database is written before extraction, which drops the router's patches.
+
+# The database is written before extraction, which drops the router's patches.
+write_checkpoint repeat
+read_extracted repeat
+report_corner_timing repeat
+report_clock_tree repeat
