@@ -89,11 +89,12 @@ final-bank-10                                   0602342 (repair stage on)       
 bank-backend-11                                 6e65a55 (make bank in a fresh clone, empty build  synthesis
                                                 folder)
 bank-signoff-6                                  configuration 6e65a55                             bank-backend-11
-top-backend-24                                  6e65a55 up to the trim stage, then the swap,      synthesis, on bank-backend-11's views
-                                                tune, wires and final stages of 95e93bd in the
-                                                same clone and build folder (two earlier swap
-                                                attempts, 8902fac and 3aac6bb, stopped)
-top-signoff-13                                  configuration 95e93bd, --record                   top-backend-24
+top-backend-24                                  6e65a55 up to the trim stage, the swap and tune   synthesis, on bank-backend-11's views
+                                                stages of 95e93bd, the wires and final stages of
+                                                a865863, in the same clone and build folder
+                                                (earlier attempts of f7616e4, 3aac6bb and
+                                                95e93bd failed)
+top-signoff-13                                  configuration a865863, --record                   top-backend-24
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'

@@ -17,37 +17,26 @@ router, for the top's worst setup path (commits `c45ba60` and `a11da55`,
 see the plan's RTL freeze section). It passes its testbench, coverage and
 mutants at both levels (top-function-5).
 
-The bank, bank-backend-10, is the first level to pass: its full `signoff`
-run with `--record`, bank-signoff-4, ends **SIGNOFF PASS** with 27 checks
-passing.
+The bank passes sign-off from a clean checkout: `make bank` in a fresh
+clone with an empty build folder (bank-backend-11, commit `6e65a55`)
+rebuilt bank-backend-10 byte for byte, and bank-signoff-6 on it ends
+**SIGNOFF PASS** with 29 checks passing (setup +1.5 ps at SS, hold +14.3 ps
+at FF).
 
-The top of record is still top-backend-15, on bank-backend-7's views. Its
-full run with `--record`, top-signoff-8, ends OPEN with every check passing
-except power, IR drop and levels. Power and IR now pass at the top under the
-corrected limits (top-signoff-9: 45.8 mW at TT, IR 1.07% on VDD and 0.95%
-on VSS against 1.4%), so levels is the one check left open: the bank under
-top-backend-15 is not the bank that passed.
-
-The top on the signed-off bank's views was rebuilt from synthesis with
-three changes: one copy of the last step stage per bank, placed above its
-step pins; the leaf clock trees without the tree builder's spacing rule,
-which covered the result FIFO's 32 gated roots where every earlier top
-stalled in detailed route; and double spacing on the hand-built trunk
-alone. A region for the result FIFO in the west column was tried first and
-overflowed the global route at its edge (top-backend-18 and -19). The
-rebuilt top, top-backend-21, routes without a fallback in every stage
-(detailed route 0 markers in 16 minutes, the reroute stage's incremental
-route 0 markers in four passes). Its full run, top-signoff-10, ends FAIL:
-setup on five input ports (-25.0 ps, fill_bank[0]), hold on one scan input
-(-5.7 ps at FF), one pin over the slew limit and the port registers' clock
-skew (73.0 ps against 44.4 ps, the fill bus registers late) miss, and levels
-failed because the bank's GDS had been streamed again after its own run
-(bank-signoff-5 then passed on it, and the streams now run on content
-stamps). DRC, LVS, power, IR and every other check pass. A last ECO in the swap stage
-(top-backend-22) closed setup and hold at the sign-off command. Its full
-run, top-signoff-12, ends FAIL with 26 checks passing (setup +5.2 ps at SS,
-hold +1.5 ps at FF, DRC, LVS, power, IR): the port skew, the slew pin and
-levels stay open (see Open items).
+The top was rebuilt in the same clone and folder by `make top`
+(top-backend-24), and up to its trim stage it repeats top-backend-21 byte
+for byte. Its last stages are new. The port registers' clocks are balanced
+in two routed rounds (swap, tune), which brought their spread in the
+flow's extraction from +63.3/-56.0 ps to +24.0/-19.7 ps around the mean
+(top-signoff-12 read 73.0 ps at sign-off against 44.4 ps). The threshold
+swaps follow in a session of their own (wires), and the last ECO (repeat)
+gives the one cell pin over the slew limit (wire15311/A, 0.355 ns on
+top-backend-22) a repeater. Three attempts at these stages failed on tool
+faults before this arrangement (the top back-end record, top-backend-24).
+The sign-off run on top-backend-24, top-signoff-13, has not finished at
+this commit; top-signoff-12 on top-backend-22 stays the top's last full
+run (FAIL with 26 checks passing: setup +5.2 ps at SS, hold +1.5 ps at FF,
+DRC, LVS, power and IR pass; clocks, electrical and levels fail).
 
 The final drop (32-code groups with super-block scales) is written as
 patches in `eco/`: its reference model (`make final-model`), its RTL
@@ -183,19 +172,14 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 ## Open items
 
 - The top on bank-backend-10's views is not signed off. top-signoff-12 on
-  top-backend-22 fails clocks, electrical and levels (the top's GDS carries
-  a bank stream that no bank run judged, because make streamed the bank
-  twice on file dates; the streams now run on content stamps), and
-  top-signoff-10 on top-backend-21 also failed slack. The
-  swap stage's last ECO (top-backend-22) closes slack at the sign-off
-  command (top-signoff-11). Repeaters for every wire over 120 um
-  (top-backend-23) put 1,260 buffers into 1,248 nets and were stopped in
-  their global route. Two causes stay: the eco stage's clock balance leaves the
-  fill bus registers 73 ps after the port registers' mean (44.4 ps allowed),
-  and one 135 um fill wire reads 0.355 ns of slew at sign-off (0.32 ns
-  allowed) but under the limit in the flow, so the flow's repair never
-  sees it. The flow's port budgets read about 20 ps looser than the sign-off
-  command's on the input ports.
+  top-backend-22 failed clocks (port skew 73.0 ps against 44.4 ps),
+  electrical (wire15311/A at 0.355 ns against 0.32 ns) and levels (the
+  top's GDS carried a bank stream that no bank run judged). top-backend-24
+  addresses all three in make: the port clock rounds of the swap and tune
+  stages, the repeat stage's repeater, and a single bank stream judged by
+  bank-signoff-6. Its sign-off run has not finished at this commit. The
+  flow's port budgets read about 20 ps looser than the sign-off command's
+  on the input ports.
 - Flat timing on top-backend-22 fails at SS by 33.7 ps on a fill path into
   bank 3 (u_fill.weight_beats[3]), which the top's own run reads on the
   bank's Liberty view with slack, and at FF by 0.4 ps on an activation
@@ -209,11 +193,15 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
   286 after three iterations, with the tree's route unfinished after 13
   minutes (top-backend-19).
-- The top's routed flow still has six stages after detailed route (eco,
-  reroute, retouch, trim, swap, final). The retouch stage repairs no setup
-  (RSZ-0074, signal 11), and the trim and swap stages stand in with
-  threshold swaps, which cannot add a repeater. None of them has been
-  retired yet.
+- The top's routed flow has nine stages after detailed route (eco,
+  reroute, retouch, trim, swap, tune, wires, repeat, final), where one ECO
+  stage should do. The retouch stage repairs no setup (RSZ-0074, signal
+  11), and the trim and wires stages stand in with threshold swaps. The
+  swap, tune, wires and repeat stages are separate sessions because a
+  route after threshold swaps or after an earlier route in the same session
+  stopped with DRT-0297 (an instance that the database holds is not found)
+  twice, and `insert_buffer`'s name search hung once (top-backend-24). The
+  cause in the tool was not found. No stage has been retired.
 - The final revision's bank is not routed. final-bank-10 meets the clock
   at global route in the frozen outline (+1.2 ps of setup at SS, +7.4 ps
   of hold at FF, no overflow, 58% utilization, frozen check passing), with
