@@ -8,7 +8,7 @@
 # (retouch), then swaps cells to SLVT on failing paths and splits slow clock
 # leaves (trim), balances the port registers' clocks in two rounds (swap,
 # tune), swaps once more on the last wires (wires), and repeats long
-# wires and delays late scan inputs (repeat). The bank
+# wires (repeat). The bank
 # buffers its scan outputs on the routed database (ports).
 backend_stages_gemv_bank := cts repair route_global droute eco ports final
 backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap tune wires repeat final

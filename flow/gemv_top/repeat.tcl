@@ -11,20 +11,20 @@ source flow/eco_procs.tcl
 source $clock_balance_script
 source flow/gemv_top/port_clock.tcl
 
-# LAST SLEW AND SCAN HOLD
+# LAST SLEW
 # repair_design here left wire15311/A at 0.355 ns (top-signoff-12, limit
 # 0.32 ns), 135 um from its driver on a wire to three banks' fill pins,
-# although this extraction reads the same slew. Load pins still over
+# although this extraction reads the same slew. Cell pins still over
 # wire_slew_limit after the repair take a repeater halfway from their
-# driver, made in odb like the scan hold cells, since insert_buffer's search for a
-# free name hung at the 60th repeater in top-backend-24. The banks' pins have no slew limit in
+# driver, made in odb, since insert_buffer's search for a free name hung at
+# the 60th repeater in top-backend-24. The banks' pins have no slew limit in
 # their views and are left out: 390 nets had pins over 270 ps, most of them
 # bank fill pins, and their repeaters stalled the incremental global route
-# in the strip. A scan input that misses hold at FF next to its chain's
-# previous flop takes a delay cell.
+# in the strip. Delay cells before late scan inputs, placed here too, left
+# their nets unconnected in the route (DRT-0297 after "pin not visited" on
+# four nets, top-backend-24).
 set wire_slew_limit 300.0
 set wire_repeater BUFx12f_ASAP7_75t_L
-set scan_hold_buffer HB1xp67_ASAP7_75t_L
 set locked [eco_lock]
 set pins_before [net_pins]
 global_route -start_incremental
@@ -78,26 +78,7 @@ foreach entry $far_loads {
     [join [lmap iterm $pins {$iterm getName /}] ", "]]
   incr repeaters
 }
-set scan_holds 0
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin lib_pin_name] ne "SI"} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set name swap_scan_hold_$scan_holds
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_hold_buffer] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm A] connect [$iterm getNet]
-  [$inst findITerm Y] connect $output
-  $iterm disconnect
-  $iterm connect $output
-  lassign [[$iterm getInst] getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr scan_holds
-}
-puts "repeat       $repeaters wire repeaters, $scan_holds scan hold cells"
+puts "repeat       $repeaters wire repeaters"
 eco_route_touched $locked $pins_before repeat
 
 # The database is written before extraction, which drops the router's patches.
