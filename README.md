@@ -29,14 +29,18 @@ for byte. Its last stages are new. The port registers' clocks are balanced
 in two routed rounds (swap, tune), which brought their spread in the
 flow's extraction from +63.3/-56.0 ps to +24.0/-19.7 ps around the mean
 (top-signoff-12 read 73.0 ps at sign-off against 44.4 ps). The threshold
-swaps follow in a session of their own (wires), and the last ECO (repeat)
-gives the one cell pin over the slew limit (wire15311/A, 0.355 ns on
-top-backend-22) a repeater. Three attempts at these stages failed on tool
-faults before this arrangement (the top back-end record, top-backend-24).
-The sign-off run on top-backend-24, top-signoff-13, has not finished at
-this commit; top-signoff-12 on top-backend-22 stays the top's last full
-run (FAIL with 26 checks passing: setup +5.2 ps at SS, hold +1.5 ps at FF,
-DRC, LVS, power and IR pass; clocks, electrical and levels fail).
+swaps follow in a session of their own (wires, setup +5.1 ps at SS in the
+flow), and the repeat stage gives the one cell pin over the slew limit
+(wire15311/A, 0.355 ns on top-backend-22) a repeater. Four attempts at
+these stages stopped on tool faults that all point to the database's
+instance name table after the swap and tune stages' edits (the top
+back-end record, top-backend-24), and the final stage's filler placement
+ran for more than ten minutes in lookups of that table. The delay cells for late scan
+inputs were taken out of the repeat stage for it. No sign-off run has
+judged top-backend-24 at this commit; top-signoff-12 on top-backend-22
+stays the top's last full run (FAIL with 26 checks passing: setup +5.2 ps
+at SS, hold +1.5 ps at FF, DRC, LVS, power and IR pass; clocks,
+electrical and levels fail).
 
 The final drop (32-code groups with super-block scales) is written as
 patches in `eco/`: its reference model (`make final-model`), its RTL
@@ -177,9 +181,10 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   top's GDS carried a bank stream that no bank run judged). top-backend-24
   addresses all three in make: the port clock rounds of the swap and tune
   stages, the repeat stage's repeater, and a single bank stream judged by
-  bank-signoff-6. Its sign-off run has not finished at this commit. The
-  flow's port budgets read about 20 ps looser than the sign-off command's
-  on the input ports.
+  bank-signoff-6. No sign-off run has judged it, and without the scan
+  inputs' delay cells its hold at FF in shift mode is likely to miss by a
+  few ps, as top-backend-21's did (-5.7 ps). The flow's port budgets read
+  about 20 ps looser than the sign-off command's on the input ports.
 - Flat timing on top-backend-22 fails at SS by 33.7 ps on a fill path into
   bank 3 (u_fill.weight_beats[3]), which the top's own run reads on the
   bank's Liberty view with slack, and at FF by 0.4 ps on an activation
