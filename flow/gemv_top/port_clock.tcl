@@ -1,13 +1,19 @@
 # LOCKED ECO ROUNDS
 # Only new cells move in legalization, and only nets whose pins changed are
-# routed again.
+# routed again. The locked cells are kept by name: a delay cell that the
+# round takes out is destroyed while it is locked, and setting the status of
+# a destroyed instance through its old handle writes into the freed slot of
+# the instance table. On top-backend-24 that left live instances on the
+# table's free list in the database written after the swap stage: the next
+# sessions gave new cells the slots of live ones (DRT-0297, "inst ... not
+# found in db"), and filler placement looped in the name table.
 proc eco_lock {} {
   global block
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
   return $locked
@@ -17,8 +23,11 @@ proc eco_route_touched {locked pins_before label} {
   global block touched_nets droute_end_iteration
   global_connect
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   check_placement -verbose
   set touched_nets {}

@@ -11,7 +11,7 @@ source flow/eco_procs.tcl
 source $clock_balance_script
 source flow/gemv_top/port_clock.tcl
 
-# LAST SLEW
+# LAST SLEW AND HOLD
 # repair_design here left wire15311/A at 0.355 ns (top-signoff-12, limit
 # 0.32 ns), 135 um from its driver on a wire to three banks' fill pins,
 # although this extraction reads the same slew. Cell pins still over
@@ -20,15 +20,21 @@ source flow/gemv_top/port_clock.tcl
 # the 60th repeater in top-backend-24. The banks' pins have no slew limit in
 # their views and are left out: 390 nets had pins over 270 ps, most of them
 # bank fill pins, and their repeaters stalled the incremental global route
-# in the strip. Delay cells before late scan inputs, placed here too, left
-# their nets unconnected in the route (DRT-0297 after "pin not visited" on
-# four nets, top-backend-24).
+# in the strip. Hold at FF is then repaired with the eco stage's margin: the
+# port clock rounds give early port registers later clocks, and on
+# top-backend-24 the act_tuser inputs then missed hold by 16.8 ps at FF in
+# the flow's extraction. In a first run of top-backend-24, delay cells before
+# scan inputs made in this stage were left unconnected by the route
+# (DRT-0297 after "pin not visited" on four nets), and insert_buffer's name
+# search hung; both came from the swap stage's corrupted instance table
+# (see eco_lock), not from the cells.
 set wire_slew_limit 300.0
 set wire_repeater BUFx12f_ASAP7_75t_L
 set locked [eco_lock]
 set pins_before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 set far_loads {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -80,8 +86,6 @@ foreach entry $far_loads {
 }
 puts "repeat       $repeaters wire repeaters"
 eco_route_touched $locked $pins_before repeat
-
-# The database is written before extraction, which drops the router's patches.
 
 # The database is written before extraction, which drops the router's patches.
 write_checkpoint repeat
