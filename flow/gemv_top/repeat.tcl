@@ -28,13 +28,16 @@ source flow/gemv_top/port_clock.tcl
 # (DRT-0297 after "pin not visited" on four nets), and insert_buffer's name
 # search hung; both came from the swap stage's corrupted instance table
 # (see eco_lock), not from the cells.
+# The hold repair keeps the setup margin that flat timing needs (it read
+# the top's own paths 5.5 ps worse than the flow on top-backend-24).
+set repeat_setup_margin 8.0
 set wire_slew_limit 300.0
 set wire_repeater BUFx12f_ASAP7_75t_L
 set locked [eco_lock]
 set pins_before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $repeat_setup_margin
 set far_loads {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {

@@ -13,13 +13,17 @@ source $clock_balance_script
 source flow/gemv_top/port_clock.tcl
 
 # THRESHOLD SWAPS ON THE LAST WIRES
-# Same targets as the trim stage, on the extraction after the clock rounds.
-# Hold misses at FF take slower twins.
+# The trim stage's targets, on the extraction after the clock rounds, except
+# for setup: flat timing read the top's own worst path, u_fill.port_tiles_left
+# to u_fill.port_open, at -0.4 ps where this stage had left it at +5.1 ps
+# (top-backend-24, on this stage's netlist and extraction), so internal
+# paths swap up to 12 ps. Hold misses at FF take slower twins.
+set wires_setup_target 12.0
 set vt_tried [dict create]
 set vt_swapped {}
 set block_inputs [get_pins -of_objects [get_cells -filter "ref_name==gemv_bank"] -filter "direction==input"]
 vt_swap_slew 300.0 5.0
-vt_swap_setup 5.0 5.0 40
+vt_swap_setup $wires_setup_target 5.0 40
 vt_swap_setup 75.0 5.0 40 $block_inputs
 vt_swap_hold 5.0 5.0 5
 
