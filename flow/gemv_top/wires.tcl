@@ -1,11 +1,18 @@
 source flow/corners.tcl
 source scripts/clock_report.tcl
 set ::clock_tree_built 1
-read_checkpoint tune
+# The SDC is read after the extraction: its port budgets count from the
+# register nearest the mean clock arrival, which it picks from the timing at
+# the time it is read. Read before the extraction, it picked a register that
+# the extracted wires put 22.7 ps early, and sign-off read the input ports
+# 15.5 ps short where this stage read them with margin (top-signoff-13:
+# fill_valid to u_fill.last_beat).
+read_db $out_dir/tune.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach corner $corners {
   read_spef -corner $corner $out_dir/tune.spef
 }
+read_timing_setup
 report_corner_timing wires_routed
 source flow/vt_swap.tcl
 source flow/eco_procs.tcl
