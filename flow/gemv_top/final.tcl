@@ -1,3 +1,3 @@
-# The top's last routed database is its repeat stage's.
-set final_input repeat
+# The top's last routed database is its grid stage's.
+set final_input grid
 source flow/final.tcl
