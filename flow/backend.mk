@@ -8,8 +8,7 @@
 # (retouch), then swaps cells to SLVT on failing paths and splits slow clock
 # leaves (trim), balances the port registers' clocks in two rounds (swap,
 # tune), swaps once more on the last wires (wires), repeats long wires and
-# repairs hold (repeat), and adds supply straps over the bank centres and
-# brings the earliest bank clock pins nearer the latest (grid).
+# repairs hold (repeat), and adds supply straps over the bank centres (grid).
 # The bank
 # buffers its scan outputs on the routed database (ports).
 backend_stages_gemv_bank := cts repair route_global droute eco ports final
@@ -47,7 +46,7 @@ stage_extra_swap := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_tune := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_wires := flow/eco_procs.tcl flow/vt_swap.tcl flow/gemv_top/port_clock.tcl
 stage_extra_repeat := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
-stage_extra_grid := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
+stage_extra_grid := flow/eco_procs.tcl
 stage_extra_ports := flow/eco_procs.tcl
 stage_extra_final := flow/final.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \

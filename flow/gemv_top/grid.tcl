@@ -1,17 +1,9 @@
 source flow/corners.tcl
 source scripts/clock_report.tcl
 set ::clock_tree_built 1
-# The SDC is read after the extraction (see the wires stage).
-read_db $out_dir/repeat.odb
+read_checkpoint repeat
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/repeat.spef
-}
-read_timing_setup
-report_corner_timing grid_routed
 source flow/eco_procs.tcl
-source $clock_balance_script
-source flow/gemv_top/port_clock.tcl
 
 # SUPPLY STRAPS OVER THE BANK CENTRES
 # Sign-off counts each bank with the power of its own run (78.4 mW), and its
@@ -164,82 +156,14 @@ proc strap_conflicts {straps reach} {
   return $names
 }
 
-# BANK CLOCK PINS
-# Flat clock on top-backend-25 read 103.1 ps of skew over both levels
-# against 100 ps: from bank 3's registers at 412.1 ps to bank 1's SRAMs at
-# 515.2 ps. The reroute and retouch stages hold each bank pin under its
-# budget (280 ps from the clk pin) but not near the others, and the pins
-# arrived from 229.2 ps (bank 3) and 239.7 ps (bank 2) to 279.4 ps
-# (bank 1); the latest sinks of the top and banks 0 and 1 lie within
-# 5 ps of each other, so the earliest bank moves. A bank pin more than
-# bank_pin_window earlier than the latest bank pin on the extracted wires
-# takes one fine delay cell beside it. In an OpenROAD session on
-# top-backend-25's grid database, paths into banks 2 and 3 kept 48.9 and
-# 52.8 ps of hold at FF and paths out of them 98.8 ps of setup at SS.
-set bank_pin_window 30.0
-proc bank_pin_delays {masters window master_name} {
-  global block
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
-      set iterm [$inst findITerm clk]
-      lappend pins [list $iterm [get_property [get_pins [$iterm getName /]] arrival_max_rise]]
-    }
-  }
-  set latest [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
-  set count 0
-  foreach entry $pins {
-    lassign $entry iterm arrival
-    if {$latest - $arrival <= $window} {
-      continue
-    }
-    set name grid_bank_delay_$count
-    incr count
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect [$iterm getNet]
-    [$inst findITerm Y] connect $output
-    $iterm disconnect
-    $iterm connect $output
-    lassign [$iterm getAvgXY] found x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts [format "grid         %s at %.1f ps, %.1f ps before the latest bank pin: %s" \
-      [$iterm getName /] $arrival [expr {$latest - $arrival}] $name]
-  }
-  return $count
-}
-
-set locked [eco_lock]
-set pins_before [net_pins]
 global_route -start_incremental
 set straps [bank_center_straps $block_masters $strap_offset $strap_width $strap_spacing $strap_via]
-set delays [bank_pin_delays $block_masters $bank_pin_window [lindex $delay_fine_buffers 0]]
-global_connect
-detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 set touched_nets [strap_conflicts $straps [expr {$strap_spacing + 200}]]
-dict for {name pins} [net_pins] {
-  if {(![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins) && \
-      [lsearch -exact $touched_nets $name] < 0} {
-    lappend touched_nets $name
-  }
-}
 foreach name $touched_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  odb::dbWire_destroy [[$block findNet $name] getWire]
 }
 global_route -end_incremental
-puts "grid         [llength $straps] straps, $delays bank pin delay cells, [llength $touched_nets] nets routed again"
+puts "grid         [llength $straps] straps, [llength $touched_nets] nets routed again"
 if {[llength $touched_nets] > 0 && [route_eco 8 $droute_end_iteration] > 0} {
   write_checkpoint grid_failed
   error "the grid stage's route ended with violations, see reports/eco.drc.rpt"
