@@ -800,6 +800,13 @@ remains open:
   gate, each at the centre of its half, would be the next step for both
   insertion and skew.
 * Detailed route stopped at 17 violations in final-bank-10 without a marker
-  report. The eco, ports and final stages, GDS, views, the frozen check on
+  report. A second run of the same stage at the same 4 threads (commit
+  fd4e74f) repeated its passes exactly (13,408, 2,105, 1,760, 72, 17 and
+  17 violations) and went on into the sixth pass, a stubborn-tiles pass,
+  which had taken the count to 10 at half way and to 7 at 80%, 2 h 30 min
+  in, when the machine's out-of-memory killer ended it (``Out of memory:
+  Killed process ... openroad.bin``, anon-rss 20.8 GB) while top runs and
+  their checks shared the machine. A third run was started with the
+  router first in line for that killer. The eco, ports and final stages, GDS, views, the frozen check on
   the final database and the sign-off run (``make final-bank`` and
   ``make final-bank-signoff``) have not run for the final bank.

@@ -94,7 +94,13 @@ top-backend-24                                  6e65a55 up to the trim stage, th
                                                 a865863, in the same clone and build folder
                                                 (earlier attempts of f7616e4, 3aac6bb and
                                                 95e93bd failed)
-top-signoff-13                                  configuration a865863, --record                   top-backend-24
+top-backend-24, second run of swap to final     dff355a, in the same clone and folder             top-backend-24's trim stage
+top-signoff-13                                  configuration dff355a, --record                   top-backend-24 (second run)
+top-backend-25                                  49f3c43 (wires stage of f620b06), in a second     top-backend-24's tune stage
+                                                clone on a copy of top-backend-24's folder
+top-signoff-14                                  configuration 29ad56d, --record                   top-backend-25
+top-backend-26                                  ff70ae1 (grid stage on), in a third clone on a    top-backend-25's repeat stage
+                                                copy of top-backend-25's folder
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -114,7 +120,11 @@ and its full reroute stalled, and top-backend-17's the count when it was
 stopped. top-backend-13's final
 row is its reroute stage's database, which the final stage only fills.
 final-bank-10's droute row is the router's count after its sixth pass,
-when the run was stopped.
+when the run was stopped. top-backend-24's final row is the second run of
+its last stages. top-backend-25's repeat stage reads the SDC after the
+extraction, as sign-off does, and its final stage before it, so the
+final row's hold figure counts the input budgets from another reference
+register; sign-off read +8.0 ps (top-signoff-14).
 
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 run                level      stage       WNS (ps)  TNS (ps)      hold    overflow  DRC    area (um2)
@@ -193,6 +203,10 @@ final-bank-9       gemv_bank  cts         -38.8     -2,490        -54.0   n/a   
 final-bank-9       gemv_bank  groute      -14.8     -50           +6.4    0         n/a    13,101
 final-bank-10      gemv_bank  groute      +1.2      0             +7.4    0         n/a    13,101
 final-bank-10      gemv_bank  droute      n/a       n/a           n/a     0         17     n/a
+top-backend-24     gemv_top   final       +5.1      0             +8.0    n/a       0      4,778
+top-backend-25     gemv_top   repeat      +6.4      0             +8.0    n/a       0      n/a
+top-backend-25     gemv_top   final       +6.3      0             -7.8    n/a       0      4,774
+top-backend-26     gemv_top   grid        -8.5      -26.3         +1.3    n/a       0      n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -286,4 +300,4 @@ Records of the runs that decided something:
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-5)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-21, top-signoff-1 to -9)
+* Top back end (top-backend-1 to top-backend-26, top-signoff-1 to -14)

@@ -11,11 +11,13 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 ![gemv_bank after routing (bank-backend-10)](runs/gemv_bank_final.png)
 
-The design is **not signed off** as a whole: the bank is, the top is not.
-The RTL was frozen at commit `7468619` and changed once since, in the fill
-router, for the top's worst setup path (commits `c45ba60` and `a11da55`,
-see the plan's RTL freeze section). It passes its testbench, coverage and
-mutants at both levels (top-function-5).
+The design is **not signed off** as a whole: both levels of the base
+revision pass the sign-off command, but one of the project's own checks,
+flat clock skew over both levels, misses by 3.1 ps, and the final revision
+is not routed. The RTL was frozen at commit `7468619` and changed once
+since, in the fill router, for the top's worst setup path (commits
+`c45ba60` and `a11da55`, see the plan's RTL freeze section). It passes its
+testbench, coverage and mutants at both levels (top-function-5).
 
 The bank passes sign-off from a clean checkout: `make bank` in a fresh
 clone with an empty build folder (bank-backend-11, commit `6e65a55`)
@@ -23,24 +25,32 @@ rebuilt bank-backend-10 byte for byte, and bank-signoff-6 on it ends
 **SIGNOFF PASS** with 29 checks passing (setup +1.5 ps at SS, hold +14.3 ps
 at FF).
 
-The top was rebuilt in the same clone and folder by `make top`
-(top-backend-24), and up to its trim stage it repeats top-backend-21 byte
-for byte. Its last stages are new. The port registers' clocks are balanced
-in two routed rounds (swap, tune), which brought their spread in the
-flow's extraction from +63.3/-56.0 ps to +24.0/-19.7 ps around the mean
-(top-signoff-12 read 73.0 ps at sign-off against 44.4 ps). The threshold
-swaps follow in a session of their own (wires, setup +5.1 ps at SS in the
-flow), and the repeat stage gives the one cell pin over the slew limit
-(wire15311/A, 0.355 ns on top-backend-22) a repeater. Four attempts at
-these stages stopped on tool faults that all point to the database's
-instance name table after the swap and tune stages' edits (the top
-back-end record, top-backend-24), and the final stage's filler placement
-ran for more than ten minutes in lookups of that table. The delay cells for late scan
-inputs were taken out of the repeat stage for it. No sign-off run has
-judged top-backend-24 at this commit; top-signoff-12 on top-backend-22
-stays the top's last full run (FAIL with 26 checks passing: setup +5.2 ps
-at SS, hold +1.5 ps at FF, DRC, LVS, power and IR pass; clocks,
-electrical and levels fail).
+The top on that bank, top-backend-25, ends **SIGNOFF PASS** with 29 checks
+passing (top-signoff-14, configuration `29ad56d`): setup +6.3 ps at SS and
+hold +8.0 ps at FF in both modes, IR drop 1.07% (VDD) and 0.99% (VSS)
+against 1.4%, DRC and LVS clean, port skew, data slew and the bank stream
+within their limits. It was built by `make top` in stages, in the clean
+clone of bank-backend-11 and in copies of its build folder: synthesis to
+trim at commit `6e65a55` (top-backend-24, which repeats top-backend-21 byte
+for byte), swap and tune at `dff355a`, and wires, repeat, grid and final
+at `49f3c43`. The flow files of the current commit are those, and each
+stage restarts on its inputs' content, but no single clean `make signoff`
+has rebuilt both levels and run every check in one go. The own checks on
+top-backend-25 pass (flat timing +0.3 ps at SS and +7.4 ps hold at FF,
+stage slack, outline and frozen pins, SLVT share, four-state, scan shift)
+except flat clock, whose skew over both levels is 103.1 ps against 100:
+the bank clock pins arrive 50 ps apart, each within its budget (the top
+back-end record, top-backend-25 and -26).
+
+What changed on the way (the top back-end record): the swap stage had
+corrupted the instance table of its database (a script set the status of
+destroyed delay cells through their old handles), which caused every
+"tool fault" of top-backend-24's first run; the flow's stages read the SDC
+before the extraction, so their input budgets counted from another
+reference register than sign-off's and read 22.7 ps looser; and sign-off
+now counts each bank with its own run's power, which put the drop at the
+banks' centres over 1.4% until the grid stage gave banks 1 to 3 supply
+straps of their own.
 
 The final drop (32-code groups with super-block scales) is written as
 patches in `eco/`: its reference model (`make final-model`), its RTL
@@ -53,18 +63,18 @@ grid (`make final-bank`). At global route it meets the clock with
 +1.2 ps of setup at SS and +7.4 ps of hold at FF, no overflow, a clock
 insertion of 276.0 ps from its pin (285 ps budget) and 62.6 ps of skew
 (final-bank-10, against -9.4 ps on input ports and 318.1 ps in
-final-bank-8). Its detailed route was stopped at 17
-violations after six passes, so the final revision is not routed and not
-signed off.
+final-bank-8). Its detailed route came down to 7 violations in a run of
+two and a half hours that the machine's memory limit ended, so the final
+revision is not routed and not signed off.
 
-![gemv_top after routing (top-backend-22)](runs/gemv_top_final.png)
+![gemv_top after routing (top-backend-25)](runs/gemv_top_final.png)
 
 ## Targets and results
 
 Figures name the run that made them. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
 sign-off run of each level recorded with `--record` (bank-signoff-5 and
-top-signoff-12). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+top-signoff-14). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
 (RTL of commit `7468619`); bank-backend-10 ran the ports and final stages
 of commit `7ac789f` from bank-backend-7's eco database, and bank-signoff-4
 the configuration of commit `083f154`. top-backend-13 and top-signoff-4
@@ -81,27 +91,27 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.5 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | top-backend-22 on bank-backend-10: setup +5.2 ps at SS, hold +1.5 ps at FF, both modes (top-signoff-12); top-backend-21 before the swap stage's ECO: setup -25.0 ps on 5 input ports, hold -5.7 ps on 1 scan input (top-signoff-10); top-backend-15: setup +5.4 ps at SS, hold +3.6 ps at FF, both modes; flat over both levels setup -1.6 ps at SS on 1 endpoint (u_steps.step_addr[27] into bank 3), hold met. top-backend-14: setup -20.4 ps at SS (9 endpoints), flat -38.4 ps | top-signoff-7 and -8, flat timing on top-backend-15; top-signoff-6 | met at the top, flat missed by 1.6 ps |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-25 on bank-backend-11: setup +6.3 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-14); flat over both levels setup +0.3 ps at SS (u_fill.weight_beats[3] into bank 3), hold +7.4 ps at FF. Before: top-signoff-13 on top-backend-24 setup -15.5 ps on one input (fill_valid), flat -10.2 ps; top-signoff-12 on top-backend-22 setup +5.2 ps, flat -33.7 ps | top-signoff-14, flat timing on top-backend-25 | met, also flat |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-10, bank-signoff-4 | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-21 with bank-backend-10: 218.0 to 268.2 ps to the bank pins, 541.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-15 with bank-backend-7: 247.9 to 275.7 and 521.1 ps) | flat clock on top-backend-21 and top-backend-15 | met |
-| clock skew | at most 100 ps over both levels | flat 141.0 ps on top-backend-21 (the fill bus registers late), 90.6 ps on top-backend-15; port registers 73.0 ps against 44.4 ps on top-backend-21 and -22 (27.3 ps on -15); bank alone 35.6 ps | flat clock on top-backend-21 and -15, top-signoff-10 and -12, bank-signoff-4 | missed on the top on bank-backend-10 |
-| clock slew | at most 60 ps at TT | bank 48.9 ps; top 53.0 ps on top-backend-21, 47.4 ps on -15 | bank-signoff-4, top-signoff-10 and -8 | met |
-| data slew | at most 0.32 ns at SS | bank 0.269 ns; top 0.355 ns on one pin of top-backend-21 and -22 (wire15311/A), 0.2999 ns on -15 | bank-signoff-4, top-signoff-10, -12 and -8 | missed by one pin on the top on bank-backend-10 |
-| SLVT share | at most 32% of cells | bank 0.0%, top 11.6% (2.2% with the banks) on top-backend-21, 10.0% on -15 | slvt check on bank-backend-10 with top-backend-21 and -15 | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top 1.07% (VDD) and 0.95% (VSS) on top-backend-15 and -21 | bank-signoff-4 and -5, top-signoff-9 and -10 | met |
-| power | reported | bank 78.4 mW, top level 46.9 mW on top-backend-21 (45.8 mW on -15) with each bank counted by its own run, at TT on the workload | bank-signoff-4, top-signoff-10 and -9 | recorded (estimate: SRAM power from the limits) |
-| DRC, LVS | clean | bank 0 and pass; top 0 and pass on top-backend-21 and -15 | bank-signoff-5, top-signoff-10 and -8 | met |
-| latency | at most 23 cycles | 21 | top-function-4, top-signoff-8 | met |
-| resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-8 | met in RTL |
-| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-8 | met in RTL |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-25 with bank-backend-11: 217.9 to 268.2 ps to the bank pins, 503.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-21: 218.0 to 268.2 and 541.9 ps) | flat clock on top-backend-25 and -21 | met |
+| clock skew | at most 100 ps over both levels | flat 103.1 ps on top-backend-25 (bank 3's registers at 412.1 ps to bank 1's SRAMs at 515.2 ps), 141.0 ps on top-backend-21, 90.6 ps on top-backend-15; sign-off's own figure at the top 83.1 ps; port registers 34.4 ps against 44.4 ps (73.0 ps on top-backend-22); bank alone 35.6 ps | flat clock on top-backend-25, top-signoff-14, bank-signoff-4 | missed flat by 3.1 ps |
+| clock slew | at most 60 ps at TT | bank 48.9 ps; top 53.0 ps on top-backend-25 and -21 | bank-signoff-4, top-signoff-14 and -10 | met |
+| data slew | at most 0.32 ns at SS | bank 0.269 ns; top 0.2989 ns on top-backend-25 (place12320/Y); 0.355 ns on one pin of top-backend-21 and -22 | bank-signoff-4, top-signoff-14 | met |
+| SLVT share | at most 32% of cells | bank 0.0%, top 13.6% (2.6% with the banks) on top-backend-25 | slvt check on bank-backend-11 with top-backend-25 | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top 1.07% (VDD) and 0.99% (VSS) on top-backend-25, with each bank at its own run's power; 1.49% and 1.50% at bank 2 on top-backend-24 before the grid stage | bank-signoff-4 and -5, top-signoff-14 and -13 | met |
+| power | reported | bank 78.4 mW; top with its four banks 360.6 mW on top-backend-25, at TT on the workload | bank-signoff-4, top-signoff-14 | recorded (estimate: SRAM power from the limits) |
+| DRC, LVS | clean | bank 0 and pass; top 0 and pass on top-backend-25 (266 of 1,326 windows) | bank-signoff-5, top-signoff-14 | met |
+| latency | at most 23 cycles | 21 | top-function-4, top-signoff-14 | met |
+| resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-14 | met in RTL |
+| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-14 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | coverage | at least 90% lines and branches | top 99.48% and 98.85%, bank 100% and 100% | top-function-4 (top, commit `a11da55`), top-function-2 (bank) | met, in CI |
-| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20); the three survivors are redundant terms that no port of their level reaches | top-function-5 (commit `0bb1d50`); both passed in top-signoff-8 and bank-signoff-4 | met |
+| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20); the three survivors are redundant terms that no port of their level reaches | top-function-5 (commit `0bb1d50`); mutants passed in top-signoff-14 and bank-signoff-4 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-10, bank-signoff-4 | met, frozen |
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-8 | met |
-| north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7, -13, -20 and -21); congestion map of top-backend-20 in `runs/` | top-backend-20 and -21 | met at global route |
+| north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7, -13, -20, -21 and -24, whose global route is -21's); congestion map of top-backend-20 in `runs/` | top-backend-20, -21 and -24 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,412 placed and routed | bank-signoff-4 | recorded |
-| cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,717 placed and routed without fill | top-backend-21, top-signoff-10 | recorded |
+| cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,698 placed and routed without fill | top-backend-25, top-signoff-14 | recorded |
 
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
@@ -164,49 +174,44 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 | check | run on | result |
 |---|---|---|
-| scan shift (`check-scan`) | bank-backend-7's placed bank; top-backend-13's placed top with bank-backend-7 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,807 bits, 9 chains, 16,120 of 16,120 scan flops on chains); not run on top-backend-21 |
+| scan shift (`check-scan`) | bank-backend-11's placed bank; top-backend-25's placed top with bank-backend-11 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
-| SLVT share (`check-slvt`) | bank-backend-10, top-backend-21 final | pass, bank 0.0%, top 11.6% (2.2% with the banks) |
-| outline (`check-outline`) | bank-backend-10 with top-backend-21 final | pass, bank pins as frozen; top 78.1% of the core at the final stage |
-| stage slack (`check-stage-slack`) | bank-backend-10 with top-backend-22 final (and -21) | pass at both levels on top-backend-22 (bank worst group +2.4 ps); on top-backend-21 the top failed in 1 of 192 groups, u_fill.bus_bank -4.6 ps |
-| flat timing (`check-flat-timing`) | bank-backend-10 and top-backend-22, both modes at SS, TT and FF | fail in 2 of 6 views: setup -33.7 ps at SS (u_fill.weight_beats[3] into bank 3), hold -0.4 ps at FF (act_tuser into u_act.token_scale); top-backend-21 read -33.8 ps and -5.7 ps (one scan input) |
-| flat clock (`check-flat-clock`) | bank-backend-10 and top-backend-22 (and -21) | insertion 541.9 ps (595), bank pins 218.1 to 268.1 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 140.9 ps (100) fails (141.0 ps on -21) |
+| SLVT share (`check-slvt`, and on the final databases) | bank-backend-11, top-backend-25 | pass, bank 0.0%, top 13.6% (2.6% with the banks) at the final stage |
+| outline (`check-outline`) | bank-backend-11 with top-backend-25 final | pass, die and core as the floorplans, bank pins as frozen |
+| stage slack (`check-stage-slack`) | bank-backend-11 with top-backend-25 final | pass at both levels; least groups g_half.g_slice.u_weight.u_macro +2.4 ps (bank), u_reduce.u_add.magnitude_q +6.3 ps (top) |
+| flat timing (`check-flat-timing`) | bank-backend-11 and top-backend-25, both modes at SS, TT and FF | pass in all 6 views: setup +0.3 ps at SS (u_fill.weight_beats[3] into bank 3), hold +7.4 ps at FF; top-backend-24 failed at SS by 10.2 ps (fill_valid), top-backend-22 by 33.7 ps |
+| flat clock (`check-flat-clock`) | bank-backend-11 and top-backend-25 | insertion 503.9 ps (595), bank pins 217.9 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 103.1 ps (100) fails; top-backend-26's attempt read 114.0 ps |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
 
 ## Open items
 
-- The top on bank-backend-10's views is not signed off. top-signoff-12 on
-  top-backend-22 failed clocks (port skew 73.0 ps against 44.4 ps),
-  electrical (wire15311/A at 0.355 ns against 0.32 ns) and levels (the
-  top's GDS carried a bank stream that no bank run judged). top-backend-24
-  addresses all three in make: the port clock rounds of the swap and tune
-  stages, the repeat stage's repeater, and a single bank stream judged by
-  bank-signoff-6. No sign-off run has judged it, and without the scan
-  inputs' delay cells its hold at FF in shift mode is likely to miss by a
-  few ps, as top-backend-21's did (-5.7 ps). The flow's port budgets read
-  about 20 ps looser than the sign-off command's on the input ports.
-- Flat timing on top-backend-22 fails at SS by 33.7 ps on a fill path into
-  bank 3 (u_fill.weight_beats[3]), which the top's own run reads on the
-  bank's Liberty view with slack, and at FF by 0.4 ps on an activation
-  input (act_tuser into u_act.token_scale). The scan input that missed by
-  5.7 ps on top-backend-21 passes. The step path of top-backend-15 (-1.6 ps) now
-  passes with one step register per bank. Flat clock meets insertion
-  (541.9 ps) and the bank pins (218.0 to 268.2 ps) but not the skew
-  (141.0 ps against 100).
+- Flat clock skew over both levels misses by 3.1 ps on top-backend-25
+  (103.1 ps against 100): bank 3's registers at 412.1 ps, bank 1's SRAMs
+  at 515.2 ps. The bank clock pins arrive from 229.2 to 279.4 ps, each
+  within its 280 ps budget but 50 ps apart. A delay cell at the pins of
+  banks 2 and 3 (top-backend-26) took 55 ps where 20 were planned, read
+  114.0 ps of skew, and moved the top registers on the same buffer
+  earlier (setup -8.5 ps); it was reverted. A fix must delay bank 3's pin
+  by 3 to 10 ps without changing the load of clock_bank_3.
+- No single clean `make signoff` has run: top-backend-25 was built by
+  `make top` in stages from the clean clone of bank-backend-11 and copies
+  of its build folder, on three commits whose flow files the current
+  commit keeps (see the status above). bank-signoff-6 and top-signoff-14
+  were each run on their build.
 - The result FIFO stays in the strip's west end. In a region of the west
   column south of the activation SRAMs its global route overflowed by 3,571
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
   286 after three iterations, with the tree's route unfinished after 13
   minutes (top-backend-19).
-- The top's routed flow has nine stages after detailed route (eco,
-  reroute, retouch, trim, swap, tune, wires, repeat, final), where one ECO
-  stage should do. The retouch stage repairs no setup (RSZ-0074, signal
-  11), and the trim and wires stages stand in with threshold swaps. The
-  swap, tune, wires and repeat stages are separate sessions because a
-  route after threshold swaps or after an earlier route in the same session
-  stopped with DRT-0297 (an instance that the database holds is not found)
-  twice, and `insert_buffer`'s name search hung once (top-backend-24). The
-  cause in the tool was not found. No stage has been retired.
+- The top's routed flow has ten stages after detailed route (eco,
+  reroute, retouch, trim, swap, tune, wires, repeat, grid, final), where
+  one ECO stage should do. The retouch stage repairs no setup (RSZ-0074,
+  signal 11), and the trim and wires stages stand in with threshold swaps.
+  The DRT-0297 errors and hung name searches that split the last stages
+  into sessions of their own came from the project's own script (the
+  swap stage set the status of destroyed cells through their old handles,
+  which corrupted the instance table of its database; fixed in commit
+  dff355a), not from the tool; the stages were not merged again since.
 - The final revision's bank is not routed. final-bank-10 meets the clock
   at global route in the frozen outline (+1.2 ps of setup at SS, +7.4 ps
   of hold at FF, no overflow, 58% utilization, frozen check passing), with
@@ -216,7 +221,11 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   of setup are made smaller where hold keeps its margin (see the bank
   back-end record, sections final-bank-9 and final-bank-10). Its detailed
   route went from 13,408 to 17 violations in six passes, stayed there and
-  was stopped after 75 minutes, before the router wrote its markers. The
+  was stopped after 75 minutes, before the router wrote its markers. A
+  second run at the same 4 threads repeated those passes and had 7
+  violations left at 80% of its seventh pass (2 h 30 min, 20 GB) when the
+  machine's out-of-memory killer ended it, while top runs shared the
+  machine. The
   eco, ports and final stages, GDS, views and the sign-off run have not run,
   the top has not been closed on the final bank, and the final revision's
   coverage, mutants and gate-level simulation have not run.
