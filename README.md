@@ -109,7 +109,7 @@ typical-only views, so every path through an SRAM is an estimate.
 | mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20); the three survivors are redundant terms that no port of their level reaches | top-function-5 (commit `0bb1d50`); mutants passed in top-signoff-14 and bank-signoff-4 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-10, bank-signoff-4 | met, frozen |
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-8 | met |
-| north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7, -13, -20, -21 and -24, whose global route is -21's); congestion map of top-backend-20 in `runs/` | top-backend-20, -21 and -24 | met at global route |
+| north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7, -13, -20, -21 and -24, whose global route is -21's); congestion maps of top-backend-20 and of top-backend-25's global route (which is -24's and -21's) in `runs/`, the banks red where they block M1 to M6 | top-backend-20, -21 and -24 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,412 placed and routed | bank-signoff-4 | recorded |
 | cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,698 placed and routed without fill | top-backend-25, top-signoff-14 | recorded |
 
