@@ -8,11 +8,12 @@
 # (retouch), then swaps cells to SLVT on failing paths and splits slow clock
 # leaves (trim), balances the port registers' clocks in two rounds (swap,
 # tune), swaps once more on the last wires (wires), repeats long wires and
-# repairs hold (repeat), and adds supply straps over the bank centres (grid).
+# repairs hold (repeat), adds supply straps over the bank centres (grid),
+# and slows the delay cells in front of the earliest bank clock pin (skew).
 # The bank
 # buffers its scan outputs on the routed database (ports).
 backend_stages_gemv_bank := cts repair route_global droute eco ports final
-backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap tune wires repeat grid final
+backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap tune wires repeat grid skew final
 previous_cts := place.odb
 previous_repair := cts.odb
 previous_route_global := repair.odb
@@ -27,7 +28,8 @@ previous_tune := swap.odb
 previous_wires := tune.odb
 previous_repeat := wires.odb
 previous_grid := repeat.odb
-previous_final_gemv_top := grid.odb
+previous_skew := grid.odb
+previous_final_gemv_top := skew.odb
 previous_ports := eco.odb
 previous_final_gemv_bank := ports.odb
 backend_previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
@@ -47,6 +49,7 @@ stage_extra_tune := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_wires := flow/eco_procs.tcl flow/vt_swap.tcl flow/gemv_top/port_clock.tcl
 stage_extra_repeat := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_grid := flow/eco_procs.tcl
+stage_extra_skew := flow/eco_procs.tcl
 stage_extra_ports := flow/eco_procs.tcl
 stage_extra_final := flow/final.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \

@@ -1,3 +1,3 @@
-# The top's last routed database is its grid stage's.
-set final_input grid
+# The top's last routed database is its skew stage's.
+set final_input skew
 source flow/final.tcl
