@@ -101,6 +101,9 @@ top-backend-25                                  49f3c43 (wires stage of f620b06)
 top-signoff-14                                  configuration 29ad56d, --record                   top-backend-25
 top-backend-26                                  ff70ae1 (grid stage on), in a third clone on a    top-backend-25's repeat stage
                                                 copy of top-backend-25's folder
+top-backend-27                                  0ae2bb4 (skew stage on), in a fourth clone on a   top-backend-25's grid stage
+                                                copy of top-backend-25's folder
+top-signoff-15                                  configuration 0ae2bb4, --record                   top-backend-27
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -207,6 +210,7 @@ top-backend-24     gemv_top   final       +5.1      0             +8.0    n/a   
 top-backend-25     gemv_top   repeat      +6.4      0             +8.0    n/a       0      n/a
 top-backend-25     gemv_top   final       +6.3      0             -7.8    n/a       0      4,774
 top-backend-26     gemv_top   grid        -8.5      -26.3         +1.3    n/a       0      n/a
+top-backend-27     gemv_top   skew        +6.3      0             +8.0    n/a       0      n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -300,4 +304,4 @@ Records of the runs that decided something:
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-5)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-26, top-signoff-1 to -14)
+* Top back end (top-backend-1 to top-backend-27, top-signoff-1 to -15)

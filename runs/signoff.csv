@@ -28,7 +28,7 @@ gemv_top,hold_slack_ns,0.00802
 gemv_top,max_delays_ns,10.8888
 gemv_top,period_ns,0.8888
 gemv_top,power_mw,360.62
-gemv_top,setup_slack_ns,0.006278
+gemv_top,setup_slack_ns,0.006274
 gemv_top,synth_cells,21612
 gemv_top,timed_endpoints,21218
 gemv_top,wire_length_um,617828

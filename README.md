@@ -11,13 +11,13 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 ![gemv_bank after routing (bank-backend-10)](runs/gemv_bank_final.png)
 
-The design is **not signed off** as a whole: both levels of the base
-revision pass the sign-off command, but one of the project's own checks,
-flat clock skew over both levels, misses by 3.1 ps, and the final revision
-is not routed. The RTL was frozen at commit `7468619` and changed once
-since, in the fill router, for the top's worst setup path (commits
-`c45ba60` and `a11da55`, see the plan's RTL freeze section). It passes its
-testbench, coverage and mutants at both levels (top-function-5).
+The base revision's design passes sign-off at both levels, with every
+own check passing, but it has not been rebuilt in one clean `make signoff`,
+and the final revision is not routed (see Open items). The RTL was frozen
+at commit `7468619` and changed once since, in the fill router, for the
+top's worst setup path (commits `c45ba60` and `a11da55`, see the plan's
+RTL freeze section). It passes its testbench, coverage and mutants at both
+levels (top-function-5).
 
 The bank passes sign-off from a clean checkout: `make bank` in a fresh
 clone with an empty build folder (bank-backend-11, commit `6e65a55`)
@@ -25,32 +25,33 @@ rebuilt bank-backend-10 byte for byte, and bank-signoff-6 on it ends
 **SIGNOFF PASS** with 29 checks passing (setup +1.5 ps at SS, hold +14.3 ps
 at FF).
 
-The top on that bank, top-backend-25, ends **SIGNOFF PASS** with 29 checks
-passing (top-signoff-14, configuration `29ad56d`): setup +6.3 ps at SS and
+The top on that bank, top-backend-27, ends **SIGNOFF PASS** with 29 checks
+passing (top-signoff-15, configuration `0ae2bb4`): setup +6.3 ps at SS and
 hold +8.0 ps at FF in both modes, IR drop 1.07% (VDD) and 0.99% (VSS)
-against 1.4%, DRC and LVS clean, port skew, data slew and the bank stream
-within their limits. It was built by `make top` in stages, in the clean
-clone of bank-backend-11 and in copies of its build folder: synthesis to
-trim at commit `6e65a55` (top-backend-24, which repeats top-backend-21 byte
-for byte), swap and tune at `dff355a`, and wires, repeat, grid and final
-at `49f3c43`. The flow files of the current commit are those, and each
-stage restarts on its inputs' content, but no single clean `make signoff`
-has rebuilt both levels and run every check in one go. The own checks on
-top-backend-25 pass (flat timing +0.3 ps at SS and +7.4 ps hold at FF,
-stage slack, outline and frozen pins, SLVT share, four-state, scan shift)
-except flat clock, whose skew over both levels is 103.1 ps against 100:
-the bank clock pins arrive 50 ps apart, each within its budget (the top
-back-end record, top-backend-25 and -26).
+against 1.4%, DRC and LVS clean, port skew 34.1 ps against 44.4 ps, data
+slew 0.299 ns against 0.32 ns. Every own check passes on it with
+bank-backend-11: flat timing over both levels (setup +2.4 ps at SS, hold
++7.4 ps at FF), flat clock (insertion 503.9 ps, skew 92.2 ps against 100),
+stage slack, outline and frozen pins, SLVT share, four-state and scan
+shift. It was built by `make top` in stages, in the clean clone of
+bank-backend-11 and in copies of its build folder: synthesis to trim at
+commit `6e65a55` (top-backend-24, which repeats top-backend-21 byte for
+byte), swap and tune at `dff355a`, wires and repeat at `f620b06`, grid at
+`49f3c43` and skew and final at `0ae2bb4`. The current commit keeps those
+stages' files, and each stage restarts on its inputs' content, but no
+single clean `make signoff` has rebuilt both levels and run every check in
+one go.
 
 What changed on the way (the top back-end record): the swap stage had
 corrupted the instance table of its database (a script set the status of
 destroyed delay cells through their old handles), which caused every
 "tool fault" of top-backend-24's first run; the flow's stages read the SDC
 before the extraction, so their input budgets counted from another
-reference register than sign-off's and read 22.7 ps looser; and sign-off
-now counts each bank with its own run's power, which put the drop at the
+reference register than sign-off's and read 22.7 ps looser; sign-off now
+counts each bank with its own run's power, which put the drop at the
 banks' centres over 1.4% until the grid stage gave banks 1 to 3 supply
-straps of their own.
+straps of their own; and the earliest bank clock pin now comes 15.5 ps
+later through a slower twin of its delay cell (skew stage).
 
 The final drop (32-code groups with super-block scales) is written as
 patches in `eco/`: its reference model (`make final-model`), its RTL
@@ -67,14 +68,14 @@ final-bank-8). Its detailed route came down to 7 violations in a run of
 two and a half hours that the machine's memory limit ended, so the final
 revision is not routed and not signed off.
 
-![gemv_top after routing (top-backend-25)](runs/gemv_top_final.png)
+![gemv_top after routing (top-backend-27)](runs/gemv_top_final.png)
 
 ## Targets and results
 
 Figures name the run that made them. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
 sign-off run of each level recorded with `--record` (bank-signoff-5 and
-top-signoff-14). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+top-signoff-15). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
 (RTL of commit `7468619`); bank-backend-10 ran the ports and final stages
 of commit `7ac789f` from bank-backend-7's eco database, and bank-signoff-4
 the configuration of commit `083f154`. top-backend-13 and top-signoff-4
@@ -91,27 +92,27 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.5 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | top-backend-25 on bank-backend-11: setup +6.3 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-14); flat over both levels setup +0.3 ps at SS (u_fill.weight_beats[3] into bank 3), hold +7.4 ps at FF. Before: top-signoff-13 on top-backend-24 setup -15.5 ps on one input (fill_valid), flat -10.2 ps; top-signoff-12 on top-backend-22 setup +5.2 ps, flat -33.7 ps | top-signoff-14, flat timing on top-backend-25 | met, also flat |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-27 on bank-backend-11: setup +6.3 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-15, as top-signoff-14 on top-backend-25); flat over both levels setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF. Before: top-signoff-13 on top-backend-24 setup -15.5 ps on one input (fill_valid), flat -10.2 ps; top-signoff-12 on top-backend-22 setup +5.2 ps, flat -33.7 ps | top-signoff-15, flat timing on top-backend-27 | met, also flat |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-10, bank-signoff-4 | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-25 with bank-backend-11: 217.9 to 268.2 ps to the bank pins, 503.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-21: 218.0 to 268.2 and 541.9 ps) | flat clock on top-backend-25 and -21 | met |
-| clock skew | at most 100 ps over both levels | flat 103.1 ps on top-backend-25 (bank 3's registers at 412.1 ps to bank 1's SRAMs at 515.2 ps), 141.0 ps on top-backend-21, 90.6 ps on top-backend-15; sign-off's own figure at the top 83.1 ps; port registers 34.4 ps against 44.4 ps (73.0 ps on top-backend-22); bank alone 35.6 ps | flat clock on top-backend-25, top-signoff-14, bank-signoff-4 | missed flat by 3.1 ps |
-| clock slew | at most 60 ps at TT | bank 48.9 ps; top 53.0 ps on top-backend-25 and -21 | bank-signoff-4, top-signoff-14 and -10 | met |
-| data slew | at most 0.32 ns at SS | bank 0.269 ns; top 0.2989 ns on top-backend-25 (place12320/Y); 0.355 ns on one pin of top-backend-21 and -22 | bank-signoff-4, top-signoff-14 | met |
-| SLVT share | at most 32% of cells | bank 0.0%, top 13.6% (2.6% with the banks) on top-backend-25 | slvt check on bank-backend-11 with top-backend-25 | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top 1.07% (VDD) and 0.99% (VSS) on top-backend-25, with each bank at its own run's power; 1.49% and 1.50% at bank 2 on top-backend-24 before the grid stage | bank-signoff-4 and -5, top-signoff-14 and -13 | met |
-| power | reported | bank 78.4 mW; top with its four banks 360.6 mW on top-backend-25, at TT on the workload | bank-signoff-4, top-signoff-14 | recorded (estimate: SRAM power from the limits) |
-| DRC, LVS | clean | bank 0 and pass; top 0 and pass on top-backend-25 (266 of 1,326 windows) | bank-signoff-5, top-signoff-14 | met |
-| latency | at most 23 cycles | 21 | top-function-4, top-signoff-14 | met |
-| resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-14 | met in RTL |
-| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-14 | met in RTL |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-27 with bank-backend-11: 228.4 to 268.2 ps to the bank pins, 503.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-21: 218.0 to 268.2 and 541.9 ps) | flat clock on top-backend-27 and -21 | met |
+| clock skew | at most 100 ps over both levels | flat 92.2 ps on top-backend-27 (bank 2's registers at 422.9 ps to bank 1's SRAMs at 515.2 ps); 103.1 ps on top-backend-25 before the skew stage, 141.0 ps on top-backend-21; port registers 34.1 ps against 44.4 ps (73.0 ps on top-backend-22); bank alone 35.6 ps | flat clock on top-backend-27 and -25, top-signoff-15, bank-signoff-4 | met |
+| clock slew | at most 60 ps at TT | bank 48.9 ps; top 53.0 ps on top-backend-27 | bank-signoff-4, top-signoff-15 | met |
+| data slew | at most 0.32 ns at SS | bank 0.269 ns; top 0.2989 ns on top-backend-27 (place12320/Y); 0.355 ns on one pin of top-backend-21 and -22 | bank-signoff-4, top-signoff-15 | met |
+| SLVT share | at most 32% of cells | bank 0.0%, top 13.6% (2.6% with the banks) on top-backend-27 | slvt check on bank-backend-11 with top-backend-27 | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.45%; top 1.07% (VDD) and 0.99% (VSS) on top-backend-27, with each bank at its own run's power; 1.49% and 1.50% at bank 2 on top-backend-24 before the grid stage | bank-signoff-4 and -5, top-signoff-15 and -13 | met |
+| power | reported | bank 78.4 mW; top with its four banks 360.6 mW on top-backend-27, at TT on the workload | bank-signoff-4, top-signoff-15 | recorded (estimate: SRAM power from the limits) |
+| DRC, LVS | clean | bank 0 and pass; top 0 and pass on top-backend-27 (266 of 1,326 windows) | bank-signoff-5, top-signoff-15 | met |
+| latency | at most 23 cycles | 21 | top-function-4, top-signoff-15 | met |
+| resident throughput | 256 codes per cycle | 256 | top-function-4, top-signoff-15 | met in RTL |
+| streamed throughput | at least 227.0 codes per cycle | 227.2 | top-function-4, top-signoff-15 | met in RTL |
 | 4096 x 4096 projection | 65,536 cycles per token | 73,856 + 512 (derived, not run) | plan | listed miss |
 | coverage | at least 90% lines and branches | top 99.48% and 98.85%, bank 100% and 100% | top-function-4 (top, commit `a11da55`), top-function-2 (bank) | met, in CI |
-| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20); the three survivors are redundant terms that no port of their level reaches | top-function-5 (commit `0bb1d50`); mutants passed in top-signoff-14 and bank-signoff-4 | met |
+| mutants | 85% (control 70%) | top 30/30 (18/20), bank 30/30 (19/20); the three survivors are redundant terms that no port of their level reaches | top-function-5 (commit `0bb1d50`); mutants passed in top-signoff-15 and bank-signoff-4 | met |
 | bank outline | 44% starting utilization, frozen at RTL freeze | 109.0 x 215.0 um, die_area_um2 23,435, 44.0% at the floorplan, 48.7% routed, every pin as frozen | outline check on bank-backend-10, bank-signoff-4 | met, frozen |
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-8 | met |
 | north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7, -13, -20, -21 and -24, whose global route is -21's); congestion maps of top-backend-20 and of top-backend-25's global route (which is -24's and -21's) in `runs/`, the banks red where they block M1 to M6 | top-backend-20, -21 and -24 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,412 placed and routed | bank-signoff-4 | recorded |
-| cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,698 placed and routed without fill | top-backend-25, top-signoff-14 | recorded |
+| cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,698 placed and routed without fill | top-backend-27, top-signoff-15 | recorded |
 
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
@@ -174,30 +175,22 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 | check | run on | result |
 |---|---|---|
-| scan shift (`check-scan`) | bank-backend-11's placed bank; top-backend-25's placed top with bank-backend-11 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
+| scan shift (`check-scan`) | bank-backend-11's placed bank; top-backend-27's placed top with bank-backend-11 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
-| SLVT share (`check-slvt`, and on the final databases) | bank-backend-11, top-backend-25 | pass, bank 0.0%, top 13.6% (2.6% with the banks) at the final stage |
-| outline (`check-outline`) | bank-backend-11 with top-backend-25 final | pass, die and core as the floorplans, bank pins as frozen |
-| stage slack (`check-stage-slack`) | bank-backend-11 with top-backend-25 final | pass at both levels; least groups g_half.g_slice.u_weight.u_macro +2.4 ps (bank), u_reduce.u_add.magnitude_q +6.3 ps (top) |
-| flat timing (`check-flat-timing`) | bank-backend-11 and top-backend-25, both modes at SS, TT and FF | pass in all 6 views: setup +0.3 ps at SS (u_fill.weight_beats[3] into bank 3), hold +7.4 ps at FF; top-backend-24 failed at SS by 10.2 ps (fill_valid), top-backend-22 by 33.7 ps |
-| flat clock (`check-flat-clock`) | bank-backend-11 and top-backend-25 | insertion 503.9 ps (595), bank pins 217.9 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285) pass; skew 103.1 ps (100) fails; top-backend-26's attempt read 114.0 ps |
+| SLVT share (`check-slvt`, and on the final databases) | bank-backend-11, top-backend-27 | pass, bank 0.0%, top 13.6% (2.6% with the banks) at the final stage |
+| outline (`check-outline`) | bank-backend-11 with top-backend-27 final | pass, die and core as the floorplans, bank pins as frozen |
+| stage slack (`check-stage-slack`) | bank-backend-11 with top-backend-27 final | pass at both levels; least groups g_half.g_slice.u_weight.u_macro +2.4 ps (bank), u_reduce.u_add.magnitude_q +6.3 ps (top) |
+| flat timing (`check-flat-timing`) | bank-backend-11 and top-backend-27, both modes at SS, TT and FF | pass in all 6 views: setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF; top-backend-25 +0.3 ps, top-backend-24 -10.2 ps (fill_valid), top-backend-22 -33.7 ps |
+| flat clock (`check-flat-clock`) | bank-backend-11 and top-backend-27 | pass: insertion 503.9 ps (595), bank pins 228.4 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285), skew 92.2 ps (100); top-backend-25 read 103.1 ps of skew, top-backend-26 114.0 ps |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
 
 ## Open items
 
-- Flat clock skew over both levels misses by 3.1 ps on top-backend-25
-  (103.1 ps against 100): bank 3's registers at 412.1 ps, bank 1's SRAMs
-  at 515.2 ps. The bank clock pins arrive from 229.2 to 279.4 ps, each
-  within its 280 ps budget but 50 ps apart. A delay cell at the pins of
-  banks 2 and 3 (top-backend-26) took 55 ps where 20 were planned, read
-  114.0 ps of skew, and moved the top registers on the same buffer
-  earlier (setup -8.5 ps); it was reverted. A fix must delay bank 3's pin
-  by 3 to 10 ps without changing the load of clock_bank_3.
-- No single clean `make signoff` has run: top-backend-25 was built by
+- No single clean `make signoff` has run: top-backend-27 was built by
   `make top` in stages from the clean clone of bank-backend-11 and copies
-  of its build folder, on three commits whose flow files the current
-  commit keeps (see the status above). bank-signoff-6 and top-signoff-14
-  were each run on their build.
+  of its build folder, on the commits named in the status above, whose
+  stage files the current commit keeps. bank-signoff-6 and top-signoff-15
+  were each run on their build, and the own checks on the same builds.
 - The result FIFO stays in the strip's west end. In a region of the west
   column south of the activation SRAMs its global route overflowed by 3,571
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
