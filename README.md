@@ -38,9 +38,11 @@ bank-backend-11 and in copies of its build folder: synthesis to trim at
 commit `6e65a55` (top-backend-24, which repeats top-backend-21 byte for
 byte), swap and tune at `dff355a`, wires and repeat at `f620b06`, grid at
 `49f3c43` and skew and final at `0ae2bb4`. The current commit keeps those
-stages' files, and each stage restarts on its inputs' content, but no
-single clean `make signoff` has rebuilt both levels and run every check in
-one go.
+stages' files: `make bank top` at it in that clone and folder rebuilt
+nothing, since every stage's stamp of its inputs' content matched, and
+`make handoff` collected the base revision's hand-off views from it. But
+no single clean `make signoff` has rebuilt both levels and run every check
+in one go.
 
 What changed on the way (the top back-end record): the swap stage had
 corrupted the instance table of its database (a script set the status of
