@@ -198,9 +198,9 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
   286 after three iterations, with the tree's route unfinished after 13
   minutes (top-backend-19).
-- The top's routed flow has ten stages after detailed route (eco,
-  reroute, retouch, trim, swap, tune, wires, repeat, grid, final), where
-  one ECO stage should do. The retouch stage repairs no setup (RSZ-0074,
+- The top's routed flow has eleven stages after detailed route (eco,
+  reroute, retouch, trim, swap, tune, wires, repeat, grid, skew, final),
+  where one ECO stage should do. The retouch stage repairs no setup (RSZ-0074,
   signal 11), and the trim and wires stages stand in with threshold swaps.
   The DRT-0297 errors and hung name searches that split the last stages
   into sessions of their own came from the project's own script (the
