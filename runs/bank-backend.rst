@@ -806,7 +806,12 @@ remains open:
   which had taken the count to 10 at half way and to 7 at 80%, 2 h 30 min
   in, when the machine's out-of-memory killer ended it (``Out of memory:
   Killed process ... openroad.bin``, anon-rss 20.8 GB) while top runs and
-  their checks shared the machine. A third run was started with the
-  router first in line for that killer. The eco, ports and final stages, GDS, views, the frozen check on
+  their checks shared the machine. A third run, the same again with the
+  router first in line for that killer, finished: ``violations by
+  iteration: 13408 2105 1760 72 17 17 0`` in 2 h 11 min, no antenna
+  violation (``Found 0 pin violations``), setup -1.4 ps at SS on one
+  endpoint and hold +9.2 ps at FF on the extracted wires, a clock insertion
+  of 274.5 ps from the bank pin (budget 285 ps) and 71.3 ps of skew. Its
+  eco, ports and final stages have not run. The eco, ports and final stages, GDS, views, the frozen check on
   the final database and the sign-off run (``make final-bank`` and
   ``make final-bank-signoff``) have not run for the final bank.

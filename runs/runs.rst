@@ -122,8 +122,10 @@ stopped, top-backend-16's the count at which both its incremental route
 and its full reroute stalled, and top-backend-17's the count when it was
 stopped. top-backend-13's final
 row is its reroute stage's database, which the final stage only fills.
-final-bank-10's droute row is the router's count after its sixth pass,
-when the run was stopped. top-backend-24's final row is the second run of
+final-bank-10's droute row is its third run of the stage (commit
+fd4e74f), which routed to 0 violations in seven passes; the first stopped
+at 17 after six passes and the second was ended by the machine's memory
+limit. top-backend-24's final row is the second run of
 its last stages. top-backend-25's repeat stage reads the SDC after the
 extraction, as sign-off does, and its final stage before it, so the
 final row's hold figure counts the input budgets from another reference
@@ -205,7 +207,7 @@ final-bank-8       gemv_bank  groute      -9.4      -62           +1.0    0     
 final-bank-9       gemv_bank  cts         -38.8     -2,490        -54.0   n/a       n/a    12,590
 final-bank-9       gemv_bank  groute      -14.8     -50           +6.4    0         n/a    13,101
 final-bank-10      gemv_bank  groute      +1.2      0             +7.4    0         n/a    13,101
-final-bank-10      gemv_bank  droute      n/a       n/a           n/a     0         17     n/a
+final-bank-10      gemv_bank  droute      -1.4      -1.4          +9.2    0         0      13,101
 top-backend-24     gemv_top   final       +5.1      0             +8.0    n/a       0      4,778
 top-backend-25     gemv_top   repeat      +6.4      0             +8.0    n/a       0      n/a
 top-backend-25     gemv_top   final       +6.3      0             -7.8    n/a       0      4,774

@@ -13,7 +13,8 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 The base revision's design passes sign-off at both levels, with every
 own check passing, but it has not been rebuilt in one clean `make signoff`,
-and the final revision is not routed (see Open items). The RTL was frozen
+and the final revision's bank is routed but not finished, nor its top
+closed (see Open items). The RTL was frozen
 at commit `7468619` and changed once since, in the fill router, for the
 top's worst setup path (commits `c45ba60` and `a11da55`, see the plan's
 RTL freeze section). It passes its testbench, coverage and mutants at both
@@ -66,9 +67,12 @@ grid (`make final-bank`). At global route it meets the clock with
 +1.2 ps of setup at SS and +7.4 ps of hold at FF, no overflow, a clock
 insertion of 276.0 ps from its pin (285 ps budget) and 62.6 ps of skew
 (final-bank-10, against -9.4 ps on input ports and 318.1 ps in
-final-bank-8). Its detailed route came down to 7 violations in a run of
-two and a half hours that the machine's memory limit ended, so the final
-revision is not routed and not signed off.
+final-bank-8). Its detailed route ended with 0 violations in seven passes
+(2 h 11 min at 4 threads), with -1.4 ps of setup at SS on one endpoint,
++9.2 ps of hold at FF, 274.5 ps of insertion and 71.3 ps of skew
+(final-bank-10's third run of the stage). Its eco, ports and final stages,
+GDS, views and sign-off have not run, so the final revision is not signed
+off.
 
 ![gemv_top after routing (top-backend-27)](runs/gemv_top_final.png)
 
@@ -207,7 +211,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   swap stage set the status of destroyed cells through their old handles,
   which corrupted the instance table of its database; fixed in commit
   dff355a), not from the tool; the stages were not merged again since.
-- The final revision's bank is not routed. final-bank-10 meets the clock
+- The final revision's bank is routed but not finished. final-bank-10 meets the clock
   at global route in the frozen outline (+1.2 ps of setup at SS, +7.4 ps
   of hold at FF, no overflow, 58% utilization, frozen check passing), with
   a clock insertion of 276.0 ps against the 285 ps that the top is balanced
@@ -220,7 +224,8 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   second run at the same 4 threads repeated those passes and had 7
   violations left at 80% of its seventh pass (2 h 30 min, 20 GB) when the
   machine's out-of-memory killer ended it, while top runs shared the
-  machine. The
+  machine. A third run routed it to 0 violations (setup -1.4 ps at SS on
+  one endpoint, hold +9.2 ps at FF, insertion 274.5 ps, skew 71.3 ps). The
   eco, ports and final stages, GDS, views and the sign-off run have not run,
   the top has not been closed on the final bank, and the final revision's
   coverage, mutants and gate-level simulation have not run.
