@@ -14,7 +14,9 @@ The block comes in two revisions with the same ports, outline and pins. The
 base revision takes weights in 64-code groups. The final revision takes
 32-code groups under super-block scales, and is delivered as patches to the
 base revision's RTL and bench. These notes describe the base revision, and
-section Final revision lists what changes.
+section Final revision lists what changes. The base revision's figures come
+from its runs of record, bank-backend-11 with bank-signoff-6 for the bank
+and top-backend-27 with top-signoff-15 for the top.
 
 Placement
 ---------
@@ -55,13 +57,21 @@ pins                                            edge   layers  position
 ``scan_en``, ``scan_in[8]``, ``scan_out[8]``    south  M5, M7  x 34.1 to 34.9 um
 ``VDD``, ``VSS``                                none   M7      vertical straps over the whole
                                                                die, 0.544 um wide, a pair every
-                                                               10.8 um
+                                                               10.8 um, and one pair beside the
+                                                               centre of each of banks 1 to 3
 ==============================================  =====  ======  ====================================
 
 The clock pin stands at the mean x of the four bank clock pins, 17 um east
 of the middle of the north edge, so that the H-tree to the banks is
 symmetric. The scan pins of bank 1 are moved west of ``rst_n``, off the fill
 port, and still lie above bank 1.
+
+The supply pins are the core grid's M7 straps and six straps that the
+top's grid stage adds. Banks 1 to 3 each get a VDD and a VSS strap on M7
+beside their centre (near x 212, 333 and 454 um), over the bank's height,
+with V6 arrays onto each of the bank's M6 supply pins. Bank 0 needs none,
+because a core strap already lies next to its centre. Each net then has 50
+pin shapes on M7 (top-signoff-15 on top-backend-27).
 
 Port timing
 -----------
@@ -90,10 +100,12 @@ the reset synchronizer of its own domain and has no hold check, so the chip
 can drive them from any clock. In shift mode the tester holds them still
 and they get 4.0 ns like the other ports.
 
-Sign-off holds every port register within 44.4 ps (5% of the period) of
-the mean arrival at each corner. On the top of record (top-backend-15) the
-port registers lay within 27.3 ps of it at FF (top-signoff-7), and in the
-bank within 17.4 ps (bank-signoff-4).
+At each corner, sign-off requires the clock of every port register to
+arrive within 5% of the period of the mean over the port registers of that
+clock, which is 44.4 ps for ``clk``. On top-backend-27 the clk port registers lie within 34.1 ps of
+their mean at SS, 30.1 ps at TT and 28.3 ps at FF (top-signoff-15). In the
+bank they lie within 17.4 ps at FF and less at the other corners
+(bank-signoff-6).
 
 Clocks
 ------
@@ -108,31 +120,43 @@ plan gives the top 280 ps of it to the bank pins and the bank 285 ps from
 its pin (Powellite-GEMV plan, section Clocking).
 
 The figures below are at SS with the 5% derate and extracted wires unless a
-corner is named. The
-flat figures come from our flat clock script on the top of record,
-top-backend-15, with the bank that it was built on, bank-backend-7.
+corner is named. The flat figures come from our flat clock script on
+top-backend-27 with the bank that it was built on, bank-backend-11.
 
 =======================================  =======  ===========================  ==========================
 figure                                   limit    measured                     run
 =======================================  =======  ===========================  ==========================
-insertion, ``clk`` pin to latest sink    595 ps   521.1 ps                     flat clock, top-backend-15
-``clk`` pin to the four bank pins        280 ps   247.9 to 275.7 ps            flat clock, top-backend-15
-bank pin to latest sink, flat            285 ps   235.3 to 235.6 ps            flat clock, top-backend-15
-spread over every clk sink of the block  100 ps   90.6 ps                      flat clock, top-backend-15
-bank alone, pin to latest sink           285 ps   241.7 ps                     bank-backend-10
-bank alone, mean arrival                          225.1 ps (TT 166.0, FF       bank-signoff-4
+insertion, ``clk`` pin to latest sink    595 ps   503.9 ps                     flat clock, top-backend-27
+``clk`` pin to the four bank pins        280 ps   228.4 to 268.2 ps            flat clock, top-backend-27
+bank pin to latest sink, flat            285 ps   235.3 to 236.0 ps            flat clock, top-backend-27
+spread over every clk sink of the block  100 ps   92.2 ps                      flat clock, top-backend-27
+bank alone, pin to latest sink           285 ps   241.7 ps                     bank-backend-10, repeated
+                                                                               by bank-backend-11
+bank alone, mean arrival                          225.1 ps (TT 166.0, FF       bank-signoff-6
                                                   134.7)
-bank alone, skew                         aim 30   35.6 ps                      bank-signoff-4
-clock slew at TT                         60 ps    top 47.4 ps, bank 48.9 ps    top-signoff-8,
-                                                                               bank-signoff-4
+bank alone, skew                         aim 30   35.6 ps                      bank-signoff-6
+clock slew at TT                         60 ps    top 53.0 ps, bank 48.9 ps    top-signoff-15,
+                                                                               bank-signoff-6
 =======================================  =======  ===========================  ==========================
+
+The spread over both levels runs from the registers of bank 2 (late
+arrival 422.9 ps) to the SRAMs of bank 1 (515.2 ps). On top-backend-25 it
+was 103.1 ps, because the pin of bank 3 came about 50 ps before that of
+bank 1. The skew stage of the top, between its grid and final stages,
+therefore gives the delay cell in front of the clock buffer of the earliest
+bank its slower threshold twin (``clock_balance_eco_13`` goes from
+``HB1xp67_ASAP7_75t_L`` to ``HB1xp67_ASAP7_75t_R``). The twin has the same
+footprint and pins, so no wire changes. The pin of bank 3 moved from 217.9
+to 233.4 ps after the ``clk`` pin, together with the 78 top registers on
+the same buffer, and the spread fell to 92.2 ps. The flow read setup
++6.3 ps at SS and hold +8.0 ps at FF on top-backend-27 before and after the
+swap.
 
 The chip balances the vector unit's stream registers and the NoC port's fill
 registers against the block's mean arrival at its port registers, not its
 latest sink, because the port budgets count from that mean. The balance
-point is the ``clk`` pin. Sign-off of the top of record (top-signoff-8) put
-that mean at 457.4 ps at SS, 352.7 ps at TT and 293.1 ps at FF from the
-pin.
+point is the ``clk`` pin. top-signoff-15 puts that mean at 442.8 ps at SS,
+339.5 ps at TT and 280.6 ps at FF after the clock edge at the pin.
 
 ``pclk`` is the 200 MHz APB clock and is asynchronous to ``clk``. Its small
 tree starts at the ``pclk`` pin and reaches only the APB registers, the pclk
@@ -160,9 +184,11 @@ reset        minimum length                   clears
 ===========  ===============================  =====================================
 
 Each length is counted in both clocks, so both clocks must run while a reset
-is asserted. The core reset reaches the banks through a registered tree in
-the top, and each bank's own ``rst_n`` must be low for at least 40 clk
-cycles. The bank's shortest need is nine cycles, for the valid pipeline of
+is asserted. The bench's reset runs (reset_core, reset_apb and
+reset_cross) apply these lengths, alone and together, and pass on the base
+RTL (top-function-5). The core reset reaches the banks through a registered
+tree in the top, and each bank's own ``rst_n`` must be low for at least 40
+clk cycles. The bank's shortest need is nine cycles, for the valid pipeline of
 its correction lane.
 
 While a reset is asserted, and until its release has passed the
@@ -219,25 +245,36 @@ Power and IR drop
 -----------------
 
 The block's supply pins are its M7 straps. The NPU's M8 straps must cross
-them at a pitch of at most 40 um for each net, with vias at each crossing.
-The static IR-drop limit of 2% per rail is counted from the M7 pins and is
-split between the levels, because their drops add. The banks get 0.6% from
-their M6 pins and the top 1.4% from its M7 pins.
+them at a pitch of at most 40 um for each net, with vias at each crossing,
+the straps beside the bank centres included. The static IR-drop limit of 2%
+per rail is counted from the M7 pins and is split between the levels,
+because their drops add. The banks get 0.6% from their M6 pins and the top
+1.4% from its M7 pins.
 
 The power figures come from the bench's workload run at TT. The top's limits
 give a macro power only for its own activation SRAMs, so in the top's run
-each bank counts with the power of its own run.
+each bank counts with the 78.4 mW of its own run.
 
-==========================  ==========  ======================  ======  =========================
-level                       power (TT)  static IR drop          limit   run
-==========================  ==========  ======================  ======  =========================
-bank, each of four          78.4 mW     0.45%                   0.6%    bank-signoff-4
-top level, without banks    45.8 mW     1.07% VDD, 0.95% VSS    1.4%    top-signoff-9 on
-                                                                        top-backend-15
-block                       359.4 mW    1.52% at most           2%      top plus four banks
-==========================  ==========  ======================  ======  =========================
+==================  ==========  ======================  =====  ====================================
+level               power (TT)  static IR drop          limit  run
+==================  ==========  ======================  =====  ====================================
+bank, each of four  78.4 mW     0.37% VDD, 0.45% VSS    0.6%   bank-signoff-6 on bank-backend-11
+top level                       1.07% VDD, 0.99% VSS    1.4%   top-signoff-15 on top-backend-27
+block               360.6 mW    1.44% VDD, 1.44% VSS    2%     power from top-signoff-15, drop the
+                                                               sum of the two rows above
+==================  ==========  ======================  =====  ====================================
 
-The SRAMs have typical-only views, so every power figure is an estimate.
+Of the 360.6 mW, the four banks take 313.7 mW and the logic and SRAMs of
+the top itself about 46.9 mW. The activity comes from a simulation without
+cell delays, so glitch power is left out. The SRAMs have typical-only
+views, so every power and IR figure is an estimate.
+
+The top's largest drop lies in the north strip (7.5 mV on VDD at
+``load_slew23483``, top-signoff-15), not at the banks. Without the straps
+beside the bank centres the drop at bank 2 read 1.49% on VDD and 1.50% on
+VSS (top-signoff-13 on top-backend-24), since sign-off feeds each bank's
+current in at its centre.
+
 The IR check feeds each level over its supply pins. The drop along the M7
 straps between the chip's M8 crossings is therefore not in these figures.
 The plan estimated it by hand at about 3.9 mV for a 40 um M8 pitch.
@@ -262,10 +299,11 @@ chains. The chains are stitched after placement, so in the RTL ``scan_out``
 is driven low. The interface defines no behaviour with ``scan_en`` high
 outside shift, so it must stay low in functional mode.
 
-Our scan shift check passed through all nine chains on the placed top with
-the banks (top-backend-13 with bank-backend-7, whose placement top-backend-15
-keeps), with 16,120 of 16,120 scan flops on chains. Each bank has two chains
-of 1,537 flops (bank-backend-3).
+Our scan shift check shifted a pattern through all nine chains of
+top-backend-27's placed top with bank-backend-11 and compared 2,810 bits at
+the scan outputs without a mismatch. Each bank has two chains of 1,537
+flops (bank-backend-3), and the check passed on bank-backend-11's two
+chains alone as well.
 
 Bank abstract
 -------------
@@ -301,9 +339,9 @@ pins                                             dir  layers  x (um)
 
 The outline and every pin are frozen since RTL freeze. Our outline check
 compares each routed bank with the frozen list, and passed on
-bank-backend-10. Every bank port is a register-to-register path to the
-north strip, and the bank is closed against these budgets, counted from its
-own mean clock arrival:
+bank-backend-11 with top-backend-27. Every bank port is a
+register-to-register path to the north strip, and the bank is closed
+against these budgets, counted from its own mean clock arrival:
 
 =====  ===================  ================  ===============================
 mode   input and output     minimum           drive and load
@@ -347,19 +385,37 @@ be counted into every arc. The SDCs source the sign-off command's
 ``sdc.tcl`` for ``at_mean_arrival``, so an STA run outside the project needs
 that file or a reference pin of its own.
 
-The hand-off has no LEF or Liberty view of the top itself. No run of
-``make handoff`` is recorded yet. It rebuilds the top with the present flow,
-whose runs on bank-backend-10's views (top-backend-16 to -21) have not
-finished routing.
+The hand-off has no LEF or Liberty view of the top itself. ``make handoff``
+collected the base revision's views from the build folder of
+top-backend-27 and bank-backend-11.
 
-The bank is signed off (bank-signoff-4 on bank-backend-10, SIGNOFF PASS).
-The top is not. Its run of record, top-signoff-8 on top-backend-15, ends
-OPEN with setup met at SS (+5.4 ps) and hold at FF (+3.6 ps), but its
-levels check stays open because top-backend-15 stands on bank-backend-7,
-whose own run was OPEN. The two banks differ only by the buffers on the two
-``scan_out`` ports. Power and IR of the top pass in top-signoff-9. Our flat
-timing check over both levels misses one endpoint by 1.6 ps at SS
-(``u_steps.step_addr[27]`` into bank 3).
+Sign-off
+--------
+
+Both levels of the base revision pass sign-off:
+
+=====  ===============  ==============  =======================  =========  ========
+level  layout           sign-off run    result                   setup, SS  hold, FF
+=====  ===============  ==============  =======================  =========  ========
+bank   bank-backend-11  bank-signoff-6  SIGNOFF PASS, 29 checks  +1.5 ps    +14.3 ps
+top    top-backend-27   top-signoff-15  SIGNOFF PASS, 29 checks  +6.3 ps    +8.0 ps
+=====  ===============  ==============  =======================  =========  ========
+
+bank-backend-11 is ``make bank`` from a clean checkout at commit 6e65a55,
+and it repeats bank-backend-10 byte for byte apart from the date in the
+GDS. top-backend-27 is built on bank-backend-11's views. In top-signoff-15
+setup and hold pass in both modes, DRC is clean on the 266 of the die's
+1,326 windows that it checks, and LVS and the levels check pass.
+
+Our own checks pass on top-backend-27 with bank-backend-11. Flat timing
+over both levels passes in all six views, with setup +2.4 ps at SS (into
+the write data of bank 0's weight SRAMs, an estimate) and hold +7.4 ps at
+FF. Flat clock, stage slack, the outline and frozen bank pins, the SLVT
+share (13.6% of the top's cells, 2.6% with the banks, 0.0% in the bank),
+four-state and scan shift pass as well.
+
+No single clean ``make signoff`` run, which rebuilds both levels and runs
+every check in one go, is recorded yet.
 
 Final revision
 --------------
@@ -378,16 +434,20 @@ super-block                     none                         256 codes, BF16 d a
 scale words per row             one per 64 codes             four per super-block, in
                                                              the same SRAMs
 K                               multiple of 256, up to 4096  multiple of 1024, up to 4096
-latency                         21 cycles (top-function-4)   23 cycles (final-bench-3)
+latency                         21 cycles (top-signoff-15)   23 cycles (final-bench-3)
 codes per cycle                 256 resident, 227.2          256 resident, 227.2
-                                streamed (top-function-4)    streamed (final-bench-2)
-bank cells after synthesis      31,216 (bank-synth-1)        44,854 (final-synth-2)
-starting utilization            44.0%                        52.2% (final-synth-2)
+                                streamed (top-signoff-15)    streamed (final-bench-3)
+bank cells after synthesis      31,236 (bank-signoff-6)      44,854 (final-synth-2)
+starting utilization            44.0% (bank-synth-1)         52.2% (final-synth-2)
 ports, registers, fill beats    as in the interface          unchanged
 bank outline and pins           109.0 x 215.0 um, frozen     unchanged
-layout and views                bank-backend-10,             not built
-                                top-backend-15
-sign-off                        bank PASS, top OPEN          not run
+layout and views                bank-backend-11 and          bank routed in detail
+                                top-backend-27, with their   (final-bank-10), its later
+                                hand-off views               stages, its views and the
+                                                             top not finished
+sign-off                        bank-signoff-6 and           not run
+                                top-signoff-15, both
+                                SIGNOFF PASS
 ==============================  ===========================  ===========================
 
 In the final revision KBLK must be 3, 7, 11 or 15. The engine does not
@@ -396,24 +456,40 @@ results are undefined. The final bank leaves ``step_group_last`` and
 ``step_saddr[4:0]`` unread, and its pins stay. The scale word fields are
 given in Powellite-GEMV plan, section Final format.
 
-The final revision has not been placed. Its layout, its timing, power and
-IR figures and its hand-off views do not exist yet, and the outline check
-has not compared a final bank with the frozen pins.
+The final bank is routed. final-bank-10's detailed route ends with 0
+violations, with setup at -1.4 ps at SS on one endpoint before its eco
+stage, hold at +9.2 ps at FF, a clock insertion of 274.5 ps from the bank
+pin against 285 ps, and 71.3 ps of skew. Its eco, ports and final stages,
+its views and its sign-off are not finished at the time of writing, and
+neither is the final top, so the final revision has no power, IR or
+hand-off figures yet. The frozen check of ``make final-bank`` found the
+pins, core, macros, rows, tracks and supply grid of final-bank-10's
+global-route database equal to the base bank's. It has not run on a final
+database.
+
+The final top is built as an ECO on the base top's signed-off database
+(top-backend-27) with the final bank's views. The final bank's registers
+sit about 37 ps later behind its ``clk`` pin than the base bank's
+(``max_clock_tree_path`` at SS, 259.0 ps for final-bank-10 against
+222.1 ps for bank-backend-11), so the top's clock balance moves the bank
+pins earlier and the top's register groups later. Its figures will be
+given here when its runs end.
 
 What has not been measured
 --------------------------
 
 * Every timing path through an SRAM rests on the SRAMs' typical-only views
-  with a 10% derate, and the power figures on the same views, so these
-  figures are estimates.
-* The top has not been built to the end on the bank that passed sign-off
-  (bank-backend-10).
+  with a 10% derate, and the power and IR figures on the same views, so
+  these figures are estimates.
 * The drop along the top's M7 straps between the chip's M8 crossings.
-* The final revision's layout, views and sign-off, and its coverage,
-  mutants and gate-level simulation.
-* A streamed 4096 x 4096 projection. Its 73,856 cycles per token, plus 512
-  for the activation load, are derived from the fill port's 577 cycles per
-  half-load and were not run.
+* One clean ``make signoff`` of the base revision. No such run is recorded
+  yet.
+* The final bank's eco, ports and final stages, its views and sign-off, the
+  final top, and the final revision's coverage, mutants and gate-level
+  simulation.
+* A streamed 4096 x 4096 projection. Its cycle count under Limitations,
+  plus 512 cycles for the activation load, is derived from the fill port's
+  577 cycles per half-load.
 
 Limitations
 -----------
@@ -422,8 +498,8 @@ Limitations
   token against the 65,536 that the compute rate of 256 codes per cycle
   would give. The 512-bit port carries 113.8 codes per cycle at 4.5 bits per
   code, and each resident tile serves two tokens, so streaming runs at
-  227.2 codes per cycle. The full rate holds only for passes whose weights
-  are already resident.
+  227.2 codes per cycle (the bench in top-signoff-15). The full rate holds
+  only for passes whose weights are already resident.
 * Other K must be padded with zero codes and zero activations to a legal K,
   at a cost in fill and compute in the ratio of the padded to the true K.
 * A projection serves one or two tokens, and the activation load does not
