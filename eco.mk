@@ -95,8 +95,9 @@ $(FINAL_BANK)/base_floorplan.def: $(FINAL_BANK)/base_floorplan.sha
 # STAGES
 # The stages run the base bank's own scripts on the final folder, except pdn,
 # which reads the frozen floorplan, cts, which runs the base tree and then
-# takes out its latency pads and sets the gates' taps again, and repair and
-# route_global, which also trim the hold cells on input ports.
+# takes out its latency pads and sets the gates' taps again, repair and
+# route_global, which also trim the hold cells on input ports, and eco, which
+# keeps the wires of cells swapped for their threshold twins.
 final_bank_stages := pdn tapcell scan gplace stitch place cts repair route_global droute eco ports final
 final_previous_pdn := synth.v
 final_previous_tapcell := pdn.odb
@@ -120,6 +121,7 @@ $(foreach stage,cts repair route_global droute eco ports final,$(eval final_inpu
 final_inputs_cts += flow/cts.tcl
 final_inputs_repair += eco/gemv_bank/port_hold.tcl
 final_inputs_route_global += eco/gemv_bank/port_hold.tcl
+final_inputs_eco += eco/twin_pins.tcl
 
 # $(1) stage
 define final_bank_rules
@@ -168,6 +170,75 @@ final-bank: final-bank-gds final-bank-views $(FINAL_BANK)/reports/frozen_final.t
 BASE_ROUTED ?= $(BUILD)/gemv_bank
 final-bank-signoff: final-bank final-cases
 	$(ECO_PYTHON) eco/final_design.py $(FINAL)
-	signoff run signoff/gemv_bank_final.toml -D base_bank=$(BASE_ROUTED) --out $(BUILD)/signoff_final -j 4
+	signoff run signoff/gemv_bank_final.toml -D base_bank=$(BASE_ROUTED) --out $(BUILD)/signoff/gemv_bank_final -j 4
 
 .PHONY: final-bank-signoff final-bank final-bank-synth final-bank-gds final-bank-views $(addprefix final-bank-,$(final_bank_stages))
+
+# FINAL REVISION TOP
+# The top's RTL is the same in both revisions (plan, Final revision), so the
+# final top starts from the base top's signed-off database and is repaired
+# on the final bank's views in one ECO stage, then filled and written as the
+# base top is (eco/gemv_top). The base top's database is no prerequisite, so
+# that make never rebuilds the frozen base on the way; the stamp fails when it
+# is missing. BASE_TOP may name another base build's top folder.
+FINAL_TOP := $(FINAL)/gemv_top
+BASE_TOP ?= $(BUILD)/gemv_top
+final_top_stages := eco final
+$(FINAL_TOP)/%: THREADS = 10
+final_bank_views := $(FINAL_BANK)/gemv_bank.lef $(final_bank_libs)
+final_top_backend_inputs := $(call backend_inputs,gemv_top) flow/gemv_top/settings.tcl flow/eco_procs.tcl \
+  flow/final.tcl $(call sdc,gemv_top)
+
+$(FINAL_TOP)/eco.sha: FORCE | $(final_bank_views)
+	@mkdir -p $(FINAL_TOP)
+	@$(STAMP) $@ $(BASE_TOP)/final.odb $(BASE_TOP)/final.spef eco/gemv_top/eco.tcl eco/twin_pins.tcl $(final_bank_views) \
+	  $(final_top_backend_inputs)
+
+$(FINAL_TOP)/eco.odb: $(FINAL_TOP)/eco.sha | $(final_bank_views)
+	@BASE_TOP=$(BASE_TOP) SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top eco $(OPENROAD) eco/gemv_top/eco.tcl
+
+$(FINAL_TOP)/final.sha: FORCE | $(FINAL_TOP)/eco.odb
+	@$(STAMP) $@ $(FINAL_TOP)/eco.odb eco/gemv_top/final.tcl $(final_top_backend_inputs)
+
+$(FINAL_TOP)/final.odb: $(FINAL_TOP)/final.sha | $(FINAL_TOP)/eco.odb
+	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top final $(OPENROAD) eco/gemv_top/final.tcl
+
+$(FINAL_TOP)/gds.sha: FORCE | $(FINAL_TOP)/final.odb $(FINAL_BANK)/final.gds
+	@$(STAMP) $@ $(FINAL_TOP)/final.odb $(FINAL_BANK)/final.gds scripts/stream_gds.sh
+
+$(FINAL_TOP)/final.gds: $(FINAL_TOP)/gds.sha | $(FINAL_TOP)/final.odb $(FINAL_BANK)/final.gds
+	@BUILD=$(FINAL) $(RUN) gemv_top gds scripts/stream_gds.sh gemv_top gemv_top gemv_bank
+
+final-top-eco: $(FINAL_TOP)/eco.odb
+final-top-final: $(FINAL_TOP)/final.odb
+final-top: $(FINAL_TOP)/final.gds
+
+# SIGN-OFF OF THE FINAL TOP
+# It reads the final bank's verdict from the final bank's run, and its frozen
+# check starts from the base top's signed-off database.
+final-top-signoff: final-top final-cases
+	$(ECO_PYTHON) eco/final_design.py $(FINAL)
+	signoff run signoff/gemv_top_final.toml -D base_top=$(BASE_TOP) --out $(BUILD)/signoff/gemv_top_final -j 4
+
+.PHONY: final-top final-top-eco final-top-final final-top-signoff
+
+# HAND-OFF VIEWS OF THE FINAL REVISION
+# As the base revision's (make handoff), from the final revision's databases:
+# GDS, netlists, DEF, SPEF for each corner and the SDC of each mode at both
+# levels, and the bank's abstract and timing view of each corner.
+final_handoff_dir := $(BUILD)/handoff/final
+handoff-final: final-bank final-top
+	rm -rf $(final_handoff_dir)
+	@for level in gemv_bank gemv_top; do \
+	  mkdir -p $(final_handoff_dir)/$$level; \
+	  cp $(FINAL)/$$level/final.gds $(final_handoff_dir)/$$level/$$level.gds; \
+	  cp $(FINAL)/$$level/final.v $(final_handoff_dir)/$$level/$$level.v; \
+	  cp $(FINAL)/$$level/final_power.v $(final_handoff_dir)/$$level/$$level.power.v; \
+	  cp $(FINAL)/$$level/final.def $(final_handoff_dir)/$$level/$$level.def; \
+	  for corner in $(view_corners); do cp $(FINAL)/$$level/final.spef $(final_handoff_dir)/$$level/$$level.$$corner.spef; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(final_handoff_dir)/$$level/; \
+	done
+	cp $(FINAL_BANK)/gemv_bank.lef $(final_bank_libs) $(final_handoff_dir)/gemv_bank/
+	@ls $(final_handoff_dir)/*
+
+.PHONY: handoff-final
