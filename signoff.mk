@@ -1,9 +1,14 @@
 # SIGN-OFF
-# Both levels rebuilt to GDS, the sign-off command at each level and the
-# project's own checks. Every step runs, even after a failure, and its log
-# stays under build/signoff-steps.
+# Both revisions: both levels rebuilt to GDS, the sign-off command at each
+# level and the project's own checks, the base revision first, since the
+# final revision's bank starts from the base bank's floorplan and its top
+# from the base top's signed-off database. Every step runs, even after a
+# failure, and its log stays under build/signoff-steps.
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
-signoff_steps := build-bank build-top run-bank run-top flat-timing flat-clock stage-slack outline slvt four-state scan
+base_signoff_steps := build-bank build-top run-bank run-top flat-timing flat-clock stage-slack outline slvt four-state scan
+final_signoff_steps := build-final-bank build-final-top run-final-bank run-final-top final-flat-timing final-flat-clock \
+  final-stage-slack final-outline final-slvt final-scan
+signoff_steps := $(base_signoff_steps) $(final_signoff_steps)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -57,5 +62,48 @@ signoff-four-state:
 
 signoff-scan:
 	$(MAKE) --no-print-directory check-scan
+
+# FINAL REVISION
+# The final bank and top, their sign-off runs, and the own checks on the
+# final folder. The frozen items of the bank are checked in its build
+# (reports/frozen_final.txt) and by its sign-off run. The four-state check
+# runs on the base RTL alone: Icarus cannot compile the final bank lane's
+# unpacked array ports (see the README's open items).
+signoff-build-final-bank:
+	$(MAKE) --no-print-directory final-bank
+
+signoff-build-final-top:
+	$(MAKE) --no-print-directory final-top
+
+signoff-run-final-bank:
+	$(MAKE) --no-print-directory final-bank-signoff
+
+signoff-run-final-top:
+	$(MAKE) --no-print-directory final-top-signoff
+
+signoff-final-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing BUILD=$(FINAL)
+
+signoff-final-flat-clock:
+	$(MAKE) --no-print-directory check-flat-clock BUILD=$(FINAL)
+
+signoff-final-stage-slack:
+	$(MAKE) --no-print-directory check-stage-slack BUILD=$(FINAL)
+
+# The final bank's floorplan is its pdn stage's database, read from the
+# base bank's; the final top's is the base top's.
+signoff-final-outline:
+	BUILD=$(FINAL) python3 scripts/check_outline.py --bank-floorplan $(FINAL)/gemv_bank/pdn.odb \
+	  --bank-final $(FINAL)/gemv_bank/final.odb --top-floorplan $(BUILD)/gemv_top/floorplan.odb \
+	  --top-final $(FINAL)/gemv_top/final.odb
+
+signoff-final-slvt:
+	python3 scripts/slvt_share.py gemv_bank=$(FINAL)/gemv_bank/final.odb gemv_top=$(FINAL)/gemv_top/final.odb
+
+# The final top keeps the base top's chains, so the top's stitched placement
+# is the base top's, with the final bank's netlist.
+signoff-final-scan:
+	BUILD=$(FINAL) python3 scripts/scan_shift.py $(FINAL)/gemv_bank/place.odb
+	BUILD=$(FINAL) python3 scripts/scan_shift.py $(BUILD)/gemv_top/place.odb $(FINAL)/gemv_bank/final.odb
 
 .PHONY: signoff $(addprefix signoff-,$(signoff_steps))

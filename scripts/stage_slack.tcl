@@ -10,7 +10,7 @@ read_db $::env(ODB)
 read_timing_setup
 read_spef $::env(SPEF)
 
-set out_dir build/checks/stage_slack
+set out_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/checks/stage_slack
 file mkdir $out_dir
 set report $out_dir/$level.txt
 

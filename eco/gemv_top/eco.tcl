@@ -1,0 +1,70 @@
+# FINAL TOP: ONE ECO ON THE BASE TOP'S SIGNED-OFF DATABASE
+# The top's RTL is the same in both revisions (Powellite-GEMV plan, Final
+# revision, Final bank RTL: "The top has no change"), and the final bank
+# keeps the base bank's outline, pins and abstract. The final top is
+# therefore the base top's signed-off database, timed on the final bank's
+# views and repaired in this one stage: the clock is balanced again to the
+# final bank's latency, setup and hold are repaired, and only the nets whose
+# pins changed are routed again.
+#
+# The final bank's registers sit 37 ps later behind its clk pin than the base
+# bank's (max_clock_tree_path at SS 259.0 ps against 222.1 ps), so the balance
+# moves the bank pins earlier and the top's groups to the bank pins plus the
+# final latency, by the base top's own balance (scripts/clock_balance.tcl).
+source flow/corners.tcl
+source scripts/clock_report.tcl
+set ::clock_tree_built 1
+set base_dir $::env(BASE_TOP)
+read_db $base_dir/final.odb
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach corner $corners {
+  read_spef -corner $corner $base_dir/final.spef
+}
+# The SDC is read after the extraction, as in the base top's wires stage, so
+# that the port budgets count from the register that sign-off picks.
+read_timing_setup
+report_corner_timing eco_start
+report_clock_tree eco_start
+source flow/eco_procs.tcl
+source eco/twin_pins.tcl
+source $clock_balance_script
+
+# The fill of the base top comes out, decaps included, so that new and
+# resized cells find room; the final stage fills again.
+remove_fillers
+# The base top's own eco stage named its delay cells clock_balance_eco_*, so
+# this stage's balance runs under a name of its own.
+set clock_balance_stages {final_eco}
+set touched [repair_round final_eco]
+
+# ROUTE
+# Only the touched nets are routed again. Where the incremental route leaves
+# markers, every signal net is routed again, and the stage fails if that
+# leaves any.
+if {$touched > 0} {
+  set violations [route_eco 8 $droute_end_iteration]
+  if {$violations > 0} {
+    puts "eco          every signal net is routed again ($violations violations after the incremental route)"
+    set violations [route_fresh]
+  }
+  if {$violations > 0} {
+    write_checkpoint eco_failed
+    error "the ECO route ended with $violations violations, see reports/eco.drc.rpt"
+  }
+  utl::teeStringBegin
+  check_antennas -report_file $out_dir/reports/eco.antenna.txt
+  set messages [utl::teeStringEnd]
+  if {![regexp {Found 0 pin violations} $messages]} {
+    error "check_antennas is not clean after the ECO route, see reports/eco.antenna.txt"
+  }
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_checkpoint eco
+
+# REPORTS
+read_extracted eco
+read_timing_setup
+report_corner_timing eco
+report_clock_tree eco
+report_design_area
