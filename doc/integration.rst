@@ -470,10 +470,11 @@ database.
 The final top is built as an ECO on the base top's signed-off database
 (top-backend-27) with the final bank's views. The final bank's registers
 sit about 37 ps later behind its ``clk`` pin than the base bank's
-(``max_clock_tree_path`` at SS, 259.0 ps for final-bank-10 against
-222.1 ps for bank-backend-11), so the top's clock balance moves the bank
-pins earlier and the top's register groups later. Its figures will be
-given here when its runs end.
+(``max_clock_tree_path`` at SS, 259.0 ps in a slow view written from
+final-bank-10's detailed-route database against 222.1 ps for
+bank-backend-11), so the top's clock balance moves the bank pins earlier
+and sets the top's register groups to the bank pins plus the final
+latency. Its figures will be given here when its runs end.
 
 What has not been measured
 --------------------------

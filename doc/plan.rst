@@ -961,6 +961,29 @@ edge  registered result
 12+r  the rounded sum in ``part_data`` and in the row's A
 ====  ==================================================================
 
+Final top
+~~~~~~~~~
+
+The top's netlist is the same in both revisions, and the final bank keeps
+the base bank's abstract. The final top is therefore built as an ECO on the
+base top's signed-off database rather than from synthesis:
+
+* the base top's final database and extraction are read with the final
+  bank's views;
+* the clock is balanced again to the final bank's latency, by the base
+  top's own balance: the bank pins as early as their delay chains allow
+  and the top's register groups at the bank pins plus the final bank's
+  latency from its slow view;
+* setup and hold are repaired, and only nets whose pins changed are routed
+  again (a cell swapped for its threshold twin keeps its wires);
+* the fill is placed again and the GDS is written with the final bank's.
+
+Its sign-off configuration keeps the top's logic (only sizes, buffers and
+delay cells may change), its pins, pin order and outline against the base
+top's signed-off database, and bounds the ECO at 5% of the base top's cells
+added and 10% of its nets routed again. Beyond that the top would be built
+again from synthesis.
+
 Area
 ~~~~
 
