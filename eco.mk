@@ -96,8 +96,10 @@ $(FINAL_BANK)/base_floorplan.def: $(FINAL_BANK)/base_floorplan.sha
 # The stages run the base bank's own scripts on the final folder, except pdn,
 # which reads the frozen floorplan, cts, which runs the base tree and then
 # takes out its latency pads and sets the gates' taps again, repair and
-# route_global, which also trim the hold cells on input ports, and eco, which
-# keeps the wires of cells swapped for their threshold twins.
+# route_global, which also trim the hold cells on input ports (route_global
+# also buffers the scan_out ports, which the base bank does in its ports
+# stage), and eco, which keeps the wires of cells swapped for their threshold
+# twins.
 final_bank_stages := pdn tapcell scan gplace stitch place cts repair route_global droute eco ports final
 final_previous_pdn := synth.v
 final_previous_tapcell := pdn.odb
@@ -121,6 +123,7 @@ $(foreach stage,cts repair route_global droute eco ports final,$(eval final_inpu
 final_inputs_cts += flow/cts.tcl
 final_inputs_repair += eco/gemv_bank/port_hold.tcl
 final_inputs_route_global += eco/gemv_bank/port_hold.tcl
+final_inputs_route_global += eco/gemv_bank/scan_out_buffers.tcl
 final_inputs_eco += eco/twin_pins.tcl
 
 # $(1) stage

@@ -2,6 +2,7 @@ source flow/corners.tcl
 source scripts/clock_report.tcl
 set ::clock_tree_built 1
 source eco/gemv_bank/port_hold.tcl
+source eco/gemv_bank/scan_out_buffers.tcl
 read_checkpoint repair
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
@@ -39,6 +40,7 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 trim_port_hold_cells
+add_scan_out_buffers
 global_connect
 detailed_placement
 check_placement -verbose
