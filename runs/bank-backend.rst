@@ -812,6 +812,65 @@ remains open:
   violation (``Found 0 pin violations``), setup -1.4 ps at SS on one
   endpoint and hold +9.2 ps at FF on the extracted wires, a clock insertion
   of 274.5 ps from the bank pin (budget 285 ps) and 71.3 ps of skew. Its
-  eco, ports and final stages have not run. The eco, ports and final stages, GDS, views, the frozen check on
-  the final database and the sign-off run (``make final-bank`` and
-  ``make final-bank-signoff``) have not run for the final bank.
+  eco stage then could not route (section final-bank-10's eco stage), so
+  the final bank has no final database, GDS, views or sign-off run yet.
+
+final-bank-10's eco stage
+-------------------------
+
+The eco stage ran on final-bank-10's detailed route (commit 478f743, the
+base bank's eco script). Its repair swapped three cells for faster
+threshold twins and its incremental route of the nine nets around them
+stopped on a pin that it had not touched::
+
+    eco_routed   slow     WNS -1.4 TNS -1.4 hold 15.2
+    eco_routed   fast     WNS 118.0 TNS 0.0 hold 9.2
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    eco          nets routed again 9
+    [ERROR DRT-1231] Pin u_scale_store.g_slot\[0\].g_row\[2\].word\[17\]$_DFF_P_/SE
+      does not have access point
+
+The stage's retry routes the named pin's net again with the touched nets.
+The second attempt stopped on ``u_fill.scale_hold[10][31]``'s SE pin and
+the third on ``u_lane.ring_s2[2][33]``'s, after passes of 4,888, 4,798 and
+4,798 violations. It was stopped after 70 minutes. Every named pin is the
+SE pin of an ``SDFHx1_ASAP7_75t_L``. What we tried next, each in the stage
+or in a session of its own on the same database:
+
+==========================================  ===================================================
+attempt                                     result
+==========================================  ===================================================
+twin-aware net pins (working copy before    the repair's slew buffer still touched 2 nets, and
+commit 83e00e1): a cell swapped for its     the route stopped on the same SE pin as the first
+threshold twin keeps its wires, since the   attempt
+twins' LEF pins and obstructions differ
+only in implant
+``pin_access`` alone on the routed          every standard-cell pin has a preferred access
+database                                    point (179,063 pins), so the fault shows only
+                                            inside the detailed route
+``detailed_route -no_pin_access``           signal 6 in the guide processor (an assertion on
+                                            the pin access index)
+every scan enable net (256 nets) routed     5,436 violations after the first pass and 3,488
+again with the touched nets and the         after the second, then an SI pin of
+scan_out buffers (commit 83e00e1)           ``g_row[1].u_row.plane_sum[0][1]`` without an
+                                            access point; the retry started again from 6,411,
+                                            and the stage was stopped
+==========================================  ===================================================
+
+The base bank's eco and ports stages route the same way on bank-backend-11
+(61 and 55 nets, 265 and 72 violations after the first pass, 0 at the end),
+so the fault belongs to the final bank's routed database, and we have not
+found its cause inside the router. final-bank-11 therefore keeps every
+planned edit before the detailed route: the scan_out buffers, which the
+base bank adds in its ports stage, go in at global route, and the eco
+stage keeps the wires of cells swapped for their twins.
+
+final-bank-11
+-------------
+
+final-bank-11 ran commit b2258c2 from final-bank-10's repair stage: its
+global-route stage with the two scan_out buffers (the same figures as
+final-bank-10's: +1.2 ps of setup at SS, +7.4 ps of hold at FF, 0
+overflow, 276.0 ps of insertion and 62.6 ps of skew), then detailed route
+on 4 threads.
+
