@@ -70,9 +70,13 @@ insertion of 276.0 ps from its pin (285 ps budget) and 62.6 ps of skew
 final-bank-8). Its detailed route ended with 0 violations in seven passes
 (2 h 11 min at 4 threads), with -1.4 ps of setup at SS on one endpoint,
 +9.2 ps of hold at FF, 274.5 ps of insertion and 71.3 ps of skew
-(final-bank-10's third run of the stage). Its eco, ports and final stages,
-GDS, views and sign-off have not run, so the final revision is not signed
-off.
+(final-bank-10's third run of the stage). Every incremental route of that
+database then stopped on a scan flop pin without an access point, so its
+eco stage never finished, and final-bank-11 routes it again with the
+scan_out buffers already in. The final top is one ECO on the base top's
+signed-off database with the final bank's views (final-top-1, a trial on
+views of final-bank-10's detailed route). The final revision has no GDS,
+views or sign-off run yet and is not signed off.
 
 ![gemv_top after routing (top-backend-27)](runs/gemv_top_final.png)
 
@@ -163,9 +167,18 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   the base bank's stages to GDS and views, and checks the frozen outline,
   pins, macros, rows and grid against the base. `make final-bank-signoff`
   then runs its own sign-off configuration, `signoff/gemv_bank_final.toml`.
-- `make signoff` rebuilds both levels to GDS and runs `signoff` at each, then
-  the own checks: flat timing and flat clock over both levels, stage slack,
-  outline and frozen bank pins, SLVT share, four-state and scan shift.
+- `make final-top` builds the final revision's top in `build/final/gemv_top`
+  as one ECO on the base top's signed-off database with the final bank's
+  views (`BASE_TOP=dir` names another base build's top), and
+  `make final-top-signoff` runs `signoff/gemv_top_final.toml` on it.
+  `make handoff-final` collects the final revision's hand-off views under
+  `build/handoff/final`.
+- `make signoff` rebuilds both levels of the base revision to GDS and runs
+  `signoff` at each, then the own checks: flat timing and flat clock over
+  both levels, stage slack, outline and frozen bank pins, SLVT share,
+  four-state and scan shift. It then builds the final revision's bank and
+  top, runs `signoff` at each and the same own checks on them, except
+  four-state (see Open items).
 - Each own check has a target `check-NAME` and a `check-NAME-bad` that must
   fail on its bad input in `tests/cases/`.
 - Each level builds at its own fixed thread count (bank 8, top 10), set in
@@ -211,24 +224,27 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   swap stage set the status of destroyed cells through their old handles,
   which corrupted the instance table of its database; fixed in commit
   dff355a), not from the tool; the stages were not merged again since.
-- The final revision's bank is routed but not finished. final-bank-10 meets the clock
-  at global route in the frozen outline (+1.2 ps of setup at SS, +7.4 ps
-  of hold at FF, no overflow, 58% utilization, frozen check passing), with
-  a clock insertion of 276.0 ps against the 285 ps that the top is balanced
-  to and 62.6 ps of skew. The tree builder's latency pads are taken out, the
-  gates take their taps again, and hold cells on input ports that are short
-  of setup are made smaller where hold keeps its margin (see the bank
-  back-end record, sections final-bank-9 and final-bank-10). Its detailed
-  route went from 13,408 to 17 violations in six passes, stayed there and
-  was stopped after 75 minutes, before the router wrote its markers. A
-  second run at the same 4 threads repeated those passes and had 7
-  violations left at 80% of its seventh pass (2 h 30 min, 20 GB) when the
-  machine's out-of-memory killer ended it, while top runs shared the
-  machine. A third run routed it to 0 violations (setup -1.4 ps at SS on
-  one endpoint, hold +9.2 ps at FF, insertion 274.5 ps, skew 71.3 ps). The
-  eco, ports and final stages, GDS, views and the sign-off run have not run,
-  the top has not been closed on the final bank, and the final revision's
-  coverage, mutants and gate-level simulation have not run.
+- The final revision is not closed. final-bank-10 met the clock at global
+  route in the frozen outline and its third detailed route ended with 0
+  violations (setup -1.4 ps at SS on one endpoint, hold +9.2 ps at FF,
+  insertion 274.5 ps, skew 71.3 ps). Its eco stage then never finished a
+  route: every incremental route of that database stopped on the SE or SI
+  pin of a scan flop without an access point (DRT-1231), also when every
+  scan enable net was routed again (bank back-end record, final-bank-10's
+  eco stage). final-bank-11 puts the scan_out buffers in at global route,
+  before its detailed route, and routes only what its eco repair touches
+  (see its record for where it stands). The final top is written as one
+  ECO on the base top's signed-off database (final-top-1 ran its balance
+  and repair on views of final-bank-10's detailed route: +5.6 ps of setup
+  at SS, +8.1 ps of hold at FF before its route). The final bank's GDS,
+  views and sign-off, the final top's route and sign-off, the final
+  revision's hand-off views and its own checks have not run, and release
+  1.0 is not named.
+- The four-state check runs on the base RTL only. Icarus cannot compile the
+  final bank lane's unpacked array ports (``Array s1_words needs an array
+  index here``). Passing the lane through Yosys first, as is done for the
+  four-operand adder, only moves the fault to the bank's instance of the
+  lane, whose array ports Icarus rejects as well.
 - The three surviving mutants (top-function-5) change terms that no port of
   their level can reach: `running` in `projection_end && running`,
   `fill_wready` in bank 3's `take_weight` (proved for the fill router with
