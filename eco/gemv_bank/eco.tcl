@@ -14,10 +14,19 @@ source eco/twin_pins.tcl
 set touched [repair_round eco]
 
 # ROUTE
-# Where the incremental route leaves markers, the stage fails and keeps its
-# database.
+# Every incremental route of final-bank-10's routed database stopped on a
+# scan flop pin without an access point (DRT-1231). Where that happens, or
+# where the incremental route leaves markers, every signal net is routed
+# again from a new global route, and the stage fails if that leaves any.
 if {$touched > 0} {
-  set violations [route_eco 8 $droute_end_iteration]
+  if {[catch {set violations [route_eco 1 $droute_end_iteration]} message]} {
+    puts "eco          the incremental route stopped: $message"
+    set violations 1
+  }
+  if {$violations > 0} {
+    puts "eco          every signal net is routed again"
+    set violations [route_fresh]
+  }
   if {$violations > 0} {
     write_checkpoint eco_failed
     error "the ECO route ended with $violations violations, see reports/eco.drc.rpt"

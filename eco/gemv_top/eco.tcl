@@ -38,13 +38,16 @@ set clock_balance_stages {final_eco}
 set touched [repair_round final_eco]
 
 # ROUTE
-# Only the touched nets are routed again. Where the incremental route leaves
-# markers, every signal net is routed again, and the stage fails if that
-# leaves any.
+# Only the touched nets are routed again. Where the incremental route stops
+# or leaves markers, every signal net is routed again, and the stage fails if
+# that leaves any.
 if {$touched > 0} {
-  set violations [route_eco 8 $droute_end_iteration]
+  if {[catch {set violations [route_eco 1 $droute_end_iteration]} message]} {
+    puts "eco          the incremental route stopped: $message"
+    set violations 1
+  }
   if {$violations > 0} {
-    puts "eco          every signal net is routed again ($violations violations after the incremental route)"
+    puts "eco          every signal net is routed again"
     set violations [route_fresh]
   }
   if {$violations > 0} {
