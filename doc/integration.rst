@@ -414,8 +414,11 @@ FF. Flat clock, stage slack, the outline and frozen bank pins, the SLVT
 share (13.6% of the top's cells, 2.6% with the banks, 0.0% in the bank),
 four-state and scan shift pass as well.
 
-No single clean ``make signoff`` run, which rebuilds both levels and runs
-every check in one go, is recorded yet.
+One ``make signoff`` from a clean checkout at commit 478f743 rebuilt both
+levels to GDS and passed every step: bank-signoff-7 and top-signoff-16
+give SIGNOFF PASS with 29 and 30 checks passing, and every own check
+passes. Its databases equal bank-backend-11's and top-backend-27's byte for
+byte, so the figures above hold for that build too.
 
 Final revision
 --------------
@@ -483,8 +486,6 @@ What has not been measured
   with a 10% derate, and the power and IR figures on the same views, so
   these figures are estimates.
 * The drop along the top's M7 straps between the chip's M8 crossings.
-* One clean ``make signoff`` of the base revision. No such run is recorded
-  yet.
 * The final bank's eco, ports and final stages, its views and sign-off, the
   final top, and the final revision's coverage, mutants and gate-level
   simulation.

@@ -104,6 +104,9 @@ top-backend-26                                  ff70ae1 (grid stage on), in a th
 top-backend-27                                  0ae2bb4 (skew stage on), in a fourth clone on a   top-backend-25's grid stage
                                                 copy of top-backend-25's folder
 top-signoff-15                                  configuration 0ae2bb4, --record                   top-backend-27
+bank-backend-12, top-backend-28,                478f743 (one make signoff in a fresh clone,       synthesis
+bank-signoff-7, top-signoff-16 and the own      build folder empty and linked under /var/cache)
+checks
 final-bank-10, eco stage                        478f743, then working copies up to 83e00e1        final-bank-10's detailed route
 final-top-1 (trial, stopped in its route)       working copy of the final top's eco stage before  top-backend-27's final database
                                                 c47dd45 (without the twin-aware net pins), run

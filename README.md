@@ -11,39 +11,30 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 ![gemv_bank after routing (bank-backend-10)](runs/gemv_bank_final.png)
 
-The base revision's design passes sign-off at both levels, with every
-own check passing, but it has not been rebuilt in one clean `make signoff`,
-and the final revision's bank is routed but not finished, nor its top
-closed (see Open items). The RTL was frozen
+The base revision is signed off. One `make signoff` at commit `478f743`,
+in a fresh clone with its build folder empty and linked under /var/cache,
+rebuilt both levels from synthesis to GDS at the Makefile's thread counts
+and passed all eleven steps: **SIGNOFF PASS** at gemv_bank (bank-signoff-7,
+29 checks passing) and at gemv_top (top-signoff-16, 30 checks passing),
+and every own check. The final revision's bank is routed but not finished,
+nor its top closed (see Open items). The RTL was frozen
 at commit `7468619` and changed once since, in the fill router, for the
 top's worst setup path (commits `c45ba60` and `a11da55`, see the plan's
 RTL freeze section). It passes its testbench, coverage and mutants at both
 levels (top-function-5).
 
-The bank passes sign-off from a clean checkout: `make bank` in a fresh
-clone with an empty build folder (bank-backend-11, commit `6e65a55`)
-rebuilt bank-backend-10 byte for byte, and bank-signoff-6 on it ends
-**SIGNOFF PASS** with 29 checks passing (setup +1.5 ps at SS, hold +14.3 ps
-at FF).
-
-The top on that bank, top-backend-27, ends **SIGNOFF PASS** with 29 checks
-passing (top-signoff-15, configuration `0ae2bb4`): setup +6.3 ps at SS and
-hold +8.0 ps at FF in both modes, IR drop 1.07% (VDD) and 0.99% (VSS)
-against 1.4%, DRC and LVS clean, port skew 34.1 ps against 44.4 ps, data
-slew 0.299 ns against 0.32 ns. Every own check passes on it with
-bank-backend-11: flat timing over both levels (setup +2.4 ps at SS, hold
+The clean run's databases (bank-backend-12 and top-backend-28) are byte
+for byte those of bank-backend-11 and top-backend-27, which were built in
+stages, and its GDS files differ from theirs only in their record dates,
+so every figure repeats (top back-end record, section Clean make signoff).
+The bank has setup +1.5 ps at SS and hold +14.3 ps at FF. The top has
+setup +6.3 ps at SS and hold +8.0 ps at FF in both modes, IR drop 1.07%
+(VDD) and 0.99% (VSS) against 1.4%, DRC and LVS clean, port skew 34.1 ps
+against 44.4 ps and data slew 0.299 ns against 0.32 ns. The own checks on
+the same build: flat timing over both levels (setup +2.4 ps at SS, hold
 +7.4 ps at FF), flat clock (insertion 503.9 ps, skew 92.2 ps against 100),
 stage slack, outline and frozen pins, SLVT share, four-state and scan
-shift. It was built by `make top` in stages, in the clean clone of
-bank-backend-11 and in copies of its build folder: synthesis to trim at
-commit `6e65a55` (top-backend-24, which repeats top-backend-21 byte for
-byte), swap and tune at `dff355a`, wires and repeat at `f620b06`, grid at
-`49f3c43` and skew and final at `0ae2bb4`. The current commit keeps those
-stages' files: `make bank top` at it in that clone and folder rebuilt
-nothing, since every stage's stamp of its inputs' content matched, and
-`make handoff` collected the base revision's hand-off views from it. But
-no single clean `make signoff` has rebuilt both levels and run every check
-in one go.
+shift (2,810 bits on 9 chains).
 
 What changed on the way (the top back-end record): the swap stage had
 corrupted the instance table of its database (a script set the status of
@@ -72,8 +63,10 @@ final-bank-8). Its detailed route ended with 0 violations in seven passes
 +9.2 ps of hold at FF, 274.5 ps of insertion and 71.3 ps of skew
 (final-bank-10's third run of the stage). Every incremental route of that
 database then stopped on a scan flop pin without an access point, so its
-eco stage never finished, and final-bank-11 routes it again with the
-scan_out buffers already in. The final top is one ECO on the base top's
+eco stage never finished. final-bank-11 routes it again with the scan_out
+buffers already in: 0 violations in eight passes (1 h 50 min at 4
+threads), setup +2.4 ps at SS, hold +9.8 ps at FF, 274.3 ps of insertion
+and 70.9 ps of skew. The final top is one ECO on the base top's
 signed-off database with the final bank's views (final-top-1, a trial on
 views of final-bank-10's detailed route). The final revision has no GDS,
 views or sign-off run yet and is not signed off.
@@ -82,7 +75,11 @@ views or sign-off run yet and is not signed off.
 
 ## Targets and results
 
-Figures name the run that made them. The runs table and the run records are
+Figures name the run that made them. The clean `make signoff` at commit
+`478f743` repeated every figure of bank-signoff-6, top-signoff-15 and the
+own checks on bank-backend-11 and top-backend-27 (bank-signoff-7,
+top-signoff-16, bank-backend-12 and top-backend-28), so those runs stand
+for both below. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
 sign-off run of each level recorded with `--record` (bank-signoff-5 and
 top-signoff-15). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
@@ -192,6 +189,10 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Own checks in this revision
 
+The clean `make signoff` at commit `478f743` ran every check below on
+bank-backend-12 and top-backend-28, with the same results as on
+bank-backend-11 and top-backend-27.
+
 | check | run on | result |
 |---|---|---|
 | scan shift (`check-scan`) | bank-backend-11's placed bank; top-backend-27's placed top with bank-backend-11 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
@@ -205,11 +206,6 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Open items
 
-- No single clean `make signoff` has run: top-backend-27 was built by
-  `make top` in stages from the clean clone of bank-backend-11 and copies
-  of its build folder, on the commits named in the status above, whose
-  stage files the current commit keeps. bank-signoff-6 and top-signoff-15
-  were each run on their build, and the own checks on the same builds.
 - The result FIFO stays in the strip's west end. In a region of the west
   column south of the activation SRAMs its global route overflowed by 3,571
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
