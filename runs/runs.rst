@@ -222,6 +222,9 @@ top-backend-25     gemv_top   repeat      +6.4      0             +8.0    n/a   
 top-backend-25     gemv_top   final       +6.3      0             -7.8    n/a       0      4,774
 top-backend-26     gemv_top   grid        -8.5      -26.3         +1.3    n/a       0      n/a
 top-backend-27     gemv_top   skew        +6.3      0             +8.0    n/a       0      n/a
+top-backend-28     gemv_top   skew        +6.3      0             +8.0    n/a       0      n/a
+final-bank-11      gemv_bank  groute      +1.2      0             +7.4    0         n/a    n/a
+final-bank-11      gemv_bank  droute      +2.4      0             +9.8    0         0      n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
