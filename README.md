@@ -66,7 +66,9 @@ database then stopped on a scan flop pin without an access point, so its
 eco stage never finished. final-bank-11 routes it again with the scan_out
 buffers already in: 0 violations in eight passes (1 h 50 min at 4
 threads), setup +2.4 ps at SS, hold +9.8 ps at FF, 274.3 ps of insertion
-and 70.9 ps of skew. The final top is one ECO on the base top's
+and 70.9 ps of skew. Read back into the router, that database shows
+thousands of violations even with no edit, so its eco stage has no routed
+result yet. The final top is one ECO on the base top's
 signed-off database with the final bank's views (final-top-1, a trial on
 views of final-bank-10's detailed route). The final revision has no GDS,
 views or sign-off run yet and is not signed off.
@@ -227,9 +229,13 @@ bank-backend-11 and top-backend-27.
   route: every incremental route of that database stopped on the SE or SI
   pin of a scan flop without an access point (DRT-1231), also when every
   scan enable net was routed again (bank back-end record, final-bank-10's
-  eco stage). final-bank-11 puts the scan_out buffers in at global route,
-  before its detailed route, and routes only what its eco repair touches
-  (see its record for where it stands). The final top is written as one
+  eco stage). final-bank-11 puts the scan_out buffers in at global route
+  and routed to 0 violations (setup +2.4 ps at SS, hold +9.8 ps at FF), but
+  its eco route of two nets again met thousands of violations. With no
+  edit at all, the router reads final-bank-11's routed database back with
+  3,413 violations after its first pass, against 30 for the base bank's,
+  so the fault is in that database as written or read, and its cause is
+  not found (bank back-end record, final-bank-11). The final top is written as one
   ECO on the base top's signed-off database (final-top-1 ran its balance
   and repair on views of final-bank-10's detailed route: +5.6 ps of setup
   at SS, +8.1 ps of hold at FF before its route). The final bank's GDS,
