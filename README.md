@@ -234,8 +234,11 @@ bank-backend-11 and top-backend-27.
   its eco route of two nets again met thousands of violations. With no
   edit at all, the router reads final-bank-11's routed database back with
   3,413 violations after its first pass, against 30 for the base bank's,
-  so the fault is in that database as written or read, and its cause is
-  not found (bank back-end record, final-bank-11). The final top is written as one
+  so the fault is in that database as written or read. Every marker is an
+  M1 spacing error on the scale store's and the lane's gated clock leaf
+  nets, which carry the tree's double-spacing non-default rule (83 such
+  nets in the final bank, 9 in the base bank); taking that rule off leaf
+  nets is the next step (bank back-end record, final-bank-11). The final top is written as one
   ECO on the base top's signed-off database (final-top-1 ran its balance
   and repair on views of final-bank-10's detailed route: +5.6 ps of setup
   at SS, +8.1 ps of hold at FF before its route). The final bank's GDS,
