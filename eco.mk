@@ -70,6 +70,9 @@ BASE_BANK := $(BUILD)/gemv_bank
 FINAL_OPENROAD = env LEVEL=gemv_bank_final $(OPENROAD)
 final_settings := flow/kit.tcl flow/gemv_bank/settings.tcl flow/gemv_bank_final/settings.tcl
 $(FINAL_BANK)/%: THREADS = 4
+# The router's run time follows the thread count; the stages before it keep
+# the count that they were closed at, so that they repeat exactly.
+$(foreach stage,route_global droute eco ports final,$(eval $(FINAL_BANK)/$(stage).odb: THREADS = 8))
 # The file list exists only once final-rtl has run, so it is read in the recipes.
 final_rtl_files = $(call design_files,$(FINAL)/gemv_bank.json)
 

@@ -1,29 +1,28 @@
 # SIGN-OFF
 # Both revisions: both levels rebuilt to GDS, the sign-off command at each
-# level and the project's own checks, the base revision first, since the
-# final revision's bank starts from the base bank's floorplan and its top
-# from the base top's signed-off database. Every step runs, even after a
-# failure, and its log stays under build/signoff-steps.
+# level and the project's own checks. The final revision's bank starts from
+# the base bank's floorplan and its top from the base top's signed-off
+# database, so after the base bank the steps run in three lanes side by side
+# (scripts/signoff_lanes.sh), each step waiting for the steps that it reads:
+#   base top build, base top sign-off (after the bank's), base own checks;
+#   final bank build, base bank sign-off, final bank sign-off;
+#   final top build (after both builds and the final bank's sign-off, since
+#   both remake the final RTL copy), its sign-off, final own checks.
+# The base top (10 threads) and the final bank (8 threads in its router)
+# overlap. Each keeps its own thread count, so every database is the one
+# that a serial run gives. A step whose input failed is reported as failed
+# without running; every other step runs. Each step's log stays under
+# build/signoff-steps, and the run fails unless every step passes.
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
-base_signoff_steps := build-bank build-top run-bank run-top flat-timing flat-clock stage-slack outline slvt four-state scan
-final_signoff_steps := build-final-bank build-final-top run-final-bank run-final-top final-flat-timing final-flat-clock \
-  final-stage-slack final-outline final-slvt final-scan
-signoff_steps := $(base_signoff_steps) $(final_signoff_steps)
+base_signoff_checks := flat-timing flat-clock stage-slack outline slvt four-state scan
+final_signoff_checks := final-flat-timing final-flat-clock final-stage-slack final-outline final-slvt final-scan
+signoff_steps := build-bank build-top build-final-bank run-bank run-final-bank run-top $(base_signoff_checks) \
+  build-final-top run-final-top $(final_signoff_checks)
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@passed=0; failed=0; \
-	for step in $(signoff_steps); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    result=PASS; passed=$$((passed + 1)); \
-	  else \
-	    result=FAIL; failed=$$((failed + 1)); tail -n 25 $(SIGNOFF_LOGS)/$$step.log; \
-	  fi; \
-	  echo "$$result $$step $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@bash scripts/signoff_lanes.sh $(SIGNOFF_LOGS) "$(MAKE)" "$(signoff_steps)" "$(base_signoff_checks)" \
+	  "$(final_signoff_checks)"
 
 # LAYOUTS
 # The bank's GDS and views of every corner, then the top on them

@@ -4,6 +4,32 @@ set ::clock_tree_built 1
 source eco/gemv_bank/port_hold.tcl
 source eco/gemv_bank/scan_out_buffers.tcl
 read_checkpoint repair
+
+# LEAF CLOCK NETS
+# The tree builder gives each clock root's first net its double-spacing
+# rule. In the final bank the scale store's row gates and the lane's holding
+# gates drive their 32 and 96 flops from that first net, so the rule reached
+# M1 at the flops' clock pins: the routed database of final-bank-11 read back
+# with 3,413 M1 spacing markers on those nets, all on the 36 nets that carry
+# the rule and reach a register, and no ECO route on it finished. The base
+# bank has no such net. The rule is taken off every clock net that reaches a
+# register or macro clock pin; nets above the leaves keep it.
+set leaf_rules 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" \
+          && ([$master isSequential] || [$master isBlock])} {
+      $net setNonDefaultRule NULL
+      incr leaf_rules
+      break
+    }
+  }
+}
+puts "took the tree's spacing rule off $leaf_rules leaf clock nets"
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # GLOBAL ROUTE
