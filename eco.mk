@@ -1,4 +1,10 @@
-ECO_PYTHON ?= python3
+# The final model's tests need pytest. Unless ECO_PYTHON names an interpreter
+# that has it (CI passes its own), make builds an environment under build/.
+ECO_VENV := $(BUILD)/venv
+ECO_PYTHON ?= $(ECO_VENV)/bin/python
+$(ECO_VENV)/bin/python:
+	/usr/bin/python3 -m venv $(ECO_VENV)
+	$(ECO_VENV)/bin/pip install --quiet pytest
 FINAL := $(BUILD)/final
 FLOW_HOME ?= /opt/orfs/flow
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog
@@ -8,7 +14,7 @@ design_files = $$($(ECO_PYTHON) -c 'import json, sys; print(" ".join(json.load(o
 
 # FINAL REVISION MODEL
 # The patch goes onto a fresh copy every time, so that a stale copy cannot pass.
-final-model:
+final-model: | $(ECO_PYTHON)
 	rm -rf $(FINAL)/model
 	mkdir -p $(FINAL)
 	cp -r model $(FINAL)/model
@@ -21,7 +27,7 @@ final-model:
 # The design descriptions list the patched tree, so the lint reads exactly the
 # files that the final revision's flow and bench will read. The kit's clock
 # gate model defines its latch primitive twice, so only the first copy is taken.
-final-rtl:
+final-rtl: | $(ECO_PYTHON)
 	rm -rf $(FINAL)/rtl $(FINAL)/lint
 	mkdir -p $(FINAL)/lint
 	cp -r rtl $(FINAL)/rtl
@@ -197,7 +203,7 @@ final_top_backend_inputs := $(call backend_inputs,gemv_top) flow/gemv_top/settin
 
 $(FINAL_TOP)/eco.sha: FORCE | $(final_bank_views)
 	@mkdir -p $(FINAL_TOP)
-	@$(STAMP) $@ $(BASE_TOP)/final.odb $(BASE_TOP)/final.spef eco/gemv_top/eco.tcl eco/twin_pins.tcl $(final_bank_views) \
+	@$(STAMP) $@ $(BASE_TOP)/final.odb $(BASE_TOP)/final.spef eco/gemv_top/eco.tcl eco/twin_pins.tcl eco/route_markers.tcl $(final_bank_views) \
 	  $(final_top_backend_inputs)
 
 $(FINAL_TOP)/eco.odb: $(FINAL_TOP)/eco.sha | $(final_bank_views)

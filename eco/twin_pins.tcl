@@ -24,3 +24,37 @@ proc net_pins {} {
   }
   return $pins
 }
+
+# NETS WITHOUT WIRES
+# The incremental global route takes the wires off the nets of every cell
+# that the repair swapped, twins included. In final-bank-14's second eco run
+# the repair only swapped four hold cells for their SLVT twins, so no net
+# counted as touched, no detailed route ran, and sign-off found their eight
+# nets open. A level's eco stage therefore also routes every signal net with
+# two or more pins and no wires, and fails if one is left so.
+proc unrouted_nets {} {
+  global block
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Adds the nets without wires to the touched nets; returns their number.
+proc add_unrouted_nets {} {
+  global touched_nets
+  set unrouted [unrouted_nets]
+  foreach name $unrouted {
+    if {[lsearch -exact $touched_nets $name] < 0} {
+      lappend touched_nets $name
+    }
+  }
+  puts "eco          [llength $unrouted] nets without wires, [llength $touched_nets] nets to route"
+  return [llength $touched_nets]
+}

@@ -46,6 +46,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
+[[allow]]
+what = "unread_input"
+names = ["step_group_last", "step_saddr[0]", "step_saddr[1]", "step_saddr[2]", "step_saddr[3]", "step_saddr[4]"]
+reason = "the final bank finds its 32-code groups and super-blocks from step_addr and reads only step_saddr[7:5], the super-block's first scale address; step_group_last and step_saddr[4:0] mark the base format's 64-code groups, and their pins stay in the frozen interface (Powellite-GEMV plan, Final revision)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

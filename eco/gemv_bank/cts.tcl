@@ -1,5 +1,72 @@
 source flow/cts.tcl
 
+# GATED LEAVES
+# The base script flattens a compact gate subtree onto the gate's root
+# buffer. The base bank's gated subtrees end in leaf buffers, but the final
+# bank's holding gates had their 96 to 103 flops hung on the root buffer
+# itself, and final-bank-12's sign-off read up to 186.8 ps of clock slew at
+# TT there (375 pins over the 60 ps limit). A root net with more than twice
+# the cluster size of register pins is split again: its pins are halved
+# along the longer side of their box until each group has at most the
+# cluster size, and each group gets a leaf buffer at its centre. The scale
+# store's rows (32 to 35 flops) stay on their roots.
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [split_by_location $low $size] [split_by_location $high $size]]
+}
+set leaf_index 0
+foreach gate $gates {
+  set root_loads [input_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $root_loads] != 1 || ![is_buffer [[lindex $root_loads 0] getInst]]} {
+    continue
+  }
+  set root_net [[[[lindex $root_loads 0] getInst] findITerm Y] getNet]
+  set registers {}
+  foreach iterm [input_loads $root_net] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] <= 2 * $clock_cluster_size} {
+    continue
+  }
+  set groups [split_by_location $registers $clock_cluster_size]
+  foreach group $groups {
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins {*}[get_pins [$iterm getName /]]
+    }
+    insert_buffer -buffer_cell $leaf_strong_buffer -load_pins $pins \
+      -buffer_name gate_leaf_$leaf_index -net_name gate_leaf_clock_$leaf_index
+    set leaf [[[[lindex $group 0] getNet] getFirstOutput] getInst]
+    $leaf setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    [[$leaf findITerm Y] getNet] setSigType CLOCK
+    incr leaf_index
+  }
+  puts "[$gate getName]: [llength $registers] flops on [llength $groups] leaf buffers"
+}
+detailed_placement
+
 # LATENCY PADDING
 # The tree builder pads the register tree and the gates' tree with delay
 # buffers to meet its own estimate of the gated subtrees, which the base

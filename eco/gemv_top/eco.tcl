@@ -36,15 +36,37 @@ remove_fillers
 # this stage's balance runs under a name of its own.
 set clock_balance_stages {final_eco}
 set touched [repair_round final_eco]
+set touched [add_unrouted_nets]
 
 # ROUTE
-# Only the touched nets are routed again. Where the incremental route stops
-# or leaves markers, every signal net is routed again, and the stage fails if
-# that leaves any.
+# Only the touched nets are routed again. In final-top-2 the first attempt
+# stopped in its third pass on a scan enable pin without an access point
+# (DRT-1231, u_result's FIFO flops), and the full reroute that followed
+# started from 7,919 markers and would have rerouted every net. Each attempt
+# therefore also routes again the nets on the pins that the router named, as
+# the base top's eco stage does, up to eight attempts, each of at most
+# eco_route_passes passes: in final-top-3 the second attempt reached its 23
+# markers in four passes and kept them for thirty more. Where markers
+# remain, the nets that they name are routed again without their rule
+# (eco/route_markers.tcl), and only where that stops or leaves markers is
+# every signal net routed again. The stage fails if that leaves any.
+source eco/route_markers.tcl
+set eco_route_passes 10
+# cells within this many um of a marker give up their nets' wires too
+set marker_reach 1.5
 if {$touched > 0} {
-  if {[catch {set violations [route_eco 1 $droute_end_iteration]} message]} {
+  set violations 1
+  set markers 0
+  if {[catch {set violations [route_eco 8 $eco_route_passes]} message]} {
     puts "eco          the incremental route stopped: $message"
-    set violations 1
+  } else {
+    set markers 1
+  }
+  if {$markers && $violations > 0} {
+    if {[catch {set violations [route_marker_nets eco $eco_route_passes]} message]} {
+      puts "eco          the route of the nets in the markers stopped: $message"
+      set violations 1
+    }
   }
   if {$violations > 0} {
     puts "eco          every signal net is routed again"
@@ -60,6 +82,11 @@ if {$touched > 0} {
   if {![regexp {Found 0 pin violations} $messages]} {
     error "check_antennas is not clean after the ECO route, see reports/eco.antenna.txt"
   }
+}
+
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] signal nets have no wires after the ECO route, among them [lrange $unrouted 0 4]"
 }
 
 # The database is written before extraction, which drops the router's patches.
