@@ -4,7 +4,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_LOGS := $(BUILD)/ci
 CI_OPENROAD := openroad -no_init -no_splash -exit -threads $(CI_THREADS)
 ci_steps := top-bench bank-bench bank-flow bank-early top-early model final-model final-bench floorplan \
-  floorplan-fault four-state slvt
+  floorplan-fault four-state slvt signoff-lanes
 
 # Every step runs, even after a failure, and its log stays under build/ci.
 ci:
@@ -73,5 +73,19 @@ ci-four-state:
 ci-slvt:
 	python3 scripts/slvt_share.py gemv_bank=$(BUILD)/gemv_bank/gplace.odb
 	! python3 scripts/slvt_share.py tests/cases/slvt_bad/slvt_bad.v
+
+# The lanes of make signoff, driven by a stand-in for make: all steps pass,
+# then a failed bank sign-off must fail the run and the top's sign-off that
+# reads it, and no other step.
+lanes_test = SIGNOFF_POLL=1 bash scripts/signoff_lanes.sh $(CI_LOGS)/lanes_$(1) tests/cases/signoff_lanes/fake_make.sh \
+  "$(signoff_steps)" "$(base_signoff_checks)" "$(final_signoff_checks)"
+ci-signoff-lanes:
+	rm -rf $(CI_LOGS)/lanes_pass $(CI_LOGS)/lanes_fail
+	mkdir -p $(CI_LOGS)/lanes_pass $(CI_LOGS)/lanes_fail
+	$(call lanes_test,pass)
+	! FAIL_STEP=run-bank $(call lanes_test,fail) > $(CI_LOGS)/lanes_fail.txt
+	grep -x "FAIL run-bank" $(CI_LOGS)/lanes_fail.txt
+	grep -x "FAIL run-top" $(CI_LOGS)/lanes_fail.txt
+	grep -x "$$(( $(words $(signoff_steps)) - 2 )) passed, 2 failed" $(CI_LOGS)/lanes_fail.txt
 
 .PHONY: ci $(addprefix ci-,$(ci_steps))

@@ -5,7 +5,9 @@
 # leaves LOG_DIR/NAME.result with PASS or FAIL and its seconds. A step first
 # waits for the results of the steps that it reads, and runs only if all of
 # them passed. The run passes only if every step of ALL_STEPS passed.
+# SIGNOFF_POLL sets the seconds between looks at a result (20).
 set -u
+poll=${SIGNOFF_POLL:-20}
 logs=$1
 make_command=$2
 all_steps=$3
@@ -17,7 +19,7 @@ step() {
   shift
   local need
   for need in "$@"; do
-    while [ ! -e "$logs/$need.result" ]; do sleep 20; done
+    while [ ! -e "$logs/$need.result" ]; do sleep "$poll"; done
   done
   for need in "$@"; do
     if [ "$(cut -d' ' -f1 "$logs/$need.result")" != PASS ]; then
