@@ -195,7 +195,7 @@ final-bank-signoff: final-bank final-cases
 # is missing. BASE_TOP may name another base build's top folder.
 FINAL_TOP := $(FINAL)/gemv_top
 BASE_TOP ?= $(BUILD)/gemv_top
-final_top_stages := eco final
+final_top_stages := eco retime touch final
 $(FINAL_TOP)/%: THREADS = 10
 final_bank_views := $(FINAL_BANK)/gemv_bank.lef $(final_bank_libs)
 final_top_backend_inputs := $(call backend_inputs,gemv_top) flow/gemv_top/settings.tcl flow/eco_procs.tcl \
@@ -209,10 +209,27 @@ $(FINAL_TOP)/eco.sha: FORCE | $(final_bank_views)
 $(FINAL_TOP)/eco.odb: $(FINAL_TOP)/eco.sha | $(final_bank_views)
 	@BASE_TOP=$(BASE_TOP) SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top eco $(OPENROAD) eco/gemv_top/eco.tcl
 
-$(FINAL_TOP)/final.sha: FORCE | $(FINAL_TOP)/eco.odb
-	@$(STAMP) $@ $(FINAL_TOP)/eco.odb eco/gemv_top/final.tcl $(final_top_backend_inputs)
+# A second round balances and repairs again on the eco stage's extraction.
+$(FINAL_TOP)/retime.sha: FORCE | $(FINAL_TOP)/eco.odb
+	@$(STAMP) $@ $(FINAL_TOP)/eco.odb eco/gemv_top/retime.tcl eco/twin_pins.tcl eco/route_markers.tcl \
+	  $(final_top_backend_inputs)
 
-$(FINAL_TOP)/final.odb: $(FINAL_TOP)/final.sha | $(FINAL_TOP)/eco.odb
+$(FINAL_TOP)/retime.odb: $(FINAL_TOP)/retime.sha | $(FINAL_TOP)/eco.odb
+	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top retime $(OPENROAD) eco/gemv_top/retime.tcl
+
+# The last fixes on the routed database: the bank master's implant
+# obstructions and the last hold endpoints.
+$(FINAL_TOP)/touch.sha: FORCE | $(FINAL_TOP)/retime.odb
+	@$(STAMP) $@ $(FINAL_TOP)/retime.odb eco/gemv_top/touch.tcl eco/twin_pins.tcl eco/route_markers.tcl \
+	  $(final_bank_views) $(final_top_backend_inputs)
+
+$(FINAL_TOP)/touch.odb: $(FINAL_TOP)/touch.sha | $(FINAL_TOP)/retime.odb
+	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top touch $(OPENROAD) eco/gemv_top/touch.tcl
+
+$(FINAL_TOP)/final.sha: FORCE | $(FINAL_TOP)/touch.odb
+	@$(STAMP) $@ $(FINAL_TOP)/touch.odb eco/gemv_top/final.tcl $(final_top_backend_inputs)
+
+$(FINAL_TOP)/final.odb: $(FINAL_TOP)/final.sha | $(FINAL_TOP)/touch.odb
 	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top final $(OPENROAD) eco/gemv_top/final.tcl
 
 $(FINAL_TOP)/gds.sha: FORCE | $(FINAL_TOP)/final.odb $(FINAL_BANK)/final.gds
@@ -222,6 +239,8 @@ $(FINAL_TOP)/final.gds: $(FINAL_TOP)/gds.sha | $(FINAL_TOP)/final.odb $(FINAL_BA
 	@BUILD=$(FINAL) $(RUN) gemv_top gds scripts/stream_gds.sh gemv_top gemv_top gemv_bank
 
 final-top-eco: $(FINAL_TOP)/eco.odb
+final-top-retime: $(FINAL_TOP)/retime.odb
+final-top-touch: $(FINAL_TOP)/touch.odb
 final-top-final: $(FINAL_TOP)/final.odb
 final-top: $(FINAL_TOP)/final.gds
 
@@ -232,7 +251,7 @@ final-top-signoff: final-top final-cases
 	$(ECO_PYTHON) eco/final_design.py $(FINAL)
 	signoff run signoff/gemv_top_final.toml -D base_top=$(BASE_TOP) --out $(BUILD)/signoff/gemv_top_final -j 4
 
-.PHONY: final-top final-top-eco final-top-final final-top-signoff
+.PHONY: final-top final-top-eco final-top-retime final-top-touch final-top-final final-top-signoff
 
 # HAND-OFF VIEWS OF THE FINAL REVISION
 # As the base revision's (make handoff), from the final revision's databases:

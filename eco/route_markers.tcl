@@ -84,3 +84,44 @@ proc route_marker_nets {stage passes} {
     $stage [llength $named] $beside [llength $touched_nets] $cleared]
   return [route_eco 8 $passes]
 }
+
+# ROUTE OF THE TOUCHED NETS
+# The incremental route in attempts of at most `passes` passes, each also
+# routing again the nets on pins that the router named; where markers remain,
+# the nets in and beside them without their rule; and only where that stops
+# or leaves markers, every signal net. Fails if markers or nets without
+# wires remain, and if the antenna check is not clean.
+proc route_touched {stage passes} {
+  global out_dir
+  set violations 1
+  set markers 0
+  if {[catch {set violations [route_eco 8 $passes]} message]} {
+    puts "[format %-12s $stage] the incremental route stopped: $message"
+  } else {
+    set markers 1
+  }
+  if {$markers && $violations > 0} {
+    if {[catch {set violations [route_marker_nets $stage $passes]} message]} {
+      puts "[format %-12s $stage] the route of the nets in the markers stopped: $message"
+      set violations 1
+    }
+  }
+  if {$violations > 0} {
+    puts "[format %-12s $stage] every signal net is routed again"
+    set violations [route_fresh]
+  }
+  if {$violations > 0} {
+    write_checkpoint ${stage}_failed
+    error "the $stage route ended with $violations violations, see reports/eco.drc.rpt"
+  }
+  utl::teeStringBegin
+  check_antennas -report_file $out_dir/reports/$stage.antenna.txt
+  set messages [utl::teeStringEnd]
+  if {![regexp {Found 0 pin violations} $messages]} {
+    error "check_antennas is not clean after the $stage route, see reports/$stage.antenna.txt"
+  }
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] signal nets have no wires after the $stage route, among them [lrange $unrouted 0 4]"
+  }
+}
