@@ -444,13 +444,15 @@ bank cells after synthesis      31,236 (bank-signoff-6)      44,854 (final-synth
 starting utilization            44.0% (bank-synth-1)         52.2% (final-synth-2)
 ports, registers, fill beats    as in the interface          unchanged
 bank outline and pins           109.0 x 215.0 um, frozen     unchanged
-layout and views                bank-backend-11 and          bank routed in detail
-                                top-backend-27, with their   (final-bank-10), its later
-                                hand-off views               stages, its views and the
-                                                             top not finished
-sign-off                        bank-signoff-6 and           not run
-                                top-signoff-15, both
-                                SIGNOFF PASS
+layout and views                bank-backend-11 and          final-bank-14 and
+                                top-backend-27, with their   final-top-5, views built
+                                hand-off views               by make handoff-final
+sign-off                        bank-signoff-6 and           bank: final-bank-signoff-4,
+                                top-signoff-15, both         SIGNOFF PASS; top:
+                                SIGNOFF PASS                 not closed
+bank clock                      insertion 241.7 ps from the  insertion 248.9 ps from the
+                                pin, skew 35.6 ps            pin, skew 46.9 ps
+bank power, IR                  78.4 mW, 0.45%               81.3 mW, 0.47%
 ==============================  ===========================  ===========================
 
 In the final revision KBLK must be 3, 7, 11 or 15. The engine does not
@@ -459,25 +461,29 @@ results are undefined. The final bank leaves ``step_group_last`` and
 ``step_saddr[4:0]`` unread, and its pins stay. The scale word fields are
 given in Powellite-GEMV plan, section Final format.
 
-The final bank is routed. final-bank-10's detailed route ends with 0
-violations, with setup at -1.4 ps at SS on one endpoint before its eco
-stage, hold at +9.2 ps at FF, a clock insertion of 274.5 ps from the bank
-pin against 285 ps, and 71.3 ps of skew. Its eco, ports and final stages,
-its views and its sign-off are not finished at the time of writing, and
-neither is the final top, so the final revision has no power, IR or
-hand-off figures yet. The frozen check of ``make final-bank`` found the
-pins, core, macros, rows, tracks and supply grid of final-bank-10's
-global-route database equal to the base bank's. It has not run on a final
-database.
+The final bank is signed off in the base bank's outline, with every pin
+on its layer and rectangle (final-bank-signoff-4 on final-bank-14: setup
++7.0 ps at SS and hold +11.2 ps at FF in both modes, clock slew 58.0 ps at
+TT, port skew 19.0 ps, IR drop 0.44% and 0.47%, 81.3 mW at TT on the
+workload). Its abstract has the same pins and obstructions as the base
+bank's, and adds the SLVT implant layers to the obstructions, since the
+final bank uses SLVT cells. The final bank's registers sit about 12 ps
+later behind its ``clk`` pin than the base bank's.
 
 The final top is built as an ECO on the base top's signed-off database
-(top-backend-27) with the final bank's views. The final bank's registers
-sit about 37 ps later behind its ``clk`` pin than the base bank's
-(``max_clock_tree_path`` at SS, 259.0 ps in a slow view written from
-final-bank-10's detailed-route database against 222.1 ps for
-bank-backend-11), so the top's clock balance moves the bank pins earlier
-and sets the top's register groups to the bank pins plus the final
-latency. Its figures will be given here when its runs end.
+(top-backend-28) with the final bank's views, in three stages: eco
+(clock balance to the final bank's latency, repair, incremental route),
+retime (balance and repair again on the eco stage's extraction) and touch
+(the bank master's implant obstructions and the last hold endpoints).
+Its sign-off run (final-top-signoff-2) had passed 26 checks when this was
+written, slack among them in both modes at every corner, with DRC, IR,
+levels and goals still running. The own flat timing over both levels
+fails at SS by 22.7 ps of setup from the top's fill router into bank 3,
+because the fill router's gated bus group is clocked about 60 ps after
+the other top groups; flat clock passes with an insertion of 513.5 ps,
+bank pins at 229.5 to 268.6 ps from the ``clk`` pin and a skew of 85.8 ps.
+Until that is closed, the final revision's top is not ready for
+integration.
 
 What has not been measured
 --------------------------
@@ -486,9 +492,8 @@ What has not been measured
   with a 10% derate, and the power and IR figures on the same views, so
   these figures are estimates.
 * The drop along the top's M7 straps between the chip's M8 crossings.
-* The final bank's eco, ports and final stages, its views and sign-off, the
-  final top, and the final revision's coverage, mutants and gate-level
-  simulation.
+* The final top's sign-off and own checks after its touch stage, where
+  the text above does not give them.
 * A streamed 4096 x 4096 projection. Its cycle count under Limitations,
   plus 512 cycles for the activation load, is derived from the fill port's
   577 cycles per half-load.

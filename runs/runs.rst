@@ -113,6 +113,18 @@ final-top-1 (trial, stopped in its route)       working copy of the final top's 
                                                 by hand on views written from final-bank-10's
                                                 detailed route
 final-bank-11                                   b2258c2 (route_global stage on)                   final-bank-10's repair stage
+final-bank-12, final-bank-signoff-1             12b25fa (route_global stage on)                   final-bank-11's repair stage
+final-bank-13, final-bank-signoff-2             working copy of aff4bcc's cts stage, eco stage    final-bank-12's place stage
+                                                of 12b25fa
+final-bank-14, final-bank-signoff-3 and -4      aff4bcc (eco stage on); sign-off configuration    final-bank-13's detailed route
+                                                of aff4bcc, --record, base build of record as
+                                                the frozen start
+final-top-2, -3                                 working copies between 12b25fa and aff4bcc, on    top-backend-28's final database
+                                                final-bank-12's views
+final-top-4 (by hand)                           working copy of aff4bcc's eco stage, in a probe   top-backend-28's final database
+                                                folder
+final-top-5, final-top-signoff-1 and -2         aff4bcc (eco), then the retime and touch stages   top-backend-28's final database, on
+                                                of bbff7d5                                        final-bank-14's views
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -225,90 +237,114 @@ top-backend-27     gemv_top   skew        +6.3      0             +8.0    n/a   
 top-backend-28     gemv_top   skew        +6.3      0             +8.0    n/a       0      n/a
 final-bank-11      gemv_bank  groute      +1.2      0             +7.4    0         n/a    n/a
 final-bank-11      gemv_bank  droute      +2.4      0             +9.8    0         0      n/a
+final-bank-12      gemv_bank  groute      +1.2      0             +7.9    0         n/a    n/a
+final-bank-12      gemv_bank  droute      +3.7      0             +5.8    0         0      n/a
+final-bank-12      gemv_bank  final       +7.1      0             +7.9    0         0      13,099
+final-bank-13      gemv_bank  cts         -38.8     -2,305        -54.0   n/a       n/a    n/a
+final-bank-13      gemv_bank  groute      -0.8      -0.8          +11.7   0         n/a    n/a
+final-bank-13      gemv_bank  droute      +5.3      0             +9.0    0         0      n/a
+final-bank-14      gemv_bank  final       +7.0      0             +9.0    0         0      13,096
+final-top-5        gemv_top   eco         -7.9      -18.4         -0.7    n/a       0      n/a
+final-top-5        gemv_top   retime      +2.8      0             -0.2    n/a       0      n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
 
-=================  ===============================================  ==========================================
-run                checks                                           result
-=================  ===============================================  ==========================================
-top-function-1     lock, design, bench, coverage, mutants (top)     all pass; codes_per_cycle 256,
-                                                                    stream_codes_per_cycle 227.2, latency 21,
-                                                                    lines 99.5%, branches 98.9%, mutants
-                                                                    28/30 and 17/20
-bank-early-1       --early on bank-place-3's database (bank)        lock, placement (taps), exceptions,
-                                                                    constrained and sdc pass in both modes
-                                                                    at SS, TT and FF
-top-early-1        --early on top-place-4's database (top)          the same checks pass; the bank's paths
-                                                                    are not judged, having no per-corner
-                                                                    Liberty view yet
-top-function-2     lock, design, bench, coverage, mutants (both)    all pass; mutants 29/30 and 17/20 (top),
-                                                                    30/30 and 19/20 (bank)
-bank-signoff-1     every check on bank-backend-3 (bank)             FAIL, 25 pass; structure (two stale
-                                                                    allowances) and electrical (scan_out
-                                                                    without port buffers)
-bank-signoff-2     every check on bank-backend-3 (bank)             OPEN, 26 pass; electrical port_buffers
-                                                                    on the pending list
-top-signoff-1      every check on top-backend-3 (top)               fails structure, electrical, slack,
-                                                                    clocks and routing (see the top
-                                                                    back-end record)
-bank-signoff-3     every check on bank-backend-7 (bank)             OPEN, 27 pass; electrical port_buffers
-                                                                    on the pending list
-top-signoff-2      every check on top-backend-6 (top)               FAIL, 23 pass; slack, clocks,
-                                                                    electrical, record fail, power and IR
-                                                                    stop (tool rows), levels open
-top-signoff-3      every check on top-backend-6 (top), --record     FAIL, 23 pass; only record fails (its
-                                                                    pending row had to go); slack, clocks,
-                                                                    electrical, power, IR, levels open
-top-function-3     lock, design, bench, coverage, mutants (top)     all pass; bench figures unchanged,
-                                                                    mutants 30/30 and 18/20, lines 99.48%
-top-function-4     lock, design, bench, coverage, mutants (top)     all pass; bench figures unchanged,
-                                                                    mutants 30/30 and 18/20, lines 99.48%
-top-signoff-4      every check on top-backend-13 (top), --record    OPEN, 23 pass (DRC and LVS among them);
-                                                                    slack, clocks, electrical, levels open,
-                                                                    power and IR stop (tool rows)
-top-signoff-5      slack, clocks, electrical, corners, parasitics   PARTIAL; setup -20.4 ps at SS (9
-                   on top-backend-14 (top)                          endpoints), hold met at every corner,
-                                                                    clock slew 85.1 ps and 3 data pins open
-top-signoff-6      every check on top-backend-14 (top), --record    OPEN, 23 pass (DRC, LVS, hold); setup
-                                                                    -20.4 ps, clock and data slew, levels
-                                                                    open, power and IR stop (tool rows)
-bank-signoff-4     every check on bank-backend-10 (bank) with       PASS, 27 pass (the first level signed
-                   --record                                         off); port_buffers passes
-top-signoff-7      slack, clocks, electrical, corners, parasitics   FAIL only on the stale pending rows of
-                   on top-backend-15 (top)                          slack, clocks and electrical, all of
-                                                                    whose items pass
-top-signoff-8      every check on top-backend-15 (top), --record    OPEN, 26 pass; power and IR stop (tool
-                                                                    rows), levels open (bank-backend-7
-                                                                    under it)
-top-signoff-9      power and IR on top-backend-15 (top), with the   PASS both: 45.8 mW at TT (workload), IR
-                   corrected limits                                 1.07% VDD and 0.95% VSS against 1.4%
-top-signoff-10     every check on top-backend-21 (top), --record    FAIL, 25 pass (DRC, LVS, power, IR);
-                                                                    slack, electrical (one slew pin), clocks
-                                                                    (port skew 73.0 ps) and levels fail
-top-signoff-11     slack, electrical, clocks on top-backend-22      slack passes (42 of 42); electrical
-                                                                    and clocks fail as in top-signoff-10
-top-signoff-12     every check on top-backend-22 (top), --record    FAIL, 26 pass (slack: setup +5.2 ps,
-                                                                    hold +1.5 ps; DRC, LVS, power, IR);
-                                                                    clocks (port skew 73.0 ps), electrical
-                                                                    (one slew pin) and levels fail
-bank-signoff-5     every check on bank-backend-10 (bank) with       PASS, 28 pass, on the GDS that make
-                   --record                                         streamed again
-top-function-5     lock, design, bench, coverage, mutants (both)    all pass; bench figures unchanged,
-                                                                    mutants 30/30 and 18/20 (top), 30/30
-                                                                    and 19/20 (bank); the three survivors
-                                                                    are redundant terms that no port reaches
-final-bench-1      design, bench: the final bench on the base RTL   FAIL as it must; all ten runs fail on
-                   (make final-bench)                               result values, and workload, fillrate,
-                                                                    shapes and halfload also on latency 21
-                                                                    against 22
-final-bench-2      design, bench: the final bench on the final RTL  PASS, 14 of 14 bench items; 4,397
-                   (make final-bench)                               cycles, 256 and 227.2 codes per cycle,
-                                                                    latency 22
-final-bench-3      design, bench: the final bench on the final RTL  PASS, 14 of 14 bench items; 4,397
-                   with the lane's product register                 cycles, 256 and 227.2 codes per cycle,
-                   (make final-bench)                               latency 23
-=================  ===============================================  ==========================================
+====================  ===============================================  ==========================================
+run                   checks                                           result
+====================  ===============================================  ==========================================
+top-function-1        lock, design, bench, coverage, mutants (top)     all pass; codes_per_cycle 256,
+                                                                       stream_codes_per_cycle 227.2, latency 21,
+                                                                       lines 99.5%, branches 98.9%, mutants
+                                                                       28/30 and 17/20
+bank-early-1          --early on bank-place-3's database (bank)        lock, placement (taps), exceptions,
+                                                                       constrained and sdc pass in both modes
+                                                                       at SS, TT and FF
+top-early-1           --early on top-place-4's database (top)          the same checks pass; the bank's paths
+                                                                       are not judged, having no per-corner
+                                                                       Liberty view yet
+top-function-2        lock, design, bench, coverage, mutants (both)    all pass; mutants 29/30 and 17/20 (top),
+                                                                       30/30 and 19/20 (bank)
+bank-signoff-1        every check on bank-backend-3 (bank)             FAIL, 25 pass; structure (two stale
+                                                                       allowances) and electrical (scan_out
+                                                                       without port buffers)
+bank-signoff-2        every check on bank-backend-3 (bank)             OPEN, 26 pass; electrical port_buffers
+                                                                       on the pending list
+top-signoff-1         every check on top-backend-3 (top)               fails structure, electrical, slack,
+                                                                       clocks and routing (see the top
+                                                                       back-end record)
+bank-signoff-3        every check on bank-backend-7 (bank)             OPEN, 27 pass; electrical port_buffers
+                                                                       on the pending list
+top-signoff-2         every check on top-backend-6 (top)               FAIL, 23 pass; slack, clocks,
+                                                                       electrical, record fail, power and IR
+                                                                       stop (tool rows), levels open
+top-signoff-3         every check on top-backend-6 (top), --record     FAIL, 23 pass; only record fails (its
+                                                                       pending row had to go); slack, clocks,
+                                                                       electrical, power, IR, levels open
+top-function-3        lock, design, bench, coverage, mutants (top)     all pass; bench figures unchanged,
+                                                                       mutants 30/30 and 18/20, lines 99.48%
+top-function-4        lock, design, bench, coverage, mutants (top)     all pass; bench figures unchanged,
+                                                                       mutants 30/30 and 18/20, lines 99.48%
+top-signoff-4         every check on top-backend-13 (top), --record    OPEN, 23 pass (DRC and LVS among them);
+                                                                       slack, clocks, electrical, levels open,
+                                                                       power and IR stop (tool rows)
+top-signoff-5         slack, clocks, electrical, corners, parasitics   PARTIAL; setup -20.4 ps at SS (9
+                      on top-backend-14 (top)                          endpoints), hold met at every corner,
+                                                                       clock slew 85.1 ps and 3 data pins open
+top-signoff-6         every check on top-backend-14 (top), --record    OPEN, 23 pass (DRC, LVS, hold); setup
+                                                                       -20.4 ps, clock and data slew, levels
+                                                                       open, power and IR stop (tool rows)
+bank-signoff-4        every check on bank-backend-10 (bank) with       PASS, 27 pass (the first level signed
+                      --record                                         off); port_buffers passes
+top-signoff-7         slack, clocks, electrical, corners, parasitics   FAIL only on the stale pending rows of
+                      on top-backend-15 (top)                          slack, clocks and electrical, all of
+                                                                       whose items pass
+top-signoff-8         every check on top-backend-15 (top), --record    OPEN, 26 pass; power and IR stop (tool
+                                                                       rows), levels open (bank-backend-7
+                                                                       under it)
+top-signoff-9         power and IR on top-backend-15 (top), with the   PASS both: 45.8 mW at TT (workload), IR
+                      corrected limits                                 1.07% VDD and 0.95% VSS against 1.4%
+top-signoff-10        every check on top-backend-21 (top), --record    FAIL, 25 pass (DRC, LVS, power, IR);
+                                                                       slack, electrical (one slew pin), clocks
+                                                                       (port skew 73.0 ps) and levels fail
+top-signoff-11        slack, electrical, clocks on top-backend-22      slack passes (42 of 42); electrical
+                                                                       and clocks fail as in top-signoff-10
+top-signoff-12        every check on top-backend-22 (top), --record    FAIL, 26 pass (slack: setup +5.2 ps,
+                                                                       hold +1.5 ps; DRC, LVS, power, IR);
+                                                                       clocks (port skew 73.0 ps), electrical
+                                                                       (one slew pin) and levels fail
+bank-signoff-5        every check on bank-backend-10 (bank) with       PASS, 28 pass, on the GDS that make
+                      --record                                         streamed again
+top-function-5        lock, design, bench, coverage, mutants (both)    all pass; bench figures unchanged,
+                                                                       mutants 30/30 and 18/20 (top), 30/30
+                                                                       and 19/20 (bank); the three survivors
+                                                                       are redundant terms that no port reaches
+final-bench-1         design, bench: the final bench on the base RTL   FAIL as it must; all ten runs fail on
+                      (make final-bench)                               result values, and workload, fillrate,
+                                                                       shapes and halfload also on latency 21
+                                                                       against 22
+final-bench-2         design, bench: the final bench on the final RTL  PASS, 14 of 14 bench items; 4,397
+                      (make final-bench)                               cycles, 256 and 227.2 codes per cycle,
+                                                                       latency 22
+final-bench-3         design, bench: the final bench on the final RTL  PASS, 14 of 14 bench items; 4,397
+                      with the lane's product register                 cycles, 256 and 227.2 codes per cycle,
+                      (make final-bench)                               latency 23
+final-bank-signoff-1  every check on final-bank-12 (final bank)        FAIL, 27 pass; structure (unread step
+                                                                       inputs, now listed), clocks (slew 186.8 ps
+                                                                       at TT) and record (no row yet)
+final-bank-signoff-2  every check on final-bank-13, --record; stopped  setup -0.3 ps at SS (scan_in[1]); clocks
+                      after 14 checks                                  pass
+final-bank-signoff-3  every check on final-bank-14's second eco run,   lvs and parasitics fail: 8 nets open after
+                      --record; stopped after 14 checks                a twin swap
+final-bank-signoff-4  every check on final-bank-14 (final bank),       PASS, 29 pass; setup +7.0 ps, hold +11.2
+                      --record                                         ps, IR 0.47%, 81.3 mW, mutants 27/30
+final-top-signoff-1   every check on final-top-5 before its touch      FAIL; hold -0.16 ps at FF on one SI pin,
+                      stage (final top), --record; stopped after 29    macros (SLVT implant obstructions); 27
+                                                                       others pass
+final-top-signoff-2   every check on final-top-5 (final top),          26 pass when written (slack 42 of 42,
+                      --record                                         clocks, LVS, power, mutants); DRC, IR,
+                                                                       levels and goals still running
+====================  ===============================================  ==========================================
 
 Records of the runs that decided something:
 
@@ -317,5 +353,7 @@ Records of the runs that decided something:
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
 * Function sign-off on the RTL (top-function-1 to top-function-5)
-* Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-27, top-signoff-1 to -15)
+* Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4,
+  and the final bank, final-bank-1 to -14, final-bank-signoff-1 to -4)
+* Top back end (top-backend-1 to top-backend-27, top-signoff-1 to -15,
+  and the final top, final-top-1 to -5, final-top-signoff-1 and -2)

@@ -15,6 +15,22 @@ gemv_bank,setup_slack_ns,0.001456
 gemv_bank,synth_cells,31236
 gemv_bank,timed_endpoints,13682
 gemv_bank,wire_length_um,312781
+gemv_bank_final,bench_codes_per_cycle,256
+gemv_bank_final,bench_cycles,4397
+gemv_bank_final,bench_latency_cycles,23
+gemv_bank_final,bench_stream_codes_per_cycle,227.2
+gemv_bank_final,cell_area_um2,6704.48
+gemv_bank_final,core_area_um2,22725.3
+gemv_bank_final,die_area_um2,23435
+gemv_bank_final,excepted_endpoints,0
+gemv_bank_final,exceptions,2
+gemv_bank_final,hold_slack_ns,0.011162
+gemv_bank_final,period_ns,0.8888
+gemv_bank_final,power_mw,81.3385
+gemv_bank_final,setup_slack_ns,0.007028
+gemv_bank_final,synth_cells,44844
+gemv_bank_final,timed_endpoints,24404
+gemv_bank_final,wire_length_um,347296
 gemv_top,bench_codes_per_cycle,256
 gemv_top,bench_cycles,4397
 gemv_top,bench_latency_cycles,21

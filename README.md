@@ -16,8 +16,12 @@ in a fresh clone with its build folder empty and linked under /var/cache,
 rebuilt both levels from synthesis to GDS at the Makefile's thread counts
 and passed all eleven steps: **SIGNOFF PASS** at gemv_bank (bank-signoff-7,
 29 checks passing) and at gemv_top (top-signoff-16, 30 checks passing),
-and every own check. The final revision's bank is routed but not finished,
-nor its top closed (see Open items). The RTL was frozen
+and every own check. In the final revision (32-code groups with
+super-block scales), the bank is signed off in the base bank's frozen
+outline and pins: **SIGNOFF PASS** at gemv_bank_final (final-bank-signoff-4
+on final-bank-14, 29 checks passing, commit `aff4bcc`). The final top is
+built and not closed: its sign-off run (final-top-signoff-2) had passed 26 checks, slack, clocks, LVS, power and mutants among them, when this was written, with DRC, IR, levels and goals still running, and the own flat timing check fails by 22.7 ps of setup (see Open items). Release 1.0 is not named: no
+clean `make signoff` of both revisions has run. The RTL was frozen
 at commit `7468619` and changed once since, in the fill router, for the
 top's worst setup path (commits `c45ba60` and `a11da55`, see the plan's
 RTL freeze section). It passes its testbench, coverage and mutants at both
@@ -53,25 +57,21 @@ patches in `eco/`: its reference model (`make final-model`), its RTL
 testbench (`make final-bench`), which passes all ten runs on the final RTL
 (final-bench-3: 4,397 cycles, 256 and 227.2 codes per cycle, latency 23,
 the most that the scheduler allows) and fails all ten on the base RTL
-(final-bench-1). Its bank is placed in the base bank's frozen floorplan and
-grid (`make final-bank`). At global route it meets the clock with
-+1.2 ps of setup at SS and +7.4 ps of hold at FF, no overflow, a clock
-insertion of 276.0 ps from its pin (285 ps budget) and 62.6 ps of skew
-(final-bank-10, against -9.4 ps on input ports and 318.1 ps in
-final-bank-8). Its detailed route ended with 0 violations in seven passes
-(2 h 11 min at 4 threads), with -1.4 ps of setup at SS on one endpoint,
-+9.2 ps of hold at FF, 274.5 ps of insertion and 71.3 ps of skew
-(final-bank-10's third run of the stage). Every incremental route of that
-database then stopped on a scan flop pin without an access point, so its
-eco stage never finished. final-bank-11 routes it again with the scan_out
-buffers already in: 0 violations in eight passes (1 h 50 min at 4
-threads), setup +2.4 ps at SS, hold +9.8 ps at FF, 274.3 ps of insertion
-and 70.9 ps of skew. Read back into the router, that database shows
-thousands of violations even with no edit, so its eco stage has no routed
-result yet. The final top is one ECO on the base top's
-signed-off database with the final bank's views (final-top-1, a trial on
-views of final-bank-10's detailed route). The final revision has no GDS,
-views or sign-off run yet and is not signed off.
+(final-bench-1). Its bank is placed, routed and repaired in the base
+bank's frozen floorplan and grid (`make final-bank`). Three causes kept it
+from closing before (bank back-end record, final-bank-12 to -14): the
+tree's double-spacing rule on the gated leaf nets, which made every later
+route of the routed database start from thousands of markers (the rule now
+comes off every clock net that reaches a register pin); the base script's
+flattening of gate subtrees, which hung 96 flops on each holding gate's
+root buffer (187 ps of clock slew at TT; leaf buffers now split them); and
+the eco stage's port budgets, read before the extraction. final-bank-14
+has setup +7.0 ps at SS and hold +11.2 ps at FF in sign-off, 248.9 ps of
+insertion from its pin and 46.9 ps of skew, and keeps every pin, the
+outline, the macros, rows, tracks and grid of the base bank. The final top
+is an ECO on the base top's signed-off database with the final bank's
+views, in three scripted stages (eco, retime, touch; top back-end record,
+Final top).
 
 ![gemv_top after routing (top-backend-27)](runs/gemv_top_final.png)
 
@@ -123,6 +123,35 @@ typical-only views, so every path through an SRAM is an estimate.
 | cells, bank | about 25,000 | 31,236 synthesized, 40,412 placed and routed | bank-signoff-4 | recorded |
 | cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,698 placed and routed without fill | top-backend-27, top-signoff-15 | recorded |
 
+
+### Final revision
+
+![final revision, gemv_bank after routing (final-bank-14)](runs/final_revision_gemv_bank.png)
+![final revision, gemv_top after routing (final-top-5)](runs/final_revision_gemv_top.png)
+
+The final bank's figures come from final-bank-signoff-4 on final-bank-14
+(commit `aff4bcc`, in the worktree build with the base build of record,
+bank-backend-12, as the frozen start); the final top's from the runs
+named, on final-top-5 (commit `bbff7d5`). Paths through the SRAMs and
+power rest on the SRAMs' typical-only views and are estimates.
+
+| target | specification | measured | run | status |
+|---|---|---|---|---|
+| core clock, bank | 888.8 ps at SS, hold at FF | setup +7.0 ps (SS), hold +11.2 ps (FF), both modes | final-bank-signoff-4 | met |
+| core clock, top | 888.8 ps at SS, hold at FF | slack check passes, 42 of 42 items, both modes at every corner (final-top-signoff-1 read -0.16 ps of hold at FF before the touch stage); flat over both levels: setup -22.7 ps at SS (func, top fill router into bank 3), hold +0.5 ps at FF | final-top-signoff-2, flat timing on final-top-5 | met in sign-off, **missed flat by 22.7 ps** |
+| clock insertion, bank | at most 285 ps from its pin | 248.9 ps from the pin in the flow; flat 244.4 to 245.1 ps inside the banks | final-bank-14, flat clock on final-top-5 (before touch) | met |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: bank pins 229.4 to 268.5 ps, 513.4 ps to the latest sink | flat clock on final-top-5 (before touch) | met |
+| clock skew | at most 100 ps over both levels | flat 85.9 ps; bank alone 46.9 ps; bank port skew 19.0 ps against 44.4 ps | flat clock on final-top-5 (before touch), final-bank-signoff-4 | met |
+| clock slew | at most 60 ps at TT | bank 58.0 ps (186.8 ps in final-bank-12, before the leaf buffers) | final-bank-signoff-4 | met |
+| SLVT share | at most 32% of cells | bank 1.7%, top 13.5% (3.5% with the banks) | slvt check on the final databases | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.44% (VDD) and 0.47% (VSS); top: still running in final-top-signoff-2 when this was written | final-bank-signoff-4, final-top-signoff-2 | bank met; top not yet read |
+| power | reported | bank 81.3 mW at TT on the workload; top: the power check passes in final-top-signoff-2 (figure in its report) | final-bank-signoff-4, final-top-signoff-2 | recorded (estimate) |
+| DRC, LVS | clean | bank 0 (258 rules) and pass; top LVS pass, DRC still running when this was written | final-bank-signoff-4, final-top-signoff-2 | bank met; top LVS met, DRC not yet read |
+| latency | at most 23 cycles | 23 | final-bench-3, final-bank-signoff-4 | met |
+| throughput | 256 codes per cycle resident, 227.0 streamed | 256 and 227.2 | final-bench-3, final-bank-signoff-4 | met in RTL |
+| coverage, mutants | 90% lines and branches; 85% (control 70%) | bank lines 100%, branches 99.3%; mutants 27 of 30 (2 equivalent), control 20 of 20; three survivors without a better test yet | final-bank-signoff-4 | met, survivors listed |
+| bank outline and pins | frozen at the base bank's | 0 changes of pins, pin order and outline; core, macros, rows, tracks and grid equal | final-bank-signoff-4, frozen check of final-bank-14 | met |
+| top ECO size | own goals: at most 2,000 cells added, 3,900 nets rerouted | still running in final-top-signoff-2 when this was written; the three stages added about 120 cells and rerouted about 1,250 nets (eco 980, retime 261, touch a few) | final-top-signoff-2 | not yet read |
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
 change needs a failing run, a review row or a failing test as its reason.
@@ -155,8 +184,10 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   lock,design,bench,mutants,coverage` at both levels, the bank's flow through
   global placement, `signoff run --early` at both levels, the model's tests,
   the final revision's model tests, lint and testbench (`final-model`,
-  `final-bench`), the floorplan and scan check, the four-state check and the
-  SLVT share, each of the own checks also on its bad input.
+  `final-bench`), the floorplan and scan check, the four-state check, the
+  SLVT share and the lanes of `make signoff` (driven by a stand-in for
+  make, once passing and once with a failed step), each of the own checks
+  also on its bad input.
 - `make bank` builds the bank from synthesis to GDS and its per-corner views,
   and `make top` the top on those views. Stages restart from the last
   checkpoint whose inputs' content is unchanged; `BUILD=dir` puts the results
@@ -167,17 +198,26 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   pins, macros, rows and grid against the base. `make final-bank-signoff`
   then runs its own sign-off configuration, `signoff/gemv_bank_final.toml`.
 - `make final-top` builds the final revision's top in `build/final/gemv_top`
-  as one ECO on the base top's signed-off database with the final bank's
-  views (`BASE_TOP=dir` names another base build's top), and
-  `make final-top-signoff` runs `signoff/gemv_top_final.toml` on it.
-  `make handoff-final` collects the final revision's hand-off views under
-  `build/handoff/final`.
-- `make signoff` rebuilds both levels of the base revision to GDS and runs
-  `signoff` at each, then the own checks: flat timing and flat clock over
-  both levels, stage slack, outline and frozen bank pins, SLVT share,
-  four-state and scan shift. It then builds the final revision's bank and
-  top, runs `signoff` at each and the same own checks on them, except
-  four-state (see Open items).
+  as an ECO on the base top's signed-off database with the final bank's
+  views (`BASE_TOP=dir` names another base build's top): the eco stage
+  balances the clock to the final bank's latency, repairs and routes the
+  touched nets; the retime stage balances and repairs again on that
+  extraction; the touch stage gives the bank master the final LEF's
+  implant obstructions and a delay cell to each hold endpoint under 1 ps;
+  then fill and GDS. `make final-top-signoff` runs
+  `signoff/gemv_top_final.toml` on it. `make handoff-final` collects the
+  final revision's hand-off views under `build/handoff/final`.
+- `make signoff` rebuilds both levels of both revisions to GDS and runs
+  `signoff` at each, with the own checks: flat timing and flat clock over
+  both levels, stage slack, outline and frozen bank pins, SLVT share, scan
+  shift, and four-state on the base RTL (see Open items). After the base
+  bank, its steps run in three lanes side by side
+  (`scripts/signoff_lanes.sh`): the base top, the final bank with both
+  banks' sign-off, and the final top once both builds and the final bank's
+  sign-off have ended. The base top (10 threads) and the final bank's
+  router (8 threads) overlap. Each step's log and result stay under
+  `build/signoff-steps`. A `make signoff` of both revisions has not run
+  yet; the base revision's alone took 4 h 52 min in the serial order.
 - Each own check has a target `check-NAME` and a `check-NAME-bad` that must
   fail on its bad input in `tests/cases/`.
 - Each level builds at its own fixed thread count (bank 8, top 10), set in
@@ -205,6 +245,12 @@ bank-backend-11 and top-backend-27.
 | flat timing (`check-flat-timing`) | bank-backend-11 and top-backend-27, both modes at SS, TT and FF | pass in all 6 views: setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF; top-backend-25 +0.3 ps, top-backend-24 -10.2 ps (fill_valid), top-backend-22 -33.7 ps |
 | flat clock (`check-flat-clock`) | bank-backend-11 and top-backend-27 | pass: insertion 503.9 ps (595), bank pins 228.4 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285), skew 92.2 ps (100); top-backend-25 read 103.1 ps of skew, top-backend-26 114.0 ps |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
+| flat timing, final revision | final-bank-14 and final-top-5 (commit `bbff7d5`), both modes at SS, TT and FF | **fail** in 1 of 6 views: setup -22.7 ps at SS (func) from the top's u_fill.weight_beats[3] into bank 3; hold +0.5 ps at FF; the other five views pass |
+| flat clock, final revision | final-bank-14 and final-top-5 | pass: insertion 513.5 ps (595), bank pins 229.5 to 268.6 ps (280), bank trees 244.4 to 245.1 ps (285), skew 85.8 ps (100) |
+| stage slack, final revision | final-bank-14 and final-top-5 | pass at both levels |
+| outline, final revision | final-bank-14 with final-top-5 | pass, with the base top's floorplan from the clean build (the make step reads it from its own build folder, which in the final worktree build has no base top, and failed there) |
+| SLVT share, final revision | final-bank-14, final-top-5 | pass, bank 1.7%, top 13.5% (3.5% with the banks) |
+| scan shift, final revision | final-bank-14's placed bank; the clean build's placed top with final-bank-14 | bank pass (192 bits compared on 2 chains of 2,862 flops); the top with the banks (26,762 scan flops on 9 chains) was still running when this was written |
 
 ## Open items
 
@@ -222,29 +268,33 @@ bank-backend-11 and top-backend-27.
   swap stage set the status of destroyed cells through their old handles,
   which corrupted the instance table of its database; fixed in commit
   dff355a), not from the tool; the stages were not merged again since.
-- The final revision is not closed. final-bank-10 met the clock at global
-  route in the frozen outline and its third detailed route ended with 0
-  violations (setup -1.4 ps at SS on one endpoint, hold +9.2 ps at FF,
-  insertion 274.5 ps, skew 71.3 ps). Its eco stage then never finished a
-  route: every incremental route of that database stopped on the SE or SI
-  pin of a scan flop without an access point (DRT-1231), also when every
-  scan enable net was routed again (bank back-end record, final-bank-10's
-  eco stage). final-bank-11 puts the scan_out buffers in at global route
-  and routed to 0 violations (setup +2.4 ps at SS, hold +9.8 ps at FF), but
-  its eco route of two nets again met thousands of violations. With no
-  edit at all, the router reads final-bank-11's routed database back with
-  3,413 violations after its first pass, against 30 for the base bank's,
-  so the fault is in that database as written or read. Every marker is an
-  M1 spacing error on the scale store's and the lane's gated clock leaf
-  nets, which carry the tree's double-spacing non-default rule (83 such
-  nets in the final bank, 9 in the base bank); taking that rule off leaf
-  nets is the next step (bank back-end record, final-bank-11). The final top is written as one
-  ECO on the base top's signed-off database (final-top-1 ran its balance
-  and repair on views of final-bank-10's detailed route: +5.6 ps of setup
-  at SS, +8.1 ps of hold at FF before its route). The final bank's GDS,
-  views and sign-off, the final top's route and sign-off, the final
-  revision's hand-off views and its own checks have not run, and release
-  1.0 is not named.
+- The final revision's top is not closed. The own flat timing check over both levels
+  fails one of its six views on final-top-5: setup -22.7 ps at SS in
+  functional mode from the top's `u_fill.weight_beats[3]` into bank 3
+  (hold +0.5 ps at FF, the other five views pass). The fill router's gated
+  bus group is clocked about 60 ps after the other top groups, although the
+  eco and retime stages balanced it to them; the flat clock check still
+  passes (skew 85.8 ps). The hierarchical sign-off, which times the bank
+  by its Liberty view, does not see the path fail. The fix, not yet made,
+  is to find why the balance's arrivals differ from the extracted ones and
+  balance that group again (top back-end record, Final top).
+- Release 1.0 is not named. It needs one `make signoff` of both revisions
+  from a clean checkout, which has not run; in the lanes it is estimated
+  at about 5.5 h (base bank 1 h, base top 2.8 h beside the final bank,
+  then the final top and the sign-off runs), which leaves little of a
+  session.
+- Three mutants of the final bank survive final-bank-signoff-4 without a
+  better test yet: the scan enable of one clock gate inverted (no
+  functional run shifts), bit 68 of the window adder's minus terms stuck
+  at 0, and `u_step.step_begin_q` stuck at 0.
+- The final top's eco stage and the marker route (`eco/route_markers.tcl`)
+  repeat code of the base flow's eco and reroute stages, which stay as the
+  base revision was built; the tool `duplicates` lists the pairs.
+- The final top's clock balance reads its groups' arrivals during the
+  incremental global route, and they came out up to 35 ps (banks 0 and 1)
+  and 60 ps (the fill bus group) later once routed and extracted; the
+  retime stage balanced again and read the same offsets. The cause has not
+  been found.
 - The four-state check runs on the base RTL only. Icarus cannot compile the
   final bank lane's unpacked array ports (``Array s1_words needs an array
   index here``). Passing the lane through Yosys first, as is done for the
