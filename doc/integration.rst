@@ -449,7 +449,8 @@ layout and views                bank-backend-11 and          final-bank-14 and
                                 hand-off views               by make handoff-final
 sign-off                        bank-signoff-6 and           bank: final-bank-signoff-4,
                                 top-signoff-15, both         SIGNOFF PASS; top:
-                                SIGNOFF PASS                 not closed
+                                SIGNOFF PASS                 final-top-signoff-2, SIGNOFF
+                                                             PASS; flat timing misses
 bank clock                      insertion 241.7 ps from the  insertion 248.9 ps from the
                                 pin, skew 35.6 ps            pin, skew 46.9 ps
 bank power, IR                  78.4 mW, 0.45%               81.3 mW, 0.47%
@@ -475,9 +476,11 @@ The final top is built as an ECO on the base top's signed-off database
 (clock balance to the final bank's latency, repair, incremental route),
 retime (balance and repair again on the eco stage's extraction) and touch
 (the bank master's implant obstructions and the last hold endpoints).
-Its sign-off run (final-top-signoff-2) had passed 26 checks when this was
-written, slack among them in both modes at every corner, with DRC, IR,
-levels and goals still running. The own flat timing over both levels
+Its sign-off run (final-top-signoff-2) gives SIGNOFF PASS with 30 checks:
+setup +2.8 ps at SS and hold +2.2 ps at FF in both modes, port skew 31.2
+ps, clock slew 42.9 ps, IR drop 1.07% and 1.01%, 372.4 mW with the four
+banks at TT on the workload, DRC 0 and LVS pass, 239 cells added and 1,194
+nets rerouted against the base top. The own flat timing over both levels
 fails at SS by 22.7 ps of setup from the top's fill router into bank 3,
 because the fill router's gated bus group is clocked about 60 ps after
 the other top groups; flat clock passes with an insertion of 513.5 ps,
@@ -492,8 +495,7 @@ What has not been measured
   with a 10% derate, and the power and IR figures on the same views, so
   these figures are estimates.
 * The drop along the top's M7 straps between the chip's M8 crossings.
-* The final top's sign-off and own checks after its touch stage, where
-  the text above does not give them.
+* The final revision's hand-off views (``make handoff-final`` has not run).
 * A streamed 4096 x 4096 projection. Its cycle count under Limitations,
   plus 512 cycles for the activation load, is derived from the fill port's
   577 cycles per half-load.

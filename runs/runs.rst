@@ -341,9 +341,9 @@ final-bank-signoff-4  every check on final-bank-14 (final bank),       PASS, 29 
 final-top-signoff-1   every check on final-top-5 before its touch      FAIL; hold -0.16 ps at FF on one SI pin,
                       stage (final top), --record; stopped after 29    macros (SLVT implant obstructions); 27
                                                                        others pass
-final-top-signoff-2   every check on final-top-5 (final top),          26 pass when written (slack 42 of 42,
-                      --record                                         clocks, LVS, power, mutants); DRC, IR,
-                                                                       levels and goals still running
+final-top-signoff-2   every check on final-top-5 (final top),          PASS, 30 pass; setup +2.8 ps, hold +2.2
+                      --record                                         ps, IR 1.07%, 372.4 mW, DRC 0, 239 cells
+                                                                       added, 1,194 nets rerouted
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:

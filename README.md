@@ -20,7 +20,7 @@ and every own check. In the final revision (32-code groups with
 super-block scales), the bank is signed off in the base bank's frozen
 outline and pins: **SIGNOFF PASS** at gemv_bank_final (final-bank-signoff-4
 on final-bank-14, 29 checks passing, commit `aff4bcc`). The final top is
-built and not closed: its sign-off run (final-top-signoff-2) had passed 26 checks, slack, clocks, LVS, power and mutants among them, when this was written, with DRC, IR, levels and goals still running, and the own flat timing check fails by 22.7 ps of setup (see Open items). Release 1.0 is not named: no
+signed off by the command, **SIGNOFF PASS** at gemv_top_final (final-top-signoff-2 on final-top-5, 30 checks passing, commit `bbff7d5`), but not closed: the own flat timing check over both levels fails by 22.7 ps of setup at SS (see Open items). Release 1.0 is not named: no
 clean `make signoff` of both revisions has run. The RTL was frozen
 at commit `7468619` and changed once since, in the fill router, for the
 top's worst setup path (commits `c45ba60` and `a11da55`, see the plan's
@@ -138,20 +138,20 @@ power rest on the SRAMs' typical-only views and are estimates.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +7.0 ps (SS), hold +11.2 ps (FF), both modes | final-bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | slack check passes, 42 of 42 items, both modes at every corner (final-top-signoff-1 read -0.16 ps of hold at FF before the touch stage); flat over both levels: setup -22.7 ps at SS (func, top fill router into bank 3), hold +0.5 ps at FF | final-top-signoff-2, flat timing on final-top-5 | met in sign-off, **missed flat by 22.7 ps** |
+| core clock, top | 888.8 ps at SS, hold at FF | setup +2.8 ps at SS, hold +2.2 ps at FF, both modes (final-top-signoff-1 read -0.16 ps of hold at FF before the touch stage); flat over both levels: setup -22.7 ps at SS (func, top fill router into bank 3), hold +0.5 ps at FF | final-top-signoff-2, flat timing on final-top-5 | met in sign-off, **missed flat by 22.7 ps** |
 | clock insertion, bank | at most 285 ps from its pin | 248.9 ps from the pin in the flow; flat 244.4 to 245.1 ps inside the banks | final-bank-14, flat clock on final-top-5 (before touch) | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: bank pins 229.4 to 268.5 ps, 513.4 ps to the latest sink | flat clock on final-top-5 (before touch) | met |
 | clock skew | at most 100 ps over both levels | flat 85.9 ps; bank alone 46.9 ps; bank port skew 19.0 ps against 44.4 ps | flat clock on final-top-5 (before touch), final-bank-signoff-4 | met |
 | clock slew | at most 60 ps at TT | bank 58.0 ps (186.8 ps in final-bank-12, before the leaf buffers) | final-bank-signoff-4 | met |
 | SLVT share | at most 32% of cells | bank 1.7%, top 13.5% (3.5% with the banks) | slvt check on the final databases | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.44% (VDD) and 0.47% (VSS); top: still running in final-top-signoff-2 when this was written | final-bank-signoff-4, final-top-signoff-2 | bank met; top not yet read |
-| power | reported | bank 81.3 mW at TT on the workload; top: the power check passes in final-top-signoff-2 (figure in its report) | final-bank-signoff-4, final-top-signoff-2 | recorded (estimate) |
-| DRC, LVS | clean | bank 0 (258 rules) and pass; top LVS pass, DRC still running when this was written | final-bank-signoff-4, final-top-signoff-2 | bank met; top LVS met, DRC not yet read |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.44% (VDD) and 0.47% (VSS); top 1.07% (VDD) and 1.01% (VSS) | final-bank-signoff-4, final-top-signoff-2 | met |
+| power | reported | bank 81.3 mW at TT on the workload; top with its four banks 372.4 mW | final-bank-signoff-4, final-top-signoff-2 | recorded (estimate) |
+| DRC, LVS | clean | bank 0 (258 rules) and pass; top 0 (258 rules) and pass | final-bank-signoff-4, final-top-signoff-2 | met |
 | latency | at most 23 cycles | 23 | final-bench-3, final-bank-signoff-4 | met |
 | throughput | 256 codes per cycle resident, 227.0 streamed | 256 and 227.2 | final-bench-3, final-bank-signoff-4 | met in RTL |
 | coverage, mutants | 90% lines and branches; 85% (control 70%) | bank lines 100%, branches 99.3%; mutants 27 of 30 (2 equivalent), control 20 of 20; three survivors without a better test yet | final-bank-signoff-4 | met, survivors listed |
 | bank outline and pins | frozen at the base bank's | 0 changes of pins, pin order and outline; core, macros, rows, tracks and grid equal | final-bank-signoff-4, frozen check of final-bank-14 | met |
-| top ECO size | own goals: at most 2,000 cells added, 3,900 nets rerouted | still running in final-top-signoff-2 when this was written; the three stages added about 120 cells and rerouted about 1,250 nets (eco 980, retime 261, touch a few) | final-top-signoff-2 | not yet read |
+| top ECO size | own goals: at most 2,000 cells added, 3,900 nets rerouted | 239 cells added, 5 removed, 1,194 nets rerouted; logic, pins, pin order and outline of the base top kept (0 changes) | final-top-signoff-2 | met |
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
 change needs a failing run, a review row or a failing test as its reason.
@@ -250,7 +250,7 @@ bank-backend-11 and top-backend-27.
 | stage slack, final revision | final-bank-14 and final-top-5 | pass at both levels |
 | outline, final revision | final-bank-14 with final-top-5 | pass, with the base top's floorplan from the clean build (the make step reads it from its own build folder, which in the final worktree build has no base top, and failed there) |
 | SLVT share, final revision | final-bank-14, final-top-5 | pass, bank 1.7%, top 13.5% (3.5% with the banks) |
-| scan shift, final revision | final-bank-14's placed bank; the clean build's placed top with final-bank-14 | bank pass (192 bits compared on 2 chains of 2,862 flops); the top with the banks (26,762 scan flops on 9 chains) was still running when this was written |
+| scan shift, final revision | final-bank-14's placed bank; the clean build's placed top with final-bank-14 | bank pass (192 bits compared on 2 chains of 2,862 flops); pass on the top with the final banks (4,135 bits compared on 9 chains, 26,762 scan flops) |
 
 ## Open items
 
