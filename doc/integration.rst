@@ -385,6 +385,10 @@ be counted into every arc. The SDCs source the sign-off command's
 ``sdc.tcl`` for ``at_mean_arrival``, so an STA run outside the project needs
 that file or a reference pin of its own.
 
+``make handoff-final`` collects the same views of the final revision
+under ``build/handoff/final``; it ran on final-bank-14 and final-top-5
+(734 MB).
+
 The hand-off has no LEF or Liberty view of the top itself. ``make handoff``
 collected the base revision's views from the build folder of
 top-backend-27 and bank-backend-11.
@@ -495,7 +499,6 @@ What has not been measured
   with a 10% derate, and the power and IR figures on the same views, so
   these figures are estimates.
 * The drop along the top's M7 straps between the chip's M8 crossings.
-* The final revision's hand-off views (``make handoff-final`` has not run).
 * A streamed 4096 x 4096 projection. Its cycle count under Limitations,
   plus 512 cycles for the activation load, is derived from the fill port's
   577 cycles per half-load.

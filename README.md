@@ -206,7 +206,8 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   implant obstructions and a delay cell to each hold endpoint under 1 ps;
   then fill and GDS. `make final-top-signoff` runs
   `signoff/gemv_top_final.toml` on it. `make handoff-final` collects the
-  final revision's hand-off views under `build/handoff/final`.
+  final revision's hand-off views under `build/handoff/final` (run on
+  final-bank-14 and final-top-5).
 - `make signoff` rebuilds both levels of both revisions to GDS and runs
   `signoff` at each, with the own checks: flat timing and flat clock over
   both levels, stage slack, outline and frozen bank pins, SLVT share, scan
