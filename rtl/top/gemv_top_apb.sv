@@ -74,7 +74,7 @@ module gemv_top_apb (
   // the two synchronizers may resolve the end of a projection a cycle apart.
   assign busy = start_pending || start_request || (busy_seen && !acknowledge);
 
-  assign start_write = write_access && index == 6'd0 && pwdata[0] && !busy && core_reset_seen_n;
+  assign start_write = write_access && index == 6'd0 && pwdata[0] && !busy;
   assign done_set = start_request && acknowledge && core_reset_seen_n;
 
   always_comb begin
@@ -134,10 +134,18 @@ module gemv_top_apb (
 
   // HANDSHAKE
   // The request rises only while the acknowledge is low, so a START that
-  // follows DONE closely waits in start_pending.
+  // follows DONE closely waits in start_pending. While the core reset is
+  // seen, a request already raised is dropped and start_pending is kept, so
+  // that a START written during the reset or its release runs once the
+  // release has crossed.
   always_ff @(posedge pclk) begin
-    if (!reset_n || !core_reset_seen_n) begin
+    if (!reset_n) begin
       start_pending <= 1'b0;
+      start_request <= 1'b0;
+    end else if (!core_reset_seen_n) begin
+      if (start_write) begin
+        start_pending <= 1'b1;
+      end
       start_request <= 1'b0;
     end else begin
       if (start_write) begin
