@@ -179,6 +179,7 @@ either reset may be asserted alone at any time and the two need no order.
 reset        minimum length                   clears
 ===========  ===============================  =====================================
 ``rst_n``    40 clk cycles and 5 pclk cycles  the core, and BUSY on the APB side
+                                              unless a START is kept
 ``presetn``  5 pclk cycles and 8 clk cycles   every APB register, and the core's
                                               end of the handshakes
 ===========  ===============================  =====================================
@@ -215,10 +216,10 @@ The DMA must follow these rules:
   waits for a half that only the beats queued behind it can free.
 * Each beat is sent exactly once. A repeated beat is counted again, and the
   projection's results are undefined until ``rst_n``.
-* Within a half-load the order of banks, kinds and addresses is free. A bank
-  takes at most one weight beat every second cycle and one scale beat every
-  18th cycle, so the port runs at one beat per cycle only when the DMA
-  interleaves the banks.
+* Within a half-load the order of banks, kinds and addresses is free.
+  Through the port a bank takes at most one weight beat every third cycle
+  and one scale beat every 19th cycle, so the port runs at one beat per
+  cycle only when the DMA interleaves the banks.
 
 For full rate we send weight beats to banks 0, 1, 2 and 3 in turn, and after
 every eight rounds one scale beat to each bank, which matches the 128 to 16

@@ -102,7 +102,9 @@ apb_pwdata[31:0]   in   write data
 apb_prdata[31:0]   out  read data
 apb_pready         out  low while presetn is in effect, else high
 apb_pslverr        out  always low
-irq                out  STATUS.DONE and CTRL.IRQ_EN, from a pclk register
+irq                out  STATUS.DONE and CTRL.IRQ_EN, from a pclk register.
+                        irq changes at the same pclk edge as DONE or
+                        IRQ_EN
 =================  ===  ==============================================
 
 ``apb_prdata`` is 0 outside the access phase of a read. Every transfer has
@@ -157,8 +159,9 @@ All fields reset to 0 with presetn (so K = 256, N = 8, one token).
   result beat. A write of 1 to DONE in the same cycle as the setting leaves
   DONE set. START does not change DONE, so software clears DONE before
   START.
-* A start that arrives after a presetn copies the registers at their reset
-  values.
+* A START written after a presetn copies the registers as written since, or
+  their reset values. A START still crossing when presetn comes is cancelled
+  or runs with the values it was written with.
 * BUSY is 1 from the START write until DONE is set, and also while the core
   still reports a projection in progress (after a presetn alone, see
   Resets).
@@ -207,7 +210,12 @@ fields of the four words are given in the plan, section Arithmetic.
   scale beat per eight weight beats to each bank, except that the last beat
   of each half-load waits one cycle at the port, until its bank can take it
   straight from the bus register. This keeps the fill-to-read offsets below
-  exact, and a streamed half-load takes 577 port cycles.
+  exact, and a streamed half-load takes 577 port cycles. Through the port a
+  bank takes a weight beat at most every third cycle and a scale beat at
+  most every 19th, so weight beats that alternate between two banks, for
+  example, are taken two in every three cycles.
+* ``fill_valid`` may fall, and the beat may change, before the beat is
+  taken.
 
 A half-load is complete in a bank when all its beats have been counted and
 both holding registers have drained into the SRAMs. The engine starts a
@@ -219,7 +227,9 @@ Activation rules
 ``act_tready`` is high only from START until TOKENS x K/8 beats have been
 taken. Beat w of token t goes to slot t of the activation buffer. The token
 scale of slot t is the ``act_tuser`` of the last beat of that token's beats
-that had ``act_tlast`` set. Beats offered at any other time wait.
+that had ``act_tlast`` set. A token with ``act_tlast`` on none of its beats
+has an undefined scale, so its results are undefined, and the projection
+ends normally. Beats offered at any other time wait.
 
 Result rules
 ------------
@@ -241,14 +251,14 @@ Timing that the testbench measures
   base revision, 23 in the final revision).
 * When the engine waits for a half-load, its first weight read comes
   exactly FILL_TO_READ_W cycles after the edge that took the half-load's
-  last beat if that beat was a weight beat and the half-load's last scale
-  beat came at least 14 cycles before it, and FILL_TO_READ_S cycles after
-  the last scale beat otherwise. In general the first read comes at the
-  later of E_W + FILL_TO_READ_W and E_S + FILL_TO_READ_S, where E_W and E_S
-  are the edges that took the half-load's last weight beat and last scale
-  beat over all four banks. E_S is exact when the half-load's last scale
-  beat comes at least 18 cycles after the previous scale beat to the same
-  bank; otherwise that beat first waits in the fill router. The last read of the first tile of that
+  last beat if that beat was a weight beat and E_S is at least 14 cycles
+  before it, and FILL_TO_READ_S cycles after E_S otherwise. In general the
+  first read comes at the later of E_W + FILL_TO_READ_W and E_S +
+  FILL_TO_READ_S, where E_W is the edge that took the half-load's last
+  weight beat over all four banks. E_S is one edge before the half-load's
+  last scale beat reaches its bank. A scale beat reaches its bank at the
+  edge after the port takes it, or 19 edges after the previous scale beat
+  to that bank reached it, if that is later. The last read of the first tile of that
   half-load follows K/32 - 1 cycles later. Both offsets are given in the
   table below and checked by an assertion in the RTL.
 
@@ -267,9 +277,10 @@ reset    minimum length      what it clears
 =======  ==================  =================================================
 rst_n    40 clk cycles and   the whole core (banks, buffers, sequencer,
          5 pclk cycles       result FIFO), and through a synchronizer the
-                             pclk side of the start handshake: BUSY falls,
-                             DONE is not set, configuration registers keep
-                             their values
+                             pclk side of the start handshake: BUSY falls
+                             with the third pclk edge after the assertion
+                             unless a START is kept (below), DONE is not
+                             set, configuration registers keep their values
 presetn  5 pclk cycles and   every APB register and the pclk side of the
          8 clk cycles        handshakes, and through a synchronizer the core
                              side of the handshakes
@@ -279,11 +290,16 @@ presetn  5 pclk cycles and   every APB register and the pclk side of the
   the reset takes effect, and no projection starts until the next START.
 * presetn alone during a projection lets the core finish it and stream all
   its results, but its end is not reported: DONE stays 0 and irq low. BUSY
-  reads 1 until the core has finished, and START is ignored until then.
+  reads 1 until the core has finished, and falls within 8 pclk cycles of
+  the clk edge that took the last result beat, as DONE would be set. START
+  is ignored until then.
 * A reset of one domain that comes while a START is still crossing to the
   core either cancels that start, so that no result beat comes, or lets it
   through, so that the projection runs as above. It never starts a second
   projection, and no projection starts without a START.
+* A START written while rst_n is asserted, or while its release is still
+  crossing into pclk, is kept. BUSY reads 1 from the write on, and the
+  projection starts once the release has crossed and ends with DONE.
 * A reset of one domain that comes while the end of a projection is
   crossing back may leave DONE at 0. The projection's result beats have all
   left by then.

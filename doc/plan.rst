@@ -54,7 +54,7 @@ per super-block  none                            BF16 scale d, BF16 min dmin
 weight           scale x (q - zp)                d x sc x q - dmin x m
 scale words      one per row and group, scale    four per row and super-block,
                  in bits 15:0 and zp in bits     laid out as in section
-                 19:16, other bits zero          Arithmetic
+                 19:16, other bits ignored       Arithmetic
 K                multiple of 256, up to 4096     multiple of 1024, up to 4096
 ===============  ==============================  ==============================
 
