@@ -75,6 +75,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_cross",
+      "+test=reset_start",
       "+test=seeds"
     ]
   },

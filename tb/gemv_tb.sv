@@ -15,7 +15,9 @@ module gemv_tb;
   localparam realtime DONE_WINDOW = 40.0;       // DONE follows the last result beat within 8 pclk cycles
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int START_WAIT_CYCLES = 150;       // a START that was let through shows by then
+  localparam int START_KEPT_CYCLES = 3000;      // a START kept through rst_n has taken activations by then
   localparam int JUDGE_AFTER = 3;               // edges before outputs are judged, while reset acts
+  localparam realtime PCLK_PERIOD = 5.0;
 
   localparam int MAX_ACT = 1024;
   localparam int MAX_WEIGHT = 4096;
@@ -95,7 +97,7 @@ module gemv_tb;
     phase = 0.37 + (seed % 41) * 0.113;
     #(phase);
     forever begin
-      #2.5 pclk = ~pclk;
+      #(PCLK_PERIOD / 2.0) pclk = ~pclk;
     end
   end
 
@@ -412,6 +414,7 @@ module gemv_tb;
   bit core_reset_seen = 0;
   int apb_since_release = 0;
   int apb_ready_edges = 0;
+  realtime core_release_time = 0.0;
 
   // CORE SIDE: SOURCES, SINK AND CHECKS
   always @(posedge clk) begin : core_side
@@ -432,6 +435,7 @@ module gemv_tb;
     if (releasing) begin
       rst_n <= 1'b1;
       core_reset_armed = 1'b0;
+      core_release_time = $realtime;
     end
     in_reset = !rst_n && !releasing;
     if (!rst_n && !core_reset_seen) begin
@@ -1477,6 +1481,113 @@ module gemv_tb;
     $display("projection %s: exact after the sweeps", case_name);
   endtask
 
+  // START written around an rst_n release. The engine is idle with DONE clear, so the
+  // reset leaves STATUS at 0 and the model stays in AP_IDLE until the write moves it to AP_RUN.
+  realtime release_predicted = 0.0;
+
+  // Edges are counted from the release: 1 is the first pclk edge after it, 0 the last one before.
+  function automatic int release_edge(realtime edge_time);
+    return int'($ceil((edge_time - release_predicted) / PCLK_PERIOD));
+  endfunction
+
+  task automatic start_at_release(int target);
+    realtime previous;
+    realtime now;
+    realtime first_edge;
+    int ticket;
+    int starts_before;
+    longint written;
+    logic [31:0] status;
+    string place;
+    place = target > 0 ? $sformatf("at pclk edge %0d after rst_n release", target)
+                       : $sformatf("during rst_n, at pclk edge %0d before its release", 1 - target);
+
+    // rst_n alone from idle
+    while (apb_phase != 0 || apb_queue.size() != 0) @(posedge pclk);
+    wait_clk(int'(pick(6)));
+    random_phase();
+    assert_resets(1'b1, 1'b0);
+
+    // The sequencer releases on the clk edge that completes the minimum, so the release time
+    // follows from the clk period and the edges counted so far. Writes at edges 1 and 2 need
+    // it, because their setup phase starts before the release.
+    @(posedge clk);
+    previous = $realtime;
+    @(posedge clk);
+    now = $realtime;
+    #0.001;
+    release_predicted = now + (CORE_RESET_CLK - core_reset_clk_edges) * (now - previous);
+
+    // sources armed after the bench has seen the reset
+    arm_sources();
+    push_expected();
+    act_run = 1'b1;
+    fill_run = 1'b1;
+
+    // CTRL write queued three edges ahead
+    do @(posedge pclk); while (release_edge($realtime) < target - 3);
+    checks[G_BENCH]++;
+    if (release_edge($realtime) != target - 3)
+      fail(G_BENCH, $sformatf("START %s: queued too late, at edge %0d", place, release_edge($realtime)));
+
+    // The write is queued 1 ns after the edge, so that the master takes it at the next edge
+    // whatever order the two processes run in.
+    #1;
+    starts_before = starts_taken;
+    ticket = apb_issued++;
+    apb_queue.push_back({1'b1, A_CTRL, 32'h3});
+    wait (apb_done > ticket);
+    written = cycle;
+    first_edge = $realtime + (1 - target) * PCLK_PERIOD;
+    checks[G_BENCH]++;
+    if (release_edge($realtime) != target)
+      fail(G_BENCH, $sformatf("START %s: write completed at edge %0d", place, release_edge($realtime)));
+    if (starts_taken != starts_before + 1) fail(G_BENCH, "START not taken by the APB model");
+
+    apb_read(A_STATUS, status);
+    wait (rst_n);
+    checks[G_BENCH]++;
+    if (core_release_time < release_predicted - 0.0005 || core_release_time > release_predicted + 0.0005)
+      fail(G_BENCH, $sformatf("rst_n released at %0.3f ns, predicted %0.3f ns", core_release_time,
+                              release_predicted));
+    checks[G_RESET]++;
+    if (!status[0]) fail(G_RESET, $sformatf("START %s: STATUS reads %h after the write, BUSY lost", place, status));
+
+    // projection from the kept START
+    while (act_taken == 0 && cycle < written + START_KEPT_CYCLES) @(posedge clk);
+    checks[G_RESET]++;
+    if (act_taken == 0) begin
+      fail(G_RESET, $sformatf("START %s: no activation taken within %0d clk cycles, projection never started",
+                              place, START_KEPT_CYCLES));
+
+      // back to idle for the next variant
+      act_run = 1'b0;
+      fill_run = 1'b0;
+      act_allowed = 1'b0;
+      fill_allowed = 1'b0;
+      expected.delete();
+      ap_state = AP_LOOSE;
+      settle_idle();
+      return;
+    end
+    wait_results();
+    collect_done();
+    $display("START %s (release %0.3f ns before pclk edge 1): projection exact, DONE", place,
+             first_edge - release_predicted);
+  endtask
+
+  task automatic test_reset_start();
+    int targets [5] = '{1, 2, 3, 4, 0};
+    sink_mode = SINK_READY;
+    set_orders(ORDER_SCALE_LAST);
+
+    // KBLK 15 is legal in both revisions, so the final bench runs this test unchanged.
+    load_case("k4096_n8_t1");
+    configure();
+    targets[4] = -int'(pick(3));
+    foreach (targets[i]) start_at_release(targets[i]);
+  endtask
+
   task automatic test_seeds();
     string names [8] = '{"seed0", "seed1", "seed2", "seed3", "seed4", "seed5", "corner_k256_n16_t2",
                          "corner_k512_n80_t2"};
@@ -1518,6 +1629,7 @@ module gemv_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_cross": test_reset_cross();
+      "reset_start": test_reset_start();
       "seeds": test_seeds();
       default: fail(G_BENCH, {"unknown test ", test});
     endcase
