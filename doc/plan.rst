@@ -1081,6 +1081,8 @@ reset_core    1024, 160, 2; 3072, 40, 2; 2048, 32, 2
 reset_apb     1024, 160, 2
 reset_cross   1024, 8, 1, and random beats at 256, 8, 1 for the sweeps with
               presetn
+reset_start   4096, 8, 1, started at each of the first four pclk edges after
+              an rst_n release and once during rst_n
 seeds         six random cases with K from 1024 to 4096, and corner cases at
               1024, 80, 2 and 2048, 16, 2
 ============  ================================================================
