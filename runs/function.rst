@@ -190,3 +190,43 @@ The three survivors remain, inside the bars (14 of 20 control mutants).
 The RTL and the draw are unchanged.
 
 Not run here: gate-level simulation, equivalence and every layout check.
+
+START during and after a core reset
+-----------------------------------
+
+A START written with its APB access completing while ``rst_n`` was still
+asserted, or at the first or second pclk edge after its release, completed
+on APB and was lost: STATUS read 0, no projection started and DONE never
+came. The pclk end of the start handshake took a START only once the core
+reset had been seen released through its two-flop synchronizer, and held
+``start_pending`` clear until then, while ``apb_pready`` depended on
+presetn alone. The APB block now takes such a START into
+``start_pending`` and keeps it there, and only ``start_request`` waits for
+the synchronized release. A request already raised when the reset comes is
+still dropped, so a reset during a crossing START still cancels it or lets
+it through, as before.
+
+The bench's reset_start run resets the core alone from idle, writes CTRL =
+0x3 with the access completing at each of the first four pclk edges after
+the release and once during ``rst_n``, and needs BUSY 1 after the write,
+activations within 3,000 clk cycles and an exact projection with DONE. The
+release time is predicted from the clk edges counted in the reset, and the
+bench checks the prediction and the edge at which each write completed.
+
+===============  ======================================  ==========================
+run              RTL                                     reset_start
+===============  ======================================  ==========================
+top-function-7   APB block before the kept START         FAIL, 9 errors: edges 1
+                                                         and 2 and the write during
+                                                         rst_n read STATUS 0 and
+                                                         never start
+top-function-6   with the kept START                     pass, all 11 runs
+===============  ======================================  ==========================
+
+top-function-6 ran lock, design, bench, coverage and mutants at both
+levels. Every bench figure is unchanged (4,397 cycles, 256 and 227.2 codes
+per cycle, latency 21). The top has 99.48% of lines (957 of 962) and
+98.86% of branches (348 of 352), and the bank 100% of both. Mutants: top
+30 of 30 and 18 of 20 control, bank 30 of 30 and 19 of 20 control. The
+three survivors are the ones listed above. The one mutant of the APB block
+in the top's draw was caught.

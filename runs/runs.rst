@@ -125,6 +125,8 @@ final-top-4 (by hand)                           working copy of aff4bcc's eco st
                                                 folder
 final-top-5, final-top-signoff-1 and -2         aff4bcc (eco), then the retime and touch stages   top-backend-28's final database, on
                                                 of bbff7d5                                        final-bank-14's views
+top-function-6                                  077abb4                                           RTL
+top-function-7                                  077abb4 with the APB block of 702da49             RTL
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -344,6 +346,12 @@ final-top-signoff-1   every check on final-top-5 before its touch      FAIL; hol
 final-top-signoff-2   every check on final-top-5 (final top),          PASS, 30 pass; setup +2.8 ps, hold +2.2
                       --record                                         ps, IR 1.07%, 372.4 mW, DRC 0, 239 cells
                                                                        added, 1,194 nets rerouted
+top-function-6        lock, design, bench, coverage, mutants (both)    all pass with reset_start; bench figures
+                                                                       unchanged, lines 99.48%, branches 98.86%
+                                                                       (top), mutants 30/30 and 18/20 (top),
+                                                                       30/30 and 19/20 (bank)
+top-function-7        design, bench on the APB block before the kept   FAIL as it must, on reset_start alone (9
+                      START (top)                                      errors, STATUS 0 after the START)
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -352,7 +360,7 @@ Records of the runs that decided something:
   decision)
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
-* Function sign-off on the RTL (top-function-1 to top-function-5)
+* Function sign-off on the RTL (top-function-1 to top-function-7)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4,
   and the final bank, final-bank-1 to -14, final-bank-signoff-1 to -4)
 * Top back end (top-backend-1 to top-backend-27, top-signoff-1 to -15,
