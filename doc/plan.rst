@@ -454,6 +454,15 @@ worst setup paths of the top's global route are in the reduction, at -45.2
 ps and better, and none starts at the fill port (top-backend-10).
 The port's behaviour is unchanged and the top's testbench passes as before.
 
+A second change mends the pclk end of the start handshake. A START whose
+APB access completed while ``rst_n`` was asserted, or in the first pclk
+edges after its release, was dropped after the write had completed, so a
+driver that reset the core and started at once waited for DONE for ever
+(bench run reset_start, which fails on the RTL before the change). The APB
+block now keeps such a START in ``start_pending`` and holds only
+``start_request`` low until the release has crossed. The RTL of the top
+changes in both revisions, and the bank's does not.
+
 The final revision's RTL is the patch eco/rtl.patch against this frozen
 RTL, which ``make final-rtl`` applies to a copy and lints at both levels.
 The base revision's RTL stays as it is.
