@@ -22,6 +22,11 @@ RUN := scripts/run_stage.sh
 # INPUTS
 rtl_gemv_bank := $(sort $(wildcard rtl/common/*.sv rtl/bank/*.sv))
 rtl_gemv_top := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/bank/*.sv))
+# The base top's layout is built from the APB block before the kept START
+# and changed to the present RTL by its handshake stage, so sign-off compares
+# it with the present RTL's own synthesis (resynth).
+layout_rtl_gemv_bank := $(rtl_gemv_bank)
+layout_rtl_gemv_top := $(patsubst rtl/top/gemv_top_apb.sv,flow/gemv_top/layout_rtl/gemv_top_apb.sv,$(rtl_gemv_top))
 
 # The committed constraints win, a private copy under build/flow stands in until they exist.
 sdc = $(firstword $(wildcard constraints/$(1).func.sdc) $(BUILD)/flow/$(1).func.sdc)
@@ -52,12 +57,20 @@ previous_groute := place.odb
 define synth_rules
 $(BUILD)/$(1)/synth.sha: FORCE
 	@mkdir -p $(BUILD)/$(1)
-	@$(STAMP) $$@ flow/synth.tcl flow/abc.script $(call common_inputs,$(1)) $(rtl_$(1))
+	@$(STAMP) $$@ flow/synth.tcl flow/abc.script $(call common_inputs,$(1)) $(layout_rtl_$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
-	@RTL_FILES="$(rtl_$(1))" $(RUN) $(1) synth $(YOSYS) flow/synth.tcl
+	@RTL_FILES="$(layout_rtl_$(1))" $(RUN) $(1) synth $(YOSYS) flow/synth.tcl
 	@grep -A3 "Number of cells\|cells$$$$" $(BUILD)/$(1)/reports/synth_stat.txt | head -n 1
 endef
+
+RESYNTH := $(BUILD)/resynth
+$(RESYNTH)/gemv_top/synth.sha: FORCE
+	@mkdir -p $(RESYNTH)/gemv_top
+	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(call common_inputs,gemv_top) $(rtl_gemv_top)
+
+$(RESYNTH)/gemv_top/synth.v: $(RESYNTH)/gemv_top/synth.sha
+	@RTL_FILES="$(rtl_gemv_top)" BUILD=$(RESYNTH) $(RUN) gemv_top synth $(YOSYS) flow/synth.tcl
 
 # $(1) level, $(2) stage, $(3) output
 define openroad_rules
@@ -77,6 +90,7 @@ $(eval $(call openroad_rules,gemv_top,groute,$(BUILD)/gemv_top/groute.odb))
 # TARGETS
 bank-synth: $(BUILD)/gemv_bank/synth.v
 top-synth: $(BUILD)/gemv_top/synth.v
+top-resynth: $(RESYNTH)/gemv_top/synth.v
 $(foreach stage,$(stages),$(eval bank-$(stage): $(BUILD)/gemv_bank/$(stage).odb))
 $(foreach stage,$(stages),$(eval top-$(stage): $(BUILD)/gemv_top/$(stage).odb))
 top-groute: $(BUILD)/gemv_top/groute.odb
@@ -89,7 +103,7 @@ clean-flow:
 	rm -rf $(BUILD)/gemv_bank $(BUILD)/gemv_top
 
 FORCE:
-.PHONY: FORCE synth place ci-flow clean-flow bank-synth top-synth top-groute \
+.PHONY: FORCE synth place ci-flow clean-flow bank-synth top-synth top-resynth top-groute \
   $(addprefix bank-,$(stages)) $(addprefix top-,$(stages))
 
 # CI

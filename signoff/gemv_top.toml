@@ -1,8 +1,11 @@
 include = "signoff/gemv_top.limits.toml"
 design = "design.json"
 
+# The layout is built from the APB block before the kept START, and its
+# handshake stage changes that block's netlist to the present RTL, so the
+# layout is compared with the present RTL's own synthesis.
 [files]
-synth = "build/gemv_top/synth.v"
+synth = "build/resynth/gemv_top/synth.v"
 odb = "build/gemv_top/final.odb"
 gds = "build/gemv_top/final.gds"
 
@@ -83,3 +86,19 @@ reason = "registers are 32-bit words at word addresses; the byte offset is ignor
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable field is wider than 16 bits (NTILE, bits 15 to 0), so write data above bit 15 is ignored, as Powellite-GEMV interface, APB registers, states"
+
+# The handshake stage is a functional ECO on the routed database (skew), and
+# stays one: at most 400 cells added and 10% of the top's 38,607 nets routed
+# again, beyond which the top would be rebuilt from synthesis.
+[frozen]
+start = "build/gemv_top/skew.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "the ECO changes only the APB block's logic, so every port keeps its layer, rectangle and edge, with the same die and core, for chip integration"
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3900

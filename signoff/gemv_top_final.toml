@@ -5,13 +5,14 @@ design = "build/final/design.json"
 # The final top is the base top's signed-off database after one ECO on the
 # final bank's views, since the top's RTL is the same in both revisions
 # (Powellite-GEMV plan, Final revision). The base top is read from its own
-# build folder, which a run may name with -D base_top=FOLDER. Its synthesis
-# netlist is the final top's too.
+# build folder, which a run may name with -D base_top=FOLDER. The present
+# RTL's synthesis beside it, which the base top's layout is compared with, is
+# the final top's too.
 [vars]
 base_top = "build/gemv_top"
 
 [files]
-synth = "$base_top/synth.v"
+synth = "$base_top/../resynth/gemv_top/synth.v"
 odb = "build/final/gemv_top/final.odb"
 gds = "build/final/gemv_top/final.gds"
 

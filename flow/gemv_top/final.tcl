@@ -1,3 +1,3 @@
-# The top's last routed database is its skew stage's.
-set final_input skew
+# The top's last routed database is its handshake stage's.
+set final_input handshake
 source flow/final.tcl
