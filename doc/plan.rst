@@ -461,7 +461,10 @@ driver that reset the core and started at once waited for DONE for ever
 (bench run reset_start, which fails on the RTL before the change). The APB
 block now keeps such a START in ``start_pending`` and holds only
 ``start_request`` low until the release has crossed. The RTL of the top
-changes in both revisions, and the bank's does not.
+changes in both revisions, and the bank's does not. The base top's layout
+takes the change as a netlist ECO on its routed database (its handshake
+stage), because the top synthesized from the changed RTL is a different
+netlist, on which the closed flow no longer holds.
 
 The final revision's RTL is the patch eco/rtl.patch against this frozen
 RTL, which ``make final-rtl`` applies to a copy and lints at both levels.
