@@ -125,6 +125,11 @@ final-top-4 (by hand)                           working copy of aff4bcc's eco st
                                                 folder
 final-top-5, final-top-signoff-1 and -2         aff4bcc (eco), then the retime and touch stages   top-backend-28's final database, on
                                                 of bbff7d5                                        final-bank-14's views
+bank-backend-13, final-bank-15                  702da49 (make bank and make final-bank side by    synthesis
+                                                side in a fresh clone on a new machine)
+bank-signoff-8, final-bank-signoff-5            configuration b2da864, --record                   bank-backend-13, final-bank-15
+top-backend-29                                  7112d62 (make top on the RTL with the kept        synthesis, on bank-backend-13's views
+                                                START, stopped in its repair stage)
 top-function-6                                  077abb4                                           RTL
 top-function-7                                  077abb4 with the APB block of 702da49             RTL
 ==============================================  ================================================  ================================================
@@ -346,6 +351,10 @@ final-top-signoff-1   every check on final-top-5 before its touch      FAIL; hol
 final-top-signoff-2   every check on final-top-5 (final top),          PASS, 30 pass; setup +2.8 ps, hold +2.2
                       --record                                         ps, IR 1.07%, 372.4 mW, DRC 0, 239 cells
                                                                        added, 1,194 nets rerouted
+bank-signoff-8        every check on bank-backend-13 (bank), --record  PASS, 28 pass; no figure differs from
+                                                                       bank-signoff-4 to -7
+final-bank-signoff-5  every check on final-bank-15 (final bank),       PASS, 29 pass; no figure differs from
+                      --record                                         final-bank-signoff-4
 top-function-6        lock, design, bench, coverage, mutants (both)    all pass with reset_start; bench figures
                                                                        unchanged, lines 99.48%, branches 98.86%
                                                                        (top), mutants 30/30 and 18/20 (top),
