@@ -11,7 +11,8 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 ![gemv_bank after routing (bank-backend-10)](runs/gemv_bank_final.png)
 
-The base revision is signed off. One `make signoff` at commit `478f743`,
+The base revision's layout of record is signed off at the RTL before the
+kept START (below). One `make signoff` at commit `478f743`,
 in a fresh clone with its build folder empty and linked under /var/cache,
 rebuilt both levels from synthesis to GDS at the Makefile's thread counts
 and passed all eleven steps: **SIGNOFF PASS** at gemv_bank (bank-signoff-7,
@@ -22,10 +23,31 @@ outline and pins: **SIGNOFF PASS** at gemv_bank_final (final-bank-signoff-4
 on final-bank-14, 29 checks passing, commit `aff4bcc`). The final top is
 signed off by the command, **SIGNOFF PASS** at gemv_top_final (final-top-signoff-2 on final-top-5, 30 checks passing, commit `bbff7d5`), but not closed: the own flat timing check over both levels fails by 22.7 ps of setup at SS (see Open items). Release 1.0 is not named: no
 clean `make signoff` of both revisions has run. The RTL was frozen
-at commit `7468619` and changed once since, in the fill router, for the
-top's worst setup path (commits `c45ba60` and `a11da55`, see the plan's
-RTL freeze section). It passes its testbench, coverage and mutants at both
-levels (top-function-5).
+at commit `7468619` and changed twice since, both times in the top (see the
+plan's RTL freeze section): in the fill router, for the top's worst setup
+path (commits `c45ba60` and `a11da55`), and in the APB block, where a START
+written during a core reset or in the first pclk edges after it completed
+on APB and was lost (commit `ee7d998`, the kept START). The bench's
+reset_start run fails on the RTL before that change (top-function-7), and
+the RTL passes its testbench, coverage and mutants at both levels with it
+(top-function-6).
+
+The base top takes the kept START as a netlist ECO on its routed database,
+because the top synthesized from the changed RTL is another netlist, on
+which the closed flow stopped in its repair stage (top-backend-29). The
+layout is built as before from the APB block before the change, and a
+handshake stage after the skew stage adds 58 cells that give that block
+the present next-state functions (commit `cb8462c`). Sign-off's
+equivalence check on the old netlist with the ECO against the present
+RTL's synthesis passes, and without the ECO fails. The ECO's routed run and
+the top's sign-off on it have not been made: top-backend-30, the old
+netlist's stages on bank-backend-13's views, had not reached the skew stage
+(top back-end record, The kept START). The base top's figures below are
+therefore still those of top-backend-27 and -28, without the kept START.
+The final top is not rebuilt on it yet: final-top-5, signed off below, is
+the base top of `478f743` with the final banks, so it lacks the kept START.
+Both banks were rebuilt on a new machine and signed off again with the same
+figures (bank-signoff-8, final-bank-signoff-5).
 
 The clean run's databases (bank-backend-12 and top-backend-28) are byte
 for byte those of bank-backend-11 and top-backend-27, which were built in
@@ -189,7 +211,10 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   make, once passing and once with a failed step), each of the own checks
   also on its bad input.
 - `make bank` builds the bank from synthesis to GDS and its per-corner views,
-  and `make top` the top on those views. Stages restart from the last
+  and `make top` the top on those views: its layout from the APB block
+  before the kept START (`flow/gemv_top/layout_rtl`), changed to the
+  present RTL by the handshake stage, and the present RTL's own synthesis
+  under `build/resynth`, which sign-off compares the layout with. Stages restart from the last
   checkpoint whose inputs' content is unchanged; `BUILD=dir` puts the results
   elsewhere.
 - `make final-bank` builds the final revision's bank in `build/final/gemv_bank`
@@ -255,14 +280,24 @@ bank-backend-11 and top-backend-27.
 
 ## Open items
 
+- The base top with the kept START is not routed or signed off. Its
+  handshake stage has run only as a trial on top-backend-30's detailed
+  route, without extracted wires (top back-end record, The kept START), and
+  the layout of record, top-backend-28, has the APB block before the change
+  (pending list).
+- The final top is not rebuilt on the base top with the kept START. Its
+  stages (eco, retime, touch) run on the base top's signed-off database, so
+  `make final-top` now starts from the handshake stage's layout; that run
+  and its sign-off have not been made, and final-top-5 lacks the kept
+  START (pending list).
 - The result FIFO stays in the strip's west end. In a region of the west
   column south of the activation SRAMs its global route overflowed by 3,571
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
   286 after three iterations, with the tree's route unfinished after 13
   minutes (top-backend-19).
-- The top's routed flow has eleven stages after detailed route (eco,
-  reroute, retouch, trim, swap, tune, wires, repeat, grid, skew, final),
-  where one ECO stage should do. The retouch stage repairs no setup (RSZ-0074,
+- The top's routed flow has twelve stages after detailed route (eco,
+  reroute, retouch, trim, swap, tune, wires, repeat, grid, skew, handshake,
+  final), where one ECO stage should do. The retouch stage repairs no setup (RSZ-0074,
   signal 11), and the trim and wires stages stand in with threshold swaps.
   The DRT-0297 errors and hung name searches that split the last stages
   into sessions of their own came from the project's own script (the
@@ -278,7 +313,8 @@ bank-backend-11 and top-backend-27.
   passes (skew 85.8 ps). The hierarchical sign-off, which times the bank
   by its Liberty view, does not see the path fail. The fix, not yet made,
   is to find why the balance's arrivals differ from the extracted ones and
-  balance that group again (top back-end record, Final top).
+  balance that group again (top back-end record, Final top). The miss is
+  on the pending list.
 - Release 1.0 is not named. It needs one `make signoff` of both revisions
   from a clean checkout, which has not run; in the lanes it is estimated
   at about 5.5 h (base bank 1 h, base top 2.8 h beside the final bank,
