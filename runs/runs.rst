@@ -130,6 +130,8 @@ bank-backend-13, final-bank-15                  702da49 (make bank and make fina
 bank-signoff-8, final-bank-signoff-5            configuration b2da864, --record                   bank-backend-13, final-bank-15
 top-backend-29                                  7112d62 (make top on the RTL with the kept        synthesis, on bank-backend-13's views
                                                 START, stopped in its repair stage)
+top-backend-30                                  702da49 up to the skew stage (not reached), in    synthesis of the APB block before the kept
+                                                a clone of its own                                START, on bank-backend-13's views
 top-function-6                                  077abb4                                           RTL
 top-function-7                                  077abb4 with the APB block of 702da49             RTL
 ==============================================  ================================================  ================================================

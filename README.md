@@ -282,7 +282,8 @@ bank-backend-11 and top-backend-27.
 
 - The base top with the kept START is not routed or signed off. Its
   handshake stage has run only as a trial on top-backend-30's detailed
-  route, without extracted wires (top back-end record, The kept START), and
+  route, without extracted wires, and was stopped in its route (top
+  back-end record, The kept START), and
   the layout of record, top-backend-28, has the APB block before the change
   (pending list).
 - The final top is not rebuilt on the base top with the kept START. Its
