@@ -327,7 +327,9 @@ bank-backend-11 and top-backend-27.
   at 0, and `u_step.step_begin_q` stuck at 0.
 - The final top's eco stage and the marker route (`eco/route_markers.tcl`)
   repeat code of the base flow's eco and reroute stages, which stay as the
-  base revision was built; the tool `duplicates` lists the pairs.
+  base revision was built, and the base top's handshake stage repeats the
+  final top's touch stage in its placement and route steps; the tool
+  `duplicates` lists the pairs.
 - The final top's clock balance reads its groups' arrivals during the
   incremental global route, and they came out up to 35 ps (banks 0 and 1)
   and 60 ps (the fill bus group) later once routed and extracted; the
