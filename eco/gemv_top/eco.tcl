@@ -28,6 +28,9 @@ report_clock_tree eco_start
 source flow/eco_procs.tcl
 source eco/twin_pins.tcl
 source $clock_balance_script
+# The balance reads the base top's extraction again after its edits.
+source eco/clock_balance_extracted.tcl
+set balance_spef $base_dir/final.spef
 
 # The fill of the base top comes out, decaps included, so that new and
 # resized cells find room; the final stage fills again.

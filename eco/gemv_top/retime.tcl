@@ -1,6 +1,7 @@
 # FINAL TOP: SECOND ROUND ON THE ECO STAGE'S EXTRACTION
-# The eco stage balances the clock on the base top's extraction, with the
-# new and moved cells' wires estimated. In final-top-5 its route and
+# The eco stage balances the clock on the base top's extraction. In
+# final-top-5, where the balance timed every net that it changed without
+# wires (see eco/clock_balance_extracted.tcl), its route and
 # extraction then put banks 0 and 1's clock pins at 261.9 and 264.9 ps from
 # the clk pin against the balance's 227.0 ps, and the fill bus's group at
 # 521.4 ps against the top groups' 461.2 ps, which left setup at -7.9 ps at
@@ -22,6 +23,9 @@ source flow/eco_procs.tcl
 source eco/twin_pins.tcl
 source eco/route_markers.tcl
 source $clock_balance_script
+# The balance reads the eco stage's extraction again after its edits.
+source eco/clock_balance_extracted.tcl
+set balance_spef $out_dir/eco.spef
 
 set clock_balance_stages {final_retime}
 set touched [repair_round final_retime]
