@@ -12,6 +12,10 @@ design["bench"]["files"] = [str(final / name) for name in design["bench"]["files
 design["bench"]["data"] = [str(final / "tests" / "cases")]
 design["model"] = str(final / "model" / "gemv_model.py")
 
+# The rounding run exists only in the final bench.
+final_runs = ["+test=rounding"]
+design["bench"]["plusargs"] += final_runs
+
 (final / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
 # The bank is tested where it stands in the top's bench, so its description
@@ -22,5 +26,6 @@ bank["files"] = [str(path) for part in ("common", "bank")
 bank["bench"]["files"] = [name for name in design["files"] if "/rtl/top/" in name] + design["bench"]["files"]
 bank["bench"]["data"] = design["bench"]["data"]
 bank["model"] = design["model"]
+bank["bench"]["plusargs"] += final_runs
 (final / "designs").mkdir(exist_ok=True)
 (final / "designs" / "gemv_bank.json").write_text(json.dumps(bank, indent=2) + "\n")

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -87,6 +87,59 @@
+@@ -87,6 +87,84 @@
      return codes, d, dmin, sc, m
  
  
@@ -57,13 +57,40 @@
 +    return codes, d, dmin, sc, m
 +
 +
++# Bank 0 of the negative tie row has d x S1 - dmin x S2 = 381/32 - 1048512, which
++# lies exactly halfway between two FP32 values, the lower of them odd, so it rounds
++# away from zero to -1048500.125. A low bit lost from the magnitude of the negative
++# sum rounds it to -1048500.0625 instead. Bank 1 adds dmin x S2 back exactly, so the
++# row gives 11.875 against 11.9375.
++def negative_tie_row(k):
++    quarter = k // 4
++    codes = [0] * k
++    d = [0] * (k // 256)
++    dmin = [0] * (k // 256)
++    sc = [0] * (k // 32)
++    m = [0] * (k // 32)
++
++    sc[:8], sums = group_terms(3)
++    codes[:256] = group_codes(sums)
++    d[0] = 0x3D00
++    m[:8] = [63, 63, 63, 63, 6, 0, 0, 0]
++    dmin[0] = 0x3F80
++
++    first = quarter // 32
++    m[first:first + 8] = m[:8]
++    dmin[quarter // 256] = 0xBF80
++    return codes, d, dmin, sc, m
++
++
  def corner_row(rng, k, style):
      if style == "realistic":
          return realistic_row(rng, k)
-@@ -113,11 +166,13 @@
+@@ -113,20 +191,25 @@
      if style == "zero_codes":
          _, d, dmin, sc, m = realistic_row(rng, k)
          return [0] * k, d, dmin, sc, m
++    if style == "negative_tie":
++        return negative_tie_row(k)
 +    if style.startswith("rounding_"):
 +        return rounding_row(k, style[len("rounding_"):])
      raise ValueError(style)
@@ -72,9 +99,30 @@
  CORNER_STYLES = ["realistic", "bits", "large", "small", "wide", "cancel", "near_cancel", "flushed", "extreme",
 -                 "zero_codes"]
 +                 "zero_codes", "rounding_s1", "rounding_window", "rounding_twice"]
++ROUNDING_STYLES = ["negative_tie", "rounding_s1", "rounding_window", "rounding_twice"]
  
  
  # CASE BUILDING
+ 
+-def build(seed, k, n, tokens, corner=False, token_scales=None, true_k=None):
++def build(seed, k, n, tokens, corner=False, token_scales=None, true_k=None, styles=CORNER_STYLES):
+     rng = random.Random(seed)
+     rows = []
+     for row in range(n):
+-        style = CORNER_STYLES[row % len(CORNER_STYLES)] if corner else "realistic"
++        style = styles[row % len(styles)] if corner else "realistic"
+         rows.append(corner_row(rng, k, style))
+     codes, d, dmin, sc, m = (list(column) for column in zip(*rows))
+ 
+@@ -205,6 +288,8 @@
+         ("corner_k2048_n16_t2", dict(seed=10, k=2048, n=16, tokens=2, corner=True,
+                                      token_scales=[0x00400000, 0x7FC00000])),
+         ("k1536_padded_n40_t2", dict(seed=11, k=2048, n=40, tokens=2, true_k=1536)),
++        ("rounding_k1024_n16_t2", dict(seed=12, k=1024, n=16, tokens=2, corner=True, styles=ROUNDING_STYLES,
++                                       token_scales=[0x3F800000, 0x3C812345])),
+     ]
+     rng = random.Random(20)
+     for index in range(6):
 --- a/tb/gemv_tb.sv
 +++ b/tb/gemv_tb.sv
 @@ -6,7 +6,7 @@
@@ -86,7 +134,7 @@
    localparam int CORE_RESET_CLK = 40;
    localparam int CORE_RESET_PCLK = 5;
    localparam int APB_RESET_PCLK = 5;
-@@ -172,7 +172,7 @@
+@@ -174,7 +174,7 @@
    task automatic fail(int group, string message);
      errors[group]++;
      error_total++;
@@ -95,7 +143,7 @@
    endtask
  
    task automatic finish_run();
-@@ -210,6 +210,11 @@
+@@ -212,6 +212,11 @@
      return port_random[55:24];
    endfunction
  
@@ -107,7 +155,7 @@
    // CASE DATA
    string case_name;
    logic [31:0]  config_mem [0:6];
-@@ -231,14 +236,38 @@
+@@ -233,14 +238,38 @@
    int half_wbase [MAX_HALVES] = '{default: 0};
    int half_sbase [MAX_HALVES] = '{default: 0};
  
@@ -151,7 +199,7 @@
      $readmemh({path, "config.hex"}, config_mem);
      $readmemh({path, "act.hex"}, act_mem);
      $readmemh({path, "stok.hex"}, stok_mem);
-@@ -249,30 +278,32 @@
+@@ -251,30 +280,32 @@
      k_size = 256 * (int'(config_mem[0]) + 1);
      n_size = 8 * (int'(config_mem[1]) + 1);
      tokens = int'(config_mem[2]) + 1;
@@ -204,7 +252,7 @@
    // FILL PLAN
    typedef struct packed {
      logic        scale;
-@@ -472,7 +503,7 @@
+@@ -476,7 +507,7 @@
        if (expected.size() == 0) begin
          fail(G_RESULT, $sformatf("result beat %h without a projection", res_tdata));
        end else begin
@@ -213,7 +261,7 @@
            fail(G_RESULT, $sformatf("%s beat %0d: got %h last %b, expected %h last %b", case_name,
                                     result_index, res_tdata, res_tlast, expected[0][31:0], expected[0][32]));
          if (!result_seen) begin
-@@ -910,6 +941,10 @@
+@@ -914,6 +945,10 @@
  
    task automatic run_projection(string name, bit irq_enable, bit measure);
      load_case(name);
@@ -224,7 +272,7 @@
      configure();
      arm_sources();
      act_run = 1'b1;
-@@ -918,7 +953,8 @@
+@@ -922,7 +957,8 @@
      wait_results();
      collect_done();
      checks[G_RESULT]++;
@@ -234,7 +282,7 @@
      if (measure) begin
        measure_latency();
        check_pass_timing();
-@@ -1094,14 +1130,19 @@
+@@ -1098,14 +1134,19 @@
    endtask
  
    task automatic test_shapes();
@@ -256,7 +304,7 @@
    endtask
  
    task automatic test_halfload();
-@@ -1126,18 +1167,18 @@
+@@ -1130,18 +1171,18 @@
  
      half_order[0] = ORDER_BANK_SCALE_FIRST;
      half_order[1] = ORDER_RANDOM;
@@ -278,7 +326,7 @@
      end
      report_latency();
    endtask
-@@ -1152,11 +1193,11 @@
+@@ -1156,11 +1197,11 @@
      end
      sink_mode = SINK_SPARSE;
      set_orders(ORDER_BANK_SCALE_FIRST);
@@ -292,7 +340,7 @@
      for (int first_bank = 0; first_bank < 4; first_bank++) held_projection(first_bank);
    endtask
  
-@@ -1276,7 +1317,7 @@
+@@ -1280,7 +1321,7 @@
      act_overrun = 1'b0;
      fill_overrun = 1'b0;
      apb_write(A_CTRL, 32'h0);
@@ -301,7 +349,7 @@
      configure();
      arm_sources();
      start(1'b1);
-@@ -1289,7 +1330,7 @@
+@@ -1293,7 +1334,7 @@
    // A projection cut by rst_n at a random point, then a clean one. The cuts fall in the
    // activation load, in the fill before any result, and among the results.
    task automatic test_reset_core();
@@ -310,7 +358,7 @@
      int mark;
      foreach (names[i]) begin
        sink_mode = i == 2 ? SINK_LONG_STALLS : SINK_RANDOM;
-@@ -1448,7 +1489,7 @@
+@@ -1452,7 +1493,7 @@
      int done_span;
      sink_mode = SINK_READY;
      set_orders(ORDER_SCALE_LAST);
@@ -319,7 +367,7 @@
      configure();
  
      // crossing lengths, from the port
-@@ -1464,12 +1505,21 @@
+@@ -1468,12 +1509,21 @@
      collect_done();
      $display("START crossing %0d cycles, DONE crossing %0d cycles", start_span, done_span);
  
@@ -341,9 +389,16 @@
      arm_sources();
      start(1'b1);
      wait_results();
-@@ -1478,8 +1528,8 @@
+@@ -1588,9 +1638,15 @@
+     foreach (targets[i]) start_at_release(targets[i]);
    endtask
  
++  task automatic test_rounding();
++    sink_mode = SINK_READY;
++    set_orders(ORDER_SCALE_LAST);
++    run_projection("rounding_k1024_n16_t2", 1'b1, 1'b0);
++  endtask
++
    task automatic test_seeds();
 -    string names [8] = '{"seed0", "seed1", "seed2", "seed3", "seed4", "seed5", "corner_k256_n16_t2",
 -                         "corner_k512_n80_t2"};
@@ -352,3 +407,11 @@
      noisy_idle = 1'b1;
      act_extra_tlast = 1'b1;
      foreach (names[i]) begin
+@@ -1631,6 +1687,7 @@
+       "reset_cross": test_reset_cross();
+       "reset_start": test_reset_start();
+       "seeds": test_seeds();
++      "rounding": test_rounding();
+       default: fail(G_BENCH, {"unknown test ", test});
+     endcase
+     wait_clk(50);
