@@ -230,3 +230,71 @@ per cycle, latency 21). The top has 99.48% of lines (957 of 962) and
 30 of 30 and 18 of 20 control, bank 30 of 30 and 19 of 20 control. The
 three survivors are the ones listed above. The one mutant of the APB block
 in the top's draw was caught.
+
+Final bank survivors
+--------------------
+
+final-bank-signoff-4 and -5 left three of the final bank's 30 mutants
+alive (27 of 30, two of them proved equivalent by the check, control 20 of
+20). final-function-1 is ``signoff run signoff/gemv_bank_final.toml --only
+lock,design,bench,mutants`` on 4 threads with the new bench (commit
+a8be059); the draw is the same, and the RTL is unchanged.
+
+=============================  ======================  =========================
+mutant                         final-bank-signoff-5    final-function-1
+=============================  ======================  =========================
+bit 15 of ``minus_terms[1]``   survives                caught by test=rounding
+stuck at 0 (window adder)
+SE of ``u_lane.u_sums_gate``   survives                survives, equivalent by
+inverted                                               the reasoning below
+``u_step.step_begin_q``        survives                survives, equivalent by
+stuck at 0                                             the reasoning below
+all mutants                    27 of 30                28 of 30
+control mutants                20 of 20                20 of 20
+=============================  ======================  =========================
+
+The window adder's mutant drops bit 15 of the negated d x S1 term, which
+is used only when the sum is negative. No case had a negative sum on an
+exact FP32 midpoint. The final model's case generator now has a negative
+tie row: bank 0 holds d x S1 - dmin x S2 = 381/32 - 1048512, halfway
+between two FP32 values with an odd lower one, so it rounds away from zero,
+and bank 1 adds dmin x S2 back exactly, so the row reads 11.875 (11.9375
+with the mutant). The case rounding_k1024_n16_t2 cycles that row with the
+three rounding rows, and the final bench runs it as test=rounding at both
+levels. With the mutant applied to a scratch copy of the final RTL,
+only that run fails::
+
+    fail run/test=rounding: BENCH FAIL (4 errors) ... beat 0: got 433e413f ..., expected 433e413e
+
+The other two mutants change nothing that the bank's ports can see in any
+order of operations that the top produces:
+
+* SE of the running-sum gate inverted. The gate clocks only the running-sum
+  slots ``ring_s1`` and ``ring_s2``, and the mutant differs only when
+  ``sum_active`` is 0, when it shifts the slots. A slot is read as a base
+  only in groups 2 to 8 of a super-block, which follow the group before
+  without a gap, so all four slots are written again before any such read,
+  and a run of active cycles always begins with a first group, whose base
+  is 0.
+* ``step_begin_q`` stuck at 0. It only clears ``group_open``,
+  ``block_open`` and ``tile_open``, which every tile's ``step_tile_last``
+  clears too. A START is taken only when no projection runs, a projection
+  ends only after its last step, and steps wait for the activations, so a
+  step never comes with ``step_begin`` and a tile is never left open except
+  by a core reset, which resets the bank as well.
+
+A formal run (SymbiYosys, pdr, 16 s) on the top's control, sequencer and
+step transport with bank 0's step unit and lane, under two assumptions
+(every reset lasts at least 40 cycles, and ``projection_end`` comes only
+while the projection runs and after the sequencer is idle again), passes
+the property that a running sum is read only after four active cycles in a
+row and that ``step_begin_q`` is never high while a tile is open or a step
+is valid. Without the ``sum_first`` term the first property fails at step
+67, and with the weaker assumption (``projection_end`` whenever the
+sequencer is idle) the second fails at step 54. The second assumption rests
+on the reasoning above, not on a proof, so neither mutant is called proved
+equivalent. The harness was a scratch build and is not in the tree.
+
+final-function-1's lock, design and bench pass, and a coverage run on the
+same bench gives 100% of lines and 99.3% of branches, as before. The base
+bench is unchanged and passes (``--only lock,design,bench`` at the bank).

@@ -171,7 +171,7 @@ power rest on the SRAMs' typical-only views and are estimates.
 | DRC, LVS | clean | bank 0 (258 rules) and pass; top 0 (258 rules) and pass | final-bank-signoff-4, final-top-signoff-2 | met |
 | latency | at most 23 cycles | 23 | final-bench-3, final-bank-signoff-4 | met |
 | throughput | 256 codes per cycle resident, 227.0 streamed | 256 and 227.2 | final-bench-3, final-bank-signoff-4 | met in RTL |
-| coverage, mutants | 90% lines and branches; 85% (control 70%) | bank lines 100%, branches 99.3%; mutants 27 of 30 (2 equivalent), control 20 of 20; three survivors without a better test yet | final-bank-signoff-4 | met, survivors listed |
+| coverage, mutants | 90% lines and branches; 85% (control 70%) | bank lines 100%, branches 99.3%; mutants 28 of 30 (2 equivalent), control 20 of 20; two survivors, which no order of operations from the top reaches | final-function-1 (commit `a8be059`); coverage final-bank-signoff-4 | met, survivors listed |
 | bank outline and pins | frozen at the base bank's | 0 changes of pins, pin order and outline; core, macros, rows, tracks and grid equal | final-bank-signoff-4, frozen check of final-bank-14 | met |
 | top ECO size | own goals: at most 2,000 cells added, 3,900 nets rerouted | 239 cells added, 5 removed, 1,194 nets rerouted; logic, pins, pin order and outline of the base top kept (0 changes) | final-top-signoff-2 | met |
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
@@ -321,10 +321,14 @@ bank-backend-11 and top-backend-27.
   at about 5.5 h (base bank 1 h, base top 2.8 h beside the final bank,
   then the final top and the sign-off runs), which leaves little of a
   session.
-- Three mutants of the final bank survive final-bank-signoff-4 without a
-  better test yet: the scan enable of one clock gate inverted (no
-  functional run shifts), bit 68 of the window adder's minus terms stuck
-  at 0, and `u_step.step_begin_q` stuck at 0.
+- Two mutants of the final bank survive final-function-1: the scan enable
+  of the running-sum clock gate inverted and `u_step.step_begin_q` stuck
+  at 0. Neither changes what the bank's ports see in any order of
+  operations that the top produces, by the reasoning in the function
+  record (Final bank survivors); a formal run supports both under two
+  assumptions, one of which is argued rather than proved, so neither is
+  called equivalent. The third, a lost bit of the window adder's negated
+  term, is caught by the final bench's rounding run.
 - The final top's eco stage and the marker route (`eco/route_markers.tcl`)
   repeat code of the base flow's eco and reroute stages, which stay as the
   base revision was built, and the base top's handshake stage repeats the
