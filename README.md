@@ -312,10 +312,9 @@ bank-backend-11 and top-backend-27.
   bus group is clocked about 60 ps after the other top groups, although the
   eco and retime stages balanced it to them; the flat clock check still
   passes (skew 85.8 ps). The hierarchical sign-off, which times the bank
-  by its Liberty view, does not see the path fail. The fix, not yet made,
-  is to find why the balance's arrivals differ from the extracted ones and
-  balance that group again (top back-end record, Final top). The miss is
-  on the pending list.
+  by its Liberty view, does not see the path fail. The balance's
+  early reading of changed nets is the likely cause (next item), and its
+  fix has not yet run on a final top. The miss is on the pending list.
 - Release 1.0 is not named. It needs one `make signoff` of both revisions
   from a clean checkout, which has not run; in the lanes it is estimated
   at about 5.5 h (base bank 1 h, base top 2.8 h beside the final bank,
@@ -334,11 +333,14 @@ bank-backend-11 and top-backend-27.
   base revision was built, and the base top's handshake stage repeats the
   final top's touch stage in its placement and route steps; the tool
   `duplicates` lists the pairs.
-- The final top's clock balance reads its groups' arrivals during the
-  incremental global route, and they came out up to 35 ps (banks 0 and 1)
-  and 60 ps (the fill bus group) later once routed and extracted; the
-  retime stage balanced again and read the same offsets. The cause has not
-  been found.
+- The final top's clock balance read its groups early, because OpenSTA
+  drops the SPEF parasitics of every net whose pins change, so the
+  balance timed the nets that it had just changed without wires. On
+  top-backend-30's eco database, 27 of 58 groups read 22 to 27 ps later
+  once the SPEF was read again after the balance. The final top's stages
+  now read the SPEF again once a round (commit `57b46f1`; top back-end
+  record, Final top: the balance on changed nets), but no final top has
+  been built with it yet.
 - The four-state check runs on the base RTL only. Icarus cannot compile the
   final bank lane's unpacked array ports (``Array s1_words needs an array
   index here``). Passing the lane through Yosys first, as is done for the
