@@ -339,8 +339,11 @@ bank-backend-11 and top-backend-27.
   top-backend-30's eco database, 27 of 58 groups read 22 to 27 ps later
   once the SPEF was read again after the balance. The final top's stages
   now read the SPEF again once a round (commit `57b46f1`; top back-end
-  record, Final top: the balance on changed nets), but no final top has
-  been built with it yet.
+  record, Final top: the balance on changed nets). An eco stage with it,
+  routed in a probe folder from top-backend-30's eco database, left no
+  group more than 12.5 ps late, but the groups spread from 24.6 ps early to
+  12.5 ps late against the balance's reading, for a cause not yet found.
+  No final top has been built with the change.
 - The four-state check runs on the base RTL only. Icarus cannot compile the
   final bank lane's unpacked array ports (``Array s1_words needs an array
   index here``). Passing the lane through Yosys first, as is done for the
