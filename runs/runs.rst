@@ -134,6 +134,13 @@ top-backend-30                                  702da49 up to the skew stage (no
                                                 a clone of its own                                START, on bank-backend-13's views
 top-function-6                                  077abb4                                           RTL
 top-function-7                                  077abb4 with the APB block of 702da49             RTL
+top-backend-31                                  bc5fae3 in top-backend-30's clone and folder      top-backend-30's eco database (its earlier
+                                                (the old netlist's stages from the reroute        stages repeat by content)
+                                                stage, then handshake, final and GDS)
+top-signoff-17                                  configuration 3b55df5, --record                   top-backend-31, bank-signoff-8's verdict
+final-function-1                                a8be059 (4 threads)                               final RTL
+final-top-6                                     3b55df5, make final-top (running)                 top-backend-31's final database, on
+                                                                                                  final-bank-15's views
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -255,6 +262,8 @@ final-bank-13      gemv_bank  droute      +5.3      0             +9.0    0     
 final-bank-14      gemv_bank  final       +7.0      0             +9.0    0         0      13,096
 final-top-5        gemv_top   eco         -7.9      -18.4         -0.7    n/a       0      n/a
 final-top-5        gemv_top   retime      +2.8      0             -0.2    n/a       0      n/a
+top-backend-31     gemv_top   skew        +6.3      0             +8.0    n/a       0      n/a
+top-backend-31     gemv_top   handshake   +6.4      0             +8.0    n/a       0      n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -363,6 +372,10 @@ top-function-6        lock, design, bench, coverage, mutants (both)    all pass 
                                                                        30/30 and 19/20 (bank)
 top-function-7        design, bench on the APB block before the kept   FAIL as it must, on reset_start alone (9
                       START (top)                                      errors, STATUS 0 after the START)
+top-signoff-17        every check on top-backend-31 (top), --record    27 of 30 checks pass; DRC running when
+                                                                       recorded, no verdict yet
+final-function-1      lock, design, bench, mutants on the final bank   all pass with test=rounding; mutants
+                      with the rounding run                            28/30 (2 equivalent), control 20/20
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -371,8 +384,9 @@ Records of the runs that decided something:
   decision)
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
-* Function sign-off on the RTL (top-function-1 to top-function-7)
+* Function sign-off on the RTL (top-function-1 to top-function-7, and
+  final-function-1)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4,
   and the final bank, final-bank-1 to -14, final-bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-27, top-signoff-1 to -15,
-  and the final top, final-top-1 to -5, final-top-signoff-1 and -2)
+* Top back end (top-backend-1 to top-backend-31, top-signoff-1 to -17,
+  and the final top, final-top-1 to -6, final-top-signoff-1 and -2)

@@ -11,43 +11,52 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 ![gemv_bank after routing (bank-backend-10)](runs/gemv_bank_final.png)
 
-The base revision's layout of record is signed off at the RTL before the
-kept START (below). One `make signoff` at commit `478f743`,
-in a fresh clone with its build folder empty and linked under /var/cache,
-rebuilt both levels from synthesis to GDS at the Makefile's thread counts
-and passed all eleven steps: **SIGNOFF PASS** at gemv_bank (bank-signoff-7,
-29 checks passing) and at gemv_top (top-signoff-16, 30 checks passing),
-and every own check. In the final revision (32-code groups with
-super-block scales), the bank is signed off in the base bank's frozen
-outline and pins: **SIGNOFF PASS** at gemv_bank_final (final-bank-signoff-4
-on final-bank-14, 29 checks passing, commit `aff4bcc`). The final top is
-signed off by the command, **SIGNOFF PASS** at gemv_top_final (final-top-signoff-2 on final-top-5, 30 checks passing, commit `bbff7d5`), but not closed: the own flat timing check over both levels fails by 22.7 ps of setup at SS (see Open items). Release 1.0 is not named: no
-clean `make signoff` of both revisions has run. The RTL was frozen
-at commit `7468619` and changed twice since, both times in the top (see the
-plan's RTL freeze section): in the fill router, for the top's worst setup
-path (commits `c45ba60` and `a11da55`), and in the APB block, where a START
-written during a core reset or in the first pclk edges after it completed
-on APB and was lost (commit `ee7d998`, the kept START). The bench's
-reset_start run fails on the RTL before that change (top-function-7), and
-the RTL passes its testbench, coverage and mutants at both levels with it
-(top-function-6).
+The base top with the kept START (below) is top-backend-31, on
+bank-backend-13 (bank-signoff-8, **SIGNOFF PASS**, 28 checks passing). It
+passes every own check, and its sign-off run (top-signoff-17,
+configuration `3b55df5`) had passed every check that had finished (27 of
+30, among them equivalence with the present RTL, timing, IR, LVS, bench
+and mutants) and was still in DRC when this record was written, so it is
+not signed off yet (pending list). The layout signed off last is
+top-backend-28, without the kept START: one `make signoff` at commit
+`478f743`, in a fresh clone with
+its build folder empty and linked under /var/cache, rebuilt both levels
+from synthesis to GDS at the Makefile's thread counts and passed all
+eleven steps: **SIGNOFF PASS** at gemv_bank (bank-signoff-7, 29 checks
+passing) and at gemv_top (top-signoff-16, 30 checks passing), and every
+own check. In the final revision (32-code groups with super-block scales),
+the bank is signed off in the base bank's frozen outline and pins:
+**SIGNOFF PASS** at gemv_bank_final (final-bank-signoff-4 on final-bank-14,
+29 checks passing, commit `aff4bcc`, and final-bank-signoff-5 on its
+rebuild, final-bank-15). The final top of record, final-top-5, is signed
+off by the command (**SIGNOFF PASS** at gemv_top_final, final-top-signoff-2,
+30 checks passing, commit `bbff7d5`), but it is the base top before the
+kept START, and it is not closed: the own flat timing check over both
+levels fails by 22.7 ps of setup at SS (see Open items). Its rebuild on
+top-backend-31 (final-top-6) had not finished its eco stage when this
+record was written. Release 1.0 is not named: no clean `make signoff` of
+both revisions has run. The RTL was frozen at commit `7468619` and changed
+twice since, both times in the top (see the plan's RTL freeze section): in
+the fill router, for the top's worst setup path (commits `c45ba60` and
+`a11da55`), and in the APB block, where a START written during a core
+reset or in the first pclk edges after it completed on APB and was lost
+(commit `ee7d998`, the kept START). The bench's reset_start run fails on
+the RTL before that change (top-function-7), and the RTL passes its
+testbench, coverage and mutants at both levels with it (top-function-6).
 
 The base top takes the kept START as a netlist ECO on its routed database,
 because the top synthesized from the changed RTL is another netlist, on
 which the closed flow stopped in its repair stage (top-backend-29). The
 layout is built as before from the APB block before the change, and a
 handshake stage after the skew stage adds 58 cells that give that block
-the present next-state functions (commit `cb8462c`). Sign-off's
-equivalence check on the old netlist with the ECO against the present
-RTL's synthesis passes, and without the ECO fails. The ECO's routed run and
-the top's sign-off on it have not been made: top-backend-30, the old
-netlist's stages on bank-backend-13's views, had not reached the skew stage
-(top back-end record, The kept START). The base top's figures below are
-therefore still those of top-backend-27 and -28, without the kept START.
-The final top is not rebuilt on it yet: final-top-5, signed off below, is
-the base top of `478f743` with the final banks, so it lacks the kept START.
-Both banks were rebuilt on a new machine and signed off again with the same
-figures (bank-signoff-8, final-bank-signoff-5).
+the present next-state functions (commit `cb8462c`), legalizes them and
+routes the 186 nets that they touch (143, 9, 9 and 0 markers). The
+top's sign-off compares the layout with the present RTL's synthesis
+(build/resynth), and its equivalence check passes (6 of 6 items). On
+top-backend-31 the flow reads setup +6.4 ps at SS and hold +8.0 ps at FF
+after the ECO, against +6.3 ps and +8.0 ps before it, and flat timing over
+both levels reads setup +2.4 ps at SS and hold +7.5 ps at FF (top
+back-end record, The kept START).
 
 The clean run's databases (bank-backend-12 and top-backend-28) are byte
 for byte those of bank-backend-11 and top-backend-27, which were built in
@@ -95,7 +104,7 @@ is an ECO on the base top's signed-off database with the final bank's
 views, in three scripted stages (eco, retime, touch; top back-end record,
 Final top).
 
-![gemv_top after routing (top-backend-27)](runs/gemv_top_final.png)
+![gemv_top after routing (top-backend-31)](runs/gemv_top_final.png)
 
 ## Targets and results
 
@@ -257,12 +266,19 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Own checks in this revision
 
-The clean `make signoff` at commit `478f743` ran every check below on
+The base top with the kept START, top-backend-31, passes every own check
+on bank-backend-13 (commit `3b55df5`, build at `bc5fae3`). The
+clean `make signoff` at commit `478f743` ran the same checks on
 bank-backend-12 and top-backend-28, with the same results as on
 bank-backend-11 and top-backend-27.
 
 | check | run on | result |
 |---|---|---|
+| flat timing (`check-flat-timing`) | bank-backend-13 and top-backend-31, both modes at SS, TT and FF | pass in all 6 views: setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.5 ps at FF (u_reduce.u_add.shift_q[15] to the SI pin of u_fill.bus_data[367]) |
+| flat clock (`check-flat-clock`) | bank-backend-13 and top-backend-31 | pass: insertion 503.9 ps (595), bank pins 228.5 to 268.1 ps (280), bank trees 235.3 to 236.0 ps (285), skew 92.1 ps (100) |
+| stage slack (`check-stage-slack`) | bank-backend-13 with top-backend-31 final | pass at both levels; least top group u_reduce.u_add.magnitude_q +6.4 ps |
+| outline, SLVT share, four-state | bank-backend-13 with top-backend-31 final; RTL | pass; die and core as the floorplans, bank pins as frozen; bank 0.0%, top 13.6% (2.6% with the banks), 37,792 top cells; four-state pass |
+| scan shift (`check-scan`) | bank-backend-13's placed bank; top-backend-31's placed top with bank-backend-13 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
 | scan shift (`check-scan`) | bank-backend-11's placed bank; top-backend-27's placed top with bank-backend-11 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
 | SLVT share (`check-slvt`, and on the final databases) | bank-backend-11, top-backend-27 | pass, bank 0.0%, top 13.6% (2.6% with the banks) at the final stage |
@@ -280,17 +296,19 @@ bank-backend-11 and top-backend-27.
 
 ## Open items
 
-- The base top with the kept START is not routed or signed off. Its
-  handshake stage has run only as a trial on top-backend-30's detailed
-  route, without extracted wires, and was stopped in its route (top
-  back-end record, The kept START), and
-  the layout of record, top-backend-28, has the APB block before the change
-  (pending list).
 - The final top is not rebuilt on the base top with the kept START. Its
-  stages (eco, retime, touch) run on the base top's signed-off database, so
-  `make final-top` now starts from the handshake stage's layout; that run
-  and its sign-off have not been made, and final-top-5 lacks the kept
-  START (pending list).
+  stages (eco, retime, touch) start from the base top's signed-off
+  database, now top-backend-31's. final-top-6, `make final-top` on it with
+  the balance that reads the SPEF again, was in its eco stage's route when
+  this record was written (balance: bank pins to 230.3 ps, top groups to
+  464.6 ps, 5 + 43 delay cells changed, 874 nets to route), and
+  final-top-5, the final top of record, lacks the kept START (pending
+  list).
+- The handshake stage is a netlist ECO on the old netlist's layout, so
+  the base top's layout is not the synthesis of the present RTL. Sign-off
+  compares the two by its equivalence check (passes), and the layout
+  repeats only through the old netlist's stages; a layout run from the
+  present RTL's own synthesis stopped in its repair stage (top-backend-29).
 - The result FIFO stays in the strip's west end. In a region of the west
   column south of the activation SRAMs its global route overflowed by 3,571
   at the region's edge (top-backend-18), and between SRAM 0 and the strip by
