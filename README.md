@@ -13,12 +13,11 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 The base top with the kept START (below) is top-backend-31, on
 bank-backend-13 (bank-signoff-8, **SIGNOFF PASS**, 28 checks passing). It
-passes every own check, and its sign-off run (top-signoff-17,
-configuration `3b55df5`) had passed every check that had finished (27 of
-30, among them equivalence with the present RTL, timing, IR, LVS, bench
-and mutants) and was still in DRC when this record was written, so it is
-not signed off yet (pending list). The layout signed off last is
-top-backend-28, without the kept START: one `make signoff` at commit
+passes **SIGNOFF PASS** at gemv_top (top-signoff-17, 30 checks passing,
+configuration `3b55df5`, build at `bc5fae3`) and every own check: setup
++6.4 ps at SS, hold +8.0 ps at FF, IR drop 1.07%, DRC 0 on 266 windows,
+LVS pass, port skew 34.0 ps, clock slew 53.0 ps at TT, 360.6 mW, and the
+frozen base with 58 cells added and 191 nets rerouted. Before the kept START, one `make signoff` at commit
 `478f743`, in a fresh clone with
 its build folder empty and linked under /var/cache, rebuilt both levels
 from synthesis to GDS at the Makefile's thread counts and passed all
@@ -114,8 +113,8 @@ own checks on bank-backend-11 and top-backend-27 (bank-signoff-7,
 top-signoff-16, bank-backend-12 and top-backend-28), so those runs stand
 for both below. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
-sign-off run of each level recorded with `--record` (bank-signoff-5 and
-top-signoff-15). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+sign-off run of each level recorded with `--record` (top-signoff-17 for
+the base top). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
 (RTL of commit `7468619`); bank-backend-10 ran the ports and final stages
 of commit `7ac789f` from bank-backend-7's eco database, and bank-signoff-4
 the configuration of commit `083f154`. top-backend-13 and top-signoff-4
@@ -132,7 +131,7 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.5 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | top-backend-27 on bank-backend-11: setup +6.3 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-15, as top-signoff-14 on top-backend-25); flat over both levels setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF. Before: top-signoff-13 on top-backend-24 setup -15.5 ps on one input (fill_valid), flat -10.2 ps; top-signoff-12 on top-backend-22 setup +5.2 ps, flat -33.7 ps | top-signoff-15, flat timing on top-backend-27 | met, also flat |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-31 (kept START) on bank-backend-13: setup +6.4 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-17); flat setup +2.4 ps at SS, hold +7.5 ps at FF. top-backend-27 on bank-backend-11: setup +6.3 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-15, as top-signoff-14 on top-backend-25); flat over both levels setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF. Before: top-signoff-13 on top-backend-24 setup -15.5 ps on one input (fill_valid), flat -10.2 ps; top-signoff-12 on top-backend-22 setup +5.2 ps, flat -33.7 ps | top-signoff-17 and -15, flat timing on top-backend-31 and -27 | met, also flat |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-10, bank-signoff-4 | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-27 with bank-backend-11: 228.4 to 268.2 ps to the bank pins, 503.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-21: 218.0 to 268.2 and 541.9 ps) | flat clock on top-backend-27 and -21 | met |
 | clock skew | at most 100 ps over both levels | flat 92.2 ps on top-backend-27 (bank 2's registers at 422.9 ps to bank 1's SRAMs at 515.2 ps); 103.1 ps on top-backend-25 before the skew stage, 141.0 ps on top-backend-21; port registers 34.1 ps against 44.4 ps (73.0 ps on top-backend-22); bank alone 35.6 ps | flat clock on top-backend-27 and -25, top-signoff-15, bank-signoff-4 | met |
