@@ -75,7 +75,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_cross",
-      "+test=reset_start",
+      "+test=reset_power,reset_assert,reset_start +verilator+rand+reset+1",
       "+test=seeds"
     ]
   },

@@ -134,7 +134,7 @@
    localparam int CORE_RESET_CLK = 40;
    localparam int CORE_RESET_PCLK = 5;
    localparam int APB_RESET_PCLK = 5;
-@@ -174,7 +174,7 @@
+@@ -175,7 +175,7 @@
    task automatic fail(int group, string message);
      errors[group]++;
      error_total++;
@@ -143,7 +143,7 @@
    endtask
  
    task automatic finish_run();
-@@ -212,6 +212,11 @@
+@@ -213,6 +213,11 @@
      return port_random[55:24];
    endfunction
  
@@ -155,7 +155,7 @@
    // CASE DATA
    string case_name;
    logic [31:0]  config_mem [0:6];
-@@ -233,14 +238,38 @@
+@@ -234,14 +239,38 @@
    int half_wbase [MAX_HALVES] = '{default: 0};
    int half_sbase [MAX_HALVES] = '{default: 0};
  
@@ -199,7 +199,7 @@
      $readmemh({path, "config.hex"}, config_mem);
      $readmemh({path, "act.hex"}, act_mem);
      $readmemh({path, "stok.hex"}, stok_mem);
-@@ -251,30 +280,32 @@
+@@ -252,30 +281,32 @@
      k_size = 256 * (int'(config_mem[0]) + 1);
      n_size = 8 * (int'(config_mem[1]) + 1);
      tokens = int'(config_mem[2]) + 1;
@@ -252,7 +252,7 @@
    // FILL PLAN
    typedef struct packed {
      logic        scale;
-@@ -476,7 +507,7 @@
+@@ -480,7 +511,7 @@
        if (expected.size() == 0) begin
          fail(G_RESULT, $sformatf("result beat %h without a projection", res_tdata));
        end else begin
@@ -261,7 +261,7 @@
            fail(G_RESULT, $sformatf("%s beat %0d: got %h last %b, expected %h last %b", case_name,
                                     result_index, res_tdata, res_tlast, expected[0][31:0], expected[0][32]));
          if (!result_seen) begin
-@@ -914,6 +945,10 @@
+@@ -938,6 +969,10 @@
  
    task automatic run_projection(string name, bit irq_enable, bit measure);
      load_case(name);
@@ -272,7 +272,7 @@
      configure();
      arm_sources();
      act_run = 1'b1;
-@@ -922,7 +957,8 @@
+@@ -946,7 +981,8 @@
      wait_results();
      collect_done();
      checks[G_RESULT]++;
@@ -282,7 +282,7 @@
      if (measure) begin
        measure_latency();
        check_pass_timing();
-@@ -1098,14 +1134,19 @@
+@@ -1123,14 +1159,19 @@
    endtask
  
    task automatic test_shapes();
@@ -304,7 +304,7 @@
    endtask
  
    task automatic test_halfload();
-@@ -1130,18 +1171,18 @@
+@@ -1155,18 +1196,18 @@
  
      half_order[0] = ORDER_BANK_SCALE_FIRST;
      half_order[1] = ORDER_RANDOM;
@@ -326,7 +326,7 @@
      end
      report_latency();
    endtask
-@@ -1156,11 +1197,11 @@
+@@ -1181,11 +1222,11 @@
      end
      sink_mode = SINK_SPARSE;
      set_orders(ORDER_BANK_SCALE_FIRST);
@@ -340,7 +340,7 @@
      for (int first_bank = 0; first_bank < 4; first_bank++) held_projection(first_bank);
    endtask
  
-@@ -1280,7 +1321,7 @@
+@@ -1305,7 +1346,7 @@
      act_overrun = 1'b0;
      fill_overrun = 1'b0;
      apb_write(A_CTRL, 32'h0);
@@ -349,7 +349,7 @@
      configure();
      arm_sources();
      start(1'b1);
-@@ -1293,7 +1334,7 @@
+@@ -1318,7 +1359,7 @@
    // A projection cut by rst_n at a random point, then a clean one. The cuts fall in the
    // activation load, in the fill before any result, and among the results.
    task automatic test_reset_core();
@@ -358,7 +358,7 @@
      int mark;
      foreach (names[i]) begin
        sink_mode = i == 2 ? SINK_LONG_STALLS : SINK_RANDOM;
-@@ -1452,7 +1493,7 @@
+@@ -1477,7 +1518,7 @@
      int done_span;
      sink_mode = SINK_READY;
      set_orders(ORDER_SCALE_LAST);
@@ -367,7 +367,7 @@
      configure();
  
      // crossing lengths, from the port
-@@ -1468,12 +1509,21 @@
+@@ -1493,12 +1534,21 @@
      collect_done();
      $display("START crossing %0d cycles, DONE crossing %0d cycles", start_span, done_span);
  
@@ -389,8 +389,8 @@
      arm_sources();
      start(1'b1);
      wait_results();
-@@ -1588,9 +1638,15 @@
-     foreach (targets[i]) start_at_release(targets[i]);
+@@ -1795,9 +1845,15 @@
+     run_projection("k4096_n8_t1", 1'b1, 1'b0);
    endtask
  
 +  task automatic test_rounding();
@@ -407,11 +407,11 @@
      noisy_idle = 1'b1;
      act_extra_tlast = 1'b1;
      foreach (names[i]) begin
-@@ -1631,6 +1687,7 @@
+@@ -1833,6 +1889,7 @@
        "reset_cross": test_reset_cross();
        "reset_start": test_reset_start();
        "seeds": test_seeds();
 +      "rounding": test_rounding();
-       default: fail(G_BENCH, {"unknown test ", test});
+       default: fail(G_BENCH, {"unknown test ", name});
      endcase
-     wait_clk(50);
+   endtask

@@ -12,6 +12,7 @@ module gemv_tb;
   localparam int APB_RESET_PCLK = 5;
   localparam int APB_RESET_CLK = 8;
   localparam int APB_READY_GRACE = 3;           // pclk edges after presetn release
+  localparam int CORE_CROSSING_PCLK = 3;        // pclk edges after rst_n release that a START may still wait
   localparam realtime DONE_WINDOW = 40.0;       // DONE follows the last result beat within 8 pclk cycles
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int START_WAIT_CYCLES = 150;       // a START that was let through shows by then
@@ -77,7 +78,7 @@ module gemv_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
 
   initial begin
     realtime high;
@@ -415,6 +416,9 @@ module gemv_tb;
   int apb_since_release = 0;
   int apb_ready_edges = 0;
   realtime core_release_time = 0.0;
+  int core_released_edges = 0;   // pclk edges since the rst_n release
+  bit start_on_bus_before = 0;
+  bit apb_unknown = 0;           // presetn not yet asserted since power-up
 
   // CORE SIDE: SOURCES, SINK AND CHECKS
   always @(posedge clk) begin : core_side
@@ -672,6 +676,19 @@ module gemv_tb;
     endcase
   endfunction
 
+  bit apb_back_to_back = 0;      // next setup phase in the cycle after an access
+
+  // setup phase of the next queued transfer
+  task automatic apb_setup();
+    apb_current = apb_queue.pop_front();
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= apb_current.write;
+    apb_paddr <= apb_current.addr;
+    apb_pwdata <= apb_current.data;
+    apb_phase = 1;
+  endtask
+
   function automatic bit busy_known();
     return ap_state == AP_RUN || ap_state == AP_CORE;
   endfunction
@@ -734,6 +751,8 @@ module gemv_tb;
     bit releasing;
     bit must_low;
     bit must_high;
+    bit start_on_bus;
+    bit start_may_wait;
 
     // RESET SEQUENCE
     if (!rst_n) core_reset_pclk_edges++;
@@ -745,10 +764,19 @@ module gemv_tb;
       apb_reset_armed = 1'b0;
     end
 
+    // START WAIT WINDOW
+    // A START write to CTRL may wait while rst_n is asserted or its release crosses. The decode
+    // behind apb_pready may be registered, so the cycle after such a write is excused too.
+    if (!rst_n) core_released_edges = 0;
+    else if (core_released_edges <= CORE_CROSSING_PCLK) core_released_edges++;
+    start_on_bus = apb_psel && apb_pwrite && apb_paddr[7:2] == 6'h00 && apb_pwdata[0];
+    start_may_wait = (start_on_bus || start_on_bus_before) && core_released_edges <= CORE_CROSSING_PCLK;
+    start_on_bus_before = start_on_bus;
+
     // OUTPUTS IN EVERY CYCLE
     checks[G_APB]++;
     if (pclk_cycle >= JUDGE_AFTER && apb_pslverr) fail(G_APB, "apb_pslverr high");
-    if (pclk_cycle >= JUDGE_AFTER && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata != 32'h0)
+    if (pclk_cycle >= JUDGE_AFTER && !apb_unknown && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata != 32'h0)
       fail(G_APB, $sformatf("apb_prdata %h outside a read access", apb_prdata));
     if (!presetn && pclk_cycle < JUDGE_AFTER) begin
       apb_since_release = 0;
@@ -760,7 +788,8 @@ module gemv_tb;
       if (irq && apb_reset_pclk_edges > 1) fail(G_RESET, "irq during presetn");
     end else begin
       apb_since_release++;
-      if (apb_since_release > APB_READY_GRACE && !apb_pready) fail(G_APB, "apb_pready low");
+      if (apb_since_release > APB_READY_GRACE && !apb_pready && !start_may_wait && !apb_unknown)
+        fail(G_APB, "apb_pready low");
       if (apb_pready && apb_ready_edges == 0) apb_ready_edges = apb_since_release;
     end
 
@@ -772,8 +801,8 @@ module gemv_tb;
     if (presetn && pclk_cycle >= JUDGE_AFTER && must_low && irq_must_low_before && irq)
       fail(G_IRQ, $sformatf("irq high in state %s with IRQ_EN %b", ap_state.name(), irq_en_model));
     if (presetn && must_high && irq_must_high_before && !irq) fail(G_IRQ, "irq low while DONE and IRQ_EN are set");
-    irq_must_low_before = must_low && presetn;
-    irq_must_high_before = must_high && presetn;
+    irq_must_low_before = must_low && presetn && !apb_unknown;
+    irq_must_high_before = must_high && presetn && !apb_unknown;
 
     // DONE WINDOW
     if (ap_state == AP_ENDING && $realtime - end_time > DONE_WINDOW) ap_state = AP_DONE;
@@ -783,13 +812,7 @@ module gemv_tb;
     case (apb_phase)
       0: begin
         if (apb_queue.size() > 0 && (presetn || releasing)) begin
-          apb_current = apb_queue.pop_front();
-          apb_psel <= 1'b1;
-          apb_penable <= 1'b0;
-          apb_pwrite <= apb_current.write;
-          apb_paddr <= apb_current.addr;
-          apb_pwdata <= apb_current.data;
-          apb_phase = 1;
+          apb_setup();
         end else if (noisy_idle) begin
           apb_pwrite <= port_word() % 2 == 1;
           apb_paddr <= 8'(port_word());
@@ -808,6 +831,7 @@ module gemv_tb;
           apb_phase = 0;
           apb_done++;
           progress_cycle = cycle;
+          if (apb_back_to_back && apb_queue.size() > 0) apb_setup();
         end
       end
     endcase
@@ -1043,6 +1067,7 @@ module gemv_tb;
       apb_reset_pclk_edges = 0;
       apb_reset_clk_edges = 0;
       apb_reset_armed = 1'b1;
+      apb_unknown = 1'b0;
       presetn = 1'b0;
       kblk_model = '0;
       ntile_model = '0;
@@ -1496,6 +1521,7 @@ module gemv_tb;
     realtime first_edge;
     int ticket;
     int starts_before;
+    int completed;
     longint written;
     logic [31:0] status;
     string place;
@@ -1538,10 +1564,14 @@ module gemv_tb;
     apb_queue.push_back({1'b1, A_CTRL, 32'h3});
     wait (apb_done > ticket);
     written = cycle;
-    first_edge = $realtime + (1 - target) * PCLK_PERIOD;
-    checks[G_BENCH]++;
-    if (release_edge($realtime) != target)
-      fail(G_BENCH, $sformatf("START %s: write completed at edge %0d", place, release_edge($realtime)));
+    completed = release_edge($realtime);
+    first_edge = $realtime + (1 - completed) * PCLK_PERIOD;
+
+    // A write in progress at the release waits until the release has crossed, which takes at least
+    // one pclk edge after it, and ends with the edge after the crossing window at the latest.
+    checks[G_APB]++;
+    if (completed < (target > 2 ? target : 2) || completed > (target > CORE_CROSSING_PCLK ? target : CORE_CROSSING_PCLK + 1))
+      fail(G_APB, $sformatf("START %s: write completed at edge %0d after the release", place, completed));
     if (starts_taken != starts_before + 1) fail(G_BENCH, "START not taken by the APB model");
 
     apb_read(A_STATUS, status);
@@ -1588,6 +1618,183 @@ module gemv_tb;
     foreach (targets[i]) start_at_release(targets[i]);
   endtask
 
+  // START written around an rst_n assertion. rst_n falls between pclk edges 0 and 1 and the write's
+  // access phase reaches edge target, with the engine idle or running a projection.
+  task automatic start_at_assertion(int target, bit running);
+    realtime edge_zero = 0.0;
+    realtime phase;
+    realtime done_time;
+    int write_ticket;
+    int read_ticket = 0;
+    int starts_before;
+    int completed;
+    int mark;
+    int last_step;
+    bit cancelled;
+    longint written;
+    logic [31:0] status;
+    string place;
+    cancelled = target <= 2;
+    place = $sformatf("START at pclk edge %0d after rst_n assertion, %s", target, running ? "busy" : "idle");
+
+    // projection to cut
+    if (running) begin
+      arm_sources();
+      act_run = 1'b1;
+      fill_run = 1'b1;
+      start(1'b1);
+      mark = 8 + int'(pick(act_total - 16));
+      while (act_taken < mark) @(posedge clk);
+    end
+    while (apb_phase != 0 || apb_queue.size() != 0) @(posedge pclk);
+
+    // rst_n and the CTRL write, placed by pclk edge
+    phase = 1.5 + 3.0 * real'(pick(1000)) / 1000.0;
+    starts_before = starts_taken;
+    apb_back_to_back = cancelled;
+    last_step = target > 3 ? target - 3 : 0;
+    for (int step = -2; step <= last_step; step++) begin
+      @(posedge pclk);
+      if (step == 0) edge_zero = $realtime;
+      if (step == target - 3) begin
+        #1;
+        write_ticket = apb_issued++;
+        apb_queue.push_back({1'b1, A_CTRL, 32'h3});
+        if (cancelled) begin
+          read_ticket = apb_issued++;
+          apb_queue.push_back({1'b0, A_STATUS, 32'h0});
+        end
+      end
+      if (step == 0) begin
+        #(edge_zero + phase - $realtime);
+        assert_resets(1'b1, 1'b0);
+      end
+    end
+
+    // sources armed after the bench has seen the reset
+    wait_clk(2);
+    arm_sources();
+    act_run = 1'b1;
+    fill_run = 1'b1;
+    if (!cancelled) push_expected();
+
+    if (cancelled) begin
+      // cancelled or ignored
+      wait (apb_done > write_ticket);
+      completed = int'(($realtime - edge_zero) / PCLK_PERIOD);
+      act_allowed = 1'b0;
+      fill_allowed = 1'b0;
+      if (running) ap_state = AP_LOOSE;
+      checks[G_APB]++;
+      if (completed != target) fail(G_APB, $sformatf("%s: write completed at edge %0d", place, completed));
+      checks[G_BENCH]++;
+      if (starts_taken != starts_before + (running ? 0 : 1)) fail(G_BENCH, "START not modelled as written");
+      wait (apb_done > read_ticket);
+      apb_back_to_back = 1'b0;
+      status = apb_read_data;
+      checks[G_APB]++;
+      if (status[1]) fail(G_APB, $sformatf("%s: STATUS reads %h after the write, DONE set", place, status));
+
+      // BUSY clear from the third edge on
+      while ($realtime < edge_zero + 3.0 * PCLK_PERIOD + 0.5) @(posedge pclk);
+      ap_state = AP_IDLE;
+      apb_check(A_STATUS);
+      wait (rst_n);
+      wait_clk(START_WAIT_CYCLES);
+      apb_check(A_STATUS);
+      checks[G_RESET]++;
+      if (act_taken != 0 || fill_taken != 0 || irq) begin
+        fail(G_RESET, $sformatf("%s: %0d activation and %0d fill beats taken, irq %b after the cancelled START",
+                                place, act_taken, fill_taken, irq));
+        ap_state = AP_LOOSE;
+        assert_resets(1'b1, 1'b0);
+        settle_idle();
+      end
+      $display("%s: STATUS %h after the write, no projection", place, status);
+
+      // next START
+      arm_sources();
+      start(1'b1);
+      wait_results();
+      collect_done();
+      return;
+    end
+
+    // kept until the release has crossed
+    if (running) begin
+      while ($realtime < edge_zero + 3.0 * PCLK_PERIOD + 0.5) @(posedge pclk);
+      ap_state = AP_IDLE;
+    end
+    wait (apb_done > write_ticket);
+    done_time = $realtime;
+    written = cycle;
+    completed = int'((done_time - edge_zero) / PCLK_PERIOD);
+    checks[G_APB]++;
+    if (completed <= target || !rst_n)
+      fail(G_APB, $sformatf("%s: write completed at edge %0d without waiting for the release", place, completed));
+    else if (done_time - core_release_time > (CORE_CROSSING_PCLK + 1) * PCLK_PERIOD)
+      fail(G_APB, $sformatf("%s: write completed %0.1f ns after the release", place, done_time - core_release_time));
+    checks[G_BENCH]++;
+    if (starts_taken != starts_before + 1) begin
+      fail(G_BENCH, $sformatf("%s: write completed while the model was busy", place));
+      ap_state = AP_LOOSE;
+      assert_resets(1'b1, 1'b0);
+      settle_idle();
+      return;
+    end
+    apb_check(A_STATUS);
+
+    // projection from the kept START
+    while (act_taken == 0 && cycle < written + START_KEPT_CYCLES) @(posedge clk);
+    checks[G_RESET]++;
+    if (act_taken == 0) begin
+      fail(G_RESET, $sformatf("%s: no activation taken within %0d clk cycles", place, START_KEPT_CYCLES));
+      act_allowed = 1'b0;
+      fill_allowed = 1'b0;
+      expected.delete();
+      ap_state = AP_LOOSE;
+      settle_idle();
+      return;
+    end
+    wait_results();
+    collect_done();
+    $display("%s: waited until %0.1f ns after the release, projection exact, DONE", place,
+             done_time - core_release_time);
+  endtask
+
+  task automatic test_reset_assert();
+    sink_mode = SINK_READY;
+    set_orders(ORDER_SCALE_LAST);
+    load_case("k4096_n8_t1");
+    configure();
+    for (int running = 0; running < 2; running++)
+      for (int target = 1; target <= 7; target++) start_at_assertion(target, running == 1);
+  endtask
+
+  // rst_n alone from power-up, before presetn has ever been asserted. The run starts every register
+  // at all ones, so the APB side holds a pending START and its presetn synchronizer reads released.
+  bit core_alone_at_power_up = 0;
+
+  task automatic power_up_core_alone();
+    apb_unknown = 1'b1;
+    core_alone_at_power_up = 1'b1;
+    assert_resets(1'b1, 1'b0);
+    wait (rst_n);
+    wait_clk(int'(pick(201)));
+    random_phase();
+    $display("presetn %0.1f ns after the rst_n release", $realtime - core_release_time);
+    assert_resets(1'b0, 1'b1);
+  endtask
+
+  // act_tready and fill_ready were judged low throughout, and STATUS read 0 after presetn.
+  task automatic test_reset_power();
+    checks[G_BENCH]++;
+    if (!core_alone_at_power_up) fail(G_BENCH, "reset_power must be the first test of its run");
+    sink_mode = SINK_READY;
+    set_orders(ORDER_SCALE_LAST);
+    run_projection("k4096_n8_t1", 1'b1, 1'b0);
+  endtask
+
   task automatic test_seeds();
     string names [8] = '{"seed0", "seed1", "seed2", "seed3", "seed4", "seed5", "corner_k256_n16_t2",
                          "corner_k512_n80_t2"};
@@ -1608,18 +1815,11 @@ module gemv_tb;
   endtask
 
   // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    script_random = script_random ^ {32'(seed), 32'(seed * 7919)};
-    port_random = port_random ^ {32'(seed * 104729), 32'(seed)};
-    assert_resets(1'b1, 1'b1);
-    wait (rst_n && presetn);
-    wait_clk(10);
-    apb_check(A_STATUS);
-    apb_check(A_ID);
+  // A run may list several tests, separated by commas, which run one after the other.
+  string test_names [$];
 
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "fillrate": test_fillrate();
       "shapes": test_shapes();
@@ -1628,11 +1828,36 @@ module gemv_tb;
       "reconfig": test_reconfig();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
+      "reset_assert": test_reset_assert();
+      "reset_power": test_reset_power();
       "reset_cross": test_reset_cross();
       "reset_start": test_reset_start();
       "seeds": test_seeds();
-      default: fail(G_BENCH, {"unknown test ", test});
+      default: fail(G_BENCH, {"unknown test ", name});
     endcase
+  endtask
+
+  initial begin
+    int from = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    script_random = script_random ^ {32'(seed), 32'(seed * 7919)};
+    port_random = port_random ^ {32'(seed * 104729), 32'(seed)};
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        test_names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    if (test_names[0] == "reset_power") power_up_core_alone();
+    else assert_resets(1'b1, 1'b1);
+    wait (rst_n && presetn);
+    wait_clk(10);
+    apb_check(A_STATUS);
+    apb_check(A_ID);
+
+    foreach (test_names[i]) run_test(test_names[i]);
     wait_clk(50);
     if (expected.size() != 0) fail(G_RESULT, $sformatf("%0d result beats never came", expected.size()));
     finish_run();
