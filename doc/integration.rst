@@ -179,7 +179,6 @@ either reset may be asserted alone at any time and the two need no order.
 reset        minimum length                   clears
 ===========  ===============================  =====================================
 ``rst_n``    40 clk cycles and 5 pclk cycles  the core, and BUSY on the APB side
-                                              unless a START is kept
 ``presetn``  5 pclk cycles and 8 clk cycles   every APB register, and the core's
                                               end of the handshakes
 ===========  ===============================  =====================================
@@ -196,6 +195,8 @@ While a reset is asserted, and until its release has passed the
 synchronizer, no port behind it takes a transfer. ``fill_ready`` and
 ``act_tready`` are low from the asserting edge of ``rst_n``, and
 ``apb_pready`` rises with the third pclk edge after ``presetn`` is released.
+A START write waits with ``apb_pready`` low while ``rst_n`` is asserted and
+until its release has crossed into pclk.
 What a reset of one domain alone does to a running projection is given in
 Powellite-GEMV interface, section Resets.
 

@@ -100,17 +100,20 @@ apb_pwrite         in   APB write
 apb_paddr[7:0]     in   byte address, bits 1:0 ignored
 apb_pwdata[31:0]   in   write data
 apb_prdata[31:0]   out  read data
-apb_pready         out  low while presetn is in effect, else high
+apb_pready         out  low while presetn is in effect, and while a START
+                        write waits out rst_n (Resets), else high
 apb_pslverr        out  always low
 irq                out  STATUS.DONE and CTRL.IRQ_EN, from a pclk register.
                         irq changes at the same pclk edge as DONE or
                         IRQ_EN
 =================  ===  ==============================================
 
-``apb_prdata`` is 0 outside the access phase of a read. Every transfer has
-no wait state once presetn has been released. ``apb_pready`` rises with the
+``apb_prdata`` is 0 outside the access phase of a read. Once presetn has
+been released, every transfer has no wait state, except a START write while
+rst_n is asserted or its release is crossing. ``apb_pready`` rises with the
 third pclk edge after presetn is released, and ``irq`` is low from the first
-pclk edge after presetn is asserted.
+pclk edge after presetn is asserted. Outside the access phase ``apb_pready`` may
+also be low in the cycle after a START write.
 
 Scan
 ~~~~
@@ -278,9 +281,9 @@ reset    minimum length      what it clears
 rst_n    40 clk cycles and   the whole core (banks, buffers, sequencer,
          5 pclk cycles       result FIFO), and through a synchronizer the
                              pclk side of the start handshake: BUSY falls
-                             with the third pclk edge after the assertion
-                             unless a START is kept (below), DONE is not
-                             set, configuration registers keep their values
+                             with the third pclk edge after the assertion,
+                             DONE is not set, configuration registers keep
+                             their values
 presetn  5 pclk cycles and   every APB register and the pclk side of the
          8 clk cycles        handshakes, and through a synchronizer the core
                              side of the handshakes
@@ -297,9 +300,11 @@ presetn  5 pclk cycles and   every APB register and the pclk side of the
   core either cancels that start, so that no result beat comes, or lets it
   through, so that the projection runs as above. It never starts a second
   projection, and no projection starts without a START.
-* A START written while rst_n is asserted, or while its release is still
-  crossing into pclk, is kept. BUSY reads 1 from the write on, and the
-  projection starts once the release has crossed and ends with DONE.
+* A START whose write completes at the first or second pclk edge after
+  rst_n is asserted is cancelled: BUSY falls with the third pclk edge and
+  DONE is not set. A START written later while rst_n is asserted, or while
+  its release is still crossing into pclk, waits with ``apb_pready`` low
+  until the release has crossed, and then runs and ends with DONE.
 * A reset of one domain that comes while the end of a projection is
   crossing back may leave DONE at 0. The projection's result beats have all
   left by then.

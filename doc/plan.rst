@@ -458,13 +458,19 @@ A second change mends the pclk end of the start handshake. A START whose
 APB access completed while ``rst_n`` was asserted, or in the first pclk
 edges after its release, was dropped after the write had completed, so a
 driver that reset the core and started at once waited for DONE for ever
-(bench run reset_start, which fails on the RTL before the change). The APB
-block now keeps such a START in ``start_pending`` and holds only
-``start_request`` low until the release has crossed. The RTL of the top
-changes in both revisions, and the bank's does not. The base top's layout
-takes the change as a netlist ECO on its routed database (its handshake
-stage), because the top synthesized from the changed RTL is a different
-netlist, on which the closed flow no longer holds.
+(bench run reset_start). The APB block now holds ``apb_pready`` low on a
+START write to CTRL while the core reset is seen in pclk, so the write
+completes once the release has crossed and then runs. The core reset still
+clears ``start_pending`` and ``start_request`` through its synchronizer, so
+that neither reset alone leaves a start standing that no START made (bench
+tests reset_assert and reset_power). The START write's decode is registered
+in the setup phase (``start_access``), because the APB budgets of 2.5 ns on
+each side of the 5 ns pclk period leave no room for a path from the inputs
+to ``apb_pready``. The RTL of the top changes in both revisions, and the
+bank's does not. The base top's layout takes the change as a netlist ECO on
+its routed database (its start wait stage), because the top synthesized from
+the changed RTL is a different netlist, on which the closed flow no longer
+holds.
 
 The final revision's RTL is the patch eco/rtl.patch against this frozen
 RTL, which ``make final-rtl`` applies to a copy and lints at both levels.

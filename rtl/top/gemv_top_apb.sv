@@ -22,6 +22,7 @@ module gemv_top_apb (
   localparam logic [31:0] ID_VALUE = 32'h4745_4D56;
 
   logic        ready_q;
+  logic        start_access;       // the transfer is a START write to CTRL
   logic        core_reset_seen_n;
   logic        acknowledge;
   logic        busy_seen;
@@ -64,8 +65,11 @@ module gemv_top_apb (
 
   // DECODE
   // pready rises a cycle after the reset synchronizer, so that read data is
-  // registered before the first access that completes.
-  assign pready = ready_q && reset_n;
+  // registered before the first access that completes. A START write to CTRL
+  // waits while the core reset is seen, and completes once its release has
+  // crossed. Its decode is registered in the setup phase, so that pready
+  // stays a function of flops.
+  assign pready = ready_q && reset_n && !(start_access && !core_reset_seen_n);
   assign index = paddr[7:2];
   assign read_pending = psel && !pwrite && !(penable && pready);
   assign write_access = psel && penable && pwrite && pready;
@@ -74,7 +78,7 @@ module gemv_top_apb (
   // the two synchronizers may resolve the end of a projection a cycle apart.
   assign busy = start_pending || start_request || (busy_seen && !acknowledge);
 
-  assign start_write = write_access && index == 6'd0 && pwdata[0] && !busy;
+  assign start_write = write_access && index == 6'd0 && pwdata[0] && !busy && core_reset_seen_n;
   assign done_set = start_request && acknowledge && core_reset_seen_n;
 
   always_comb begin
@@ -132,20 +136,16 @@ module gemv_top_apb (
     end
   end
 
+  always_ff @(posedge pclk) begin
+    start_access <= psel && pwrite && index == 6'd0 && pwdata[0];
+  end
+
   // HANDSHAKE
   // The request rises only while the acknowledge is low, so a START that
-  // follows DONE closely waits in start_pending. While the core reset is
-  // seen, a request already raised is dropped and start_pending is kept, so
-  // that a START written during the reset or its release runs once the
-  // release has crossed.
+  // follows DONE closely waits in start_pending.
   always_ff @(posedge pclk) begin
-    if (!reset_n) begin
+    if (!reset_n || !core_reset_seen_n) begin
       start_pending <= 1'b0;
-      start_request <= 1'b0;
-    end else if (!core_reset_seen_n) begin
-      if (start_write) begin
-        start_pending <= 1'b1;
-      end
       start_request <= 1'b0;
     end else begin
       if (start_write) begin
