@@ -22,8 +22,8 @@ RUN := scripts/run_stage.sh
 # INPUTS
 rtl_gemv_bank := $(sort $(wildcard rtl/common/*.sv rtl/bank/*.sv))
 rtl_gemv_top := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/bank/*.sv))
-# The base top's layout is built from the APB block before the kept START
-# and changed to the present RTL by its handshake stage, so sign-off compares
+# The base top's layout is built from the APB block before the START wait
+# and changed to the present RTL by its start wait stage, so sign-off compares
 # it with the present RTL's own synthesis (resynth).
 layout_rtl_gemv_bank := $(rtl_gemv_bank)
 layout_rtl_gemv_top := $(patsubst rtl/top/gemv_top_apb.sv,flow/gemv_top/layout_rtl/gemv_top_apb.sv,$(rtl_gemv_top))

@@ -3,7 +3,7 @@
 
 check-scan:
 	python3 scripts/scan_shift.py $(BUILD)/gemv_bank/place.odb
-	python3 scripts/scan_shift.py $(BUILD)/gemv_top/place.odb $(BUILD)/gemv_bank/final.odb
+	python3 scripts/scan_shift.py $(BUILD)/gemv_top/final.odb $(BUILD)/gemv_bank/final.odb
 
 check-scan-bad: check-scan
 	python3 tests/cases/scan_shift_bad/break_link.py $(BUILD)/checks/scan/gemv_bank/netlist0.v $(BUILD)/checks/scan_bad/cut.v

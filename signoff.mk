@@ -99,10 +99,8 @@ signoff-final-outline:
 signoff-final-slvt:
 	python3 scripts/slvt_share.py gemv_bank=$(FINAL)/gemv_bank/final.odb gemv_top=$(FINAL)/gemv_top/final.odb
 
-# The final top keeps the base top's chains, so the top's stitched placement
-# is the base top's, with the final bank's netlist.
 signoff-final-scan:
 	BUILD=$(FINAL) python3 scripts/scan_shift.py $(FINAL)/gemv_bank/place.odb
-	BUILD=$(FINAL) python3 scripts/scan_shift.py $(BUILD)/gemv_top/place.odb $(FINAL)/gemv_bank/final.odb
+	BUILD=$(FINAL) python3 scripts/scan_shift.py $(FINAL)/gemv_top/final.odb $(FINAL)/gemv_bank/final.odb
 
 .PHONY: signoff $(addprefix signoff-,$(signoff_steps))

@@ -10,12 +10,13 @@
 # tune), swaps once more on the last wires (wires), repeats long wires and
 # repairs hold (repeat), adds supply straps over the bank centres (grid),
 # and slows the delay cells in front of the earliest bank clock pin (skew).
-# Its handshake stage then changes the netlist of the APB block to the
-# present RTL (the kept START) on the routed database.
+# Its start wait stage then changes the netlist of the APB block to the
+# present RTL (apb_pready low on a START write while the core reset is seen)
+# on the routed database.
 # The bank
 # buffers its scan outputs on the routed database (ports).
 backend_stages_gemv_bank := cts repair route_global droute eco ports final
-backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap tune wires repeat grid skew handshake \
+backend_stages_gemv_top := cts repair route_global droute eco reroute retouch trim swap tune wires repeat grid skew start_wait \
   final
 previous_cts := place.odb
 previous_repair := cts.odb
@@ -32,8 +33,8 @@ previous_wires := tune.odb
 previous_repeat := wires.odb
 previous_grid := repeat.odb
 previous_skew := grid.odb
-previous_handshake := skew.odb
-previous_final_gemv_top := handshake.odb
+previous_start_wait := skew.odb
+previous_final_gemv_top := start_wait.odb
 previous_ports := eco.odb
 previous_final_gemv_bank := ports.odb
 backend_previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
@@ -54,7 +55,7 @@ stage_extra_wires := flow/eco_procs.tcl flow/vt_swap.tcl flow/gemv_top/port_cloc
 stage_extra_repeat := flow/eco_procs.tcl flow/gemv_top/port_clock.tcl
 stage_extra_grid := flow/eco_procs.tcl
 stage_extra_skew := flow/eco_procs.tcl
-stage_extra_handshake := flow/eco_procs.tcl flow/gemv_top/handshake_eco.tcl eco/twin_pins.tcl eco/route_markers.tcl
+stage_extra_start_wait := flow/eco_procs.tcl flow/gemv_top/start_wait_eco.tcl eco/twin_pins.tcl eco/route_markers.tcl
 stage_extra_ports := flow/eco_procs.tcl
 stage_extra_final := flow/final.tcl
 routed_bank_libs := $(BUILD)/gemv_bank/gemv_bank_slow.lib $(BUILD)/gemv_bank/gemv_bank_typical.lib \

@@ -1,8 +1,8 @@
 include = "signoff/gemv_top.limits.toml"
 design = "design.json"
 
-# The layout is built from the APB block before the kept START, and its
-# handshake stage changes that block's netlist to the present RTL, so the
+# The layout is built from the APB block before the START wait, and its
+# start wait stage changes that block's netlist to the present RTL, so the
 # layout is compared with the present RTL's own synthesis.
 [files]
 synth = "build/resynth/gemv_top/synth.v"
@@ -87,7 +87,7 @@ what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable field is wider than 16 bits (NTILE, bits 15 to 0), so write data above bit 15 is ignored, as Powellite-GEMV interface, APB registers, states"
 
-# The handshake stage is a functional ECO on the routed database (skew), and
+# The start wait stage is a functional ECO on the routed database (skew), and
 # stays one: at most 400 cells added and 10% of the top's 38,607 nets routed
 # again, beyond which the top would be rebuilt from synthesis.
 [frozen]

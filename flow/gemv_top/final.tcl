@@ -1,3 +1,3 @@
-# The top's last routed database is its handshake stage's.
-set final_input handshake
+# The top's last routed database is its start wait stage's.
+set final_input start_wait
 source flow/final.tcl

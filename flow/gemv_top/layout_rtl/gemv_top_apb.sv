@@ -1,4 +1,4 @@
-// The APB block that the base top's layout was built from, before the kept START.
+// The APB block that the base top's layout was built from, before the START wait.
 module gemv_top_apb (
   input  logic        pclk,
   input  logic        reset_n,            // pclk reset synchronizer output
