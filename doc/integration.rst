@@ -184,12 +184,12 @@ reset        minimum length                   clears
 ===========  ===============================  =====================================
 
 Each length is counted in both clocks, so both clocks must run while a reset
-is asserted. The bench's reset runs (reset_core, reset_apb, reset_cross and
-reset_start) apply these lengths, alone and together, and pass on the base
-RTL (top-function-6). The core reset reaches the banks through a registered
-tree in the top, and each bank's own ``rst_n`` must be low for at least 40
-clk cycles. The bank's shortest need is nine cycles, for the valid pipeline of
-its correction lane.
+is asserted. The bench's reset runs (reset_core, reset_apb, reset_cross, and
+reset_power, reset_assert and reset_start in one run) apply these lengths,
+alone and together, and pass on the present RTL (top-function-8). The core
+reset reaches the banks through a registered tree in the top, and each
+bank's own ``rst_n`` must be low for at least 40 clk cycles. The bank's
+shortest need is nine cycles, for the valid pipeline of its correction lane.
 
 While a reset is asserted, and until its release has passed the
 synchronizer, no port behind it takes a transfer. ``fill_ready`` and

@@ -200,11 +200,10 @@ on APB and was lost: STATUS read 0, no projection started and DONE never
 came. The pclk end of the start handshake took a START only once the core
 reset had been seen released through its two-flop synchronizer, and held
 ``start_pending`` clear until then, while ``apb_pready`` depended on
-presetn alone. The APB block now takes such a START into
-``start_pending`` and keeps it there, and only ``start_request`` waits for
-the synchronized release. A request already raised when the reset comes is
-still dropped, so a reset during a crossing START still cancels it or lets
-it through, as before.
+presetn alone. The kept START (commit ee7d998) took such a START into
+``start_pending`` and kept it there, and only ``start_request`` waited for
+the synchronized release. A request already raised when the reset came was
+still dropped.
 
 The bench's reset_start run resets the core alone from idle, writes CTRL =
 0x3 with the access completing at each of the first four pclk edges after
@@ -230,6 +229,77 @@ per cycle, latency 21). The top has 99.48% of lines (957 of 962) and
 30 of 30 and 18 of 20 control, bank 30 of 30 and 19 of 20 control. The
 three survivors are the ones listed above. The one mutant of the APB block
 in the top's draw was caught.
+
+START around a core reset assertion
+-----------------------------------
+
+The kept START left two faults. A START completing at the first pclk edge
+after an ``rst_n`` assertion set ``start_pending`` while the synchronized
+reset still read released, raised the request at the second edge and lost
+it at the third, when the branch taken during the reset cleared the request
+and nothing held the START. And since that branch kept ``start_pending``
+whatever had set it, ``rst_n`` alone from power-up, before any presetn, let
+a pending start of the power-up state raise a request once the release had
+crossed, and a projection ran that no START had asked for. A START kept in
+pclk flops through the reset looks exactly like those flops at power-up, so
+the fix cannot keep it there.
+
+The present APB block clears ``start_pending`` and ``start_request`` again
+while the core reset is seen in pclk, and holds ``apb_pready`` low on a
+START write to CTRL meanwhile (commit 0c1b0f6). The START write's decode is
+registered in the setup phase (``start_access``), so that ``apb_pready``
+stays a function of flops.
+
+The bench (commit 909df68) adds two tests, which run with reset_start in
+one run that starts every register at all ones, because the final list of
+runs is at its limit of twelve and the bench may not reach inside the
+design. reset_assert writes CTRL = 0x3 with the access completing at each
+of the first seven pclk edges after an ``rst_n`` assertion, first idle and
+then in a projection. At edges 1 and 2 the write must complete without a
+wait state and be cancelled (BUSY clear from the third edge, no DONE, no
+beat taken, a later START runs), and from edge 3 on it must wait until the
+release has crossed and then run to an exact projection with DONE.
+reset_power resets the core alone before presetn has ever been asserted,
+asserts presetn 0 to 200 clk cycles after the release (126.6 ns with seed
+1), and needs ``act_tready`` and ``fill_ready`` low throughout, STATUS 0
+after presetn, and a START that runs. reset_start now lets a write at the
+first edges after the release wait for the crossing: a write aimed at edge
+t must complete from edge max(t, 2) to edge max(t, 4).
+
+===============  ======================================  ==========================
+run              RTL                                     reset_power,
+                                                         reset_assert, reset_start
+===============  ======================================  ==========================
+top-function-9   with the kept START (909df68)           FAIL, 40,828 errors:
+                                                         act_tready from 53.8 ns,
+                                                         about 20 clk cycles after
+                                                         the release, without a
+                                                         START
+top-function-8   with the START wait (0c1b0f6)           pass, all 11 runs
+===============  ======================================  ==========================
+
+On the kept START the bench also reads, in a build that prints past the
+first 30 errors, STATUS 1 where the cancelled START at edges 1 and 2 should
+read 0, writes at edges 3 to 7 that completed without waiting, and in
+reset_start writes that completed at the first edge after the release. One
+message names the wrong edge: the busy case at edge 3 reports edge 4,
+because the task reads the completion time after it has waited for the
+third edge. The case still fails for its cause.
+
+top-function-8 ran design, bench, coverage and mutants on the top (its rtl
+check needs a routed database and had none in that folder). Every bench
+figure is unchanged (4,397 cycles, 256 and 227.2 codes per cycle, latency
+21). The top has 99.48% of lines (955 of 960) and 98.85% of branches (345
+of 349). Mutants: 30 of 30 (one more proved equivalent) and 18 of 20
+control, with the two survivors listed above; one mutant of the APB block
+(the CTRL write's IRQ_EN condition) was drawn and caught. What the bench
+cannot judge at the ports: whether the release took one pclk edge or two
+to cross, so a write that completes at the second edge after the release
+is accepted; the bench allows ``apb_pready`` low for three pclk edges after
+the release and in the cycle after a START write, which the interface
+leaves open outside the access phase. With seed 1 BUSY read 1 at edges 1
+and 2 of the busy case, so the branch in which it reads 0 there did not
+run.
 
 Final bank survivors
 --------------------

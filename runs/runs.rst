@@ -139,7 +139,15 @@ top-backend-31                                  bc5fae3 in top-backend-30's clon
                                                 stage, then handshake, final and GDS)
 top-signoff-17                                  configuration 3b55df5, --record                   top-backend-31, bank-signoff-8's verdict
 final-function-1                                a8be059 (4 threads)                               final RTL
-final-top-6                                     3b55df5, make final-top (running)                 top-backend-31's final database, on
+final-top-6                                     3b55df5, make final-top (stopped in its eco       top-backend-31's final database, on
+                                                stage's route when the session ended)             final-bank-15's views
+top-function-8                                  909df68 with the APB block of 0c1b0f6             RTL
+top-function-9                                  909df68                                           RTL
+top-backend-32                                  2a8ccdc in top-backend-31's folder (the start     top-backend-31's skew database (its earlier
+                                                wait stage in place of the handshake stage,       stages repeat by content)
+                                                then final and GDS)
+top-signoff-18                                  configuration 2a8ccdc, --record                   top-backend-32, bank-signoff-8's verdict
+final-top-7                                     2a8ccdc, make final-top                           top-backend-32's final database, on
                                                                                                   final-bank-15's views
 ==============================================  ================================================  ================================================
 
@@ -264,6 +272,7 @@ final-top-5        gemv_top   eco         -7.9      -18.4         -0.7    n/a   
 final-top-5        gemv_top   retime      +2.8      0             -0.2    n/a       0      n/a
 top-backend-31     gemv_top   skew        +6.3      0             +8.0    n/a       0      n/a
 top-backend-31     gemv_top   handshake   +6.4      0             +8.0    n/a       0      n/a
+top-backend-32     gemv_top   start_wait  +6.4      0             +8.0    n/a       0      n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -377,6 +386,12 @@ top-signoff-17        every check on top-backend-31 (top), --record    PASS, 30 
                                                                        added, 191 nets rerouted
 final-function-1      lock, design, bench, mutants on the final bank   all pass with test=rounding; mutants
                       with the rounding run                            28/30 (2 equivalent), control 20/20
+top-function-8        design, bench, coverage, mutants (top) on the    all pass, 11 runs; bench figures
+                      START wait                                       unchanged, lines 99.48%, branches
+                                                                       98.85%, mutants 30/30 and 18/20
+top-function-9        design, bench on the kept START (top)            FAIL as it must, on the run of
+                                                                       reset_power, reset_assert and
+                                                                       reset_start alone (40,828 errors)
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -385,7 +400,7 @@ Records of the runs that decided something:
   decision)
 * Top through placement and its first global route (top-synth-1 to
   top-groute-3, and the north strip)
-* Function sign-off on the RTL (top-function-1 to top-function-7, and
+* Function sign-off on the RTL (top-function-1 to top-function-9, and
   final-function-1)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4,
   and the final bank, final-bank-1 to -14, final-bank-signoff-1 to -4)
