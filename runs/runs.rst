@@ -147,8 +147,10 @@ top-backend-32                                  2a8ccdc in top-backend-31's fold
                                                 wait stage in place of the handshake stage,       stages repeat by content)
                                                 then final and GDS)
 top-signoff-18                                  configuration 2a8ccdc, --record                   top-backend-32, bank-signoff-8's verdict
-final-top-7                                     2a8ccdc, make final-top                           top-backend-32's final database, on
-                                                                                                  final-bank-15's views
+bank-signoff-9, final-bank-signoff-6            configuration 2a8ccdc, --record                   bank-backend-13, final-bank-15
+top-signoff-19                                  configuration 2a8ccdc, --record                   top-backend-32, bank-signoff-9's verdict
+final-top-7                                     2a8ccdc, make final-top (failed in its eco        top-backend-32's final database, on
+                                                stage's route)                                    final-bank-15's views
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -392,6 +394,14 @@ top-function-8        design, bench, coverage, mutants (top) on the    all pass,
 top-function-9        design, bench on the kept START (top)            FAIL as it must, on the run of
                                                                        reset_power, reset_assert and
                                                                        reset_start alone (40,828 errors)
+top-signoff-18        every check on top-backend-32 (top), --record    FAIL, 29 pass; levels: bank-signoff-8
+                                                                       predates the top's RTL change
+bank-signoff-9        every check on bank-backend-13 (bank), --record  PASS, 28 pass; no figure differs
+final-bank-signoff-6  every check on final-bank-15 (final bank),       PASS, 29 pass; no figure differs
+                      --record
+top-signoff-19        every check on top-backend-32 (top), --record    PASS, 30 pass; setup +6.4 ps, hold +8.0
+                                                                       ps, IR 1.07%, 360.6 mW, DRC 0, 7 cells
+                                                                       added, 45 nets rerouted
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -404,5 +414,5 @@ Records of the runs that decided something:
   final-function-1)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4,
   and the final bank, final-bank-1 to -14, final-bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-31, top-signoff-1 to -17,
-  and the final top, final-top-1 to -6, final-top-signoff-1 and -2)
+* Top back end (top-backend-1 to top-backend-32, top-signoff-1 to -19,
+  and the final top, final-top-1 to -7, final-top-signoff-1 and -2)

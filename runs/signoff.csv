@@ -35,7 +35,7 @@ gemv_top,bench_codes_per_cycle,256
 gemv_top,bench_cycles,4397
 gemv_top,bench_latency_cycles,21
 gemv_top,bench_stream_codes_per_cycle,227.2
-gemv_top,cell_area_um2,4780.32
+gemv_top,cell_area_um2,4776.25
 gemv_top,core_area_um2,129843
 gemv_top,die_area_um2,131580
 gemv_top,excepted_endpoints,120
@@ -43,11 +43,11 @@ gemv_top,exceptions,14
 gemv_top,hold_slack_ns,0.00802
 gemv_top,max_delays_ns,10.8888
 gemv_top,period_ns,0.8888
-gemv_top,power_mw,360.621
+gemv_top,power_mw,360.62
 gemv_top,setup_slack_ns,0.006427
-gemv_top,synth_cells,21756
-gemv_top,timed_endpoints,21218
-gemv_top,wire_length_um,618193
+gemv_top,synth_cells,21912
+gemv_top,timed_endpoints,21222
+gemv_top,wire_length_um,617941
 gemv_top_final,bench_codes_per_cycle,256
 gemv_top_final,bench_cycles,4397
 gemv_top_final,bench_latency_cycles,23

@@ -11,51 +11,60 @@ ten SRAMs each and four activation SRAMs, 44 in all.
 
 ![gemv_bank after routing (bank-backend-10)](runs/gemv_bank_final.png)
 
-The base top with the kept START (below) is top-backend-31, on
-bank-backend-13 (bank-signoff-8, **SIGNOFF PASS**, 28 checks passing). It
-passes **SIGNOFF PASS** at gemv_top (top-signoff-17, 30 checks passing,
-configuration `3b55df5`, build at `bc5fae3`) and every own check: setup
-+6.4 ps at SS, hold +8.0 ps at FF, IR drop 1.07%, DRC 0 on 266 windows,
-LVS pass, port skew 34.0 ps, clock slew 53.0 ps at TT, 360.6 mW, and the
-frozen base with 58 cells added and 191 nets rerouted. Before the kept START, one `make signoff` at commit
-`478f743`, in a fresh clone with
-its build folder empty and linked under /var/cache, rebuilt both levels
-from synthesis to GDS at the Makefile's thread counts and passed all
-eleven steps: **SIGNOFF PASS** at gemv_bank (bank-signoff-7, 29 checks
-passing) and at gemv_top (top-signoff-16, 30 checks passing), and every
+The base top with the START wait (below) is top-backend-32, on
+bank-backend-13 (bank-signoff-9, **SIGNOFF PASS**, 28 checks passing). It
+passes **SIGNOFF PASS** at gemv_top (top-signoff-19, 30 checks passing,
+configuration `2a8ccdc`) and every own check: setup +6.4 ps at SS, hold
++8.0 ps at FF, IR drop 1.07%, DRC 0 on 266 windows, LVS pass, port skew
+34.1 ps, clock slew 53.0 ps at TT, 360.6 mW, and the frozen base with 7
+cells added and 45 nets rerouted. Before the RTL's change in the APB block,
+one `make signoff` at commit `478f743`, in a fresh clone with its build
+folder empty and linked under /var/cache, rebuilt both levels from
+synthesis to GDS at the Makefile's thread counts and passed all eleven
+steps: **SIGNOFF PASS** at gemv_bank (bank-signoff-7, 29 checks passing)
+and at gemv_top (top-signoff-16, 30 checks passing), and every
 own check. In the final revision (32-code groups with super-block scales),
 the bank is signed off in the base bank's frozen outline and pins:
 **SIGNOFF PASS** at gemv_bank_final (final-bank-signoff-4 on final-bank-14,
-29 checks passing, commit `aff4bcc`, and final-bank-signoff-5 on its
-rebuild, final-bank-15). The final top of record, final-top-5, is signed
+29 checks passing, commit `aff4bcc`, and final-bank-signoff-5 and -6 on
+its rebuild, final-bank-15). The final top of record, final-top-5, is signed
 off by the command (**SIGNOFF PASS** at gemv_top_final, final-top-signoff-2,
 30 checks passing, commit `bbff7d5`), but it is the base top before the
-kept START, and it is not closed: the own flat timing check over both
-levels fails by 22.7 ps of setup at SS (see Open items). Its rebuild on
-top-backend-31 (final-top-6) had not finished its eco stage when this
-record was written. Release 1.0 is not named: no clean `make signoff` of
+change in the APB block, and it is not closed: the own flat timing check
+over both levels fails by 22.7 ps of setup at SS (see Open items). Its
+rebuild on top-backend-32 (final-top-7) failed in its eco stage's route,
+which ended with 64 markers in the north strip however many nets it routed
+again (see Open items). Release 1.0 is not named: no clean `make signoff` of
 both revisions has run. The RTL was frozen at commit `7468619` and changed
 twice since, both times in the top (see the plan's RTL freeze section): in
 the fill router, for the top's worst setup path (commits `c45ba60` and
 `a11da55`), and in the APB block, where a START written during a core
-reset or in the first pclk edges after it completed on APB and was lost
-(commit `ee7d998`, the kept START). The bench's reset_start run fails on
-the RTL before that change (top-function-7), and the RTL passes its
-testbench, coverage and mutants at both levels with it (top-function-6).
+reset or in the first pclk edges after it completed on APB and was lost.
+The present mend, the START wait (commit `0c1b0f6`), holds `apb_pready`
+low on a START write to CTRL while the core reset is seen in pclk, and the
+core reset clears the pclk end of the start handshake. It replaces the kept
+START (commit `ee7d998`), which lost a START at the first pclk edge after
+an `rst_n` assertion and let `rst_n` alone from power-up start a
+projection. The bench's run of reset_power, reset_assert and reset_start
+fails on the RTL with the kept START (top-function-9), and the RTL passes
+its testbench, coverage and mutants with the START wait (top-function-8).
 
-The base top takes the kept START as a netlist ECO on its routed database,
-because the top synthesized from the changed RTL is another netlist, on
+The base top takes the START wait as a netlist ECO on its routed database,
+because the top synthesized from a changed APB block is another netlist, on
 which the closed flow stopped in its repair stage (top-backend-29). The
-layout is built as before from the APB block before the change, and a
-handshake stage after the skew stage adds 58 cells that give that block
-the present next-state functions (commit `cb8462c`), legalizes them and
-routes the 186 nets that they touch (143, 9, 9 and 0 markers). The
-top's sign-off compares the layout with the present RTL's synthesis
-(build/resynth), and its equivalence check passes (6 of 6 items). On
-top-backend-31 the flow reads setup +6.4 ps at SS and hold +8.0 ps at FF
-after the ECO, against +6.3 ps and +8.0 ps before it, and flat timing over
-both levels reads setup +2.4 ps at SS and hold +7.5 ps at FF (top
-back-end record, The kept START).
+layout is built as before from the APB block before the kept START
+(`flow/gemv_top/layout_rtl`), and a start wait stage after the skew stage
+adds 7 cells (commit `2a8ccdc`): the registered START decode as a scan flop
+stitched into chain 8, and the new pready on the old pready net. It
+legalizes them and routes the 39 nets that they touch (57, 10, 10 and 0
+markers). The top's sign-off compares the layout with the present RTL's
+synthesis (build/resynth), and its equivalence check passes (6 of 6
+items). On top-backend-32 the flow reads setup +6.4 ps at SS and hold +8.0
+ps at FF after the ECO, as before it, and flat timing over both levels
+reads setup +2.4 ps at SS and hold +7.5 ps at FF (top back-end record, The
+START wait). The handshake stage of the kept START
+(`flow/gemv_top/handshake.tcl` and `handshake_eco.tcl`) stays in the tree
+outside the build and runs at commit `0e6fd32`.
 
 The clean run's databases (bank-backend-12 and top-backend-28) are byte
 for byte those of bank-backend-11 and top-backend-27, which were built in
@@ -103,7 +112,7 @@ is an ECO on the base top's signed-off database with the final bank's
 views, in three scripted stages (eco, retime, touch; top back-end record,
 Final top).
 
-![gemv_top after routing (top-backend-31)](runs/gemv_top_final.png)
+![gemv_top after routing (top-backend-32)](runs/gemv_top_final.png)
 
 ## Targets and results
 
@@ -113,8 +122,9 @@ own checks on bank-backend-11 and top-backend-27 (bank-signoff-7,
 top-signoff-16, bank-backend-12 and top-backend-28), so those runs stand
 for both below. The runs table and the run records are
 under `runs/`, and `runs/signoff.csv` holds the figures of the last
-sign-off run of each level recorded with `--record` (top-signoff-17 for
-the base top). bank-backend-7 and bank-signoff-3 used commit `7873ca5`
+sign-off run of each level recorded with `--record` (top-signoff-19 for
+the base top, bank-signoff-9 and final-bank-signoff-6 for the banks).
+bank-backend-7 and bank-signoff-3 used commit `7873ca5`
 (RTL of commit `7468619`); bank-backend-10 ran the ports and final stages
 of commit `7ac789f` from bank-backend-7's eco database, and bank-signoff-4
 the configuration of commit `083f154`. top-backend-13 and top-signoff-4
@@ -131,7 +141,7 @@ typical-only views, so every path through an SRAM is an estimate.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +1.5 ps (SS), hold +14.3 ps (FF), both modes, extracted | bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | top-backend-31 (kept START) on bank-backend-13: setup +6.4 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-17); flat setup +2.4 ps at SS, hold +7.5 ps at FF. top-backend-27 on bank-backend-11: setup +6.3 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-15, as top-signoff-14 on top-backend-25); flat over both levels setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF. Before: top-signoff-13 on top-backend-24 setup -15.5 ps on one input (fill_valid), flat -10.2 ps; top-signoff-12 on top-backend-22 setup +5.2 ps, flat -33.7 ps | top-signoff-17 and -15, flat timing on top-backend-31 and -27 | met, also flat |
+| core clock, top | 888.8 ps at SS, hold at FF | top-backend-32 (START wait) on bank-backend-13: setup +6.4 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-19); flat setup +2.4 ps at SS, hold +7.5 ps at FF. top-backend-27 on bank-backend-11: setup +6.3 ps at SS, hold +8.0 ps at FF, both modes (top-signoff-15, as top-signoff-14 on top-backend-25); flat over both levels setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF. Before: top-signoff-13 on top-backend-24 setup -15.5 ps on one input (fill_valid), flat -10.2 ps; top-signoff-12 on top-backend-22 setup +5.2 ps, flat -33.7 ps | top-signoff-19 and -15, flat timing on top-backend-32 and -27 | met, also flat |
 | clock insertion, bank | at most 285 ps from its pin | 241.7 ps to the latest sink; sign-off latency 225 ps | bank-backend-10, bank-signoff-4 | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat on top-backend-27 with bank-backend-11: 228.4 to 268.2 ps to the bank pins, 503.9 ps to the latest sink, 235.3 to 236.0 ps inside the banks (top-backend-21: 218.0 to 268.2 and 541.9 ps) | flat clock on top-backend-27 and -21 | met |
 | clock skew | at most 100 ps over both levels | flat 92.2 ps on top-backend-27 (bank 2's registers at 422.9 ps to bank 1's SRAMs at 515.2 ps); 103.1 ps on top-backend-25 before the skew stage, 141.0 ps on top-backend-21; port registers 34.1 ps against 44.4 ps (73.0 ps on top-backend-22); bank alone 35.6 ps | flat clock on top-backend-27 and -25, top-signoff-15, bank-signoff-4 | met |
@@ -151,7 +161,7 @@ typical-only views, so every path through an SRAM is an estimate.
 | top outline | about 2:1, channels at most 12 um | 510 x 258 um, die_area_um2 131,580, 12 um channels | top-signoff-8 | met |
 | north strip routing | no overflow | 0 overflow at global route (top-backend-6, -7, -13, -20, -21 and -24, whose global route is -21's); congestion maps of top-backend-20 and of top-backend-25's global route (which is -24's and -21's) in `runs/`, the banks red where they block M1 to M6 | top-backend-20, -21 and -24 | met at global route |
 | cells, bank | about 25,000 | 31,236 synthesized, 40,412 placed and routed | bank-signoff-4 | recorded |
-| cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,698 placed and routed without fill | top-backend-27, top-signoff-15 | recorded |
+| cells, top | about 14,000 | 21,612 synthesized (one step register per bank), 37,698 placed and routed without fill; top-backend-32: 21,912 in the present RTL's synthesis, 37,741 placed and routed | top-backend-27, top-signoff-15, top-signoff-19 | recorded |
 
 
 ### Final revision
@@ -221,7 +231,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 - `make bank` builds the bank from synthesis to GDS and its per-corner views,
   and `make top` the top on those views: its layout from the APB block
   before the kept START (`flow/gemv_top/layout_rtl`), changed to the
-  present RTL by the handshake stage, and the present RTL's own synthesis
+  present RTL by the start wait stage, and the present RTL's own synthesis
   under `build/resynth`, which sign-off compares the layout with. Stages restart from the last
   checkpoint whose inputs' content is unchanged; `BUILD=dir` puts the results
   elsewhere.
@@ -265,19 +275,17 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
 
 ## Own checks in this revision
 
-The base top with the kept START, top-backend-31, passes every own check
-on bank-backend-13 (commit `3b55df5`, build at `bc5fae3`). The
-clean `make signoff` at commit `478f743` ran the same checks on
-bank-backend-12 and top-backend-28, with the same results as on
-bank-backend-11 and top-backend-27.
+The base top with the START wait, top-backend-32, passes every own check
+on bank-backend-13 (commit `2a8ccdc`). The clean `make signoff` at commit
+`478f743` ran the same checks on bank-backend-12 and top-backend-28, with
+the same results as on bank-backend-11 and top-backend-27.
 
 | check | run on | result |
 |---|---|---|
-| flat timing (`check-flat-timing`) | bank-backend-13 and top-backend-31, both modes at SS, TT and FF | pass in all 6 views: setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.5 ps at FF (u_reduce.u_add.shift_q[15] to the SI pin of u_fill.bus_data[367]) |
-| flat clock (`check-flat-clock`) | bank-backend-13 and top-backend-31 | pass: insertion 503.9 ps (595), bank pins 228.5 to 268.1 ps (280), bank trees 235.3 to 236.0 ps (285), skew 92.1 ps (100) |
-| stage slack (`check-stage-slack`) | bank-backend-13 with top-backend-31 final | pass at both levels; least top group u_reduce.u_add.magnitude_q +6.4 ps |
-| outline, SLVT share, four-state | bank-backend-13 with top-backend-31 final; RTL | pass; die and core as the floorplans, bank pins as frozen; bank 0.0%, top 13.6% (2.6% with the banks), 37,792 top cells; four-state pass |
-| scan shift (`check-scan`) | bank-backend-13's placed bank; top-backend-31's placed top with bank-backend-13 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
+| flat timing (`check-flat-timing`) | bank-backend-13 and top-backend-32, both modes at SS, TT and FF | pass in all 6 views: setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.5 ps at FF (u_reduce.u_add.shift_q[15] to the SI pin of u_fill.bus_data[367]) |
+| flat clock (`check-flat-clock`) | bank-backend-13 and top-backend-32 | pass: insertion 503.9 ps (595), bank pins 228.5 to 268.1 ps (280), bank trees 235.3 to 236.0 ps (285), skew 92.1 ps (100) |
+| stage slack, outline, SLVT share, four-state | bank-backend-13 with top-backend-32 final; RTL | pass; least top group u_reduce.u_add.magnitude_q +6.4 ps; die and core as the floorplans, bank pins as frozen; bank 0.0%, top 13.6% (2.6% with the banks), 37,741 top cells; four-state pass |
+| scan shift (`check-scan`) | bank-backend-13's placed bank; top-backend-32's final top with bank-backend-13 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,809 bits compared, 9 chains, 16,163 scan flops, chain 8 with the new flop 72 long) |
 | scan shift (`check-scan`) | bank-backend-11's placed bank; top-backend-27's placed top with bank-backend-11 | pass on the bank (192 bits, 2 chains) and on the top with the banks (2,810 bits, 9 chains) |
 | four-state (`check-four-state`) | RTL | pass, no control output unknown 400 cycles after the resets |
 | SLVT share (`check-slvt`, and on the final databases) | bank-backend-11, top-backend-27 | pass, bank 0.0%, top 13.6% (2.6% with the banks) at the final stage |
@@ -295,15 +303,20 @@ bank-backend-11 and top-backend-27.
 
 ## Open items
 
-- The final top is not rebuilt on the base top with the kept START. Its
-  stages (eco, retime, touch) start from the base top's signed-off
-  database, now top-backend-31's. final-top-6, `make final-top` on it with
-  the balance that reads the SPEF again, was in its eco stage's route when
-  this record was written (balance: bank pins to 230.3 ps, top groups to
-  464.6 ps, 5 + 43 delay cells changed, 874 nets to route), and
-  final-top-5, the final top of record, lacks the kept START (pending
+- The final top is not rebuilt on the base top with the START wait, so
+  the final revision's top is signed off only as final-top-5, which lacks
+  the change. final-top-7, `make final-top` at
+  `2a8ccdc` on top-backend-32, balanced (bank pins 227.1 ps, top groups
+  461.3 ps, 8 + 42 delay cells changed), repaired hold with 149 buffers and
+  failed in its eco stage's route: the incremental route of 1,047 nets, the
+  route of 3,594 nets in and beside the markers and the route of every
+  signal net each ended with 64 markers (shorts, end-of-line keep-outs and
+  spacing on M2 and M4, at 44 sites along the north strip, 21 of them
+  within 0.5 um of a new or moved cell). Their cause is not found (top
+  back-end record, Final top on the START wait), and the retime, touch,
+  final and GDS stages and the final top's sign-off have not run (pending
   list).
-- The handshake stage is a netlist ECO on the old netlist's layout, so
+- The start wait stage is a netlist ECO on the old netlist's layout, so
   the base top's layout is not the synthesis of the present RTL. Sign-off
   compares the two by its equivalence check (passes), and the layout
   repeats only through the old netlist's stages; a layout run from the
@@ -314,8 +327,8 @@ bank-backend-11 and top-backend-27.
   286 after three iterations, with the tree's route unfinished after 13
   minutes (top-backend-19).
 - The top's routed flow has twelve stages after detailed route (eco,
-  reroute, retouch, trim, swap, tune, wires, repeat, grid, skew, handshake,
-  final), where one ECO stage should do. The retouch stage repairs no setup (RSZ-0074,
+  reroute, retouch, trim, swap, tune, wires, repeat, grid, skew,
+  start_wait, final), where one ECO stage should do. The retouch stage repairs no setup (RSZ-0074,
   signal 11), and the trim and wires stages stand in with threshold swaps.
   The DRT-0297 errors and hung name searches that split the last stages
   into sessions of their own came from the project's own script (the
@@ -330,8 +343,9 @@ bank-backend-11 and top-backend-27.
   eco and retime stages balanced it to them; the flat clock check still
   passes (skew 85.8 ps). The hierarchical sign-off, which times the bank
   by its Liberty view, does not see the path fail. The balance's
-  early reading of changed nets is the likely cause (next item), and its
-  fix has not yet run on a final top. The miss is on the pending list.
+  early reading of changed nets is the likely cause (next item), and no
+  routed final top has its fix yet (final-top-7 stopped in its eco
+  route). The miss is on the pending list.
 - Release 1.0 is not named. It needs one `make signoff` of both revisions
   from a clean checkout, which has not run; in the lanes it is estimated
   at about 5.5 h (base bank 1 h, base top 2.8 h beside the final bank,
@@ -347,9 +361,9 @@ bank-backend-11 and top-backend-27.
   term, is caught by the final bench's rounding run.
 - The final top's eco stage and the marker route (`eco/route_markers.tcl`)
   repeat code of the base flow's eco and reroute stages, which stay as the
-  base revision was built, and the base top's handshake stage repeats the
-  final top's touch stage in its placement and route steps; the tool
-  `duplicates` lists the pairs.
+  base revision was built, and the base top's start wait stage repeats the
+  final top's touch stage in its placement and route steps, as the
+  handshake stage did; the tool `duplicates` lists the pairs.
 - The final top's clock balance read its groups early, because OpenSTA
   drops the SPEF parasitics of every net whose pins change, so the
   balance timed the nets that it had just changed without wires. On
@@ -360,7 +374,8 @@ bank-backend-11 and top-backend-27.
   routed in a probe folder from top-backend-30's eco database, left no
   group more than 12.5 ps late, but the groups spread from 24.6 ps early to
   12.5 ps late against the balance's reading, for a cause not yet found.
-  No final top has been built with the change.
+  final-top-7, the first final top with the change, failed in its eco
+  stage's route, so its effect on a routed final top is not known.
 - The four-state check runs on the base RTL only. Icarus cannot compile the
   final bank lane's unpacked array ports (``Array s1_words needs an array
   index here``). Passing the lane through Yosys first, as is done for the
