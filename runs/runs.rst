@@ -140,7 +140,7 @@ top-backend-31                                  bc5fae3 in top-backend-30's clon
 top-signoff-17                                  configuration 3b55df5, --record                   top-backend-31, bank-signoff-8's verdict
 final-function-1                                a8be059 (4 threads)                               final RTL
 final-top-6                                     3b55df5, make final-top (stopped in its eco       top-backend-31's final database, on
-                                                stage's route when the session ended)             final-bank-15's views
+                                                stage's route, no database written)               final-bank-15's views
 top-function-8                                  909df68 with the APB block of 0c1b0f6             RTL
 top-function-9                                  909df68                                           RTL
 top-backend-32                                  2a8ccdc in top-backend-31's folder (the start     top-backend-31's skew database (its earlier
