@@ -203,8 +203,8 @@ final_top_backend_inputs := $(call backend_inputs,gemv_top) flow/gemv_top/settin
 
 $(FINAL_TOP)/eco.sha: FORCE | $(final_bank_views)
 	@mkdir -p $(FINAL_TOP)
-	@$(STAMP) $@ $(BASE_TOP)/final.odb $(BASE_TOP)/final.spef eco/gemv_top/eco.tcl eco/twin_pins.tcl eco/route_markers.tcl \
-	  eco/clock_balance_extracted.tcl $(final_bank_views) \
+	@$(STAMP) $@ $(BASE_TOP)/final.odb $(BASE_TOP)/final.spef eco/gemv_top/eco.tcl eco/twin_pins.tcl \
+	  eco/marker_cells.tcl eco/clock_balance_extracted.tcl $(final_bank_views) \
 	  $(final_top_backend_inputs)
 
 $(FINAL_TOP)/eco.odb: $(FINAL_TOP)/eco.sha | $(final_bank_views)
@@ -212,8 +212,8 @@ $(FINAL_TOP)/eco.odb: $(FINAL_TOP)/eco.sha | $(final_bank_views)
 
 # A second round balances and repairs again on the eco stage's extraction.
 $(FINAL_TOP)/retime.sha: FORCE | $(FINAL_TOP)/eco.odb
-	@$(STAMP) $@ $(FINAL_TOP)/eco.odb eco/gemv_top/retime.tcl eco/twin_pins.tcl eco/route_markers.tcl \
-	  eco/clock_balance_extracted.tcl \
+	@$(STAMP) $@ $(FINAL_TOP)/eco.odb eco/gemv_top/retime.tcl eco/twin_pins.tcl \
+	  eco/marker_cells.tcl eco/clock_balance_extracted.tcl \
 	  $(final_top_backend_inputs)
 
 $(FINAL_TOP)/retime.odb: $(FINAL_TOP)/retime.sha | $(FINAL_TOP)/eco.odb
@@ -222,8 +222,8 @@ $(FINAL_TOP)/retime.odb: $(FINAL_TOP)/retime.sha | $(FINAL_TOP)/eco.odb
 # The last fixes on the routed database: the bank master's implant
 # obstructions and the last hold endpoints.
 $(FINAL_TOP)/touch.sha: FORCE | $(FINAL_TOP)/retime.odb
-	@$(STAMP) $@ $(FINAL_TOP)/retime.odb eco/gemv_top/touch.tcl eco/twin_pins.tcl eco/route_markers.tcl \
-	  $(final_bank_views) $(final_top_backend_inputs)
+	@$(STAMP) $@ $(FINAL_TOP)/retime.odb eco/gemv_top/touch.tcl eco/twin_pins.tcl \
+	  eco/marker_cells.tcl $(final_bank_views) $(final_top_backend_inputs)
 
 $(FINAL_TOP)/touch.odb: $(FINAL_TOP)/touch.sha | $(FINAL_TOP)/retime.odb
 	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top touch $(OPENROAD) eco/gemv_top/touch.tcl

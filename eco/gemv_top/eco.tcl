@@ -49,42 +49,14 @@ set touched [add_unrouted_nets]
 # therefore also routes again the nets on the pins that the router named, as
 # the base top's eco stage does, up to eight attempts, each of at most
 # eco_route_passes passes: in final-top-3 the second attempt reached its 23
-# markers in four passes and kept them for thirty more. Where markers
-# remain, the nets that they name are routed again without their rule
-# (eco/route_markers.tcl), and only where that stops or leaves markers is
-# every signal net routed again. The stage fails if that leaves any.
-source eco/route_markers.tcl
+# markers in four passes and kept them for thirty more. Every route asks
+# for more access points a pin than the router's default, and where markers
+# remain, marker rounds route the nets at them again (eco/marker_cells.tcl).
+# The stage fails if that leaves any.
+source eco/marker_cells.tcl
 set eco_route_passes 10
-# cells within this many um of a marker give up their nets' wires too
-set marker_reach 1.5
 if {$touched > 0} {
-  set violations 1
-  set markers 0
-  if {[catch {set violations [route_eco 8 $eco_route_passes]} message]} {
-    puts "eco          the incremental route stopped: $message"
-  } else {
-    set markers 1
-  }
-  if {$markers && $violations > 0} {
-    if {[catch {set violations [route_marker_nets eco $eco_route_passes]} message]} {
-      puts "eco          the route of the nets in the markers stopped: $message"
-      set violations 1
-    }
-  }
-  if {$violations > 0} {
-    puts "eco          every signal net is routed again"
-    set violations [route_fresh]
-  }
-  if {$violations > 0} {
-    write_checkpoint eco_failed
-    error "the ECO route ended with $violations violations, see reports/eco.drc.rpt"
-  }
-  utl::teeStringBegin
-  check_antennas -report_file $out_dir/reports/eco.antenna.txt
-  set messages [utl::teeStringEnd]
-  if {![regexp {Found 0 pin violations} $messages]} {
-    error "check_antennas is not clean after the ECO route, see reports/eco.antenna.txt"
-  }
+  route_final_touched eco $eco_route_passes
 }
 
 set unrouted [unrouted_nets]

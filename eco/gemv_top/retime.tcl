@@ -21,7 +21,7 @@ report_corner_timing retime_start
 report_clock_tree retime_start
 source flow/eco_procs.tcl
 source eco/twin_pins.tcl
-source eco/route_markers.tcl
+source eco/marker_cells.tcl
 source $clock_balance_script
 # The balance reads the eco stage's extraction again after its edits.
 source eco/clock_balance_extracted.tcl
@@ -30,9 +30,8 @@ set balance_spef $out_dir/eco.spef
 set clock_balance_stages {final_retime}
 set touched [repair_round final_retime]
 set touched [add_unrouted_nets]
-set marker_reach 1.5
 if {$touched > 0} {
-  route_touched retime 10
+  route_final_touched retime 10
 }
 
 # The database is written before extraction, which drops the router's patches.

@@ -21,7 +21,7 @@ read_timing_setup
 report_corner_timing touch_start
 source flow/eco_procs.tcl
 source eco/twin_pins.tcl
-source eco/route_markers.tcl
+source eco/marker_cells.tcl
 
 # BANK MASTER
 # Each obstruction of the final bank's LEF on a layer that the master lacks
@@ -89,9 +89,8 @@ dict for {name pins} [net_pins] {
 }
 global_route -end_incremental -congestion_report_file $out_dir/reports/touch.congestion.rpt
 set touched [add_unrouted_nets]
-set marker_reach 1.5
 if {$touched > 0} {
-  route_touched touch 10
+  route_final_touched touch 10
 }
 
 write_checkpoint touch
