@@ -1,22 +1,20 @@
 # PIN ACCESS AND MARKERS
 # In final-top-7 the eco stage's three routes (the touched nets, the nets in
 # and beside the markers, then every signal net) each ended with the same 64
-# markers, which 30 later passes never changed: shorts and end-of-line
-# keep-outs on M2 at the pins of the repair's new hold buffers and of the
-# cells beside them, in the north strip, and the first route stopped once on
-# a scan enable pin without an access point (DRT-1231). Markers that outlast
-# a route of every signal net come from the pins' access points, which the
-# router fixes before it routes. On that stage's failed database, routing
-# again the 256 nets in the markers and on the 80 cells within 0.1 um of them
-# reached 0 markers in five passes both with pin access asked for at least
-# final_access_points points a pin, and, with the stock count, once those
-# cells were mirrored in place; moving the cells under the markers to the
-# nearest free sites instead raised the markers to 287 and then 938. Every
-# route of the final top therefore asks for that many access points. Where
-# markers remain, a round routes again the nets in the markers (without the
-# tree's double-spacing rule, as in the base top's reroute stage) and the
-# nets on the cells within marker_reach of them; from the second round on
-# those cells are first mirrored in place.
+# markers in the north strip, which 30 later passes never changed, and the
+# first route stopped once on a scan enable pin without an access point
+# (DRT-1231). In a new OpenROAD process on that stage's failed database, routing
+# again the 256 nets in the markers and on the 80 cells within 0.1 um of
+# them reached 0 markers both with pin access asked for at least
+# final_access_points points a pin and, with the stock count, once those
+# cells were mirrored in place. Every route of the final top asks for that
+# many access points, and where markers remain, a round routes again the
+# nets in the markers (without the tree's double-spacing rule, as in the
+# base top's reroute stage) and the nets on the cells within marker_reach of
+# them; from the second round on those cells are first mirrored in place.
+# In final-top-9 these rounds, run in the stage's own OpenROAD process, kept 59
+# markers each (top back-end record, Final top: markers that outlast every
+# route).
 set final_access_points 6
 set marker_reach 0.1
 set marker_rounds 3

@@ -151,6 +151,12 @@ bank-signoff-9, final-bank-signoff-6            configuration 2a8ccdc, --record 
 top-signoff-19                                  configuration 2a8ccdc, --record                   top-backend-32, bank-signoff-9's verdict
 final-top-7                                     2a8ccdc, make final-top (failed in its eco        top-backend-32's final database, on
                                                 stage's route)                                    final-bank-15's views
+final-top-8                                     working copy of 9c35aeb with cells moved at the   top-backend-32's final database, on
+                                                markers, make final-top (stopped in its eco       final-bank-15's views
+                                                stage's first marker round)
+final-top-9                                     9c35aeb, make final-top (its eco stage's route    top-backend-32's final database, on
+                                                kept 59 markers; its third marker round was       final-bank-15's views
+                                                running at this record)
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'

@@ -32,9 +32,11 @@ off by the command (**SIGNOFF PASS** at gemv_top_final, final-top-signoff-2,
 30 checks passing, commit `bbff7d5`), but it is the base top before the
 change in the APB block, and it is not closed: the own flat timing check
 over both levels fails by 22.7 ps of setup at SS (see Open items). Its
-rebuild on top-backend-32 (final-top-7) failed in its eco stage's route,
-which ended with 64 markers in the north strip however many nets it routed
-again (see Open items). Release 1.0 is not named: no clean `make signoff` of
+rebuild on top-backend-32 failed in its eco stage's route in final-top-7,
+and final-top-9 (commit `9c35aeb`) kept its markers in the same way: the
+markers in the north strip do not change in the stage's own OpenROAD process,
+while a detailed route in a new OpenROAD process on the written database cleared
+them (see Open items). Release 1.0 is not named: no clean `make signoff` of
 both revisions has run. The RTL was frozen at commit `7468619` and changed
 twice since, both times in the top (see the plan's RTL freeze section): in
 the fill router, for the top's worst setup path (commits `c45ba60` and
@@ -244,7 +246,8 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   as an ECO on the base top's signed-off database with the final bank's
   views (`BASE_TOP=dir` names another base build's top): the eco stage
   balances the clock to the final bank's latency, repairs and routes the
-  touched nets; the retime stage balances and repairs again on that
+  touched nets (every route with pin access of 6 points a pin, and up to
+  three marker rounds where markers remain); the retime stage balances and repairs again on that
   extraction; the touch stage gives the bank master the final LEF's
   implant obstructions and a delay cell to each hold endpoint under 1 ps;
   then fill and GDS. `make final-top-signoff` runs
@@ -305,17 +308,24 @@ the same results as on bank-backend-11 and top-backend-27.
 
 - The final top is not rebuilt on the base top with the START wait, so
   the final revision's top is signed off only as final-top-5, which lacks
-  the change. final-top-7, `make final-top` at
-  `2a8ccdc` on top-backend-32, balanced (bank pins 227.1 ps, top groups
-  461.3 ps, 8 + 42 delay cells changed), repaired hold with 149 buffers and
-  failed in its eco stage's route: the incremental route of 1,047 nets, the
-  route of 3,594 nets in and beside the markers and the route of every
-  signal net each ended with 64 markers (shorts, end-of-line keep-outs and
-  spacing on M2 and M4, at 44 sites along the north strip, 21 of them
-  within 0.5 um of a new or moved cell). Their cause is not found (top
-  back-end record, Final top on the START wait), and the retime, touch,
-  final and GDS stages and the final top's sign-off have not run (pending
-  list).
+  the change. final-top-7, `make final-top` at `2a8ccdc` on
+  top-backend-32, failed in its eco stage's route: the route of the 1,047
+  touched nets, of 3,594 nets in and beside the markers and of every signal
+  net each ended with the same 64 markers at 44 sites in the north strip.
+  Probes, each in an OpenROAD process of its own on the failed database, routed
+  again the 256 nets in the markers and on the 80 cells near them and
+  reached 0 markers, with pin access asked for 6 points a pin and also
+  after mirroring those cells; moving the cells to the nearest free sites
+  made 287. final-top-9 (`make final-top` at `9c35aeb`, which puts both
+  into the final top's routes) ended its first route with 59 markers and
+  kept 59 after its first and second marker rounds in the stage's own
+  OpenROAD process; its third round was still routing at this commit. A new
+  OpenROAD process's detailed route of final-top-7's failed database, with no
+  change at all, went 14, 14, 14 and 0 markers (top back-end record, Final
+  top: markers that outlast every route). A stage of its own that routes
+  again in a new OpenROAD process is the next step and is not built. The retime, touch, final
+  and GDS stages, the final top's sign-off and its own checks have not run
+  (pending list).
 - The start wait stage is a netlist ECO on the old netlist's layout, so
   the base top's layout is not the synthesis of the present RTL. Sign-off
   compares the two by its equivalence check (passes), and the layout
@@ -344,8 +354,8 @@ the same results as on bank-backend-11 and top-backend-27.
   passes (skew 85.8 ps). The hierarchical sign-off, which times the bank
   by its Liberty view, does not see the path fail. The balance's
   early reading of changed nets is the likely cause (next item), and no
-  routed final top has its fix yet (final-top-7 stopped in its eco
-  route). The miss is on the pending list.
+  routed final top has its fix yet (final-top-7 failed in its eco route,
+  and final-top-9 kept its markers). The miss is on the pending list.
 - Release 1.0 is not named. It needs one `make signoff` of both revisions
   from a clean checkout, which has not run; in the lanes it is estimated
   at about 5.5 h (base bank 1 h, base top 2.8 h beside the final bank,
@@ -359,9 +369,11 @@ the same results as on bank-backend-11 and top-backend-27.
   assumptions, one of which is argued rather than proved, so neither is
   called equivalent. The third, a lost bit of the window adder's negated
   term, is caught by the final bench's rounding run.
-- The final top's eco stage and the marker route (`eco/route_markers.tcl`)
-  repeat code of the base flow's eco and reroute stages, which stay as the
-  base revision was built, and the base top's start wait stage repeats the
+- The final top's eco stage and its route (`eco/marker_cells.tcl`, whose
+  route repeats `route_eco` with one more option and whose marker round
+  repeats the marker reading of `eco/route_markers.tcl`) repeat code of the
+  base flow's eco and reroute stages, which stay as the base revision was
+  built, and the base top's start wait stage repeats the
   final top's touch stage in its placement and route steps, as the
   handshake stage did; the tool `duplicates` lists the pairs.
 - The final top's clock balance read its groups early, because OpenSTA
@@ -375,7 +387,8 @@ the same results as on bank-backend-11 and top-backend-27.
   group more than 12.5 ps late, but the groups spread from 24.6 ps early to
   12.5 ps late against the balance's reading, for a cause not yet found.
   final-top-7, the first final top with the change, failed in its eco
-  stage's route, so its effect on a routed final top is not known.
+  stage's route, and final-top-9 kept its markers, so its
+  effect on a routed final top is not known.
 - The four-state check runs on the base RTL only. Icarus cannot compile the
   final bank lane's unpacked array ports (``Array s1_words needs an array
   index here``). Passing the lane through Yosys first, as is done for the
