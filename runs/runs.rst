@@ -154,9 +154,8 @@ final-top-7                                     2a8ccdc, make final-top (failed 
 final-top-8                                     working copy of 9c35aeb with cells moved at the   top-backend-32's final database, on
                                                 markers, make final-top (stopped in its eco       final-bank-15's views
                                                 stage's first marker round)
-final-top-9                                     9c35aeb, make final-top (its eco stage's route    top-backend-32's final database, on
-                                                kept 59 markers; its third marker round was       final-bank-15's views
-                                                running at this record)
+final-top-9                                     9c35aeb, make final-top (failed in its eco        top-backend-32's final database, on
+                                                stage's route with 59 markers)                    final-bank-15's views
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'

@@ -319,7 +319,7 @@ the same results as on bank-backend-11 and top-backend-27.
   made 287. final-top-9 (`make final-top` at `9c35aeb`, which puts both
   into the final top's routes) ended its first route with 59 markers and
   kept 59 after its first and second marker rounds in the stage's own
-  OpenROAD process; its third round was still routing at this commit. A new
+  OpenROAD process, and 59 after its third, and its eco stage failed. A new
   OpenROAD process's detailed route of final-top-7's failed database, with no
   change at all, went 14, 14, 14 and 0 markers (top back-end record, Final
   top: markers that outlast every route). A stage of its own that routes
