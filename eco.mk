@@ -195,38 +195,51 @@ final-bank-signoff: final-bank final-cases
 # is missing. BASE_TOP may name another base build's top folder.
 FINAL_TOP := $(FINAL)/gemv_top
 BASE_TOP ?= $(BUILD)/gemv_top
-final_top_stages := eco retime touch final
+final_top_stages := eco_route eco retime_route retime touch_route touch final
 $(FINAL_TOP)/%: THREADS = 10
 final_bank_views := $(FINAL_BANK)/gemv_bank.lef $(final_bank_libs)
 final_top_backend_inputs := $(call backend_inputs,gemv_top) flow/gemv_top/settings.tcl flow/eco_procs.tcl \
   flow/final.tcl $(call sdc,gemv_top)
 
-$(FINAL_TOP)/eco.sha: FORCE | $(final_bank_views)
+$(FINAL_TOP)/eco_route.sha: FORCE | $(final_bank_views)
 	@mkdir -p $(FINAL_TOP)
 	@$(STAMP) $@ $(BASE_TOP)/final.odb $(BASE_TOP)/final.spef eco/gemv_top/eco.tcl eco/twin_pins.tcl \
 	  eco/marker_cells.tcl eco/clock_balance_extracted.tcl $(final_bank_views) \
 	  $(final_top_backend_inputs)
 
-$(FINAL_TOP)/eco.odb: $(FINAL_TOP)/eco.sha | $(final_bank_views)
-	@BASE_TOP=$(BASE_TOP) SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top eco $(OPENROAD) eco/gemv_top/eco.tcl
+$(FINAL_TOP)/eco_route.odb: $(FINAL_TOP)/eco_route.sha | $(final_bank_views)
+	@BASE_TOP=$(BASE_TOP) SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top eco_route $(OPENROAD) eco/gemv_top/eco.tcl
 
 # A second round balances and repairs again on the eco stage's extraction.
-$(FINAL_TOP)/retime.sha: FORCE | $(FINAL_TOP)/eco.odb
+$(FINAL_TOP)/retime_route.sha: FORCE | $(FINAL_TOP)/eco.odb
 	@$(STAMP) $@ $(FINAL_TOP)/eco.odb eco/gemv_top/retime.tcl eco/twin_pins.tcl \
 	  eco/marker_cells.tcl eco/clock_balance_extracted.tcl \
 	  $(final_top_backend_inputs)
 
-$(FINAL_TOP)/retime.odb: $(FINAL_TOP)/retime.sha | $(FINAL_TOP)/eco.odb
-	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top retime $(OPENROAD) eco/gemv_top/retime.tcl
+$(FINAL_TOP)/retime_route.odb: $(FINAL_TOP)/retime_route.sha | $(FINAL_TOP)/eco.odb
+	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top retime_route $(OPENROAD) eco/gemv_top/retime.tcl
 
 # The last fixes on the routed database: the bank master's implant
 # obstructions and the last hold endpoints.
-$(FINAL_TOP)/touch.sha: FORCE | $(FINAL_TOP)/retime.odb
+$(FINAL_TOP)/touch_route.sha: FORCE | $(FINAL_TOP)/retime.odb
 	@$(STAMP) $@ $(FINAL_TOP)/retime.odb eco/gemv_top/touch.tcl eco/twin_pins.tcl \
 	  eco/marker_cells.tcl $(final_bank_views) $(final_top_backend_inputs)
 
-$(FINAL_TOP)/touch.odb: $(FINAL_TOP)/touch.sha | $(FINAL_TOP)/retime.odb
-	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top touch $(OPENROAD) eco/gemv_top/touch.tcl
+$(FINAL_TOP)/touch_route.odb: $(FINAL_TOP)/touch_route.sha | $(FINAL_TOP)/retime.odb
+	@SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top touch_route $(OPENROAD) eco/gemv_top/touch.tcl
+
+# Each of the three stages ends its route in a new OpenROAD process, which
+# writes the stage's database, extraction and reports (eco/marker_cells.tcl,
+# route_end).
+define final_top_route_end
+$(FINAL_TOP)/$(1).sha: FORCE | $(FINAL_TOP)/$(1)_route.odb
+	@$(STAMP) $$@ $(FINAL_TOP)/$(1)_route.odb eco/gemv_top/route_end.tcl eco/twin_pins.tcl \
+	  eco/marker_cells.tcl $(final_bank_views) $(final_top_backend_inputs)
+
+$(FINAL_TOP)/$(1).odb: $(FINAL_TOP)/$(1).sha | $(FINAL_TOP)/$(1)_route.odb
+	@ROUTE_STAGE=$(1) SDC_FILE=$(call sdc,gemv_top) BUILD=$(FINAL) $(RUN) gemv_top $(1) $(OPENROAD) eco/gemv_top/route_end.tcl
+endef
+$(foreach stage,eco retime touch,$(eval $(call final_top_route_end,$(stage))))
 
 $(FINAL_TOP)/final.sha: FORCE | $(FINAL_TOP)/touch.odb
 	@$(STAMP) $@ $(FINAL_TOP)/touch.odb eco/gemv_top/final.tcl $(final_top_backend_inputs)
@@ -240,6 +253,7 @@ $(FINAL_TOP)/gds.sha: FORCE | $(FINAL_TOP)/final.odb $(FINAL_BANK)/final.gds
 $(FINAL_TOP)/final.gds: $(FINAL_TOP)/gds.sha | $(FINAL_TOP)/final.odb $(FINAL_BANK)/final.gds
 	@BUILD=$(FINAL) $(RUN) gemv_top gds scripts/stream_gds.sh gemv_top gemv_top gemv_bank
 
+final-top-eco-route: $(FINAL_TOP)/eco_route.odb
 final-top-eco: $(FINAL_TOP)/eco.odb
 final-top-retime: $(FINAL_TOP)/retime.odb
 final-top-touch: $(FINAL_TOP)/touch.odb
@@ -253,7 +267,7 @@ final-top-signoff: final-top final-cases
 	$(ECO_PYTHON) eco/final_design.py $(FINAL)
 	signoff run signoff/gemv_top_final.toml -D base_top=$(BASE_TOP) --out $(BUILD)/signoff/gemv_top_final -j 4
 
-.PHONY: final-top final-top-eco final-top-retime final-top-touch final-top-final final-top-signoff
+.PHONY: final-top final-top-eco-route final-top-eco final-top-retime final-top-touch final-top-final final-top-signoff
 
 # HAND-OFF VIEWS OF THE FINAL REVISION
 # As the base revision's (make handoff), from the final revision's databases:

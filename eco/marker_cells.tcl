@@ -14,10 +14,11 @@
 # them; from the second round on those cells are first mirrored in place.
 # In final-top-9 these rounds, run in the stage's own OpenROAD process, kept 59
 # markers each (top back-end record, Final top: markers that outlast every
-# route).
+# route), while a detailed route in a new OpenROAD process cleared
+# final-top-7's; so each route now ends in a stage of its own (route_end).
 set final_access_points 6
 set marker_reach 0.1
-set marker_rounds 3
+set marker_rounds 2
 
 # DETAILED ROUTE OF THE TOUCHED NETS
 # route_eco of flow/eco_procs.tcl, which the base top's stages keep as they
@@ -164,17 +165,51 @@ proc marker_round {stage passes mirror} {
 }
 
 # ROUTE OF THE TOUCHED NETS
-# The incremental route in attempts of at most `passes` passes, each also
-# routing again the nets on pins that the router named; only where that
-# stops, every signal net (by route_fresh, with the stock access points);
-# then up to marker_rounds marker rounds. Fails if markers or nets without wires
-# remain, and if the antenna check is not clean.
-proc route_final_touched {stage passes} {
-  global out_dir marker_rounds
-  if {[catch {set violations [route_final 8 $passes]} message]} {
+# Where the stage touched nets (`touched` above 0), the incremental route in
+# attempts of at most `passes` passes, each also routing again the nets on
+# pins that the router named; only where that stops, every signal net (by
+# route_fresh, with the stock access points).
+# The database is written as STAGE_route with the router's last count in
+# reports/STAGE_route.markers.txt, markers or not: a route that ends on
+# markers is taken up in a new OpenROAD process by route_end.
+proc route_first {stage passes touched} {
+  global out_dir
+  set violations 0
+  if {$touched > 0 && [catch {set violations [route_final 8 $passes]} message]} {
     puts "[format %-12s $stage] the incremental route stopped: $message"
     puts "[format %-12s $stage] every signal net is routed again"
     set violations [route_fresh]
+  }
+  write_checkpoint ${stage}_route
+  set handle [open $out_dir/reports/${stage}_route.markers.txt w]
+  puts $handle $violations
+  close $handle
+  puts "[format %-12s $stage] the route ended with $violations violations"
+}
+
+# END OF THE ROUTE, IN A NEW OPENROAD PROCESS
+# In final-top-9 the eco stage's first route ended on 59 markers, and three
+# marker rounds in the same OpenROAD process ended on the same 59 each time.
+# A detailed route in a new OpenROAD process, with no change to the
+# database, took final-top-7's failed eco database from 64 markers to 14
+# and then 0 (top back-end record, Final top: markers that outlast every
+# route). This proc runs in the stage that reads STAGE_route: where the
+# route stage left markers, a detailed route of at most `passes` passes,
+# then up to marker_rounds marker rounds. Fails if markers or nets without
+# wires remain, and if the antenna check is not clean.
+proc route_end {stage passes} {
+  global out_dir marker_rounds touched_nets
+  set touched_nets {}
+  set handle [open $out_dir/reports/${stage}_route.markers.txt]
+  set violations [string trim [read $handle]]
+  close $handle
+  if {![string is integer -strict $violations]} {
+    error "reports/${stage}_route.markers.txt holds no count of violations"
+  }
+  puts "[format %-12s $stage] the route stage left $violations violations"
+  if {$violations > 0} {
+    set violations [route_final 8 $passes]
+    puts "[format %-12s $stage] the route in this process ended with $violations violations"
   }
   for {set round 1} {$violations > 0 && $round <= $marker_rounds} {incr round} {
     puts "[format %-12s $stage] marker round $round after $violations violations"

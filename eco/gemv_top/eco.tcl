@@ -48,28 +48,10 @@ set touched [add_unrouted_nets]
 # started from 7,919 markers and would have rerouted every net. Each attempt
 # therefore also routes again the nets on the pins that the router named, as
 # the base top's eco stage does, up to eight attempts, each of at most
-# eco_route_passes passes: in final-top-3 the second attempt reached its 23
+# ten passes: in final-top-3 the second attempt reached its 23
 # markers in four passes and kept them for thirty more. Every route asks
 # for more access points a pin than the router's default, and where markers
-# remain, marker rounds route the nets at them again (eco/marker_cells.tcl).
-# The stage fails if that leaves any.
+# remain, a new OpenROAD process routes again (eco/gemv_top/route_end.tcl),
+# which writes the stage's database and reports.
 source eco/marker_cells.tcl
-set eco_route_passes 10
-if {$touched > 0} {
-  route_final_touched eco $eco_route_passes
-}
-
-set unrouted [unrouted_nets]
-if {[llength $unrouted] > 0} {
-  error "[llength $unrouted] signal nets have no wires after the ECO route, among them [lrange $unrouted 0 4]"
-}
-
-# The database is written before extraction, which drops the router's patches.
-write_checkpoint eco
-
-# REPORTS
-read_extracted eco
-read_timing_setup
-report_corner_timing eco
-report_clock_tree eco
-report_design_area
+route_first eco 10 $touched

@@ -30,16 +30,6 @@ set balance_spef $out_dir/eco.spef
 set clock_balance_stages {final_retime}
 set touched [repair_round final_retime]
 set touched [add_unrouted_nets]
-if {$touched > 0} {
-  route_final_touched retime 10
-}
-
-# The database is written before extraction, which drops the router's patches.
-write_checkpoint retime
-
-# REPORTS
-read_extracted retime
-read_timing_setup
-report_corner_timing retime
-report_clock_tree retime
-report_design_area
+# The route ends in a new OpenROAD process (eco/gemv_top/route_end.tcl),
+# which writes the stage's database and reports.
+route_first retime 10 $touched

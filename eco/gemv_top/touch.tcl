@@ -89,15 +89,6 @@ dict for {name pins} [net_pins] {
 }
 global_route -end_incremental -congestion_report_file $out_dir/reports/touch.congestion.rpt
 set touched [add_unrouted_nets]
-if {$touched > 0} {
-  route_final_touched touch 10
-}
-
-write_checkpoint touch
-
-# REPORTS
-read_extracted touch
-read_timing_setup
-report_corner_timing touch
-report_clock_tree touch
-report_design_area
+# The route ends in a new OpenROAD process (eco/gemv_top/route_end.tcl),
+# which writes the stage's database and reports.
+route_first touch 10 $touched

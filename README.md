@@ -246,11 +246,14 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   as an ECO on the base top's signed-off database with the final bank's
   views (`BASE_TOP=dir` names another base build's top): the eco stage
   balances the clock to the final bank's latency, repairs and routes the
-  touched nets (every route with pin access of 6 points a pin, and up to
-  three marker rounds where markers remain); the retime stage balances and repairs again on that
-  extraction; the touch stage gives the bank master the final LEF's
+  touched nets (every route with pin access of 6 points a pin); the retime
+  stage balances and repairs again on that extraction; the touch stage gives the bank master the final LEF's
   implant obstructions and a delay cell to each hold endpoint under 1 ps;
-  then fill and GDS. `make final-top-signoff` runs
+  then fill and GDS. Each of the three stages writes its routed database
+  as `STAGE_route.odb`, and a stage of the same name as the stage reads it
+  in a new OpenROAD process, routes again where markers remain (up to two
+  marker rounds after that), and writes `STAGE.odb`, its extraction and its
+  reports (`eco/gemv_top/route_end.tcl`). `make final-top-signoff` runs
   `signoff/gemv_top_final.toml` on it. `make handoff-final` collects the
   final revision's hand-off views under `build/handoff/final` (run on
   final-bank-14 and final-top-5).
