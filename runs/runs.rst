@@ -156,6 +156,14 @@ final-top-8                                     working copy of 9c35aeb with cel
                                                 stage's first marker round)
 final-top-9                                     9c35aeb, make final-top (failed in its eco        top-backend-32's final database, on
                                                 stage's route with 59 markers)                    final-bank-15's views
+bank-backend-14, top-backend-33                 f70fa47 (make bank, then make top, in a fresh     synthesis
+                                                clone on a new machine, build folder empty and
+                                                linked under /var/cache)
+final-bank-16                                   f70fa47 (make final-bank in the same clone and    final RTL, on bank-backend-14's grid
+                                                folder, beside the two above)                     checkpoint
+bank-signoff-10, final-bank-signoff-7           configuration f70fa47                             bank-backend-14, final-bank-16
+final-top-10                                    b253dbc, make final-top                           top-backend-33's final database, on
+                                                                                                  final-bank-16's views
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -407,6 +415,11 @@ final-bank-signoff-6  every check on final-bank-15 (final bank),       PASS, 29 
 top-signoff-19        every check on top-backend-32 (top), --record    PASS, 30 pass; setup +6.4 ps, hold +8.0
                                                                        ps, IR 1.07%, 360.6 mW, DRC 0, 7 cells
                                                                        added, 45 nets rerouted
+bank-signoff-10       every check on bank-backend-14 (bank)            PASS, 29 pass; the record check's 18
+                                                                       items equal bank-signoff-9's figures
+final-bank-signoff-7  every check on final-bank-16 (final bank)        PASS, 30 pass; the record check's 18
+                                                                       items equal final-bank-signoff-6's
+                                                                       figures
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:
