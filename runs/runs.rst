@@ -162,8 +162,10 @@ bank-backend-14, top-backend-33                 f70fa47 (make bank, then make to
 final-bank-16                                   f70fa47 (make final-bank in the same clone and    final RTL, on bank-backend-14's grid
                                                 folder, beside the two above)                     checkpoint
 bank-signoff-10, final-bank-signoff-7           configuration f70fa47                             bank-backend-14, final-bank-16
+top-signoff-20                                  configuration f70fa47                             top-backend-33, bank-signoff-10's verdict
 final-top-10                                    b253dbc, make final-top                           top-backend-33's final database, on
                                                                                                   final-bank-16's views
+final-top-signoff-3                             configuration b253dbc, --record                   final-top-10, final-bank-signoff-7's verdict
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -288,6 +290,11 @@ final-top-5        gemv_top   retime      +2.8      0             -0.2    n/a   
 top-backend-31     gemv_top   skew        +6.3      0             +8.0    n/a       0      n/a
 top-backend-31     gemv_top   handshake   +6.4      0             +8.0    n/a       0      n/a
 top-backend-32     gemv_top   start_wait  +6.4      0             +8.0    n/a       0      n/a
+bank-backend-14    gemv_bank  final       +2.4      0             +11.7   n/a       0      n/a
+final-bank-16      gemv_bank  final       +7.0      0             +9.0    n/a       0      n/a
+top-backend-33     gemv_top   start_wait  +6.4      0             +8.0    n/a       0      n/a
+final-top-10       gemv_top   eco         -13.7     -50.4         -0.8    n/a       0      n/a
+final-top-10       gemv_top   retime      +4.2      0             -0.5    n/a       0      n/a
 =================  =========  ==========  ========  ============  ======  ========  =====  ==============
 
 The function runs of `signoff` are recorded in the same way:
@@ -420,6 +427,8 @@ bank-signoff-10       every check on bank-backend-14 (bank)            PASS, 29 
 final-bank-signoff-7  every check on final-bank-16 (final bank)        PASS, 30 pass; the record check's 18
                                                                        items equal final-bank-signoff-6's
                                                                        figures
+top-signoff-20        every check on top-backend-33 (top)              PASS, 31 pass; the record check's 19
+                                                                       items equal top-signoff-19's figures
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:
@@ -432,5 +441,7 @@ Records of the runs that decided something:
   final-function-1)
 * Bank back end (bank-backend-1 to bank-backend-10, bank-signoff-1 to -4,
   and the final bank, final-bank-1 to -14, final-bank-signoff-1 to -4)
-* Top back end (top-backend-1 to top-backend-32, top-signoff-1 to -19,
-  and the final top, final-top-1 to -7, final-top-signoff-1 and -2)
+* Top back end (top-backend-1 to top-backend-33, top-signoff-1 to -20,
+  the final top, final-top-1 to -10, final-top-signoff-1 to -3, and the
+  rebuild on a new machine: bank-backend-14, final-bank-16,
+  bank-signoff-10 and final-bank-signoff-7)

@@ -17,7 +17,14 @@ passes **SIGNOFF PASS** at gemv_top (top-signoff-19, 30 checks passing,
 configuration `2a8ccdc`) and every own check: setup +6.4 ps at SS, hold
 +8.0 ps at FF, IR drop 1.07%, DRC 0 on 266 windows, LVS pass, port skew
 34.1 ps, clock slew 53.0 ps at TT, 360.6 mW, and the frozen base with 7
-cells added and 45 nets rerouted. Before the RTL's change in the APB block,
+cells added and 45 nets rerouted. On a new machine, `make bank`, `make
+top` and `make final-bank` at commit `f70fa47` rebuilt these layouts from
+the committed files into an empty build folder (bank-backend-14,
+top-backend-33, final-bank-16), and the sign-off runs on them repeat every
+recorded figure (bank-signoff-10, 29 passed; top-signoff-20, 31 passed;
+final-bank-signoff-7, 30 passed; each with its record check comparing
+every figure with `runs/signoff.csv`; top back-end record, Rebuild on a
+new machine). Before the RTL's change in the APB block,
 one `make signoff` at commit `478f743`, in a fresh clone with its build
 folder empty and linked under /var/cache, rebuilt both levels from
 synthesis to GDS at the Makefile's thread counts and passed all eleven
@@ -32,11 +39,16 @@ off by the command (**SIGNOFF PASS** at gemv_top_final, final-top-signoff-2,
 30 checks passing, commit `bbff7d5`), but it is the base top before the
 change in the APB block, and it is not closed: the own flat timing check
 over both levels fails by 22.7 ps of setup at SS (see Open items). Its
-rebuild on top-backend-32 failed in its eco stage's route in final-top-7,
-and final-top-9 (commit `9c35aeb`) kept its markers in the same way: the
-markers in the north strip do not change in the stage's own OpenROAD process,
-while a detailed route in a new OpenROAD process on the written database cleared
-them (see Open items). Release 1.0 is not named: no clean `make signoff` of
+rebuild on the base top with the START wait failed in its eco stage's
+route in final-top-7 and final-top-9: the markers in the north strip did
+not change in the stage's own OpenROAD process. Since commit `b253dbc`
+each route of the final top ends in a new OpenROAD process, and
+final-top-10 (`make final-top` at `b253dbc`, on top-backend-33) built the
+final top to GDS: the eco stage's 59 markers went to 0 in the new process,
+the retime and touch stages routed to 0, and the flow reads setup +4.2 ps
+at SS and hold +1.9 ps at FF on the final database. Its sign-off
+(final-top-signoff-3) had not ended when this was written (see Open
+items). Release 1.0 is not named: no clean `make signoff` of
 both revisions has run. The RTL was frozen at commit `7468619` and changed
 twice since, both times in the top (see the plan's RTL freeze section): in
 the fill router, for the top's worst setup path (commits `c45ba60` and
@@ -169,21 +181,23 @@ typical-only views, so every path through an SRAM is an estimate.
 ### Final revision
 
 ![final revision, gemv_bank after routing (final-bank-14)](runs/final_revision_gemv_bank.png)
-![final revision, gemv_top after routing (final-top-5)](runs/final_revision_gemv_top.png)
+![final revision, gemv_top after routing (final-top-10)](runs/final_revision_gemv_top.png)
 
 The final bank's figures come from final-bank-signoff-4 on final-bank-14
 (commit `aff4bcc`, in the worktree build with the base build of record,
 bank-backend-12, as the frozen start); the final top's from the runs
-named, on final-top-5 (commit `bbff7d5`). Paths through the SRAMs and
+named: final-top-10 (commit `b253dbc`, the base top with the START wait,
+on final-bank-16) where it is named, else final-top-5 (commit `bbff7d5`,
+the base top before the START wait). Paths through the SRAMs and
 power rest on the SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +7.0 ps (SS), hold +11.2 ps (FF), both modes | final-bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | setup +2.8 ps at SS, hold +2.2 ps at FF, both modes (final-top-signoff-1 read -0.16 ps of hold at FF before the touch stage); flat over both levels: setup -22.7 ps at SS (func, top fill router into bank 3), hold +0.5 ps at FF | final-top-signoff-2, flat timing on final-top-5 | met in sign-off, **missed flat by 22.7 ps** |
-| clock insertion, bank | at most 285 ps from its pin | 248.9 ps from the pin in the flow; flat 244.4 to 245.1 ps inside the banks | final-bank-14, flat clock on final-top-5 (before touch) | met |
-| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: bank pins 229.4 to 268.5 ps, 513.4 ps to the latest sink | flat clock on final-top-5 (before touch) | met |
-| clock skew | at most 100 ps over both levels | flat 85.9 ps; bank alone 46.9 ps; bank port skew 19.0 ps against 44.4 ps | flat clock on final-top-5 (before touch), final-bank-signoff-4 | met |
+| core clock, top | 888.8 ps at SS, hold at FF | final-top-10: the flow reads setup +4.2 ps at SS, hold +1.9 ps at FF on the final database; flat over both levels setup -8.8 ps at SS (func, top fill router into bank 3), hold +0.1 ps at FF; its sign-off (final-top-signoff-3) had not ended. final-top-5: setup +2.8 ps at SS, hold +2.2 ps at FF, both modes, in sign-off; flat setup -22.7 ps | final-top-10's final stage and flat timing; final-top-signoff-2 and flat timing on final-top-5 | **missed flat by 8.8 ps**, sign-off of final-top-10 open |
+| clock insertion, bank | at most 285 ps from its pin | 248.9 ps from the pin in the flow; flat 244.4 to 245.1 ps inside the banks | final-bank-14, flat clock on final-top-10 | met |
+| clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: bank pins 229.5 to 268.6 ps, 513.5 ps to the latest sink | flat clock on final-top-10 | met |
+| clock skew | at most 100 ps over both levels | flat 85.8 ps; bank alone 46.9 ps; bank port skew 19.0 ps against 44.4 ps | flat clock on final-top-10, final-bank-signoff-4 | met |
 | clock slew | at most 60 ps at TT | bank 58.0 ps (186.8 ps in final-bank-12, before the leaf buffers) | final-bank-signoff-4 | met |
 | SLVT share | at most 32% of cells | bank 1.7%, top 13.5% (3.5% with the banks) | slvt check on the final databases | met |
 | static IR drop | bank at most 0.6%, top 1.4% | bank 0.44% (VDD) and 0.47% (VSS); top 1.07% (VDD) and 1.01% (VSS) | final-bank-signoff-4, final-top-signoff-2 | met |
@@ -300,7 +314,10 @@ the same results as on bank-backend-11 and top-backend-27.
 | flat timing (`check-flat-timing`) | bank-backend-11 and top-backend-27, both modes at SS, TT and FF | pass in all 6 views: setup +2.4 ps at SS (bank 0's weight SRAM write data), hold +7.4 ps at FF; top-backend-25 +0.3 ps, top-backend-24 -10.2 ps (fill_valid), top-backend-22 -33.7 ps |
 | flat clock (`check-flat-clock`) | bank-backend-11 and top-backend-27 | pass: insertion 503.9 ps (595), bank pins 228.4 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285), skew 92.2 ps (100); top-backend-25 read 103.1 ps of skew, top-backend-26 114.0 ps |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
+| flat timing, final revision | final-bank-16 and final-top-10 (commit `b253dbc`), both modes at SS, TT and FF | **fail** in 1 of 6 views: setup -8.8 ps at SS (func) from the top's u_fill.weight_beats[3] into bank 3; hold +0.1 ps at FF; the other five views pass (476 s) |
 | flat timing, final revision | final-bank-14 and final-top-5 (commit `bbff7d5`), both modes at SS, TT and FF | **fail** in 1 of 6 views: setup -22.7 ps at SS (func) from the top's u_fill.weight_beats[3] into bank 3; hold +0.5 ps at FF; the other five views pass |
+| flat clock, final revision | final-bank-16 and final-top-10 | pass: insertion 513.5 ps (595), bank pins 229.5 to 268.6 ps (280), bank trees 244.4 to 245.1 ps (285), skew 85.8 ps (100) |
+| stage slack, outline, SLVT share, final revision | final-bank-16 with final-top-10 | pass at both levels (193 top groups); die and core as the floorplans, bank pins as frozen; bank 1.7%, top 13.5% (3.5% with the banks) |
 | flat clock, final revision | final-bank-14 and final-top-5 | pass: insertion 513.5 ps (595), bank pins 229.5 to 268.6 ps (280), bank trees 244.4 to 245.1 ps (285), skew 85.8 ps (100) |
 | stage slack, final revision | final-bank-14 and final-top-5 | pass at both levels |
 | outline, final revision | final-bank-14 with final-top-5 | pass, with the base top's floorplan from the clean build (the make step reads it from its own build folder, which in the final worktree build has no base top, and failed there) |
@@ -309,26 +326,22 @@ the same results as on bank-backend-11 and top-backend-27.
 
 ## Open items
 
-- The final top is not rebuilt on the base top with the START wait, so
-  the final revision's top is signed off only as final-top-5, which lacks
-  the change. final-top-7, `make final-top` at `2a8ccdc` on
-  top-backend-32, failed in its eco stage's route: the route of the 1,047
-  touched nets, of 3,594 nets in and beside the markers and of every signal
-  net each ended with the same 64 markers at 44 sites in the north strip.
-  Probes, each in an OpenROAD process of its own on the failed database, routed
-  again the 256 nets in the markers and on the 80 cells near them and
-  reached 0 markers, with pin access asked for 6 points a pin and also
-  after mirroring those cells; moving the cells to the nearest free sites
-  made 287. final-top-9 (`make final-top` at `9c35aeb`, which puts both
-  into the final top's routes) ended its first route with 59 markers and
-  kept 59 after its first and second marker rounds in the stage's own
-  OpenROAD process, and 59 after its third, and its eco stage failed. A new
-  OpenROAD process's detailed route of final-top-7's failed database, with no
-  change at all, went 14, 14, 14 and 0 markers (top back-end record, Final
-  top: markers that outlast every route). A stage of its own that routes
-  again in a new OpenROAD process is the next step and is not built. The retime, touch, final
-  and GDS stages, the final top's sign-off and its own checks have not run
-  (pending list).
+- The final top on the base top with the START wait, final-top-10
+  (`make final-top` at `b253dbc` on top-backend-33 and final-bank-16), is
+  built to GDS, but its sign-off run (final-top-signoff-3) and the final
+  own checks had not ended when this was written, so the final revision's
+  top is signed off only as final-top-5, which lacks the change (pending
+  list). Before it, final-top-7 and final-top-9 failed in their eco
+  stage's route: every route and marker round in the stage's own OpenROAD
+  process ended on the same markers in the north strip (64, then 59),
+  while a detailed route in a new OpenROAD process on the written
+  database, with no change, cleared them (top back-end record, Final top:
+  markers that outlast every route). Each final top stage now writes its
+  routed database and ends its route in a new OpenROAD process
+  (`eco/gemv_top/route_end.tcl`); in final-top-10 that took the eco
+  stage's 59 markers to 8 and then 0 (top back-end record, Final top: the
+  route ends in a new OpenROAD process). Why the router's own process
+  keeps the markers was not found.
 - The start wait stage is a netlist ECO on the old netlist's layout, so
   the base top's layout is not the synthesis of the present RTL. Sign-off
   compares the two by its equivalence check (passes), and the layout
@@ -348,17 +361,16 @@ the same results as on bank-backend-11 and top-backend-27.
   swap stage set the status of destroyed cells through their old handles,
   which corrupted the instance table of its database; fixed in commit
   dff355a), not from the tool; the stages were not merged again since.
-- The final revision's top is not closed. The own flat timing check over both levels
-  fails one of its six views on final-top-5: setup -22.7 ps at SS in
-  functional mode from the top's `u_fill.weight_beats[3]` into bank 3
-  (hold +0.5 ps at FF, the other five views pass). The fill router's gated
-  bus group is clocked about 60 ps after the other top groups, although the
-  eco and retime stages balanced it to them; the flat clock check still
-  passes (skew 85.8 ps). The hierarchical sign-off, which times the bank
-  by its Liberty view, does not see the path fail. The balance's
-  early reading of changed nets is the likely cause (next item), and no
-  routed final top has its fix yet (final-top-7 failed in its eco route,
-  and final-top-9 kept its markers). The miss is on the pending list.
+- The final revision's top is not closed. The own flat timing check over
+  both levels fails one of its six views on final-top-10: setup -8.8 ps at
+  SS in functional mode from the top's `u_fill.weight_beats[3]` (clock at
+  499.8 ps) into bank 3's register of the same name (clock at 403.3 ps);
+  hold +0.1 ps at FF, and the other five views pass. On final-top-5 the
+  same path read -22.7 ps. The fill router's gated bus group is clocked
+  later than the other top groups, although the eco and retime stages
+  balanced it to them; the cause was not found. The hierarchical timing,
+  which times the bank by its Liberty view, reads +4.2 ps in the flow. The
+  miss is on the pending list.
 - Release 1.0 is not named. It needs one `make signoff` of both revisions
   from a clean checkout, which has not run; in the lanes it is estimated
   at about 5.5 h (base bank 1 h, base top 2.8 h beside the final bank,
@@ -389,9 +401,10 @@ the same results as on bank-backend-11 and top-backend-27.
   routed in a probe folder from top-backend-30's eco database, left no
   group more than 12.5 ps late, but the groups spread from 24.6 ps early to
   12.5 ps late against the balance's reading, for a cause not yet found.
-  final-top-7, the first final top with the change, failed in its eco
-  stage's route, and final-top-9 kept its markers, so its
-  effect on a routed final top is not known.
+  final-top-10, the first routed final top with the change, reads bank 0
+  and 1's clock pins at 261.8 and 264.8 ps from the clk pin after its
+  retime stage, as final-top-5 did, and its flat setup miss is -8.8 ps
+  where final-top-5's was -22.7 ps (previous item).
 - The four-state check runs on the base RTL only. Icarus cannot compile the
   final bank lane's unpacked array ports (``Array s1_words needs an array
   index here``). Passing the lane through Yosys first, as is done for the
