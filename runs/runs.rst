@@ -429,6 +429,9 @@ final-bank-signoff-7  every check on final-bank-16 (final bank)        PASS, 30 
                                                                        figures
 top-signoff-20        every check on top-backend-33 (top)              PASS, 31 pass; the record check's 19
                                                                        items equal top-signoff-19's figures
+final-top-signoff-3   every check on final-top-10 (final top),         PASS, 30 pass; setup +4.2 ps, hold +1.9
+                      --record                                         ps, IR 1.07%, 372.4 mW, DRC 0, LVS pass,
+                                                                       279 cells added, 1,353 nets rerouted
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:

@@ -52,16 +52,16 @@ gemv_top_final,bench_codes_per_cycle,256
 gemv_top_final,bench_cycles,4397
 gemv_top_final,bench_latency_cycles,23
 gemv_top_final,bench_stream_codes_per_cycle,227.2
-gemv_top_final,cell_area_um2,4792.97
+gemv_top_final,cell_area_um2,4796.83
 gemv_top_final,core_area_um2,129843
 gemv_top_final,die_area_um2,131580
 gemv_top_final,excepted_endpoints,120
 gemv_top_final,exceptions,14
-gemv_top_final,hold_slack_ns,0.002233
+gemv_top_final,hold_slack_ns,0.001878
 gemv_top_final,max_delays_ns,10.8888
 gemv_top_final,period_ns,0.8888
-gemv_top_final,power_mw,372.404
-gemv_top_final,setup_slack_ns,0.00284
-gemv_top_final,synth_cells,21612
-gemv_top_final,timed_endpoints,21194
-gemv_top_final,wire_length_um,617567
+gemv_top_final,power_mw,372.422
+gemv_top_final,setup_slack_ns,0.004175
+gemv_top_final,synth_cells,21912
+gemv_top_final,timed_endpoints,21198
+gemv_top_final,wire_length_um,617768

@@ -43,12 +43,13 @@ rebuild on the base top with the START wait failed in its eco stage's
 route in final-top-7 and final-top-9: the markers in the north strip did
 not change in the stage's own OpenROAD process. Since commit `b253dbc`
 each route of the final top ends in a new OpenROAD process, and
-final-top-10 (`make final-top` at `b253dbc`, on top-backend-33) built the
-final top to GDS: the eco stage's 59 markers went to 0 in the new process,
-the retime and touch stages routed to 0, and the flow reads setup +4.2 ps
-at SS and hold +1.9 ps at FF on the final database. Its sign-off
-(final-top-signoff-3) had not ended when this was written (see Open
-items). Release 1.0 is not named: no clean `make signoff` of
+final-top-10 (`make final-top` at `b253dbc`, on top-backend-33 and
+final-bank-16) passes **SIGNOFF PASS** at gemv_top_final
+(final-top-signoff-3, 30 checks passing): setup +4.2 ps at SS, hold +1.9
+ps at FF, IR drop 1.07%, 372.4 mW, DRC 0 on 266 windows, LVS pass, 279
+cells added, 5 removed and 1,353 nets rerouted on the base top. Its own
+flat timing check over both levels still fails by 8.8 ps of setup at SS
+(see Open items). Release 1.0 is not named: no clean `make signoff` of
 both revisions has run. The RTL was frozen at commit `7468619` and changed
 twice since, both times in the top (see the plan's RTL freeze section): in
 the fill router, for the top's worst setup path (commits `c45ba60` and
@@ -194,20 +195,20 @@ power rest on the SRAMs' typical-only views and are estimates.
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +7.0 ps (SS), hold +11.2 ps (FF), both modes | final-bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | final-top-10: the flow reads setup +4.2 ps at SS, hold +1.9 ps at FF on the final database; flat over both levels setup -8.8 ps at SS (func, top fill router into bank 3), hold +0.1 ps at FF; its sign-off (final-top-signoff-3) had not ended. final-top-5: setup +2.8 ps at SS, hold +2.2 ps at FF, both modes, in sign-off; flat setup -22.7 ps | final-top-10's final stage and flat timing; final-top-signoff-2 and flat timing on final-top-5 | **missed flat by 8.8 ps**, sign-off of final-top-10 open |
+| core clock, top | 888.8 ps at SS, hold at FF | final-top-10: setup +4.2 ps at SS, hold +1.9 ps at FF, both modes, in sign-off; flat over both levels setup -8.8 ps at SS (func, top fill router into bank 3), hold +0.1 ps at FF. final-top-5 (before the START wait): setup +2.8 ps, hold +2.2 ps in sign-off, flat setup -22.7 ps | final-top-signoff-3, flat timing on final-top-10; final-top-signoff-2 and flat timing on final-top-5 | met in sign-off, **missed flat by 8.8 ps** |
 | clock insertion, bank | at most 285 ps from its pin | 248.9 ps from the pin in the flow; flat 244.4 to 245.1 ps inside the banks | final-bank-14, flat clock on final-top-10 | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: bank pins 229.5 to 268.6 ps, 513.5 ps to the latest sink | flat clock on final-top-10 | met |
 | clock skew | at most 100 ps over both levels | flat 85.8 ps; bank alone 46.9 ps; bank port skew 19.0 ps against 44.4 ps | flat clock on final-top-10, final-bank-signoff-4 | met |
 | clock slew | at most 60 ps at TT | bank 58.0 ps (186.8 ps in final-bank-12, before the leaf buffers) | final-bank-signoff-4 | met |
 | SLVT share | at most 32% of cells | bank 1.7%, top 13.5% (3.5% with the banks) | slvt check on the final databases | met |
-| static IR drop | bank at most 0.6%, top 1.4% | bank 0.44% (VDD) and 0.47% (VSS); top 1.07% (VDD) and 1.01% (VSS) | final-bank-signoff-4, final-top-signoff-2 | met |
-| power | reported | bank 81.3 mW at TT on the workload; top with its four banks 372.4 mW | final-bank-signoff-4, final-top-signoff-2 | recorded (estimate) |
-| DRC, LVS | clean | bank 0 (258 rules) and pass; top 0 (258 rules) and pass | final-bank-signoff-4, final-top-signoff-2 | met |
+| static IR drop | bank at most 0.6%, top 1.4% | bank 0.44% (VDD) and 0.47% (VSS); top 1.07% (VDD) and 1.01% (VSS) | final-bank-signoff-4, final-top-signoff-3 | met |
+| power | reported | bank 81.3 mW at TT on the workload; top with its four banks 372.4 mW | final-bank-signoff-4, final-top-signoff-3 | recorded (estimate) |
+| DRC, LVS | clean | bank 0 (258 rules) and pass; top 0 (266 windows) and pass | final-bank-signoff-4, final-top-signoff-3 | met |
 | latency | at most 23 cycles | 23 | final-bench-3, final-bank-signoff-4 | met |
 | throughput | 256 codes per cycle resident, 227.0 streamed | 256 and 227.2 | final-bench-3, final-bank-signoff-4 | met in RTL |
 | coverage, mutants | 90% lines and branches; 85% (control 70%) | bank lines 100%, branches 99.3%; mutants 28 of 30 (2 equivalent), control 20 of 20; two survivors, which no order of operations from the top reaches | final-function-1 (commit `a8be059`); coverage final-bank-signoff-4 | met, survivors listed |
 | bank outline and pins | frozen at the base bank's | 0 changes of pins, pin order and outline; core, macros, rows, tracks and grid equal | final-bank-signoff-4, frozen check of final-bank-14 | met |
-| top ECO size | own goals: at most 2,000 cells added, 3,900 nets rerouted | 239 cells added, 5 removed, 1,194 nets rerouted; logic, pins, pin order and outline of the base top kept (0 changes) | final-top-signoff-2 | met |
+| top ECO size | own goals: at most 2,000 cells added, 3,900 nets rerouted | 279 cells added, 5 removed, 1,353 nets rerouted; logic, pins, pin order and outline of the base top kept (0 changes) | final-top-signoff-3 | met |
 The bank outline is derived in the plan (Floorplan, Bank). RTL freeze is
 declared there too (Floorplan, RTL freeze): from commit `7468619` on, an RTL
 change needs a failing run, a review row or a failing test as its reason.
@@ -326,22 +327,19 @@ the same results as on bank-backend-11 and top-backend-27.
 
 ## Open items
 
-- The final top on the base top with the START wait, final-top-10
-  (`make final-top` at `b253dbc` on top-backend-33 and final-bank-16), is
-  built to GDS, but its sign-off run (final-top-signoff-3) and the final
-  own checks had not ended when this was written, so the final revision's
-  top is signed off only as final-top-5, which lacks the change (pending
-  list). Before it, final-top-7 and final-top-9 failed in their eco
-  stage's route: every route and marker round in the stage's own OpenROAD
-  process ended on the same markers in the north strip (64, then 59),
-  while a detailed route in a new OpenROAD process on the written
-  database, with no change, cleared them (top back-end record, Final top:
-  markers that outlast every route). Each final top stage now writes its
-  routed database and ends its route in a new OpenROAD process
+- The final top's eco route: final-top-7 and final-top-9 failed in
+  their eco stage's route, where every route and marker round in the
+  stage's own OpenROAD process ended on the same markers in the north strip
+  (64, then 59), while a detailed route in a new OpenROAD process on the
+  written database, with no change, cleared them (top back-end record,
+  Final top: markers that outlast every route). Each final top stage now
+  writes its routed database and ends its route in a new OpenROAD process
   (`eco/gemv_top/route_end.tcl`); in final-top-10 that took the eco
-  stage's 59 markers to 8 and then 0 (top back-end record, Final top: the
-  route ends in a new OpenROAD process). Why the router's own process
-  keeps the markers was not found.
+  stage's 59 markers to 8 and then 0. Why the router's own process keeps
+  the markers was not found.
+- The scan shift check on final-top-10 with final-bank-16 had not ended
+  when this was written; the one of record on the final revision is on
+  the clean build's placed top with final-bank-14 (Own checks).
 - The start wait stage is a netlist ECO on the old netlist's layout, so
   the base top's layout is not the synthesis of the present RTL. Sign-off
   compares the two by its equivalence check (passes), and the layout
