@@ -34,22 +34,14 @@ own check. In the final revision (32-code groups with super-block scales),
 the bank is signed off in the base bank's frozen outline and pins:
 **SIGNOFF PASS** at gemv_bank_final (final-bank-signoff-4 on final-bank-14,
 29 checks passing, commit `aff4bcc`, and final-bank-signoff-5 and -6 on
-its rebuild, final-bank-15). The final top of record, final-top-5, is signed
-off by the command (**SIGNOFF PASS** at gemv_top_final, final-top-signoff-2,
-30 checks passing, commit `bbff7d5`), but it is the base top before the
-change in the APB block, and it is not closed: the own flat timing check
-over both levels fails by 22.7 ps of setup at SS (see Open items). Its
-rebuild on the base top with the START wait failed in its eco stage's
-route in final-top-7 and final-top-9: the markers in the north strip did
-not change in the stage's own OpenROAD process. Since commit `b253dbc`
-each route of the final top ends in a new OpenROAD process, and
-final-top-10 (`make final-top` at `b253dbc`, on top-backend-33 and
-final-bank-16) passes **SIGNOFF PASS** at gemv_top_final
+its rebuild, final-bank-15). The final top, final-top-10 (`make final-top` at
+`b253dbc`: an ECO on top-backend-33, the base top with the START wait,
+with final-bank-16's views), passes **SIGNOFF PASS** at gemv_top_final
 (final-top-signoff-3, 30 checks passing): setup +4.2 ps at SS, hold +1.9
 ps at FF, IR drop 1.07%, 372.4 mW, DRC 0 on 266 windows, LVS pass, 279
 cells added, 5 removed and 1,353 nets rerouted on the base top. Its own
-flat timing check over both levels still fails by 8.8 ps of setup at SS
-(see Open items). Release 1.0 is not named: no clean `make signoff` of
+flat timing check over both levels fails by 8.8 ps of setup at SS (see
+Open items). Release 1.0 is not named: no clean `make signoff` of
 both revisions has run. The RTL was frozen at commit `7468619` and changed
 twice since, both times in the top (see the plan's RTL freeze section): in
 the fill router, for the top's worst setup path (commits `c45ba60` and
@@ -187,15 +179,14 @@ typical-only views, so every path through an SRAM is an estimate.
 The final bank's figures come from final-bank-signoff-4 on final-bank-14
 (commit `aff4bcc`, in the worktree build with the base build of record,
 bank-backend-12, as the frozen start); the final top's from the runs
-named: final-top-10 (commit `b253dbc`, the base top with the START wait,
-on final-bank-16) where it is named, else final-top-5 (commit `bbff7d5`,
-the base top before the START wait). Paths through the SRAMs and
+named, on final-top-10 (commit `b253dbc`, the base top with the START
+wait, on final-bank-16). Paths through the SRAMs and
 power rest on the SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | core clock, bank | 888.8 ps at SS, hold at FF | setup +7.0 ps (SS), hold +11.2 ps (FF), both modes | final-bank-signoff-4 | met |
-| core clock, top | 888.8 ps at SS, hold at FF | final-top-10: setup +4.2 ps at SS, hold +1.9 ps at FF, both modes, in sign-off; flat over both levels setup -8.8 ps at SS (func, top fill router into bank 3), hold +0.1 ps at FF. final-top-5 (before the START wait): setup +2.8 ps, hold +2.2 ps in sign-off, flat setup -22.7 ps | final-top-signoff-3, flat timing on final-top-10; final-top-signoff-2 and flat timing on final-top-5 | met in sign-off, **missed flat by 8.8 ps** |
+| core clock, top | 888.8 ps at SS, hold at FF | final-top-10: setup +4.2 ps at SS, hold +1.9 ps at FF, both modes, in sign-off; flat over both levels setup -8.8 ps at SS (func, top fill router into bank 3), hold +0.1 ps at FF | final-top-signoff-3, flat timing on final-top-10 | met in sign-off, **missed flat by 8.8 ps** |
 | clock insertion, bank | at most 285 ps from its pin | 248.9 ps from the pin in the flow; flat 244.4 to 245.1 ps inside the banks | final-bank-14, flat clock on final-top-10 | met |
 | clock insertion, top | at most 280 ps to the bank pins, 595 ps overall | flat: bank pins 229.5 to 268.6 ps, 513.5 ps to the latest sink | flat clock on final-top-10 | met |
 | clock skew | at most 100 ps over both levels | flat 85.8 ps; bank alone 46.9 ps; bank port skew 19.0 ps against 44.4 ps | flat clock on final-top-10, final-bank-signoff-4 | met |
@@ -316,27 +307,19 @@ the same results as on bank-backend-11 and top-backend-27.
 | flat clock (`check-flat-clock`) | bank-backend-11 and top-backend-27 | pass: insertion 503.9 ps (595), bank pins 228.4 to 268.2 ps (280), bank trees 235.3 to 236.0 ps (285), skew 92.2 ps (100); top-backend-25 read 103.1 ps of skew, top-backend-26 114.0 ps |
 | flat timing, flat clock, stage slack | bank-backend-7 and top-backend-15 | flat timing -1.6 ps at SS on the step path; flat clock pass (spread 90.6 ps); stage slack pass |
 | flat timing, final revision | final-bank-16 and final-top-10 (commit `b253dbc`), both modes at SS, TT and FF | **fail** in 1 of 6 views: setup -8.8 ps at SS (func) from the top's u_fill.weight_beats[3] into bank 3; hold +0.1 ps at FF; the other five views pass (476 s) |
-| flat timing, final revision | final-bank-14 and final-top-5 (commit `bbff7d5`), both modes at SS, TT and FF | **fail** in 1 of 6 views: setup -22.7 ps at SS (func) from the top's u_fill.weight_beats[3] into bank 3; hold +0.5 ps at FF; the other five views pass |
 | flat clock, final revision | final-bank-16 and final-top-10 | pass: insertion 513.5 ps (595), bank pins 229.5 to 268.6 ps (280), bank trees 244.4 to 245.1 ps (285), skew 85.8 ps (100) |
 | stage slack, outline, SLVT share, final revision | final-bank-16 with final-top-10 | pass at both levels (193 top groups); die and core as the floorplans, bank pins as frozen; bank 1.7%, top 13.5% (3.5% with the banks) |
-| flat clock, final revision | final-bank-14 and final-top-5 | pass: insertion 513.5 ps (595), bank pins 229.5 to 268.6 ps (280), bank trees 244.4 to 245.1 ps (285), skew 85.8 ps (100) |
-| stage slack, final revision | final-bank-14 and final-top-5 | pass at both levels |
-| outline, final revision | final-bank-14 with final-top-5 | pass, with the base top's floorplan from the clean build (the make step reads it from its own build folder, which in the final worktree build has no base top, and failed there) |
-| SLVT share, final revision | final-bank-14, final-top-5 | pass, bank 1.7%, top 13.5% (3.5% with the banks) |
 | scan shift, final revision | final-bank-14's placed bank; the clean build's placed top with final-bank-14 | bank pass (192 bits compared on 2 chains of 2,862 flops); pass on the top with the final banks (4,135 bits compared on 9 chains, 26,762 scan flops) |
 
 ## Open items
 
-- The final top's eco route: final-top-7 and final-top-9 failed in
-  their eco stage's route, where every route and marker round in the
-  stage's own OpenROAD process ended on the same markers in the north strip
-  (64, then 59), while a detailed route in a new OpenROAD process on the
-  written database, with no change, cleared them (top back-end record,
-  Final top: markers that outlast every route). Each final top stage now
-  writes its routed database and ends its route in a new OpenROAD process
-  (`eco/gemv_top/route_end.tcl`); in final-top-10 that took the eco
-  stage's 59 markers to 8 and then 0. Why the router's own process keeps
-  the markers was not found.
+- Each route of the final top's eco, retime and touch stages ends in a
+  new OpenROAD process (`eco/gemv_top/route_end.tcl`), because markers in
+  the north strip stayed through every further route in the stage's own
+  process and cleared in a new one with no change to the database (top
+  back-end record, Final top: markers that outlast every route, and Final
+  top: the route ends in a new OpenROAD process). Why the router's own
+  process keeps them was not found.
 - The scan shift check on final-top-10 with final-bank-16 had not ended
   when this was written; the one of record on the final revision is on
   the clean build's placed top with final-bank-14 (Own checks).
@@ -363,8 +346,7 @@ the same results as on bank-backend-11 and top-backend-27.
   both levels fails one of its six views on final-top-10: setup -8.8 ps at
   SS in functional mode from the top's `u_fill.weight_beats[3]` (clock at
   499.8 ps) into bank 3's register of the same name (clock at 403.3 ps);
-  hold +0.1 ps at FF, and the other five views pass. On final-top-5 the
-  same path read -22.7 ps. The fill router's gated bus group is clocked
+  hold +0.1 ps at FF, and the other five views pass. The fill router's gated bus group is clocked
   later than the other top groups, although the eco and retime stages
   balanced it to them; the cause was not found. The hierarchical timing,
   which times the bank by its Liberty view, reads +4.2 ps in the flow. The
@@ -399,10 +381,9 @@ the same results as on bank-backend-11 and top-backend-27.
   routed in a probe folder from top-backend-30's eco database, left no
   group more than 12.5 ps late, but the groups spread from 24.6 ps early to
   12.5 ps late against the balance's reading, for a cause not yet found.
-  final-top-10, the first routed final top with the change, reads bank 0
-  and 1's clock pins at 261.8 and 264.8 ps from the clk pin after its
-  retime stage, as final-top-5 did, and its flat setup miss is -8.8 ps
-  where final-top-5's was -22.7 ps (previous item).
+  final-top-10 reads bank 0 and 1's clock pins at 261.8 and 264.8 ps
+  from the clk pin after its retime stage, and its flat setup misses by
+  8.8 ps (previous item).
 - The four-state check runs on the base RTL only. Icarus cannot compile the
   final bank lane's unpacked array ports (``Array s1_words needs an array
   index here``). Passing the lane through Yosys first, as is done for the
