@@ -309,7 +309,7 @@ the same results as on bank-backend-11 and top-backend-27.
 | flat timing, final revision | final-bank-16 and final-top-10 (commit `b253dbc`), both modes at SS, TT and FF | **fail** in 1 of 6 views: setup -8.8 ps at SS (func) from the top's u_fill.weight_beats[3] into bank 3; hold +0.1 ps at FF; the other five views pass (476 s) |
 | flat clock, final revision | final-bank-16 and final-top-10 | pass: insertion 513.5 ps (595), bank pins 229.5 to 268.6 ps (280), bank trees 244.4 to 245.1 ps (285), skew 85.8 ps (100) |
 | stage slack, outline, SLVT share, final revision | final-bank-16 with final-top-10 | pass at both levels (193 top groups); die and core as the floorplans, bank pins as frozen; bank 1.7%, top 13.5% (3.5% with the banks) |
-| scan shift, final revision | final-bank-14's placed bank; the clean build's placed top with final-bank-14 | bank pass (192 bits compared on 2 chains of 2,862 flops); pass on the top with the final banks (4,135 bits compared on 9 chains, 26,762 scan flops) |
+| scan shift, final revision | final-bank-16's placed bank; final-top-10's final top with final-bank-16 | pass on the bank (192 bits compared on 2 chains, 5,724 scan flops) and on the top with the final banks (4,134 bits compared on 9 chains, 26,763 scan flops; 1,770 s) |
 
 ## Open items
 
@@ -320,9 +320,6 @@ the same results as on bank-backend-11 and top-backend-27.
   back-end record, Final top: markers that outlast every route, and Final
   top: the route ends in a new OpenROAD process). Why the router's own
   process keeps them was not found.
-- The scan shift check on final-top-10 with final-bank-16 had not ended
-  when this was written; the one of record on the final revision is on
-  the clean build's placed top with final-bank-14 (Own checks).
 - The start wait stage is a netlist ECO on the old netlist's layout, so
   the base top's layout is not the synthesis of the present RTL. Sign-off
   compares the two by its equivalence check (passes), and the layout
