@@ -166,6 +166,8 @@ top-signoff-20                                  configuration f70fa47           
 final-top-10                                    b253dbc, make final-top                           top-backend-33's final database, on
                                                                                                   final-bank-16's views
 final-top-signoff-3                             configuration b253dbc, --record                   final-top-10, final-bank-signoff-7's verdict
+probe-old-apb                                   configuration b253dbc with the database set to    top-backend-33's skew database (APB block
+                                                top-backend-33's skew stage, --only gatesim       before the kept START), final bank RTL
 ==============================================  ================================================  ================================================
 
 Every figure below is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs'
@@ -432,6 +434,9 @@ top-signoff-20        every check on top-backend-33 (top)              PASS, 31 
 final-top-signoff-3   every check on final-top-10 (final top),         PASS, 30 pass; setup +4.2 ps, hold +1.9
                       --record                                         ps, IR 1.07%, 372.4 mW, DRC 0, LVS pass,
                                                                        279 cells added, 1,353 nets rerouted
+probe-old-apb         gatesim on top-backend-33's skew database with   FAIL, 23 of 24 items; the reset_power,
+                      the final bank RTL (no START wait)               reset_assert and reset_start run fails
+                                                                       from every seed (43 errors)
 ====================  ===============================================  ==========================================
 
 Records of the runs that decided something:

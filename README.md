@@ -41,7 +41,9 @@ with final-bank-16's views), passes **SIGNOFF PASS** at gemv_top_final
 ps at FF, IR drop 1.07%, 372.4 mW, DRC 0 on 266 windows, LVS pass, 279
 cells added, 5 removed and 1,353 nets rerouted on the base top. Its own
 flat timing check over both levels fails by 8.8 ps of setup at SS (see
-Open items). Release 1.0 is not named: no clean `make signoff` of
+Open items). Its gate-level simulation passes the bench's run of
+reset_power, reset_assert and reset_start, which fails on a final top
+netlist without the START wait (probe-old-apb, top back-end record). Release 1.0 is not named: no clean `make signoff` of
 both revisions has run. The RTL was frozen at commit `7468619` and changed
 twice since, both times in the top (see the plan's RTL freeze section): in
 the fill router, for the top's worst setup path (commits `c45ba60` and
@@ -259,7 +261,9 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform under
   as `STAGE_route.odb`, and a stage of the same name as the stage reads it
   in a new OpenROAD process, routes again where markers remain (up to two
   marker rounds after that), and writes `STAGE.odb`, its extraction and its
-  reports (`eco/gemv_top/route_end.tcl`). `make final-top-signoff` runs
+  reports (`eco/gemv_top/route_end.tcl`). The stages' earlier form, with
+  up to three marker rounds in the stage's own OpenROAD process and no
+  route stage of its own, runs at commit `9c35aeb`. `make final-top-signoff` runs
   `signoff/gemv_top_final.toml` on it. `make handoff-final` collects the
   final revision's hand-off views under `build/handoff/final` (run on
   final-bank-14 and final-top-5).
